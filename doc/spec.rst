@@ -1,0 +1,432 @@
+Chinook-NCS specification
+=========================
+
+Chinook-NCS is the nozzle-compensation and drop-scheduling controller of one module of a page-wide inkjet print bar. A module has 8,192 nozzles in four colours, each firing a two-bit drop size, so one image line is 16,384 bits. The chip receives lines and configuration from the bar's FPGA, hides missing and weak nozzles by moving their density to neighbours and to the next line, limits how many nozzles fire in each of 16 phases, and sends the line to the drive chips. It is one flat design in IHP SG13G2 at 117.5 MHz with a pad ring, seven 512x64 SRAMs and about 32,000 standard cells. The pins, packets, registers and output frames are in Chinook-NCS interface. This document is the plan that the RTL, the reference model and the layout follow.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   rx pads -> rx_frontend (rx_clk) -> async_fifo -> packet_parser (sys_clk)
+   packet_parser -> config_regs, map banks (map writes), align_ctrl (line data)
+   align_ctrl -> line_engine [map_reader, comp_lane x LANES, resolver, phase_cap, resid_ctrl]
+   line_engine -> align_ctrl (fire FIFO region) -> fire_serializer -> fire pads
+   encoder -> line tick -> align_ctrl (starts a line), fire_serializer (phase strobes)
+
+A line moves through the chip in three steps. The parser writes it into the row-alignment buffer as it arrives. At each line tick the lanes read the four rows, each from the line that its offset selects, compensate ``LANES`` nozzles a cycle, and write the result into the fire FIFO, a region of the same SRAMs. The serializer reads the FIFO and sends the frame while the lanes are still working, and the next tick fires it.
+
+.. list-table:: Throughput
+   :header-rows: 1
+
+   * - stage
+     - per line
+     - rate
+     - time
+   * - input
+     - 1,024 words and 5 words of header and CRC
+     - 16 bits at 100 MHz
+     - 10.3 us
+   * - lanes
+     - 8,192 nozzles
+     - ``LANES`` a cycle at 117.5 MHz
+     - 8,192 / ``LANES`` + 80 cycles at most (1,104 at 8 lanes)
+   * - output
+     - 686 beats
+     - 24 bits at 58.75 MHz
+     - 11.7 us (1,372 cycles)
+   * - line period
+     - 
+     - 80 kHz
+     - 12.5 us (1,468 cycles)
+
+The output moves 6 nozzles a ``sys_clk`` cycle. With more than 6 lanes the lanes outrun it, so the fire FIFO holds the surplus of one line: (1 - 6 / ``LANES``) x 256 words, 64 words at 8 lanes, plus the words in flight. Its 128-word region holds that with room to spare. The lanes start a line only when the fire FIFO is empty and the previous frame has been sent, so they never stall inside a line.
+
+Compensation
+------------
+
+This section defines the result exactly. The reference model (``model/chinook_model.py``) and the RTL compute the same integers. Density is counted in quarter drops, so the largest drop (3) is 12 units.
+
+Each row (one colour, 2,048 nozzles) is compensated on its own: no density crosses a row's ends. For nozzle ``n`` with drop ``d`` (0 to 3), residual ``r`` (0 to 15) and map entry fields ``kind``, ``weak_gain``, ``left_weight`` (``wl``) and ``right_weight`` (``wr``), the shadow ``MODE`` and ``GAIN`` give:
+
+.. list-table:: Mode controls
+   :header-rows: 1
+
+   * - ``MODE``
+     - residual read
+     - missing masked
+     - weak scaled and density pushed
+   * - 0
+     - no (``r`` = 0)
+     - no
+     - no
+   * - 1
+     - no (``r`` = 0)
+     - yes
+     - no
+   * - 2, 3
+     - yes
+     - yes
+     - yes
+
+Step 1, per nozzle (``comp_lane``). ``>>`` is a right shift (floor division).
+
+.. code-block:: text
+
+   s       = (4 * d * GAIN) >> 7                         0 .. 23
+   D       = s + r                                       0 .. 38
+   missing = kind >= 2 and MODE >= 1
+   weak    = kind == 1 and MODE >= 2
+   keep    = 0 if missing, else (D * weak_gain) >> 6 if weak, else D
+   rem     = D - keep
+   if MODE >= 2:
+       wr_eff = min(wr, 16 - wl)
+       pl     = (rem * wl) >> 4                          pushed left
+       pr     = (rem * wr_eff) >> 4                      pushed right
+       back   = rem - pl - pr                            kept for the next line
+   else:
+       pl = pr = back = 0                                removed density is dropped
+   at the row's first nozzle: back += pl, pl = 0
+   at the row's last nozzle:  back += pr, pr = 0
+   cap     = 0 if missing, else 12
+   a       = min(keep, cap)
+   over    = keep - a                                    own excess, to the residual
+   room    = cap - a
+
+Step 2, the resolver. A push travels to the neighbour and, for what the neighbour cannot take, to exactly one nozzle further out. What is still left returns to the residual of the nozzle that pushed it. Where two pushes meet in one nozzle they share its room by this rule:
+
+.. code-block:: text
+
+   share(room, L, R):
+       if L + R <= room:            return (L, R)
+       h = room >> 1
+       if L <= h:                   return (L, room - L)
+       if R <= room - h:            return (room - R, R)
+       return (h, room - h)
+
+For each nozzle ``n`` of a row, with values outside the row taken as 0:
+
+.. code-block:: text
+
+   first hop:   L1 = pr[n-1], R1 = pl[n+1]
+                (t1L, t1R) = share(room[n], L1, R1)
+                goR[n] = L1 - t1L                        travels on to n+1
+                goL[n] = R1 - t1R                        travels on to n-1
+                room2[n] = room[n] - t1L - t1R
+   second hop:  L2 = goR[n-1], R2 = goL[n+1]
+                (t2L, t2R) = share(room2[n], L2, R2)
+                P[n] = a[n] + t1L + t1R + t2L + t2R      0 .. 12
+   returns:     L2 - t2L returns to n-2, R2 - t2R returns to n+2
+                at the row's last nozzle goR returns to n-1 (its pusher)
+                at the row's first nozzle goL returns to n+1
+
+A missing nozzle has ``cap`` = 0 and so ``room`` = 0: it takes nothing and never fires, and whatever reaches it travels on or returns. The drop fired is ``f = P >> 2`` and the rounding error ``e = P & 3`` is kept. The residual before the phase cap is
+
+.. code-block:: text
+
+   res[n] = back[n] + over[n] + e[n] + (returns to n)
+
+Every nozzle's result depends only on nozzles ``n-4`` to ``n+4`` of the same line, so the lanes can compute it window by window with a fixed delay, with no carry chain along the line.
+
+Phase cap
+---------
+
+Nozzle ``n`` fires in phase ``stagger[n mod 16]``. The cap goes through the line in nozzle order, 0 to 8,191, across all four rows. It keeps, for each phase ``p``, an allowance ``acc[p]`` and a count ``cnt[p]``, both 0 at the start of each line. With ``limit[p]`` the shadow ``LIMIT`` clamped to 512:
+
+.. code-block:: text
+
+   for n in 0 .. 8191:
+       p = stagger[n mod 16]
+       acc[p] += limit[p]
+       if f[n] > 0:
+           if cnt[p] < acc[p] >> 9:  cnt[p] += 1
+           else:                      res[n] += 4 * f[n];  f[n] = 0
+   residual written for the next line: min(res[n], 15)
+
+Since the table is a permutation, each phase has exactly one nozzle in every group of 16, and after ``k`` groups its allowance is ``limit * k / 512``. A phase's allowance therefore grows evenly along the line, so removals are spread over the whole line and fall in every colour, and the end of the line is never cut. A phase can never fire more than ``limit`` nozzles. Each lane deals with nozzle positions, not phases: position ``j = n mod 16`` has the fixed limit ``limit[stagger[j]]``, and no two nozzles of one window share a position for any ``LANES`` up to 16.
+
+The cap decides each drop as it passes, before the line's phase totals are known. A line whose drops sit in its first half can therefore lose drops that a line-wide count would have kept (the removed density still goes to the residual). Deciding with the totals needs the whole resolved line held back for one line period, about 310 words of fire buffer instead of 128, which would cut the row-offset sum from 6 to 3. This is listed in the design review table as an open case.
+
+Sheets and the alignment buffer
+-------------------------------
+
+The nozzle rows of the printhead are staggered along the paper, so row ``r`` prints line ``t - offset_r`` at tick ``t``. Row ``r`` owns ``offset_r + 2`` line slots of 64 words in the align buffer: line ``L`` of row ``r`` goes to slot ``base_r + (L mod (offset_r + 2))``, where ``base_r`` is the sum of ``offset_q + 2`` over the rows ``q < r``. The slot that line ``L`` takes last held line ``L - offset_r - 2``, printed at tick ``L - 2``, which is why a line may be written only after tick ``L - 2`` has been processed. The rows take at most 14 slots (896 words), and the fire FIFO takes words 896 to 1,023.
+
+Each slot has a valid flag and a 4-bit tag, the low bits of the line number that it holds. At a sheet's start every flag is cleared. When a line's payload starts, its four slots are marked not valid; when its CRC passes they become valid with the line's tag. At tick ``t`` a row reads as blank when ``t - offset_r`` is below 0 or above the ``LAST`` line, or when its slot is not valid or has another tag. Because the tag holds 4 bits and a row has at most 8 slots, an old line can never pass for the one wanted. Blank rows are not read from the SRAM.
+
+A sheet starts at the header of line 0 and ends when tick ``last + max(offset)`` has been processed. At tick 0 the residual reads as 0 for every nozzle, so nothing from an earlier sheet or from power-up reaches the paper.
+
+Memories
+--------
+
+All seven memories are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.5 x 191.3 um, pins on one long edge, Metal1 to Metal4 blocked), each in an ``sram_512x64`` wrapper that registers the read data beside the pins. Read data is therefore valid two cycles after the address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - content
+     - word layout
+     - traffic at 8 lanes
+   * - ``u_align_ram0``, ``u_align_ram1``
+     - align buffer (words 0 to 895) and fire FIFO (896 to 1,023); buffer word ``a`` is in ``u_align_ram[a mod 2]`` at address ``a >> 1``
+     - 32 nozzles, nozzle ``32w + k`` of the slot's row (or of the line, in the FIFO) in bits ``[2k+1:2k]``
+     - about 0.9 accesses a cycle over both
+   * - ``u_map_ram0`` to ``u_map_ram3``
+     - nozzle map; map word ``k`` is in ``u_map_ram[k mod 4]`` at address ``k >> 2``
+     - 4 entries, nozzle ``4k + j`` in bits ``[16j+15:16j]``
+     - two banks read each cycle, each every other cycle
+   * - ``u_resid_ram``
+     - residual; word ``a`` holds nozzles ``16a`` to ``16a+15``
+     - nozzle ``16a + j`` in bits ``[4j+3:4j]``
+     - a read and a write every two cycles
+
+The align SRAMs serve four streams through a fixed time-slot arbiter. In cycle ``c``, ``u_align_ram0`` serves stream ``c mod 4`` and ``u_align_ram1`` serves stream ``(c + 2) mod 4``, the streams being 0 lane reads, 1 fire FIFO writes, 2 fire FIFO reads and 3 parser writes. Every stream walks consecutive words, which alternate between the two SRAMs, so each stream gets two words every four cycles, twice what the lanes need at 8 lanes. The arbiter never needs a priority, and no stream can starve another.
+
+The residual SRAM reads on even cycles and writes on odd cycles of the line. The map reader reads banks 0 and 1 in one cycle and banks 2 and 3 in the next.
+
+Units
+-----
+
+Every unit is one module in ``rtl/``. Stream ports transfer a word on a rising edge where valid and ready are both high. Unless said otherwise a unit runs on ``clk_sys`` with ``rst_sys_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``rx_frontend``
+     - ``clk_rx``
+     - registers ``rx_data`` and ``rx_valid`` at the pads and writes ``{sop, data}`` words into the FIFO, ``sop`` marking a packet's first word
+   * - ``async_fifo``
+     - both
+     - 16 words of 17 bits, Gray-coded pointers through ``sync_2ff``
+   * - ``packet_parser``
+     - ``clk_sys``
+     - frames packets, checks both CRCs, applies register writes, writes map words and line words, keeps ``MAP_ERROR`` and the reload sequence
+   * - ``config_regs``
+     - ``clk_sys``
+     - live and shadow registers, the stagger and offset checks at sheet start, ``STATUS``
+   * - ``align_ctrl``
+     - ``clk_sys``
+     - the sheet sequence (ticks, slots, blanking, sheet end), the slot arbiter, the four streams and the fire FIFO
+   * - ``line_engine``
+     - ``clk_lane``
+     - holds ``map_reader``, ``comp_lane`` x ``LANES``, ``resolver``, ``phase_cap`` and ``resid_ctrl``; one line per start pulse
+   * - ``map_reader``
+     - ``clk_lane``
+     - reads two map banks a cycle into the 128-bit map bus, registered at the bank pins and again at the lanes; passes parser map writes to the banks between sheets
+   * - ``comp_lane``
+     - ``clk_lane``
+     - step 1 of Compensation for one nozzle a cycle
+   * - ``resolver``
+     - ``clk_lane``
+     - step 2 for a window of ``LANES`` nozzles, with the neighbouring windows held in registers
+   * - ``phase_cap``
+     - ``clk_lane``
+     - the phase cap and the residual sum
+   * - ``resid_ctrl``
+     - ``clk_lane``
+     - residual reads ahead of the lanes and write-back behind them
+   * - ``fire_serializer``
+     - ``clk_fire``, output stage on ``clk_sys``
+     - reads the FIFO, sends header and data beats, the phase strobes and the fault cut
+   * - ``encoder``
+     - ``clk_sys``
+     - synchronizers, quadrature decoder and line-tick divider
+   * - ``mbist_ctrl``
+     - ``clk_sys``
+     - March C- sequence for all SRAMs, result
+   * - ``mbist_collar``
+     - the SRAM's clock
+     - drives one SRAM's BIST port and compares its read data
+   * - ``clock_reset``
+     - roots
+     - reset synchronizers with test bypass, ``rx_clk`` test mux, root clock gates and their enable flops, ``tx_clk`` divider
+   * - ``chinook_core``
+     - 
+     - all of the above and the seven SRAMs
+   * - ``chinook``
+     - 
+     - the 77 pads and ``chinook_core``
+
+Internal connections
+~~~~~~~~~~~~~~~~~~~~
+
+The connections between units are fixed here so that units can be written apart. Widths are in brackets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+   * - ``rx_frontend``
+     - ``async_fifo``
+     - ``wr_en``, ``wr_data[16:0]`` (bit 16 is ``sop``), back ``full``; ``rx_overflow`` (level, ``clk_rx``) to ``config_regs``
+   * - ``async_fifo``
+     - ``packet_parser``
+     - ``rd_data[16:0]``, ``empty``, back ``rd_en``
+   * - ``packet_parser``
+     - ``config_regs``
+     - ``reg_wr``, ``reg_addr[7:0]``, ``reg_data[15:0]``, ``shadow_load`` (one pulse at a sheet's start)
+   * - ``packet_parser``
+     - ``map_reader``
+     - ``mw_valid``, ``mw_index[10:0]``, ``mw_data[63:0]``, one map word a pulse; ``map_open`` (a map packet is in progress) to ``clock_reset``
+   * - ``packet_parser``
+     - ``align_ctrl``
+     - ``sheet_start``, ``line_begin``, ``line_num[15:0]``, ``line_last`` (pulse at an accepted line's header; ``sheet_start`` in the same cycle for line 0); ``lw_valid``, ``lw_row[1:0]``, ``lw_word[5:0]``, ``lw_data[63:0]``, back ``lw_ready``; ``line_end``, ``line_crc_ok`` (pulse at the payload CRC)
+   * - ``align_ctrl``
+     - ``packet_parser``
+     - ``sheet_active``, ``lines_done[15:0]`` (ticks of this sheet that have been processed)
+   * - ``packet_parser``
+     - ``config_regs``
+     - status pulses ``hdr_error``, ``line_crc_error``, ``map_crc_error``, ``refused``, ``line_order``, and the level ``map_error``
+   * - ``config_regs``
+     - ``align_ctrl``
+     - shadow ``offsets[15:0]``
+   * - ``config_regs``
+     - ``line_engine``
+     - shadow ``mode[1:0]``, ``gain[7:0]``, ``slot_limit[159:0]`` (position ``j`` in bits ``[10j+9:10j]``, the limit of phase ``stagger[j]``, clamped to 512)
+   * - ``config_regs``
+     - ``fire_serializer``
+     - shadow ``stagger[63:0]`` (entry ``i`` in bits ``[4i+3:4i]``), ``status[12:0]``
+   * - ``config_regs``
+     - ``encoder``
+     - live ``line_div[15:0]``
+   * - ``encoder``
+     - ``align_ctrl``, ``fire_serializer``
+     - ``tick`` (one-cycle pulse); ``enc_error`` pulse to ``config_regs``
+   * - ``align_ctrl``
+     - ``line_engine``
+     - ``eng_start`` (pulse), ``eng_first`` (with it: tick 0), ``ar_valid``, ``ar_data[63:0]``, back ``ar_ready`` (256 words a line, blank rows as zeros)
+   * - ``line_engine``
+     - ``align_ctrl``
+     - ``fw_valid``, ``fw_data[63:0]`` (256 words a line, always accepted), ``eng_done`` (pulse with the last word), ``eng_busy``; ``line_cycles[10:0]`` to ``fire_serializer``
+   * - ``align_ctrl``
+     - ``fire_serializer``
+     - ``frame_start`` (pulse at ``eng_start``), ``frame_tick[7:0]``, ``frame_first``, ``frame_last``, ``frame_blank``; ``fr_valid``, ``fr_data[63:0]``, back ``fr_ready``; back ``ser_busy``
+   * - ``align_ctrl``
+     - ``config_regs``
+     - ``overrun`` pulse
+   * - ``fire_serializer``
+     - ``config_regs``
+     - ``fault_seen`` pulse
+   * - ``fire_serializer``
+     - ``clock_reset``
+     - ``tx_run``; back ``tx_rise`` (the next ``sys_clk`` edge raises ``tx_clk``)
+   * - ``mbist_ctrl``
+     - all
+     - ``mbist_mode`` (synchronized ``mbist_en``; SRAM ``bist_en``, opens every gate), ``mbist_status[8:0]`` to ``fire_serializer``
+   * - requesters
+     - ``clock_reset``
+     - ``en_lane_req``, ``en_map_req``, ``en_resid_req``, ``en_fire_req``, each one cycle ahead of the first gated edge that it needs
+
+``line_engine`` has the ports of the four map banks and of the residual SRAM, and ``align_ctrl`` those of the two align SRAMs: ``men``, ``wen``, ``ren``, ``addr[8:0]``, ``din[63:0]`` and the registered ``dout[63:0]`` of ``sram_512x64``. Each ``mbist_collar`` connects to its wrapper's ``bist_*`` ports and ``dout``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - drives
+   * - ``sys_clk``
+     - south pad
+     - 8.51 ns (50 ns in ``shift``)
+     - everything but the receiver, through four root gates
+   * - ``rx_clk``
+     - west pad, through the test mux beside it
+     - 10 ns
+     - ``rx_frontend``, the FIFO's write side
+   * - ``tx_clk``
+     - divider flop on ``sys_clk``, east pad
+     - 17.02 ns
+     - forwarded with ``fire_data`` and ``phase_strobe``
+
+``clk_lane``, ``clk_map``, ``clk_resid`` and ``clk_fire`` come from ``sg13g2_slgcp_1`` gates beside the ``sys_clk`` root. ``clk_lane`` clocks the line engine, ``clk_map`` the four map SRAMs and their collars, ``clk_resid`` the residual SRAM and its collar, and ``clk_fire`` the serializer's frame logic. The align SRAMs and the control units run on the ungated root. Each gate's enable comes from a flop beside it on the ungated root, which registers the request, so the enable has the period less the gate's own insertion delay. A gate opens for a sheet, for the engine's line in progress, for a map packet (map gate), for a frame or strobe train (fire gate), and always in ``mbist``. In test mode the gate's ``SCE`` input is ``test_mode & scan_en``, so shift pulses always pass.
+
+Resets
+------
+
+``rst_n`` clears both domains at once. The ``sys_clk`` domain is released by a ``sync_2ff`` on ``clk_sys``. The ``rx_clk`` domain's synchronizer takes the released ``sys_clk`` reset as its input, so the receiver is always released after the logic behind the FIFO. A pulse of 50 ns covers both synchronizers (two edges of each clock need 20 ns of ``rx_clk``) and the asynchronous clear of every pipeline and handshake, none of which needs a clock. In test mode a mux after each synchronizer passes ``rst_n`` directly.
+
+What a reset of each domain alone does:
+
+- ``sys_clk`` domain: never alone from the pin, since the ``rx_clk`` domain follows it.
+- ``rx_clk`` domain: stays in reset while ``rx_clk`` is stopped. The receiver then drops every word; the FIFO stays empty and the rest of the chip is unaffected. Two ``rx_clk`` edges after the clock returns the receiver accepts words.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - register to register, ``sys_clk``
+     - 8.51 ns less 0.25 ns setup uncertainty and 5% OCV: about 7.8 ns of logic and wire
+   * - SRAM read
+     - 6.4 ns clock-to-output at the slow corner, then the wrapper's flop
+   * - ``rx_data``, ``rx_valid``
+     - input delay 4.5 ns max, 0 min, on ``rx_clk``; the pad and the input flops take the rest
+   * - ``fire_data``, ``phase_strobe``
+     - output delay 7.7 ns max, 0 min, on ``tx_clk`` at its pin, 8 pF
+   * - scan shift
+     - input and output delay 10 ns of the 50 ns period
+   * - clock gate enable
+     - one period less the gate's insertion, from a flop beside the gate
+
+The outputs launch on the ``sys_clk`` edge on which ``tx_clk`` rises and are captured on the next rising edge of ``tx_clk``, 17.02 ns later. The output pad takes about 3.9 ns into 8 pF, and so does the ``tx_clk`` pad, so setup has about 8 ns to spare and hold none. The ``tx_clk`` divider and its pad sit beside the output flops, and the data paths get hold repair. The ``rx_clk`` tree is local to the west pads, and the inputs carry hold delay for its insertion, because the input's minimum delay is 0 at the pins.
+
+The lanes' pipeline is about 30 cycles deep at 8 lanes, well inside the 80 cycles that the throughput allows.
+
+Floorplan
+---------
+
+The core is sized at RTL freeze to 52% utilization. The SRAMs take 1.05 mm2, and the standard cells about 0.6 mm2 at 32,000 cells, which gives a core of about 1.75 mm square and a die of about 2.45 mm. The north side carries 22 pads, 1.76 mm of pad cells between two 180 um corners, so the die is close to pad-limited.
+
+The SRAMs lie in four rows of two with an 80 um channel between the two macros of a row. Rows 1 and 2 are placed R0 with their pins down, rows 3 and 4 MX with their pins up, so every pin edge faces the logic that uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - north to south
+     - contents
+   * - row 1, against the core edge
+     - ``u_align_ram0``, ``u_align_ram1``, pins down
+   * - band A, about 260 um
+     - parser and configuration (west), align arbiter and serializer (east, near the output pads)
+   * - row 2
+     - ``u_map_ram0``, ``u_map_ram1``, pins down
+   * - lane band, about 330 um
+     - map bus registers at the bank pins, lanes, resolver and phase cap in the middle
+   * - row 3
+     - ``u_map_ram2``, ``u_map_ram3``, pins up
+   * - band B, about 260 um
+     - residual control, MBIST control, encoder, synchronizers, clock root and root gates
+   * - row 4, against the core edge
+     - ``u_resid_ram``, pins up, with logic beside it
+
+The map bus is registered at the bank pins and again at the lanes, so it has a cycle to cross the band. The receiver sits at the west edge beside its pads. Soft blockages keep the placer from packing cells into the first rows along each SRAM's pin edge and into the channels.
+
+Power grid
+----------
+
+A core ring on TopMetal1 and TopMetal2 is fed by the core supply pads on all four sides. TopMetal1 straps run vertically and TopMetal2 straps horizontally over the whole core. Metal5 straps cross each SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join TopMetal1. The Metal1 rails join TopMetal1 through via stacks. TopMetal2 lines wider than 5 um keep 5 um to a neighbour that runs beside them for over 50 um.
+
+Static drop is linear in current, so the 2% limit at 1.25 times full-density power is 1.6% at the workload's own power. The workload prints full density with a worst-case nozzle map.
+
+Power
+-----
+
+Between sheets the four root gates are closed and the align SRAMs see no access. The clock then reaches only the receiver, parser, configuration, align control, encoder and the output stage, about a tenth of the flops. The idle standard-cell power must stay under 15% of the power while printing, measured on the workload's two windows.
+
+Workload
+~~~~~~~~
+
+The power and throughput figures come from the bench run ``+test=workload``. It loads the worst-case nozzle map that the printer's rebuild can produce for one module: every fourth nozzle missing (positions ``n mod 4 = 0``, the densest pattern that still leaves every missing nozzle two working neighbours) and every nozzle at ``n mod 4 = 2`` weak, with ``weak_gain`` from 32 to 47 and both weights 8. It then prints two sheets of full-density lines (every drop 3), with ``MODE`` 2, ``GAIN`` 128, offsets 0, 1, 2, 3 and limits of 384, and ends with an idle gap of at least 40 us with the clock running and no packets. The bench prints the windows ``print_start_ns`` and ``print_end_ns`` (from the first tick of the first sheet to the end of the last frame) and ``idle_start_ns`` and ``idle_end_ns`` (the idle gap, starting 2 us after the last strobe).
