@@ -142,7 +142,7 @@ Every packet starts with a three-word header. The header CRC is checked before a
      - [15:0]
      - header CRC over H0 and H1
 
-The CRC is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection and no final XOR, taken over the 16-bit words most significant bit first. The CRC of the two words 0x1000, 0x0000 is 0x9F67.
+The CRC is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no reflection and no final XOR, taken over the 16-bit words most significant bit first. The header CRC covers H0 and H1, and a payload CRC starts again from 0xFFFF and covers the payload words alone. The CRC of the two words 0x1000, 0x0000 is 0x9F67.
 
 Register write
 ~~~~~~~~~~~~~~
@@ -192,14 +192,14 @@ A sheet starts with a line packet for line 0, accepted while no sheet is printin
 Line timing
 ~~~~~~~~~~~
 
-The first line tick (tick 0) of a sheet is the first tick after line 0's packet has been received in full. At tick ``t``, row ``r`` prints line ``t - offset_r``. A row prints blank (all drops 0) at a tick where that line number is below 0, above the ``LAST`` line, or was not received with a good CRC. Send line ``L`` after tick ``L - 1`` and complete it before tick ``L``. Line 1 may follow line 0 at once.
+The first line tick (tick 0) of a sheet is the first tick after line 0's packet has been received in full. At tick ``t``, row ``r`` prints line ``t - offset_r``. A row prints blank (all drops 0) at a tick where that line number is below 0, above the ``LAST`` line, or was not received with a good CRC. The density that the row's previous line left for it is dropped, so a blank row never fires. Send line ``L`` after tick ``L - 1`` and complete it before tick ``L``. Line 1 may follow line 0 at once.
 
 The sheet's last tick is tick ``last + max(offset)``, where ``last`` is the number of the line marked ``LAST``. A sheet of ``N`` lines therefore takes ``N + max(offset)`` ticks. The sheet ends, and configuration and map writes are accepted again, once the last tick's line has been processed (about 1,100 ``sys_clk`` cycles after that tick). Ticks outside a sheet print nothing.
 
 Registers
 ---------
 
-All registers are 16 bits. Addresses not listed ignore writes. The values used for printing are the shadow copies taken at the start of each sheet.
+All registers are 16 bits. Addresses not listed ignore writes, and bits not listed are dropped on a write. The values used for printing are the shadow copies taken at the start of each sheet, and the shadows reset to the same values as the registers.
 
 .. list-table::
    :header-rows: 1

@@ -69,7 +69,7 @@ Each row (one colour, 2,048 nozzles) is compensated on its own: no density cross
      - yes
      - yes
 
-Step 1, per nozzle (``comp_lane``). ``>>`` is a right shift (floor division).
+Step 1, per nozzle (``comp_lane``). ``>>`` is a right shift (floor division). ``r`` is 0 at a sheet's tick 0 and in a blank row (section Sheets and the alignment buffer).
 
 .. code-block:: text
 
@@ -152,7 +152,7 @@ Sheets and the alignment buffer
 
 The nozzle rows of the printhead are staggered along the paper, so row ``r`` prints line ``t - offset_r`` at tick ``t``. Row ``r`` owns ``offset_r + 2`` line slots of 64 words in the align buffer: line ``L`` of row ``r`` goes to slot ``base_r + (L mod (offset_r + 2))``, where ``base_r`` is the sum of ``offset_q + 2`` over the rows ``q < r``. The slot that line ``L`` takes last held line ``L - offset_r - 2``, printed at tick ``L - 2``, which is why a line may be written only after tick ``L - 2`` has been processed. The rows take at most 14 slots (896 words), and the fire FIFO takes words 896 to 1,023.
 
-Each slot has a valid flag and a 4-bit tag, the low bits of the line number that it holds. At a sheet's start every flag is cleared. When a line's payload starts, its four slots are marked not valid; when its CRC passes they become valid with the line's tag. At tick ``t`` a row reads as blank when ``t - offset_r`` is below 0 or above the ``LAST`` line, or when its slot is not valid or has another tag. Because the tag holds 4 bits and a row has at most 8 slots, an old line can never pass for the one wanted. Blank rows are not read from the SRAM.
+Each slot has a valid flag and a 4-bit tag, the low bits of the line number that it holds. At a sheet's start every flag is cleared. When a line's payload starts, its four slots are marked not valid; when its CRC passes they become valid with the line's tag. At tick ``t`` a row reads as blank when ``t - offset_r`` is below 0 or above the ``LAST`` line, or when its slot is not valid or has another tag. Because the tag holds 4 bits and a row has at most 8 slots, an old line can never pass for the one wanted. Blank rows are not read from the SRAM. The lanes take a blank row as zero drops with a zero residual (``row_blank``), so it fires nothing, even where the line before it left a residual, and its residual starts again from 0.
 
 A sheet starts at the header of line 0 and ends when tick ``last + max(offset)`` has been processed. At tick 0 the residual reads as 0 for every nozzle, so nothing from an earlier sheet or from power-up reaches the paper.
 
@@ -300,7 +300,7 @@ The connections between units are fixed here so that units can be written apart.
      - ``tick`` (one-cycle pulse); ``enc_error`` pulse to ``config_regs``
    * - ``align_ctrl``
      - ``line_engine``
-     - ``eng_start`` (pulse), ``eng_first`` (with it: tick 0), ``ar_valid``, ``ar_data[63:0]``, back ``ar_ready`` (256 words a line, blank rows as zeros)
+     - ``eng_start`` (pulse), ``eng_first`` (with it: tick 0), ``eng_row_blank[3:0]`` (with it: row ``r`` is blank), ``ar_valid``, ``ar_data[63:0]``, back ``ar_ready`` (256 words a line, blank rows as zeros)
    * - ``line_engine``
      - ``align_ctrl``
      - ``fw_valid``, ``fw_data[63:0]`` (256 words a line, always accepted), ``eng_done`` (pulse with the last word), ``eng_busy``; ``line_cycles[10:0]`` to ``fire_serializer``
