@@ -334,7 +334,7 @@ Ticks must be at least 1,468 ``sys_clk`` cycles apart (80 kHz). A tick that come
 Output frame
 ------------
 
-At each tick of a sheet the chip sends one frame of 686 beats on ``fire_data[23:0]``: three header beats and 683 data beats. ``tx_clk`` is low between frames and runs at ``sys_clk / 2`` during a frame. Each beat is launched on the ``sys_clk`` edge on which ``tx_clk`` rises, and is to be captured on the next rising edge of ``tx_clk``. A frame therefore has 687 rising edges of ``tx_clk``: the first launches beat 0 and the last captures beat 685. The frame starts within 40 ``sys_clk`` cycles of its tick, and ends within 1,420 cycles of it.
+At each tick of a sheet the chip sends one frame of 686 beats on ``fire_data[23:0]``: three header beats and 683 data beats. ``tx_clk`` is low between frames and runs at ``sys_clk / 2`` during a frame. Each beat is launched on the ``sys_clk`` edge on which ``tx_clk`` rises, and is to be captured on the next rising edge of ``tx_clk``. A frame therefore has 687 rising edges of ``tx_clk``: the first launches beat 0 and the last captures beat 685. The frame starts within 60 ``sys_clk`` cycles of its tick, and ends within 1,440 cycles of it.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +385,7 @@ Raise ``mbist_en`` after reset, with ``test_mode`` low and no packets. The chip 
    * - [1]
      - fail, in any SRAM
    * - [8:2]
-     - fail of ``u_align_ram0``, ``u_align_ram1``, ``u_map_ram0`` to ``u_map_ram3``, ``u_resid_ram``, in that order
+     - fail of one SRAM each: bit 2 ``u_align_ram0``, bit 3 ``u_align_ram1``, bits 4 to 7 ``u_map_ram0`` to ``u_map_ram3``, bit 8 ``u_resid_ram``
    * - [23:9]
      - 0
 

@@ -1,0 +1,706 @@
+// Alignment buffer and fire FIFO control
+
+module align_ctrl
+  import chinook_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        sheet_start,
+  input  logic        line_begin,
+  input  logic [15:0] line_num,
+  input  logic        line_last,
+  input  logic        lw_valid,
+  input  logic [1:0]  lw_row,
+  input  logic [5:0]  lw_word,
+  input  logic [63:0] lw_data,
+  output logic        lw_ready,
+  input  logic        line_end,
+  input  logic        line_crc_ok,
+  output logic        sheet_active,
+  output logic [15:0] lines_done,
+  input  logic [15:0] offsets,
+  input  logic        tick,
+  output logic        eng_start,
+  output logic        eng_first,
+  output logic [3:0]  eng_row_blank,
+  output logic        ar_valid,
+  output logic [63:0] ar_data,
+  input  logic        ar_ready,
+  input  logic        fw_valid,
+  input  logic [63:0] fw_data,
+  input  logic        eng_done,
+  input  logic        eng_busy,
+  output logic        frame_start,
+  output logic [7:0]  frame_tick,
+  output logic        frame_first,
+  output logic        frame_last,
+  output logic        frame_blank,
+  output logic        fr_valid,
+  output logic [63:0] fr_data,
+  input  logic        fr_ready,
+  input  logic        ser_busy,
+  output logic        overrun,
+  output logic        ram0_men,
+  output logic        ram0_wen,
+  output logic        ram0_ren,
+  output logic [8:0]  ram0_addr,
+  output logic [63:0] ram0_din,
+  input  logic [63:0] ram0_dout,
+  output logic        ram1_men,
+  output logic        ram1_wen,
+  output logic        ram1_ren,
+  output logic [8:0]  ram1_addr,
+  output logic [63:0] ram1_din,
+  input  logic [63:0] ram1_dout
+);
+
+  localparam int SLOTS = OFFSET_SUM_MAX + 2 * ROWS;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int LW_DEPTH = 2;
+  localparam logic [3:0] DIV_STEPS = 4'd8;
+  localparam logic [2:0] FIRE_PAGE = 3'(FIRE_BASE / 128);
+  localparam logic [2:0] QUEUE_FULL = 3'(QUEUE_DEPTH);
+
+  // time slots
+  logic [1:0] phase;
+
+  // configuration derived from the shadow offsets
+  logic [ROWS-1:0][3:0] cfg_offset;
+  logic [ROWS-1:0][3:0] cfg_modulus;
+  logic [ROWS-1:0][3:0] cfg_base;
+  logic [3:0]           cfg_max_offset;
+  logic [3:0]           max_offset;
+
+  // sheet sequence
+  logic [1:0]  settle;
+  logic        line0_done;
+  logic        line_running;
+  logic        final_tick;
+  logic        last_known;
+  logic [15:0] last_line;
+  logic [15:0] end_tick;
+  logic [15:0] tick_count;
+  logic        tick_armed;
+  logic        busy_q;
+  logic        pipeline_busy;
+  logic        start_line;
+  logic        fire_pending;
+
+  // slot table
+  logic [SLOTS-1:0]      slot_valid;
+  logic [SLOTS-1:0][3:0] slot_tag;
+
+  // read side, one entry per row
+  logic [ROWS-1:0][16:0] read_line;
+  logic [ROWS-1:0][2:0]  read_slot;
+  logic [ROWS-1:0][3:0]  row_slot;
+  logic [ROWS-1:0]       row_avail;
+  logic [ROWS-1:0]       row_in_range;
+  logic [ROWS-1:0][3:0]  row_slot_q;
+  logic [ROWS-1:0]       row_avail_q;
+  logic [ROWS-1:0]       row_in_range_q;
+  logic [ROWS-1:0][3:0]  line_slot;
+  logic [ROWS-1:0]       line_blank;
+
+  // write side slot division
+  logic [15:0]           div_value;
+  logic [3:0]            div_count;
+  logic                  div_busy;
+  logic [ROWS-1:0][2:0]  div_rem;
+  logic [ROWS-1:0][2:0]  div_rem_next;
+  logic [ROWS-1:0][3:0]  write_slot;
+  logic [3:0]            write_tag;
+  logic                  write_known;
+  logic                  div_finish;
+
+  // parser write queue
+  logic [LW_DEPTH-1:0][9:0]  lw_addr_q;
+  logic [LW_DEPTH-1:0][63:0] lw_data_q;
+  logic                      lw_wr_ptr;
+  logic                      lw_rd_ptr;
+  logic [1:0]                lw_fill;
+  logic                      lw_push;
+  logic                      lw_pop;
+  logic [9:0]                lw_head_addr;
+
+  // lane read stream
+  logic                          ar_active;
+  logic [7:0]                    ar_index;
+  logic [2:0]                    ar_used;
+  logic                          ar_issue;
+  logic                          ar_zero;
+  logic [2:0]                    ar_pipe_valid;
+  logic [2:0]                    ar_pipe_ram;
+  logic [2:0]                    ar_pipe_zero;
+  logic [QUEUE_DEPTH-1:0][63:0]  ar_queue;
+  logic [1:0]                    ar_wr_ptr;
+  logic [1:0]                    ar_rd_ptr;
+  logic [2:0]                    ar_fill;
+  logic                          ar_pop;
+  logic [8:0]                    ar_addr;
+
+  // fire FIFO write stream
+  logic [QUEUE_DEPTH-1:0][63:0]  fw_queue;
+  logic [1:0]                    fw_wr_ptr;
+  logic [1:0]                    fw_rd_ptr;
+  logic [2:0]                    fw_fill;
+  logic                          fw_pop;
+
+  // fire FIFO read stream
+  logic [7:0]                    ring_wr;
+  logic [7:0]                    ring_rd;
+  logic [2:0]                    fr_used;
+  logic                          fr_issue;
+  logic [2:0]                    fr_pipe_valid;
+  logic [2:0]                    fr_pipe_ram;
+  logic [QUEUE_DEPTH-1:0][63:0]  fr_queue;
+  logic [1:0]                    fr_wr_ptr;
+  logic [1:0]                    fr_rd_ptr;
+  logic [2:0]                    fr_fill;
+  logic                          fr_pop;
+
+  // SRAM pin requests for the next cycle
+  logic        ram0_men_next;
+  logic        ram0_wen_next;
+  logic        ram0_ren_next;
+  logic [8:0]  ram0_addr_next;
+  logic [63:0] ram0_din_next;
+  logic        ram1_men_next;
+  logic        ram1_wen_next;
+  logic        ram1_ren_next;
+  logic [8:0]  ram1_addr_next;
+  logic [63:0] ram1_din_next;
+
+  // advance the slot phase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 2'd0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  // derive slot bases from the offsets
+  always_comb begin
+    max_offset = 4'd0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (offsets[4*r +: 4] > max_offset) begin
+        max_offset = offsets[4*r +: 4];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_offset <= '0;
+      cfg_modulus <= '0;
+      cfg_base <= '0;
+      cfg_max_offset <= 4'd0;
+    end else begin
+      for (int r = 0; r < ROWS; r++) begin
+        cfg_offset[r] <= offsets[4*r +: 4];
+        cfg_modulus[r] <= offsets[4*r +: 4] + 4'd2;
+      end
+      cfg_base[0] <= 4'd0;
+      cfg_base[1] <= offsets[3:0] + 4'd2;
+      cfg_base[2] <= offsets[3:0] + offsets[7:4] + 4'd4;
+      cfg_base[3] <= offsets[3:0] + offsets[7:4] + offsets[11:8] + 4'd6;
+      cfg_max_offset <= max_offset;
+    end
+  end
+
+  // Accept a tick only when the whole line pipeline is empty. The busy
+  // terms are registered to keep the ring compare off the counter paths,
+  // and eng_start covers the one cycle in which the register still lags.
+  assign fire_pending = (fw_fill != 3'd0) | (ring_wr != ring_rd) | (fr_used != 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= line_running | eng_busy | ser_busy | fire_pending;
+    end
+  end
+
+  assign pipeline_busy = busy_q | eng_start;
+  assign tick_armed = sheet_active & line0_done;
+  assign start_line = tick & tick_armed & ~pipeline_busy;
+  assign end_tick = last_line + {12'd0, cfg_max_offset};
+
+  // The shadow offsets load on the edge after shadow_load and the bases are
+  // registered once more, so everything derived from them waits three cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'd0;
+    end else if (sheet_start) begin
+      settle <= 2'd3;
+    end else if (settle != 2'd0) begin
+      settle <= settle - 2'd1;
+    end
+  end
+
+  // run the sheet sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sheet_active <= 1'b0;
+      line0_done <= 1'b0;
+      line_running <= 1'b0;
+      final_tick <= 1'b0;
+      last_known <= 1'b0;
+      last_line <= 16'd0;
+      tick_count <= 16'd0;
+      lines_done <= 16'd0;
+      overrun <= 1'b0;
+    end else begin
+      overrun <= tick & tick_armed & pipeline_busy;
+      if (sheet_start) begin
+        sheet_active <= 1'b1;
+        line0_done <= 1'b0;
+        last_known <= 1'b0;
+        tick_count <= 16'd0;
+        lines_done <= 16'd0;
+      end else begin
+        if (line_end & sheet_active) begin
+          line0_done <= 1'b1;
+        end
+        if (start_line) begin
+          tick_count <= tick_count + 16'd1;
+        end
+        if (eng_done & line_running) begin
+          lines_done <= lines_done + 16'd1;
+        end
+        if (eng_done & line_running & final_tick) begin
+          sheet_active <= 1'b0;
+        end
+      end
+      if (line_begin & line_last) begin
+        last_known <= 1'b1;
+        last_line <= line_num;
+      end
+      if (start_line) begin
+        line_running <= 1'b1;
+        final_tick <= last_known & (tick_count >= end_tick);
+      end else if (eng_done) begin
+        line_running <= 1'b0;
+      end
+    end
+  end
+
+  // announce the line to the engine and the serializer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eng_start <= 1'b0;
+      eng_first <= 1'b0;
+      frame_tick <= 8'd0;
+      frame_first <= 1'b0;
+      frame_last <= 1'b0;
+      frame_blank <= 1'b0;
+    end else begin
+      eng_start <= start_line;
+      if (start_line) begin
+        eng_first <= tick_count == 16'd0;
+        frame_tick <= tick_count[7:0];
+        frame_first <= tick_count == 16'd0;
+        frame_last <= last_known & (tick_count >= end_tick);
+        frame_blank <= |(row_in_range_q & ~row_avail_q);
+      end
+    end
+  end
+
+  assign frame_start = eng_start;
+  assign eng_row_blank = line_blank;
+
+  // look up each row's slot for the coming tick
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      logic [16:0] wanted;
+      wanted = read_line[r];
+      row_slot[r] = cfg_base[r] + {1'b0, read_slot[r]};
+      row_avail[r] = slot_valid[row_slot[r]] & (slot_tag[row_slot[r]] == wanted[3:0]);
+      row_in_range[r] = ~wanted[16] & ~(last_known & (wanted[15:0] > last_line));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_slot_q <= '0;
+      row_avail_q <= '0;
+      row_in_range_q <= '0;
+    end else begin
+      row_slot_q <= row_slot;
+      row_avail_q <= row_avail;
+      row_in_range_q <= row_in_range;
+    end
+  end
+
+  // step each row's line and slot once per started tick
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_line <= '0;
+      read_slot <= '0;
+      line_slot <= '0;
+      line_blank <= '0;
+    end else if (settle == 2'd1) begin
+      for (int r = 0; r < ROWS; r++) begin
+        read_line[r] <= 17'd0 - {13'd0, cfg_offset[r]};
+        read_slot[r] <= (cfg_offset[r] == 4'd0) ? 3'd0 : 3'd2;
+      end
+    end else if (start_line) begin
+      for (int r = 0; r < ROWS; r++) begin
+        read_line[r] <= read_line[r] + 17'd1;
+        if ({1'b0, read_slot[r]} + 4'd1 == cfg_modulus[r]) begin
+          read_slot[r] <= 3'd0;
+        end else begin
+          read_slot[r] <= read_slot[r] + 3'd1;
+        end
+        line_slot[r] <= row_slot_q[r];
+        line_blank[r] <= ~(row_in_range_q[r] & row_avail_q[r]);
+      end
+    end
+  end
+
+  // reduce the line number modulo each row's slot count, two bits a step
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      logic [4:0] partial;
+      logic [4:0] once;
+      logic [4:0] twice;
+      logic [4:0] thrice;
+      partial = {div_rem[r], div_value[15:14]};
+      once = {1'b0, cfg_modulus[r]};
+      twice = {cfg_modulus[r], 1'b0};
+      thrice = once + twice;
+      if (partial >= thrice) begin
+        partial = partial - thrice;
+      end else if (partial >= twice) begin
+        partial = partial - twice;
+      end else if (partial >= once) begin
+        partial = partial - once;
+      end
+      div_rem_next[r] = partial[2:0];
+    end
+  end
+
+  assign div_finish = div_busy & (settle == 2'd0) & (div_count == 4'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_value <= 16'd0;
+      div_count <= 4'd0;
+      div_busy <= 1'b0;
+      div_rem <= '0;
+      write_slot <= '0;
+      write_tag <= 4'd0;
+      write_known <= 1'b0;
+    end else if (line_begin) begin
+      div_value <= line_num;
+      div_count <= DIV_STEPS;
+      div_busy <= 1'b1;
+      div_rem <= '0;
+      write_tag <= line_num[3:0];
+      write_known <= 1'b0;
+    end else if (div_busy & (settle == 2'd0)) begin
+      div_value <= {div_value[13:0], 2'b00};
+      div_count <= div_count - 4'd1;
+      div_rem <= div_rem_next;
+      if (div_finish) begin
+        div_busy <= 1'b0;
+        write_known <= 1'b1;
+        for (int r = 0; r < ROWS; r++) begin
+          write_slot[r] <= cfg_base[r] + {1'b0, div_rem_next[r]};
+        end
+      end
+    end
+  end
+
+  // Invalidate the line's slots once the division has named them, and
+  // validate them with the line's tag when its payload CRC passes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      slot_tag <= '0;
+    end else if (sheet_start) begin
+      slot_valid <= '0;
+    end else begin
+      if (div_finish) begin
+        for (int r = 0; r < ROWS; r++) begin
+          slot_valid[cfg_base[r] + {1'b0, div_rem_next[r]}] <= 1'b0;
+        end
+      end
+      if (line_end & line_crc_ok & write_known & sheet_active) begin
+        for (int r = 0; r < ROWS; r++) begin
+          slot_valid[write_slot[r]] <= 1'b1;
+          slot_tag[write_slot[r]] <= write_tag;
+        end
+      end
+    end
+  end
+
+  // queue parser words with their buffer address
+  assign lw_ready = (lw_fill != 2'(LW_DEPTH)) & write_known;
+  assign lw_push = lw_valid & lw_ready;
+  assign lw_head_addr = lw_addr_q[lw_rd_ptr];
+  assign lw_pop = (lw_fill != 2'd0) & (((phase == 2'd2) & ~lw_head_addr[0]) | ((phase == 2'd0) & lw_head_addr[0]));
+
+  always_ff @(posedge clk) begin
+    if (lw_push) begin
+      lw_addr_q[lw_wr_ptr] <= {write_slot[lw_row], lw_word};
+      lw_data_q[lw_wr_ptr] <= lw_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lw_wr_ptr <= 1'b0;
+      lw_rd_ptr <= 1'b0;
+      lw_fill <= 2'd0;
+    end else begin
+      if (lw_push) begin
+        lw_wr_ptr <= ~lw_wr_ptr;
+      end
+      if (lw_pop) begin
+        lw_rd_ptr <= ~lw_rd_ptr;
+      end
+      lw_fill <= lw_fill + {1'b0, lw_push} - {1'b0, lw_pop};
+    end
+  end
+
+  // walk the line's 256 lane words, rows in order
+  assign ar_zero = line_blank[ar_index[7:6]];
+  assign ar_addr = {line_slot[ar_index[7:6]], ar_index[5:1]};
+  assign ar_issue = ar_active & (ar_used != QUEUE_FULL) & (((phase == 2'd3) & ~ar_index[0]) | ((phase == 2'd1) & ar_index[0]));
+  assign ar_pop = ar_valid & ar_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ar_active <= 1'b0;
+      ar_index <= 8'd0;
+      ar_used <= 3'd0;
+    end else begin
+      if (eng_start) begin
+        ar_active <= 1'b1;
+        ar_index <= 8'd0;
+      end else if (ar_issue) begin
+        ar_index <= ar_index + 8'd1;
+        if (ar_index == 8'(LINE_WORDS - 1)) begin
+          ar_active <= 1'b0;
+        end
+      end
+      ar_used <= ar_used + {2'd0, ar_issue} - {2'd0, ar_pop};
+    end
+  end
+
+  // track reads until the wrapper's registered data appears
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ar_pipe_valid <= 3'd0;
+      ar_pipe_ram <= 3'd0;
+      ar_pipe_zero <= 3'd0;
+      fr_pipe_valid <= 3'd0;
+      fr_pipe_ram <= 3'd0;
+    end else begin
+      ar_pipe_valid <= {ar_pipe_valid[1:0], ar_issue};
+      ar_pipe_ram <= {ar_pipe_ram[1:0], ar_index[0]};
+      ar_pipe_zero <= {ar_pipe_zero[1:0], ar_zero};
+      fr_pipe_valid <= {fr_pipe_valid[1:0], fr_issue};
+      fr_pipe_ram <= {fr_pipe_ram[1:0], ring_rd[0]};
+    end
+  end
+
+  // collect lane words, blank rows as zeros
+  always_ff @(posedge clk) begin
+    if (ar_pipe_valid[2]) begin
+      if (ar_pipe_zero[2]) begin
+        ar_queue[ar_wr_ptr] <= 64'd0;
+      end else if (ar_pipe_ram[2]) begin
+        ar_queue[ar_wr_ptr] <= ram1_dout;
+      end else begin
+        ar_queue[ar_wr_ptr] <= ram0_dout;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ar_wr_ptr <= 2'd0;
+      ar_rd_ptr <= 2'd0;
+      ar_fill <= 3'd0;
+    end else begin
+      if (ar_pipe_valid[2]) begin
+        ar_wr_ptr <= ar_wr_ptr + 2'd1;
+      end
+      if (ar_pop) begin
+        ar_rd_ptr <= ar_rd_ptr + 2'd1;
+      end
+      ar_fill <= ar_fill + {2'd0, ar_pipe_valid[2]} - {2'd0, ar_pop};
+    end
+  end
+
+  assign ar_valid = ar_fill != 3'd0;
+  assign ar_data = ar_queue[ar_rd_ptr];
+
+  // The engine cannot be held off, so every fire word is taken at once
+  // and waits here for its time slot.
+  assign fw_pop = (fw_fill != 3'd0) & (((phase == 2'd0) & ~ring_wr[0]) | ((phase == 2'd2) & ring_wr[0]));
+
+  always_ff @(posedge clk) begin
+    if (fw_valid) begin
+      fw_queue[fw_wr_ptr] <= fw_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fw_wr_ptr <= 2'd0;
+      fw_rd_ptr <= 2'd0;
+      fw_fill <= 3'd0;
+      ring_wr <= 8'd0;
+    end else begin
+      if (fw_valid) begin
+        fw_wr_ptr <= fw_wr_ptr + 2'd1;
+      end
+      if (fw_pop) begin
+        fw_rd_ptr <= fw_rd_ptr + 2'd1;
+        ring_wr <= ring_wr + 8'd1;
+      end
+      fw_fill <= fw_fill + {2'd0, fw_valid} - {2'd0, fw_pop};
+    end
+  end
+
+  // read the ring ahead of the serializer
+  assign fr_issue = (ring_wr != ring_rd) & (fr_used != QUEUE_FULL) & (((phase == 2'd1) & ~ring_rd[0]) | ((phase == 2'd3) & ring_rd[0]));
+  assign fr_pop = fr_valid & fr_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_rd <= 8'd0;
+      fr_used <= 3'd0;
+    end else begin
+      if (fr_issue) begin
+        ring_rd <= ring_rd + 8'd1;
+      end
+      fr_used <= fr_used + {2'd0, fr_issue} - {2'd0, fr_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fr_pipe_valid[2]) begin
+      if (fr_pipe_ram[2]) begin
+        fr_queue[fr_wr_ptr] <= ram1_dout;
+      end else begin
+        fr_queue[fr_wr_ptr] <= ram0_dout;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fr_wr_ptr <= 2'd0;
+      fr_rd_ptr <= 2'd0;
+      fr_fill <= 3'd0;
+    end else begin
+      if (fr_pipe_valid[2]) begin
+        fr_wr_ptr <= fr_wr_ptr + 2'd1;
+      end
+      if (fr_pop) begin
+        fr_rd_ptr <= fr_rd_ptr + 2'd1;
+      end
+      fr_fill <= fr_fill + {2'd0, fr_pipe_valid[2]} - {2'd0, fr_pop};
+    end
+  end
+
+  assign fr_valid = fr_fill != 3'd0;
+  assign fr_data = fr_queue[fr_rd_ptr];
+
+  // Pick next cycle's access for each SRAM. The issue terms already carry
+  // the phase, so at most one stream claims a macro in any cycle.
+  always_comb begin
+    ram0_men_next = 1'b0;
+    ram0_wen_next = 1'b0;
+    ram0_ren_next = 1'b0;
+    ram0_addr_next = ram0_addr;
+    ram0_din_next = ram0_din;
+    ram1_men_next = 1'b0;
+    ram1_wen_next = 1'b0;
+    ram1_ren_next = 1'b0;
+    ram1_addr_next = ram1_addr;
+    ram1_din_next = ram1_din;
+
+    if (ar_issue & ~ar_zero & ~ar_index[0]) begin
+      ram0_men_next = 1'b1;
+      ram0_ren_next = 1'b1;
+      ram0_addr_next = ar_addr;
+    end
+    if (ar_issue & ~ar_zero & ar_index[0]) begin
+      ram1_men_next = 1'b1;
+      ram1_ren_next = 1'b1;
+      ram1_addr_next = ar_addr;
+    end
+
+    if (fw_pop & ~ring_wr[0]) begin
+      ram0_men_next = 1'b1;
+      ram0_wen_next = 1'b1;
+      ram0_addr_next = {FIRE_PAGE, ring_wr[6:1]};
+      ram0_din_next = fw_queue[fw_rd_ptr];
+    end
+    if (fw_pop & ring_wr[0]) begin
+      ram1_men_next = 1'b1;
+      ram1_wen_next = 1'b1;
+      ram1_addr_next = {FIRE_PAGE, ring_wr[6:1]};
+      ram1_din_next = fw_queue[fw_rd_ptr];
+    end
+
+    if (fr_issue & ~ring_rd[0]) begin
+      ram0_men_next = 1'b1;
+      ram0_ren_next = 1'b1;
+      ram0_addr_next = {FIRE_PAGE, ring_rd[6:1]};
+    end
+    if (fr_issue & ring_rd[0]) begin
+      ram1_men_next = 1'b1;
+      ram1_ren_next = 1'b1;
+      ram1_addr_next = {FIRE_PAGE, ring_rd[6:1]};
+    end
+
+    if (lw_pop & ~lw_head_addr[0]) begin
+      ram0_men_next = 1'b1;
+      ram0_wen_next = 1'b1;
+      ram0_addr_next = lw_head_addr[9:1];
+      ram0_din_next = lw_data_q[lw_rd_ptr];
+    end
+    if (lw_pop & lw_head_addr[0]) begin
+      ram1_men_next = 1'b1;
+      ram1_wen_next = 1'b1;
+      ram1_addr_next = lw_head_addr[9:1];
+      ram1_din_next = lw_data_q[lw_rd_ptr];
+    end
+  end
+
+  // drive the SRAM pins from flops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram0_men <= 1'b0;
+      ram0_wen <= 1'b0;
+      ram0_ren <= 1'b0;
+      ram0_addr <= 9'd0;
+      ram1_men <= 1'b0;
+      ram1_wen <= 1'b0;
+      ram1_ren <= 1'b0;
+      ram1_addr <= 9'd0;
+    end else begin
+      ram0_men <= ram0_men_next;
+      ram0_wen <= ram0_wen_next;
+      ram0_ren <= ram0_ren_next;
+      ram0_addr <= ram0_addr_next;
+      ram1_men <= ram1_men_next;
+      ram1_wen <= ram1_wen_next;
+      ram1_ren <= ram1_ren_next;
+      ram1_addr <= ram1_addr_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ram0_din <= ram0_din_next;
+    ram1_din <= ram1_din_next;
+  end
+
+endmodule

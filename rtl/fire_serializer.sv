@@ -1,0 +1,331 @@
+// Fire frame serializer and phase strobes
+
+module fire_serializer
+  import chinook_pkg::*;
+(
+  input  logic        clk,
+  input  logic        clk_out,
+  input  logic        rst_n,
+  input  logic        frame_start,
+  input  logic [7:0]  frame_tick,
+  input  logic        frame_first,
+  input  logic        frame_last,
+  input  logic        frame_blank,
+  input  logic        fr_valid,
+  input  logic [63:0] fr_data,
+  output logic        fr_ready,
+  output logic        ser_busy,
+  input  logic        tick,
+  input  logic        fault_n,
+  input  logic [63:0] stagger,
+  input  logic [12:0] status,
+  input  logic [10:0] line_cycles,
+  input  logic        mbist_mode,
+  input  logic [8:0]  mbist_status,
+  output logic        tx_run,
+  input  logic        tx_rise,
+  output logic [23:0] fire_data,
+  output logic [7:0]  phase_strobe,
+  output logic        fault_seen,
+  output logic        en_fire_req
+);
+
+  localparam logic [9:0] LAST_HEADER_BEAT = 10'(HEADER_BEATS - 1);
+  localparam logic [9:0] LAST_BEAT = 10'(FRAME_BEATS - 1);
+  localparam logic [8:0] LAST_WORD = 9'(LINE_WORDS - 1);
+  localparam logic [6:0] BEAT_BITS = 7'd24;
+  localparam logic [6:0] PITCH_LAST = 7'(STROBE_PITCH - 1);
+  localparam logic [6:0] WIDTH_LAST = 7'(STROBE_WIDTH - 1);
+  localparam logic [3:0] PHASE_LAST = 4'(PHASES - 1);
+
+  // frame state
+  logic        frame_pending;
+  logic        in_frame;
+  logic [7:0]  header_tick;
+  logic        header_first;
+  logic        header_last;
+  logic        header_blank;
+  logic [9:0]  beat_next;
+  logic [23:0] beat_data;
+  logic        beat_ready;
+  logic        tx_high;
+  logic        frame_accept;
+
+  // line bits waiting to be sent
+  logic [87:0] bits;
+  logic [6:0]  bit_count;
+  logic [8:0]  words_taken;
+  logic        words_left;
+  logic        data_ok;
+  logic [87:0] bits_shifted;
+  logic [6:0]  count_shifted;
+  logic [87:0] bits_next;
+  logic [6:0]  count_next;
+  logic        take;
+
+  // beat sequencing
+  logic        prepare_slot;
+  logic        sending_header;
+  logic        sending_data;
+  logic        prepare;
+  logic        consume;
+  logic        stall;
+  logic        frame_begin;
+  logic        frame_finish;
+  logic [23:0] header_beat;
+
+  // strobe train
+  logic        strobe_pending;
+  logic        train_active;
+  logic [3:0]  train_phase;
+  logic [6:0]  train_count;
+  logic        train_start;
+  logic [7:0]  strobe_next;
+
+  // output stage
+  logic        fault_ok;
+  logic        fault_ok_d;
+  logic        fault_sticky;
+  logic        out_high;
+  logic        header_fault;
+
+  // pick the header beat
+  assign header_fault = fault_sticky | ~fault_ok;
+
+  always_comb begin
+    case (beat_next[1:0])
+      2'd0: header_beat = {header_tick, header_fault, header_blank, header_last, header_first, stagger[3:0], stagger[7:4], stagger[11:8]};
+      2'd1: header_beat = {stagger[15:12], stagger[19:16], stagger[23:20], stagger[27:24], stagger[31:28], stagger[35:32]};
+      default: header_beat = {stagger[39:36], stagger[43:40], stagger[47:44], stagger[51:48], stagger[55:52], stagger[59:56]};
+    endcase
+  end
+
+  // decide what this cycle does to the frame
+  assign data_ok = (bit_count >= BEAT_BITS) | ~words_left;
+  assign prepare_slot = in_frame & (tx_high | ~tx_run);
+  assign prepare = prepare_slot & (sending_header | (sending_data & data_ok));
+  assign consume = prepare & sending_data;
+  assign stall = in_frame & tx_run & tx_high & sending_data & ~data_ok;
+  assign frame_finish = in_frame & tx_rise & ~beat_ready & ~sending_header & ~sending_data;
+
+  // Take a fire word whenever the store holds at most one beat. A beat can
+  // leave in the same cycle only when exactly 24 bits are held, so the word
+  // then goes to the bottom and the room test can ignore the beat.
+  always_comb begin
+    if (consume) begin
+      bits_shifted = {24'd0, bits[87:24]};
+      count_shifted = (bit_count >= BEAT_BITS) ? bit_count - BEAT_BITS : 7'd0;
+    end else begin
+      bits_shifted = bits;
+      count_shifted = bit_count;
+    end
+  end
+
+  assign fr_ready = (frame_pending | in_frame) & words_left & (bit_count <= BEAT_BITS);
+  assign take = fr_valid & fr_ready;
+  assign frame_begin = frame_pending & take;
+  assign frame_accept = frame_start & ~frame_pending & ~in_frame;
+
+  always_comb begin
+    bits_next = bits_shifted;
+    count_next = count_shifted;
+    if (take) begin
+      case (consume ? 2'd0 : bit_count[4:3])
+        2'd0: bits_next = bits_shifted | {24'd0, fr_data};
+        2'd1: bits_next = bits_shifted | {16'd0, fr_data, 8'd0};
+        2'd2: bits_next = bits_shifted | {8'd0, fr_data, 16'd0};
+        default: bits_next = bits_shifted | {fr_data, 24'd0};
+      endcase
+      count_next = count_shifted + 7'd64;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_accept) begin
+      bits <= 88'd0;
+    end else begin
+      bits <= bits_next;
+    end
+  end
+
+  // latch the frame's header fields
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_tick <= 8'd0;
+      header_first <= 1'b0;
+      header_last <= 1'b0;
+      header_blank <= 1'b0;
+    end else if (frame_accept) begin
+      header_tick <= frame_tick;
+      header_first <= frame_first;
+      header_last <= frame_last;
+      header_blank <= frame_blank;
+    end
+  end
+
+  // sequence the frame's beats
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_pending <= 1'b0;
+      in_frame <= 1'b0;
+      beat_next <= 10'd0;
+      beat_data <= 24'd0;
+      beat_ready <= 1'b0;
+      sending_header <= 1'b0;
+      sending_data <= 1'b0;
+      bit_count <= 7'd0;
+      words_taken <= 9'd0;
+      words_left <= 1'b0;
+      tx_run <= 1'b0;
+      tx_high <= 1'b0;
+    end else begin
+      tx_high <= tx_rise;
+      bit_count <= count_next;
+      if (take) begin
+        words_taken <= words_taken + 9'd1;
+        if (words_taken == LAST_WORD) begin
+          words_left <= 1'b0;
+        end
+      end
+
+      if (frame_accept) begin
+        frame_pending <= 1'b1;
+        beat_next <= 10'd0;
+        sending_header <= 1'b1;
+        sending_data <= 1'b0;
+        words_taken <= 9'd0;
+        words_left <= 1'b1;
+        bit_count <= 7'd0;
+      end
+
+      if (frame_begin) begin
+        frame_pending <= 1'b0;
+        in_frame <= 1'b1;
+        beat_data <= header_beat;
+        beat_ready <= 1'b1;
+        beat_next <= 10'd1;
+        tx_run <= 1'b1;
+      end else begin
+        if (tx_rise & beat_ready) begin
+          beat_ready <= 1'b0;
+        end
+        if (prepare) begin
+          beat_data <= sending_header ? header_beat : bits[23:0];
+          beat_ready <= 1'b1;
+          beat_next <= beat_next + 10'd1;
+          tx_run <= 1'b1;
+          if (beat_next == LAST_HEADER_BEAT) begin
+            sending_header <= 1'b0;
+            sending_data <= 1'b1;
+          end
+          if (beat_next == LAST_BEAT) begin
+            sending_data <= 1'b0;
+          end
+        end
+        // Pause tx_clk low when the FIFO runs dry inside a frame, so no
+        // beat is ever sent with missing data.
+        if (stall) begin
+          tx_run <= 1'b0;
+        end
+        if (frame_finish) begin
+          in_frame <= 1'b0;
+          tx_run <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign ser_busy = frame_pending | in_frame;
+
+  // run the strobe train at the first tick after a frame
+  assign train_start = tick & strobe_pending & fault_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_pending <= 1'b0;
+      train_active <= 1'b0;
+      train_phase <= 4'd0;
+      train_count <= 7'd0;
+    end else begin
+      if (frame_finish) begin
+        strobe_pending <= 1'b1;
+      end else if (train_start) begin
+        strobe_pending <= 1'b0;
+      end
+
+      if (~fault_ok) begin
+        train_active <= 1'b0;
+      end else if (train_start) begin
+        train_active <= 1'b1;
+        train_phase <= 4'd0;
+        train_count <= 7'd0;
+      end else if (train_active) begin
+        if ((train_phase == PHASE_LAST) & (train_count == WIDTH_LAST)) begin
+          train_active <= 1'b0;
+        end
+        if (train_count == PITCH_LAST) begin
+          train_count <= 7'd0;
+          train_phase <= train_phase + 4'd1;
+        end else begin
+          train_count <= train_count + 7'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    strobe_next = 8'd0;
+    if (train_active & (train_count <= WIDTH_LAST)) begin
+      strobe_next[train_phase[2:0]] = 1'b1;
+    end
+  end
+
+  assign en_fire_req = status[12] | frame_pending | in_frame | strobe_pending | train_active;
+
+  // synchronize the fault pin on the ungated clock
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_fault_sync (
+    .clk   (clk_out),
+    .rst_n (rst_n),
+    .d     (fault_n),
+    .q     (fault_ok)
+  );
+
+  // keep the fault for the next header and report its onset
+  always_ff @(posedge clk_out or negedge rst_n) begin
+    if (!rst_n) begin
+      fault_ok_d <= 1'b1;
+      fault_sticky <= 1'b0;
+      fault_seen <= 1'b0;
+    end else begin
+      fault_ok_d <= fault_ok;
+      fault_seen <= fault_ok_d & ~fault_ok;
+      if (~fault_ok) begin
+        fault_sticky <= 1'b1;
+      end else if (frame_begin) begin
+        fault_sticky <= 1'b0;
+      end
+    end
+  end
+
+  // load beats on the edges that raise tx_clk
+  always_ff @(posedge clk_out or negedge rst_n) begin
+    if (!rst_n) begin
+      out_high <= 1'b0;
+      fire_data <= 24'd0;
+      phase_strobe <= 8'd0;
+    end else begin
+      out_high <= tx_rise;
+      if (mbist_mode) begin
+        fire_data <= {15'd0, mbist_status};
+      end else if (tx_rise & beat_ready) begin
+        fire_data <= beat_data;
+      end else if (~in_frame & ~out_high) begin
+        fire_data <= {line_cycles, status};
+      end
+      phase_strobe <= fault_ok ? strobe_next : 8'd0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,390 @@
+// Line engine unit bench
+
+`timescale 1ns/1ps
+
+module line_engine_tb;
+
+  import chinook_pkg::*;
+
+  localparam int CASES = 12;
+  localparam int CONFIG_WORDS = 21;
+  localparam int LINES = 2;
+  localparam int BUDGET = (NOZZLES + 80 * LANES) / LANES;
+
+  // clock and reset
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #4.255 clk = ~clk;
+
+  // engine ports
+  logic         start = 1'b0;
+  logic         first = 1'b0;
+  logic [3:0]   row_blank = '0;
+  logic [1:0]   mode = '0;
+  logic [7:0]   gain = '0;
+  logic [159:0] slot_limit = '0;
+  logic         ar_valid = 1'b0;
+  logic [63:0]  ar_data = '0;
+  logic         ar_ready;
+  logic         fw_valid;
+  logic [63:0]  fw_data;
+  logic         done;
+  logic         busy;
+  logic [10:0]  line_cycles;
+  logic [3:0]   map_men;
+  logic [3:0]   map_wen;
+  logic [3:0]   map_ren;
+  logic [35:0]  map_addr;
+  logic [255:0] map_din;
+  logic [255:0] map_dout;
+  logic         map_write_mode = 1'b1;
+  logic         mw_valid = 1'b0;
+  logic [10:0]  mw_index = '0;
+  logic [63:0]  mw_data = '0;
+  logic         resid_men;
+  logic         resid_wen;
+  logic         resid_ren;
+  logic [8:0]   resid_addr;
+  logic [63:0]  resid_din;
+  logic [63:0]  resid_dout;
+
+  // residual preload through the BIST port
+  logic         bist_en = 1'b0;
+  logic         bist_men = 1'b0;
+  logic         bist_wen = 1'b0;
+  logic [8:0]   bist_addr = '0;
+  logic [63:0]  bist_din = '0;
+
+  line_engine dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (start),
+    .first          (first),
+    .row_blank      (row_blank),
+    .mode           (mode),
+    .gain           (gain),
+    .slot_limit     (slot_limit),
+    .ar_valid       (ar_valid),
+    .ar_data        (ar_data),
+    .ar_ready       (ar_ready),
+    .fw_valid       (fw_valid),
+    .fw_data        (fw_data),
+    .done           (done),
+    .busy           (busy),
+    .line_cycles    (line_cycles),
+    .map_men        (map_men),
+    .map_wen        (map_wen),
+    .map_ren        (map_ren),
+    .map_addr       (map_addr),
+    .map_din        (map_din),
+    .map_dout       (map_dout),
+    .map_write_mode (map_write_mode),
+    .mw_valid       (mw_valid),
+    .mw_index       (mw_index),
+    .mw_data        (mw_data),
+    .resid_men      (resid_men),
+    .resid_wen      (resid_wen),
+    .resid_ren      (resid_ren),
+    .resid_addr     (resid_addr),
+    .resid_din      (resid_din),
+    .resid_dout     (resid_dout)
+  );
+
+  for (genvar b = 0; b < 4; b++) begin : g_map_ram
+    sram_512x64 u_ram (
+      .clk       (clk),
+      .men       (map_men[b]),
+      .wen       (map_wen[b]),
+      .ren       (map_ren[b]),
+      .addr      (map_addr[9*b +: 9]),
+      .din       (map_din[64*b +: 64]),
+      .dout      (map_dout[64*b +: 64]),
+      .bist_en   (1'b0),
+      .bist_men  (1'b0),
+      .bist_wen  (1'b0),
+      .bist_ren  (1'b0),
+      .bist_addr (9'd0),
+      .bist_din  (64'd0)
+    );
+  end
+
+  sram_512x64 u_resid_ram (
+    .clk       (clk),
+    .men       (resid_men),
+    .wen       (resid_wen),
+    .ren       (resid_ren),
+    .addr      (resid_addr),
+    .din       (resid_din),
+    .dout      (resid_dout),
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (1'b0),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din)
+  );
+
+  // vectors
+  logic [31:0] config_mem [CASES * CONFIG_WORDS];
+  logic [63:0] map_mem [CASES * 2048];
+  logic [63:0] resid0_mem [CASES * 512];
+  logic [63:0] align_mem [CASES * LINES * 256];
+  logic [63:0] fire_mem [CASES * LINES * 256];
+  logic [63:0] resid_mem [CASES * LINES * 512];
+
+  int errors = 0;
+  int cycle = 0;
+  int line_index = 0;
+  int fire_count = 0;
+  int resid_count = 0;
+  int rate = 0;
+  bit feeding = 1'b0;
+  int feed_word = 0;
+  int feed_wait = 0;
+  bit took = 1'b0;
+  bit checking = 1'b1;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic fail(input string what);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR at cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  // Align stream: words at least two cycles apart and at most four, as
+  // the slot arbiter gives them while ar_ready stays high.
+  always @(negedge clk) begin
+    if (took) begin
+      feed_word++;
+      ar_valid = 1'b0;
+      case (rate)
+        1: feed_wait = 3;
+        2: feed_wait = 1;
+        default: feed_wait = 1 + ($urandom % 3);
+      endcase
+    end
+    if (feeding && !ar_valid && feed_word < 256) begin
+      if (feed_wait > 1) begin
+        feed_wait--;
+      end else begin
+        ar_valid = 1'b1;
+        ar_data = align_mem[line_index * 256 + feed_word];
+      end
+    end
+    took = ar_valid && ar_ready;
+  end
+
+  // fire words and residual writes against the model
+  always @(negedge clk) begin
+    if (rst_n && checking) begin
+      if (fw_valid) begin
+        if (fire_count >= 256) begin
+          fail("fire word beyond 256");
+        end else if (fw_data !== fire_mem[line_index * 256 + fire_count]) begin
+          fail($sformatf("fire word %0d is %h, model %h", fire_count, fw_data, fire_mem[line_index * 256 + fire_count]));
+        end
+        if (done !== (fire_count == 255)) begin
+          fail($sformatf("done is %b with fire word %0d", done, fire_count));
+        end
+        fire_count++;
+      end else if (done) begin
+        fail("done without a fire word");
+      end
+      if (resid_men && resid_wen) begin
+        if (resid_ren) begin
+          fail("residual read and write together");
+        end
+        if (resid_count >= 512) begin
+          fail("residual write beyond 512");
+        end else if (resid_addr !== 9'(resid_count)) begin
+          fail($sformatf("residual write to %0d, expected word %0d", resid_addr, resid_count));
+        end else if (resid_din !== resid_mem[line_index * 512 + resid_count]) begin
+          fail($sformatf("residual word %0d is %h, model %h", resid_count, resid_din, resid_mem[line_index * 512 + resid_count]));
+        end
+        resid_count++;
+      end
+      if (!map_write_mode && |map_wen) begin
+        fail("map write while printing");
+      end
+    end
+  end
+
+  // line_cycles changes only in the cycle after done
+  logic [10:0] held_cycles = '0;
+  bit          was_done = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst_n && !was_done && line_cycles !== held_cycles) begin
+      fail($sformatf("line_cycles changed from %0d to %0d between lines", held_cycles, line_cycles));
+    end
+    held_cycles = line_cycles;
+    was_done = done;
+    if (rst_n && ar_ready && feed_word >= 256 && feeding) begin
+      fail("ar_ready after the last align word");
+    end
+  end
+
+  // start a line and cut it short with a reset
+  task automatic abort_line();
+    int cut;
+    cut = 200 + ($urandom % 600);
+    rate = 0;
+    line_index = 0;
+    feed_word = 0;
+    feed_wait = 2;
+    checking = 1'b0;
+    @(negedge clk);
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
+    feeding = 1'b1;
+    repeat (cut) @(negedge clk);
+    rst_n = 1'b0;
+    feeding = 1'b0;
+    ar_valid = 1'b0;
+    took = 1'b0;
+    repeat (3) @(negedge clk);
+    if (busy || fw_valid || resid_men || |map_men || ar_ready || line_cycles != 0) begin
+      fail("outputs not cleared by reset");
+    end
+    rst_n = 1'b1;
+    checking = 1'b1;
+    held_cycles = '0;
+    $display("line cut by reset after %0d cycles", cut);
+    repeat (3) @(negedge clk);
+  endtask
+
+  task automatic load_case(input int c);
+    // write the map through the engine's pass-through
+    map_write_mode = 1'b1;
+    for (int k = 0; k < 2048; k++) begin
+      @(negedge clk);
+      mw_valid = 1'b1;
+      mw_index = 11'(k);
+      mw_data = map_mem[c * 2048 + k];
+    end
+    @(negedge clk);
+    mw_valid = 1'b0;
+    map_write_mode = 1'b0;
+
+    // preload the residual
+    for (int a = 0; a < 512; a++) begin
+      @(negedge clk);
+      bist_en = 1'b1;
+      bist_men = 1'b1;
+      bist_wen = 1'b1;
+      bist_addr = 9'(a);
+      bist_din = resid0_mem[c * 512 + a];
+    end
+    @(negedge clk);
+    bist_en = 1'b0;
+    bist_men = 1'b0;
+    bist_wen = 1'b0;
+  endtask
+
+  task automatic run_line(input int c, input int line);
+    int start_cycle;
+    int waited;
+    line_index = c * LINES + line;
+    fire_count = 0;
+    resid_count = 0;
+    feed_word = 0;
+    feed_wait = 2 + ($urandom % 8);
+    mode = config_mem[c * CONFIG_WORDS][1:0];
+    gain = config_mem[c * CONFIG_WORDS + 1][7:0];
+    first = (line == 0) ? config_mem[c * CONFIG_WORDS + 2][0] : 1'b0;
+    row_blank = config_mem[c * CONFIG_WORDS + 3][4*line +: 4];
+    rate = config_mem[c * CONFIG_WORDS + 4];
+    for (int j = 0; j < 16; j++) begin
+      slot_limit[10*j +: 10] = config_mem[c * CONFIG_WORDS + 5 + j][9:0];
+    end
+
+    // start pulse, then the align stream
+    @(negedge clk);
+    start = 1'b1;
+    start_cycle = cycle;
+    @(negedge clk);
+    start = 1'b0;
+    feeding = 1'b1;
+    if (!busy) begin
+      fail("busy not set after start");
+    end
+
+    waited = 0;
+    while (!done && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    feeding = 1'b0;
+    if (!done) begin
+      fail("no done");
+    end
+    @(negedge clk);
+    if (busy) begin
+      fail("busy still set after done");
+    end
+    if (fire_count != 256) begin
+      fail($sformatf("%0d fire words", fire_count));
+    end
+    if (resid_count != 512) begin
+      fail($sformatf("%0d residual words", resid_count));
+    end
+    if (cycle - 1 - start_cycle > BUDGET) begin
+      fail($sformatf("start to done %0d cycles, budget %0d", cycle - 1 - start_cycle, BUDGET));
+    end
+    $display("case %0d line %0d: mode %0d gain %0d first %0b blank %4b rate %0d, start to done %0d cycles, line_cycles %0d, errors %0d",
+             c, line, mode, gain, first, row_blank, rate, cycle - 1 - start_cycle, line_cycles, errors);
+
+    // random gap before the next line
+    repeat ($urandom % 20) @(negedge clk);
+  endtask
+
+  string vectors;
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", vectors)) begin
+      vectors = "build/engine/vectors";
+    end
+    $readmemh({vectors, "/cfg.hex"}, config_mem);
+    $readmemh({vectors, "/map.hex"}, map_mem);
+    $readmemh({vectors, "/resid0.hex"}, resid0_mem);
+    $readmemh({vectors, "/align.hex"}, align_mem);
+    $readmemh({vectors, "/fire.hex"}, fire_mem);
+    $readmemh({vectors, "/resid.hex"}, resid_mem);
+    $display("line engine bench, %0d lanes, %0d cases of %0d lines, budget %0d cycles", LANES, CASES, LINES, BUDGET);
+
+    repeat (6) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+
+    for (int c = 0; c < CASES; c++) begin
+      if (c == 5) begin
+        abort_line();
+      end
+      load_case(c);
+      for (int line = 0; line < LINES; line++) begin
+        run_line(c, line);
+      end
+    end
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #20ms;
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
