@@ -119,7 +119,7 @@ A reset clears every register, stops any frame and strobe train at once (``tx_cl
 Packets
 -------
 
-A packet is a run of words with ``rx_valid`` high on consecutive ``rx_clk`` edges. ``rx_data`` and ``rx_valid`` are sampled on the rising edge of ``rx_clk``. The first word after a cycle with ``rx_valid`` low starts a packet. Leave ``rx_valid`` low for at least one cycle between packets. A packet that is cut short by a gap is discarded as a framing error, and words beyond a packet's length are discarded with the same error.
+A packet is a run of words with ``rx_valid`` high on consecutive ``rx_clk`` edges. ``rx_data`` and ``rx_valid`` are sampled on the rising edge of ``rx_clk``. The first word after a cycle with ``rx_valid`` low starts a packet. Leave ``rx_valid`` low for at least one cycle between packets. A packet that is cut short by a gap is discarded as a framing error, which is flagged when the next packet starts, since the receiver passes on words and not gaps. Words beyond a packet's length are discarded with the same error.
 
 Every packet starts with a three-word header. The header CRC is checked before any of the packet's effects.
 

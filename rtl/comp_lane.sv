@@ -24,8 +24,8 @@ module comp_lane (
   output logic [3:0]  out_own
 );
 
-  // Lane input. The map entry comes one cycle later, straight from the map
-  // bus register, which already sits beside the lanes.
+  // Register the lane input. The map entry comes one cycle later, straight
+  // from the map bus register, which already sits beside the lanes.
   logic        s0_live;
   logic        s0_first;
   logic        s0_last;
@@ -105,7 +105,7 @@ module comp_lane (
     s1_right_weight <= right_eff;
   end
 
-  // weak scaling, partial products
+  // form the weak-gain partial products
   logic       s2_live;
   logic       s2_first;
   logic       s2_last;
@@ -143,7 +143,7 @@ module comp_lane (
     s2_right_weight <= s1_right_weight;
   end
 
-  // kept density
+  // pick the kept density
   logic [11:0] weak_product;
   logic [5:0]  keep;
 
@@ -189,7 +189,7 @@ module comp_lane (
     s3_right_weight <= s2_right_weight;
   end
 
-  // removed density, cap, excess and room
+  // split the kept density at the cap
   logic [5:0] removed;
   logic [3:0] own_fire;
   logic [4:0] over;
@@ -232,7 +232,7 @@ module comp_lane (
     s4_right_weight <= s3_right_weight;
   end
 
-  // push partial products and the residual base
+  // form the push partial products and the residual base
   logic       s5_live;
   logic       s5_first;
   logic       s5_last;
@@ -268,7 +268,7 @@ module comp_lane (
     s5_right1 <= s4_removed * s4_right_weight[3:2];
   end
 
-  // pushes, kept back at the row ends
+  // finish the pushes, keeping them back at the row ends
   logic [9:0] left_product;
   logic [9:0] right_product;
   logic       push_left_on;
@@ -309,7 +309,7 @@ module comp_lane (
     s6_push_right <= push_right_on ? right_product[9:4] : 6'd0;
   end
 
-  // own residual share: back plus excess
+  // add back and excess for the nozzle's own residual
   logic [5:0] own;
 
   assign own = s6_base - s6_push_left - s6_push_right;

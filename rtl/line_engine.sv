@@ -40,10 +40,11 @@ module line_engine
   localparam int GRAIN = (LANES % 16 == 0) ? 16 : (LANES % 8 == 0) ? 8 : (LANES % 4 == 0) ? 4 : (LANES % 2 == 0) ? 2 : 1;
   localparam int WINDOW_UNITS = LANES / GRAIN;
   localparam int RESOLVE_SKEW = 4;
-  localparam int PREFETCH = 4;
+  localparam int ALIGN_DEPTH = 4;
+  localparam int PREFETCH = ALIGN_DEPTH;
   localparam int FIRST_FIRE_SLOT = (64 - RESOLVE_SKEW % 64) % 64;
 
-  // line start
+  // accept a start while idle
   logic accept_start;
   logic restart;
 
@@ -57,7 +58,7 @@ module line_engine
     end
   end
 
-  // line settings, registered beside the lanes
+  // register the line settings beside the lanes
   logic               mask_missing;
   logic               full_comp;
   logic               use_resid;
@@ -66,9 +67,9 @@ module line_engine
   logic [4:0]         density2;
   logic [4:0]         density3;
   logic [15:0][9:0]   line_limit;
-  logic [11:0]        gain12;
+  logic [11:0]        scaled_gain;
 
-  assign gain12 = 12'(gain) * 12'd12;
+  assign scaled_gain = 12'(gain) * 12'd12;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,15 +88,15 @@ module line_engine
       blank_rows <= row_blank;
       density1 <= 5'(gain >> 5);
       density2 <= 5'(gain >> 4);
-      density3 <= 5'(gain12 >> 7);
+      density3 <= 5'(scaled_gain >> 7);
       for (int j = 0; j < 16; j++) begin
         line_limit[j] <= (slot_limit[10*j +: 10] > 10'd512) ? 10'd512 : slot_limit[10*j +: 10];
       end
     end
   end
 
-  // align word prefetch
-  logic [3:0][63:0] fifo_word;
+  // prefetch align words
+  logic [ALIGN_DEPTH-1:0][63:0] fifo_word;
   logic [1:0]       fifo_write;
   logic [1:0]       fifo_read;
   logic [2:0]       fifo_count;
@@ -103,7 +104,7 @@ module line_engine
   logic             push;
   logic             pop;
 
-  assign ar_ready = busy & ~words_taken[8] & (fifo_count < 3'd4);
+  assign ar_ready = busy & ~words_taken[8] & (fifo_count < 3'(ALIGN_DEPTH));
   assign push = ar_valid & ar_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,7 +163,7 @@ module line_engine
     end
   end
 
-  // Align words move into the two-word gearbox just before a window needs them.
+  // move align words into the two-word gearbox just before a window needs them
   logic        align_active;
   logic        align_running;
   logic [4:0]  align_ahead;
@@ -199,7 +200,7 @@ module line_engine
     end
   end
 
-  // window sequence; the map side runs one cycle behind
+  // step through the windows, the map side one cycle behind
   logic        windows_on;
   logic        map_step;
   logic [13:0] base_units;
@@ -231,7 +232,7 @@ module line_engine
     end
   end
 
-  // lane inputs; a blank row takes zero drops and a zero residual
+  // form the lane inputs, with zero drops and residual in a blank row
   logic [LANES-1:0]      lane_live;
   logic [LANES-1:0]      lane_first;
   logic [LANES-1:0]      lane_last;
@@ -297,7 +298,7 @@ module line_engine
     .resid_dout (resid_dout)
   );
 
-  // step 1, one lane per nozzle of the window
+  // run step 1 in one lane per nozzle
   logic [LANES-1:0]   step_live;
   logic [LANES-1:0]   step_first;
   logic [LANES-1:0]   step_last;
@@ -333,7 +334,7 @@ module line_engine
     );
   end
 
-  // step 2
+  // resolve the pushes and apply the phase cap
   logic [LANES-1:0]   settled_live;
   logic [2*LANES-1:0] settled_fire;
   logic [4*LANES-1:0] settled_resid;
@@ -443,7 +444,7 @@ module line_engine
     end
   end
 
-  // busy from start to done, and the line time
+  // hold busy from start to done and time the line
   logic [10:0] elapsed;
 
   always_ff @(posedge clk or negedge rst_n) begin

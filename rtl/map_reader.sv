@@ -56,7 +56,7 @@ module map_reader
     end
   end
 
-  // read pins, registered
+  // register the read pins
   logic [3:0] read_men;
   logic [8:0] read_addr;
 
@@ -72,7 +72,7 @@ module map_reader
     end
   end
 
-  // parser writes pass straight through between sheets
+  // pass parser writes straight through between sheets
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       if (map_write_mode) begin
@@ -104,7 +104,7 @@ module map_reader
     end
   end
 
-  // map bus register at the lanes, 16 nozzles
+  // hold 16 nozzles in the map bus register at the lanes
   logic [15:0][15:0] entries;
 
   always_ff @(posedge clk) begin
@@ -116,7 +116,7 @@ module map_reader
     end
   end
 
-  // lane view of the window
+  // select each lane's entry
   logic [3:0] read_units;
   logic [3:0] read_position;
 

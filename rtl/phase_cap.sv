@@ -23,7 +23,7 @@ module phase_cap
   localparam int WINDOW_UNITS = LANES / GRAIN;
   localparam int FIRST_POSITION = (16 - OUTPUT_SKEW % 16) % 16;
 
-  // position of the window's first lane
+  // track the position of the window's first lane
   logic [3:0] window_units;
   logic [3:0] window_position;
 
@@ -39,7 +39,7 @@ module phase_cap
     end
   end
 
-  // lane positions and the positions that the window visits
+  // find the positions that the window visits
   logic [LANES-1:0][3:0] lane_position;
   logic [15:0]           visit;
   logic [15:0]           wants;

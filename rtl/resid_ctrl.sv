@@ -97,7 +97,7 @@ module resid_ctrl
     end
   end
 
-  // lane view of the window
+  // select each lane's residual
   logic [4:0] read_units;
   logic [4:0] read_position;
 
@@ -190,7 +190,7 @@ module resid_ctrl
     end
   end
 
-  // SRAM pins, registered
+  // register the SRAM pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resid_men <= 1'b0;

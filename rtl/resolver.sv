@@ -73,7 +73,7 @@ module resolver
     logic [4:0] from_left;
   } gathered_t;
 
-  // share() up to its comparisons; what is left of the room
+  // compare the pushes with the room as share() does
   function automatic split_t split_room(input logic [3:0] room, input logic [5:0] left, input logic [5:0] right);
     logic [6:0] total;
     logic [2:0] half;
@@ -92,7 +92,7 @@ module resolver
     return result;
   endfunction
 
-  // part of the left push that the nozzle does not take
+  // pass on what the nozzle leaves of the push from the left
   function automatic logic [5:0] pass_right(input split_t split);
     if (split.fits || split.left_fits) begin
       return 6'd0;
@@ -103,7 +103,7 @@ module resolver
     return split.left_over;
   endfunction
 
-  // part of the right push that the nozzle does not take
+  // pass on what the nozzle leaves of the push from the right
   function automatic logic [5:0] pass_left(input split_t split);
     if (split.fits) begin
       return 6'd0;
@@ -137,27 +137,27 @@ module resolver
     end
   end
 
-  // first hop
+  // resolve the first hop
   step_t [1:0]            tail_a;
-  step_t [LANES+1:0]      ext_a;
+  step_t [LANES+1:0]      span_a;
   first_hop_t [LANES-1:0] hop_a;
   first_hop_t [LANES-1:0] stage_a;
 
-  assign ext_a = {step_in, tail_a};
+  assign span_a = {step_in, tail_a};
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [5:0] from_left;
       logic [5:0] from_right;
       split_t     split;
-      from_left = (ext_a[l+1].first || !ext_a[l+1].live) ? 6'd0 : ext_a[l].push_right;
-      from_right = (ext_a[l+1].last || !ext_a[l+1].live) ? 6'd0 : ext_a[l+2].push_left;
-      split = split_room(ext_a[l+1].room, from_left, from_right);
-      hop_a[l].live = ext_a[l+1].live;
-      hop_a[l].first = ext_a[l+1].first;
-      hop_a[l].last = ext_a[l+1].last;
-      hop_a[l].cap = ext_a[l+1].cap;
-      hop_a[l].own = ext_a[l+1].own;
+      from_left = (span_a[l+1].first || !span_a[l+1].live) ? 6'd0 : span_a[l].push_right;
+      from_right = (span_a[l+1].last || !span_a[l+1].live) ? 6'd0 : span_a[l+2].push_left;
+      split = split_room(span_a[l+1].room, from_left, from_right);
+      hop_a[l].live = span_a[l+1].live;
+      hop_a[l].first = span_a[l+1].first;
+      hop_a[l].last = span_a[l+1].last;
+      hop_a[l].cap = span_a[l+1].cap;
+      hop_a[l].own = span_a[l+1].own;
       hop_a[l].room = split.room_left;
       hop_a[l].to_right = pass_right(split);
       hop_a[l].to_left = pass_left(split);
@@ -174,13 +174,13 @@ module resolver
     end
   end
 
-  // second hop
+  // resolve the second hop
   first_hop_t [1:0]        tail_c;
-  first_hop_t [LANES+1:0]  ext_c;
+  first_hop_t [LANES+1:0]  span_c;
   second_hop_t [LANES-1:0] hop_c;
   second_hop_t [LANES-1:0] stage_c;
 
-  assign ext_c = {stage_a, tail_c};
+  assign span_c = {stage_a, tail_c};
 
   // At a row end what cannot travel on goes back to its pusher. Nozzles
   // outside the line take nothing, since the line's end nozzles already
@@ -190,15 +190,15 @@ module resolver
       logic [5:0] from_left;
       logic [5:0] from_right;
       split_t     split;
-      from_left = (ext_c[l+1].first || !ext_c[l+1].live) ? 6'd0 : ext_c[l].to_right;
-      from_right = (ext_c[l+1].last || !ext_c[l+1].live) ? 6'd0 : ext_c[l+2].to_left;
-      split = split_room(ext_c[l+1].room, from_left, from_right);
-      hop_c[l].live = ext_c[l+1].live;
-      hop_c[l].cap = ext_c[l+1].cap;
-      hop_c[l].own = ext_c[l+1].own;
+      from_left = (span_c[l+1].first || !span_c[l+1].live) ? 6'd0 : span_c[l].to_right;
+      from_right = (span_c[l+1].last || !span_c[l+1].live) ? 6'd0 : span_c[l+2].to_left;
+      split = split_room(span_c[l+1].room, from_left, from_right);
+      hop_c[l].live = span_c[l+1].live;
+      hop_c[l].cap = span_c[l+1].cap;
+      hop_c[l].own = span_c[l+1].own;
       hop_c[l].room = split.room_left;
-      hop_c[l].back_left1 = ext_c[l+1].last ? ext_c[l+1].to_right : 6'd0;
-      hop_c[l].back_right1 = ext_c[l+1].first ? ext_c[l+1].to_left : 6'd0;
+      hop_c[l].back_left1 = span_c[l+1].last ? span_c[l+1].to_right : 6'd0;
+      hop_c[l].back_right1 = span_c[l+1].first ? span_c[l+1].to_left : 6'd0;
       hop_c[l].back_left2 = pass_right(split);
       hop_c[l].back_right2 = pass_left(split);
     end
@@ -214,23 +214,23 @@ module resolver
     end
   end
 
-  // drop, rounding, and the returns from both sides
+  // quantize and collect the returns from both sides
   second_hop_t [3:0]       tail_e;
-  second_hop_t [LANES+3:0] ext_e;
+  second_hop_t [LANES+3:0] span_e;
   gathered_t [LANES-1:0]   gather_e;
   gathered_t [LANES-1:0]   stage_e;
 
-  assign ext_e = {stage_c, tail_e};
+  assign span_e = {stage_c, tail_e};
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [3:0] level;
-      level = ext_e[l+2].cap ? 4'd12 - ext_e[l+2].room : 4'd0;
-      gather_e[l].live = ext_e[l+2].live;
+      level = span_e[l+2].cap ? 4'd12 - span_e[l+2].room : 4'd0;
+      gather_e[l].live = span_e[l+2].live;
       gather_e[l].fire = level[3:2];
-      gather_e[l].own = ext_e[l+2].own + level[1:0];
-      gather_e[l].from_right = saturate(ext_e[l+4].back_left2) + saturate(ext_e[l+3].back_left1);
-      gather_e[l].from_left = saturate(ext_e[l].back_right2) + saturate(ext_e[l+1].back_right1);
+      gather_e[l].own = span_e[l+2].own + level[1:0];
+      gather_e[l].from_right = saturate(span_e[l+4].back_left2) + saturate(span_e[l+3].back_left1);
+      gather_e[l].from_left = saturate(span_e[l].back_right2) + saturate(span_e[l+1].back_right1);
     end
   end
 
@@ -244,7 +244,7 @@ module resolver
     end
   end
 
-  // residual before the cap
+  // sum the residual before the cap
   logic [LANES-1:0]   settled_live;
   logic [2*LANES-1:0] settled_fire;
   logic [4*LANES-1:0] settled_resid;

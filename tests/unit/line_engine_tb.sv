@@ -156,8 +156,8 @@ module line_engine_tb;
     end
   endtask
 
-  // Align stream: words at least two cycles apart and at most four, as
-  // the slot arbiter gives them while ar_ready stays high.
+  // Drive the align stream with words two to four cycles apart, as the
+  // slot arbiter gives them while ar_ready stays high.
   always @(negedge clk) begin
     if (took) begin
       feed_word++;
@@ -179,7 +179,7 @@ module line_engine_tb;
     took = ar_valid && ar_ready;
   end
 
-  // fire words and residual writes against the model
+  // check fire words and residual writes against the model
   always @(negedge clk) begin
     if (rst_n && checking) begin
       if (fw_valid) begin
@@ -211,10 +211,13 @@ module line_engine_tb;
       if (!map_write_mode && |map_wen) begin
         fail("map write while printing");
       end
+      if (fw_valid && done && resid_count != 512) begin
+        fail($sformatf("%0d residual words written by done", resid_count));
+      end
     end
   end
 
-  // line_cycles changes only in the cycle after done
+  // check that line_cycles changes only in the cycle after done
   logic [10:0] held_cycles = '0;
   bit          was_done = 1'b0;
 
@@ -304,7 +307,7 @@ module line_engine_tb;
       slot_limit[10*j +: 10] = config_mem[c * CONFIG_WORDS + 5 + j][9:0];
     end
 
-    // start pulse, then the align stream
+    // pulse start, then feed the align stream
     @(negedge clk);
     start = 1'b1;
     start_cycle = cycle;
@@ -340,7 +343,7 @@ module line_engine_tb;
     $display("case %0d line %0d: mode %0d gain %0d first %0b blank %4b rate %0d, start to done %0d cycles, line_cycles %0d, errors %0d",
              c, line, mode, gain, first, row_blank, rate, cycle - 1 - start_cycle, line_cycles, errors);
 
-    // random gap before the next line
+    // wait a random gap before the next line
     repeat ($urandom % 20) @(negedge clk);
   endtask
 
