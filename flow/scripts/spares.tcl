@@ -1,0 +1,266 @@
+# Spare cell groups
+
+# Sourced as POST_GLOBAL_PLACE_TCL, before detailed placement legalizes the
+# new cells. SPARE_REACH (um) and SPARE_CLOCK_PIN override the defaults.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# reach and pitch
+# A square grid of pitch p leaves no point further than p / sqrt(2) from a
+# node. The grid is drawn 15 um inside the reach, which covers legalization,
+# the width of a group and the spacing of the sample points below.
+set reach 200.0
+if {[info exists ::env(SPARE_REACH)]} {
+  set reach $::env(SPARE_REACH)
+}
+set target [expr {$reach - 15.0}]
+set pitch [expr {$target * sqrt(2.0)}]
+
+# group contents
+set gate_masters {sg13g2_buf_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_1 sg13g2_a21oi_1}
+set flop_master sg13g2_sdfrbpq_1
+set flop_low_pins {D SCD SCE}
+set flop_high_pins {RESET_B}
+foreach name [concat $gate_masters $flop_master sg13g2_tielo sg13g2_tiehi] {
+  if {[$db findMaster $name] eq "NULL"} {
+    utl::error FLW 930 "spares: no master $name"
+  }
+}
+
+# find the clock of the spare flops
+# The flops hang on the ungated sys_clk root, so that an ECO that uses one
+# finds it already on the tree.
+set clock_pin u_pad_sys_clk/p2c
+if {[info exists ::env(SPARE_CLOCK_PIN)]} {
+  set clock_pin $::env(SPARE_CLOCK_PIN)
+}
+set clock_net NULL
+lassign [split $clock_pin /] clock_inst clock_term
+set inst [$block findInst $clock_inst]
+if {$inst ne "NULL" && [$inst findITerm $clock_term] ne "NULL"} {
+  set clock_net [[$inst findITerm $clock_term] getNet]
+}
+if {$clock_net eq "NULL"} {
+  # Without the pad, as in a block run, take the port of the first clock.
+  set clock_port [lindex [get_property [lindex [all_clocks] 0] sources] 0]
+  set clock_net [$block findNet [get_full_name $clock_port]]
+}
+if {$clock_net eq "NULL"} {
+  utl::error FLW 931 "spares: no clock net for the spare flops"
+}
+puts "spares: flops on net [$clock_net getName]"
+
+# collect the areas to keep clear
+# Macros with 10 um around them and every blockage, partial ones included, so
+# that no group lands in a channel or on an SRAM pin edge.
+set keep_out {}
+set clearance [expr {round(10.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keep_out [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+      [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# sample the free rows
+# Every third row and every 10 um along it, so no point of a row is more than
+# about 8 um from a sample.
+set step [expr {round(10.0 * $dbu)}]
+set samples {}
+set row_index 0
+foreach row [$block getRows] {
+  incr row_index
+  if {$row_index % 3 != 2} {
+    continue
+  }
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+    set free 1
+    foreach area $keep_out {
+      lassign $area x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend samples [list $x $y [$box yMin] [$row getOrient]]
+    }
+  }
+}
+if {[llength $samples] == 0} {
+  utl::error FLW 932 "spares: no free row to sample"
+}
+puts "spares: [llength $samples] sample points in free rows"
+
+# move each grid node to the nearest free sample
+set core [$block getCoreArea]
+set pitch_dbu [expr {$pitch * $dbu}]
+set columns [expr {int(ceil([$core dx] / $pitch_dbu))}]
+set rows [expr {int(ceil([$core dy] / $pitch_dbu))}]
+set x_start [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch_dbu) / 2.0}]
+set y_start [expr {[$core yMin] + ([$core dy] - ($rows - 1) * $pitch_dbu) / 2.0}]
+set sites {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set gx [expr {$x_start + $column * $pitch_dbu}]
+    set gy [expr {$y_start + $row * $pitch_dbu}]
+    set best ""
+    set best_distance inf
+    foreach sample $samples {
+      lassign $sample sx sy
+      set distance [expr {hypot($sx - $gx, $sy - $gy)}]
+      if {$distance < $best_distance} {
+        set best $sample
+        set best_distance $distance
+      }
+    }
+
+    # Drop a node that lands next to one already taken, as beside a macro.
+    set taken 0
+    lassign $best bx by
+    foreach site $sites {
+      lassign $site tx ty
+      if {hypot($tx - $bx, $ty - $by) < $pitch_dbu / 2.0} {
+        set taken 1
+        break
+      }
+    }
+    if {!$taken} {
+      lappend sites $best
+    }
+  }
+}
+puts "spares: $columns x $rows grid at [format %.1f $pitch] um, [llength $sites] groups kept"
+
+# add groups where a sample is still out of reach
+set target_dbu [expr {$target * $dbu}]
+set nearest {}
+foreach sample $samples {
+  lassign $sample sx sy
+  set distance inf
+  foreach site $sites {
+    lassign $site tx ty
+    set distance [expr {min($distance, hypot($sx - $tx, $sy - $ty))}]
+  }
+  lappend nearest $distance
+}
+while {1} {
+  set worst_distance 0.0
+  set worst_index -1
+  set index 0
+  foreach distance $nearest {
+    if {$distance > $worst_distance} {
+      set worst_distance $distance
+      set worst_index $index
+    }
+    incr index
+  }
+  if {$worst_distance <= $target_dbu} {
+    break
+  }
+  set site [lindex $samples $worst_index]
+  lappend sites $site
+  lassign $site tx ty
+  set updated {}
+  foreach sample $samples distance $nearest {
+    lassign $sample sx sy
+    lappend updated [expr {min($distance, hypot($sx - $tx, $sy - $ty))}]
+  }
+  set nearest $updated
+  puts [format "spares: extra group at (%.1f, %.1f) um" [expr {double($tx) / $dbu}] [expr {double($ty) / $dbu}]]
+}
+puts [format "spares: %d groups, every sample within %.1f um of one" [llength $sites] \
+  [expr {$worst_distance / $dbu}]]
+
+# build the groups
+# Each group is a row of cells centred on its site. Gate inputs and the flop's
+# data pins go to tie cells, at most 8 pins on each because of the Liberty
+# fanout limit. The gates and ties are dont_touch. The flop stays free, since
+# a dont_touch flop on a clock net stops the tree builder.
+set group 0
+set held {}
+foreach site $sites {
+  lassign $site cx cy row_y row_orient
+  set prefix [format "spare_g%02d" $group]
+  incr group
+
+  set members {}
+  foreach master_name $gate_masters {
+    regsub {^sg13g2_} $master_name {} role
+    lappend members [odb::dbInst_create $block [$db findMaster $master_name] ${prefix}_$role]
+  }
+  set flop [odb::dbInst_create $block [$db findMaster $flop_master] ${prefix}_flop]
+  lappend members $flop
+
+  # collect the pins to tie
+  set low_pins {}
+  foreach inst $members {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set pin [$mterm getName]
+      if {$inst eq $flop && $pin in $flop_high_pins} {
+        continue
+      }
+      if {$inst eq $flop && $pin ni $flop_low_pins} {
+        continue
+      }
+      lappend low_pins $iterm
+    }
+  }
+
+  # tie them low in sets of 8
+  set ties {}
+  for {set first 0} {$first < [llength $low_pins]} {incr first 8} {
+    set tie_index [llength $ties]
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${prefix}_tielo$tie_index]
+    set net [odb::dbNet_create $block ${prefix}_low$tie_index]
+    [$tie findITerm L_LO] connect $net
+    foreach iterm [lrange $low_pins $first [expr {$first + 7}]] {
+      $iterm connect $net
+    }
+    lappend ties $tie
+  }
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${prefix}_tiehi]
+  set net [odb::dbNet_create $block ${prefix}_high]
+  [$tie findITerm L_HI] connect $net
+  foreach pin $flop_high_pins {
+    [$flop findITerm $pin] connect $net
+  }
+  lappend ties $tie
+  [$flop findITerm CLK] connect $clock_net
+
+  # place the row of cells around the site
+  set cells [concat $ties $members]
+  set width 0
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set x [expr {$cx - $width / 2}]
+  foreach inst $cells {
+    $inst setOrient $row_orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus PLACED
+    incr x [[$inst getMaster] getWidth]
+    if {$inst ne $flop} {
+      lappend held $inst
+    }
+  }
+}
+
+# connect the supplies before dont_touch, which global_connect skips
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts "spares: $group groups of [expr {[llength $gate_masters] + 1}] cells and their ties"
