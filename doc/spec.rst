@@ -40,6 +40,8 @@ A line moves through the chip in three steps. The parser writes it into the row-
      - 80 kHz
      - 12.5 us (1,468 cycles)
 
+``LANES`` is 6. The trial synthesis counted 38,714, 45,460 and 38,772 cells without buffers at 6, 7 and 8 lanes (50,649, 94,237 and 50,314 with them), and 6 lanes come nearest the planned 32,000 by the count that sign-off uses, which leaves buffers out. At 6 lanes a line takes 1,381 cycles in the lanes, within both the 8,192 / 6 + 80 = 1,445 of the throughput goal and the 1,468 of the line period.
+
 The output moves 6 nozzles a ``sys_clk`` cycle. With more than 6 lanes the lanes outrun it, so the fire FIFO holds the surplus of one line: (1 - 6 / ``LANES``) x 256 words, 64 words at 8 lanes, plus the words in flight. Its 128-word region holds that with room to spare. The lanes start a line only when the fire FIFO is empty and the previous frame has been sent, so they never stall inside a line.
 
 Compensation
@@ -388,7 +390,7 @@ The lanes' pipeline is about 30 cycles deep at 8 lanes, well inside the 80 cycle
 Floorplan
 ---------
 
-The core is sized at RTL freeze to 52% utilization. The SRAMs take 1.05 mm2, and the standard cells about 0.6 mm2 at 32,000 cells, which gives a core of about 1.75 mm square and a die of about 2.45 mm. The north side carries 22 pads, 1.76 mm of pad cells between two 180 um corners, so the die is close to pad-limited.
+The core is sized to 52% utilization, and the size is fixed at RTL freeze. The SRAMs take 1.05 mm2. The plan assumed 0.6 mm2 of standard cells, which gave a 1.75 mm core and a 2.45 mm die. After scan insertion and global placement the cells take 0.80 to 0.83 mm2 (47,600 to 47,800 cells at 6 and 8 lanes), so the core is 1.90 mm square and the die 2.60 mm, with 350 um from each die edge to the core for the bond pads, the seal ring, the pad cells and the supply ring. The north side carries 22 pads, 1.76 mm of pad cells in the 1.96 mm between the corners, so the die is close to pad-limited.
 
 The SRAMs lie in four rows of two with an 80 um channel between the two macros of a row. Rows 1 and 2 are placed R0 with their pins down, rows 3 and 4 MX with their pins up, so every pin edge faces the logic that uses it.
 
@@ -399,15 +401,15 @@ The SRAMs lie in four rows of two with an 80 um channel between the two macros o
      - contents
    * - row 1, against the core edge
      - ``u_align_ram0``, ``u_align_ram1``, pins down
-   * - band A, about 260 um
+   * - band A, about 350 um
      - parser and configuration (west), align arbiter and serializer (east, near the output pads)
    * - row 2
      - ``u_map_ram0``, ``u_map_ram1``, pins down
-   * - lane band, about 330 um
+   * - lane band, about 440 um
      - map bus registers at the bank pins, lanes, resolver and phase cap in the middle
    * - row 3
      - ``u_map_ram2``, ``u_map_ram3``, pins up
-   * - band B, about 260 um
+   * - band B, about 350 um
      - residual control, MBIST control, encoder, synchronizers, clock root and root gates
    * - row 4, against the core edge
      - ``u_resid_ram``, pins up, with logic beside it

@@ -3,7 +3,7 @@
 package chinook_pkg;
 
   // lane count, set from the trial synthesis
-  localparam int LANES = 8;
+  localparam int LANES = 6;
 
   // line geometry
   localparam int NOZZLES = 8192;
