@@ -322,7 +322,7 @@ Status
      - ``SHEET_ACTIVE``
      - live, not sticky: a sheet is printing
 
-Between frames ``fire_data`` shows ``{line_cycles[10:0], STATUS[12:0]}``, where ``line_cycles`` is the processing time of the last line in ``sys_clk`` cycles, from its first lane window to its last result entering the fire FIFO (0 after reset). It changes only between frames and while ``tx_clk`` is low.
+Between frames ``fire_data`` shows ``{line_cycles[10:0], STATUS[12:0]}``, where ``line_cycles`` is the processing time of the last line in ``sys_clk`` cycles, from its first lane window to its last result entering the fire FIFO (0 after reset). It changes only between frames, on the edges on which ``tx_clk`` would rise, so it follows ``STATUS`` by one or two ``sys_clk`` cycles.
 
 Encoder and line ticks
 ----------------------
@@ -334,7 +334,7 @@ Ticks must be at least 1,468 ``sys_clk`` cycles apart (80 kHz). A tick that come
 Output frame
 ------------
 
-At each tick of a sheet the chip sends one frame of 686 beats on ``fire_data[23:0]``: three header beats and 683 data beats. ``tx_clk`` is low between frames and runs at ``sys_clk / 2`` during a frame. Each beat is launched on the ``sys_clk`` edge on which ``tx_clk`` rises, and is to be captured on the next rising edge of ``tx_clk``. A frame therefore has 687 rising edges of ``tx_clk``: the first launches beat 0 and the last captures beat 685. The frame starts within 60 ``sys_clk`` cycles of its tick, and ends within 1,440 cycles of it.
+At each tick of a sheet the chip sends one frame of 686 beats on ``fire_data[23:0]``: three header beats and 683 data beats. ``tx_clk`` is low between frames and runs at ``sys_clk / 2`` during a frame. Each beat is launched on the ``sys_clk`` edge on which ``tx_clk`` rises, and is to be captured on the next rising edge of ``tx_clk``. A frame therefore has 687 rising edges of ``tx_clk``: the first launches beat 0 and the last captures beat 685. Every change of ``fire_data`` and ``phase_strobe``, between frames and in ``mbist`` too, is made on a ``sys_clk`` edge on which ``tx_clk`` rises or, while it is stopped, would rise. These are every second ``sys_clk`` edge, so the outputs can be timed over the whole ``tx_clk`` period. The frame starts within 60 ``sys_clk`` cycles of its tick, and ends within 1,440 cycles of it.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +366,7 @@ At each tick of a sheet the chip sends one frame of 686 beats on ``fire_data[23:
 Phase strobes
 ~~~~~~~~~~~~~
 
-Each frame is fired by 16 phase pulses, one for each phase, at the first tick after the frame's last beat. This is normally the next line's tick, and for a sheet's last frame the first tick after the sheet. Phase ``p`` pulses on ``phase_strobe[p mod 8]``, for 64 ``sys_clk`` cycles, starting ``88 p`` cycles after the tick's first strobe cycle, in the order 0 to 15. Nozzle ``n`` fires in phase ``stagger[n mod 16]``. No phase fires more nozzles than its ``LIMIT``.
+Each frame is fired by 16 phase pulses, one for each phase, at the first tick after the frame's last beat. This is normally the next line's tick, and for a sheet's last frame the first tick after the sheet. Phase ``p`` pulses on ``phase_strobe[p mod 8]``, for 64 ``sys_clk`` cycles, starting ``88 p`` cycles after the tick's first strobe cycle, in the order 0 to 15. Nozzle ``n`` fires in phase ``stagger[n mod 16]``. No phase fires more nozzles than its ``LIMIT``. The strobes change only on the edges on which ``tx_clk`` rises or would rise, so a train can start one cycle later than its tick alone would give, with the same width and pitch.
 
 When ``fault_n`` goes low every strobe goes low within 4 ``sys_clk`` cycles of the pin, and the rest of that pulse train is dropped. Strobes stay low until the first tick after ``fault_n`` has returned high. That tick fires a pending frame as usual. Frames are still sent while ``fault_n`` is low.
 

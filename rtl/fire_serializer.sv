@@ -83,11 +83,13 @@ module fire_serializer
   logic [7:0]  strobe_next;
 
   // output stage
+  logic        launch_cycle;
   logic        fault_ok;
   logic        fault_ok_d;
   logic        fault_sticky;
-  logic        out_high;
   logic        header_fault;
+  logic [23:0] fire_next;
+  logic [7:0]  phase_next;
 
   // pick the header beat
   assign header_fault = fault_sticky | ~fault_ok;
@@ -101,8 +103,10 @@ module fire_serializer
   end
 
   // decide what this cycle does to the frame
+  // Raise tx_run only on a non-launch edge, so that the first rising edge of
+  // tx_clk, and every one after it, falls on a launch edge.
   assign data_ok = (bit_count >= BEAT_BITS) | ~words_left;
-  assign prepare_slot = in_frame & (tx_high | ~tx_run);
+  assign prepare_slot = in_frame & (tx_high | (~tx_run & ~launch_cycle));
   assign prepare = prepare_slot & (sending_header | (sending_data & data_ok));
   assign consume = prepare & sending_data;
   assign stall = in_frame & tx_run & tx_high & sending_data & ~data_ok;
@@ -121,7 +125,8 @@ module fire_serializer
     end
   end
 
-  assign fr_ready = (frame_pending | in_frame) & words_left & (bit_count <= BEAT_BITS);
+  // Take the frame's first word, which also raises tx_run, on a non-launch edge too.
+  assign fr_ready = ((frame_pending & ~launch_cycle) | in_frame) & words_left & (bit_count <= BEAT_BITS);
   assign take = fr_valid & fr_ready;
   assign frame_begin = frame_pending & take;
   assign frame_accept = frame_start & ~frame_pending & ~in_frame;
@@ -282,6 +287,18 @@ module fire_serializer
 
   assign en_fire_req = status[12] | frame_pending | in_frame | strobe_pending | train_active;
 
+  // toggle the launch parity on the ungated clock
+  // launch_cycle is high in every second cycle, the one that ends on a launch
+  // edge. tx_clk rises only on those edges and the fire outputs change only on
+  // them, which lets the fire port be timed over a full tx_clk period.
+  always_ff @(posedge clk_out or negedge rst_n) begin
+    if (!rst_n) begin
+      launch_cycle <= 1'b0;
+    end else begin
+      launch_cycle <= ~launch_cycle;
+    end
+  end
+
   // synchronize the fault pin on the ungated clock
   sync_2ff #(
     .RESET_VALUE (1'b1)
@@ -309,22 +326,42 @@ module fire_serializer
     end
   end
 
-  // load beats on the edges that raise tx_clk
+  // change the outputs on launch edges only
+  // The fault cut waits for a launch edge too. That adds at most one edge to
+  // the synchronizer's two and the output flop's one, so the strobes still go
+  // low within 4 cycles of the pin.
+  always_comb begin
+    fire_next = fire_data;
+    phase_next = phase_strobe;
+    if (launch_cycle) begin
+      if (mbist_mode) begin
+        fire_next = {15'd0, mbist_status};
+      end else if (tx_rise & beat_ready) begin
+        fire_next = beat_data;
+      end else if (~in_frame) begin
+        fire_next = {line_cycles, status};
+      end
+      phase_next = fault_ok ? strobe_next : 8'd0;
+    end
+  end
+
   always_ff @(posedge clk_out or negedge rst_n) begin
     if (!rst_n) begin
-      out_high <= 1'b0;
       fire_data <= 24'd0;
       phase_strobe <= 8'd0;
     end else begin
-      out_high <= tx_rise;
-      if (mbist_mode) begin
-        fire_data <= {15'd0, mbist_status};
-      end else if (tx_rise & beat_ready) begin
-        fire_data <= beat_data;
-      end else if (~in_frame & ~out_high) begin
-        fire_data <= {line_cycles, status};
-      end
-      phase_strobe <= fault_ok ? strobe_next : 8'd0;
+      fire_data <= fire_next;
+      phase_strobe <= phase_next;
+    end
+  end
+
+  // check the launch parity
+  // The two-cycle setup check on fire_data and phase_strobe holds only while
+  // tx_clk rises on launch edges alone and the outputs keep their value on
+  // every other edge.
+  always_ff @(posedge clk_out) begin
+    if (rst_n & ~launch_cycle) begin
+      launch_aligned: assert (~tx_rise & (fire_next == fire_data) & (phase_next == phase_strobe));
     end
   end
 

@@ -548,6 +548,7 @@ module output_tb;
   int          idle_checks = 0;
   int          idle_run = 0;
   logic [23:0] idle_word = 24'd0;
+  logic [23:0] idle_older = 24'd0;
 
   always @(negedge sys_clk) begin
     if (rst_sys_n && !tx_run && !tx_clk && !mbist_mode && rises == 0) begin
@@ -557,8 +558,10 @@ module output_tb;
     end
     if (idle_run >= 4) begin
       idle_checks++;
-      check(fire_data == idle_word, "idle fire_data shows line_cycles and status");
+      // accept the status of one or two cycles before, since it loads on launch edges only
+      check(fire_data == idle_word || fire_data == idle_older, "idle fire_data shows line_cycles and status");
     end
+    idle_older = idle_word;
     idle_word = {line_cycles, status};
   end
 
