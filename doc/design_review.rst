@@ -66,7 +66,7 @@ The plan was reviewed against the requirements before design work started, by re
      - A 4 kbit fire buffer in flops does not fit band A or the 52% core.
      - serious
      - The fire FIFO is a 128-word region of the align SRAMs, and the sum of row offsets is at most 6.
-     - trial synthesis area and placed utilization (runs/); ``+test=workload`` ``line_cycles``
+     - trial synthesis (runs/lanes.rst) and placement (runs/placement_lanes6.rst: band A 35%, core 51.3%); ``+test=workload`` ``line_cycles`` 1,381 at 6 lanes
    * - DR-12
      - Hold on ``rx_data`` at the pins misses by the ``rx_clk`` insertion delay at the fast corner.
      - serious
@@ -81,7 +81,7 @@ The plan was reviewed against the requirements before design work started, by re
      - The fire FIFO size left out the header beats and the serializer's latency, so the lanes would stall in a line.
      - minor
      - The lanes start only with an empty FIFO. The surplus of 64 words at 8 lanes plus header and latency fits 128.
-     - ``+test=workload`` (``FIGURE line_cycles``)
+     - ``+test=workload`` (``FIGURE line_cycles``, 1,381 against 1,445); the bench checks every frame's start and end against the tick
    * - R2-1
      - The phase cap decides each drop before the line's phase totals are known. With a limit of 300, a line solid in colours 0 and 1 only (256 drops a phase) loses drops that a line-wide count would keep.
      - moderate
