@@ -2,7 +2,7 @@
 # Clock slew against the SDC's clock-path limit
 #
 # Usage: python3 flow/checks/clock_slew.py [--db ODB] [--spef SPEF | --spef CORNER=SPEF]
-#            [--mode NAME=SDC ...] [--corner NAME=LIB,LIB,...]
+#            [--mode NAME=SDC ...] [--corner NAME=LIB,LIB,...] [--work DIR]
 # Run it from the repository root, where the SDC files source their parts.
 # The defaults are the final database and SPEF of the base flow run, the
 # modes func, shift and mbist, and the corners slow and fast. Each mode and
@@ -16,7 +16,6 @@ import os
 import re
 import subprocess
 import sys
-import tempfile
 
 NAME = "clock_slew"
 RESULTS = "build/flow/results/ihp-sg13g2/chinook/base"
@@ -64,6 +63,16 @@ foreach lib {libs} {
   read_liberty $lib
 }
 read_sdc {sdc}
+
+dict for {key slew} $limits {
+  puts "LIMIT [lindex $key 0] [lindex $key 1] [format %.4f [expr {$slew * 1e9}]]"
+}
+if {[dict size $limits] == 0} {
+  puts "NOLIMIT"
+  puts "END"
+  exit 0
+}
+
 read_spef {spef}
 set_propagated_clock [all_clocks]
 
@@ -85,15 +94,6 @@ foreach line [split $annotation "\n"] {
   }
 }
 puts "DRIVERS $unannotated"
-
-dict for {key slew} $limits {
-  puts "LIMIT [lindex $key 0] [lindex $key 1] [format %.4f [expr {$slew * 1e9}]]"
-}
-if {[dict size $limits] == 0} {
-  puts "NOLIMIT"
-  puts "END"
-  exit 0
-}
 
 set counts [dict create register 0 macro 0 pad 0 cell 0 board 0]
 foreach inst [get_cells *] {
@@ -167,6 +167,7 @@ parser.add_argument("--db", default=f"{RESULTS}/6_final.odb")
 parser.add_argument("--spef", action="append", default=[])
 parser.add_argument("--mode", action="append", default=[])
 parser.add_argument("--corner", action="append", default=[])
+parser.add_argument("--work", default="build/checks/clock_slew", help="folder for the session scripts and logs")
 arguments = parser.parse_args()
 
 modes = pairs(arguments.mode, "mode") if arguments.mode else dict(MODES)
@@ -202,7 +203,8 @@ line_format = {
     "DRIVERS": re.compile(r"^DRIVERS (\d+)$"),
     "UNANNOTATED": re.compile(r"^UNANNOTATED (\S+)$"),
 }
-work = tempfile.mkdtemp(prefix="clock_slew_", dir=os.environ.get("TMPDIR", "/tmp"))
+work = os.path.abspath(arguments.work)
+os.makedirs(work, exist_ok=True)
 limited = 0
 worst = None
 misses = []

@@ -112,8 +112,10 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
+# Collect first and set afterwards, since every setting makes the next
+# query propagate the activity again.
 set origins [dict create]
-set filled 0
+set unknown {}
 foreach inst [sta::network_leaf_instances] {
   foreach pin [get_pins -quiet -of_objects $inst] {
     set net [get_nets -quiet -of_objects $pin]
@@ -122,12 +124,16 @@ foreach inst [sta::network_leaf_instances] {
     }
     set origin [lindex [get_property $pin activity] 2]
     if {$origin eq "unknown" && [dict exists $counts [get_full_name $net]]} {
-      lassign [dict get $counts [get_full_name $net]] density duty
-      set_power_activity -pins $pin -density $density -duty $duty
-      set origin counted
+      lappend unknown $pin [get_full_name $net]
+    } else {
+      dict incr origins $origin
     }
-    dict incr origins $origin
   }
+}
+foreach {pin name} $unknown {
+  lassign [dict get $counts $name] density duty
+  set_power_activity -pins $pin -density $density -duty $duty
+  dict incr origins counted
 }
 dict for {origin count} $origins {
   puts "ORIGIN $origin $count"

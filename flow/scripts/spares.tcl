@@ -73,13 +73,12 @@ foreach blockage [$block getBlockages] {
 # about 8 um from a sample.
 set step [expr {round(10.0 * $dbu)}]
 set samples {}
-set row_index 0
+set core [$block getCoreArea]
 foreach row [$block getRows] {
-  incr row_index
-  if {$row_index % 3 != 2} {
+  set box [$row getBBox]
+  if {(([$box yMin] - [$core yMin]) / [$box dy]) % 3 != 1} {
     continue
   }
-  set box [$row getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
     set free 1
@@ -101,7 +100,6 @@ if {[llength $samples] == 0} {
 puts "spares: [llength $samples] sample points in free rows"
 
 # move each grid node to the nearest free sample
-set core [$block getCoreArea]
 set pitch_dbu [expr {$pitch * $dbu}]
 set columns [expr {int(ceil([$core dx] / $pitch_dbu))}]
 set rows [expr {int(ceil([$core dy] / $pitch_dbu))}]
@@ -208,11 +206,7 @@ foreach site $sites {
       if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
         continue
       }
-      set pin [$mterm getName]
-      if {$inst eq $flop && $pin in $flop_high_pins} {
-        continue
-      }
-      if {$inst eq $flop && $pin ni $flop_low_pins} {
+      if {$inst eq $flop && [$mterm getName] ni $flop_low_pins} {
         continue
       }
       lappend low_pins $iterm
