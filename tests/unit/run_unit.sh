@@ -1,0 +1,65 @@
+#!/bin/sh
+# Unit benches
+#
+# Usage: sh tests/unit/run_unit.sh
+# Builds and runs the four unit benches at the package's LANES, and exits 1
+# if any of them does not print BENCH PASS, or prints BENCH FAIL.
+cd "$(dirname "$0")/../.."
+LIB=$PDK_ROOT/ihp-sg13g2/libs.ref
+SRAM="$LIB/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $LIB/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+CELLS="$LIB/sg13g2_stdcell/verilog/sg13g2_udp.v $LIB/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+OUT=build/unit
+mkdir -p $OUT
+failed=0
+
+# report one bench's last line
+finish() {
+  if grep -q "^BENCH PASS" $OUT/$1.log && ! grep -q "BENCH FAIL" $OUT/$1.log; then
+    echo "unit: $1 passed"
+  else
+    echo "unit: $1 FAILED, see $OUT/$1.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# run the input side in Verilator
+echo "unit: input_tb"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module input_tb --Mdir $OUT/input -o input_tb \
+  rtl/sync_2ff.sv rtl/rx_frontend.sv rtl/async_fifo.sv rtl/packet_parser.sv rtl/config_regs.sv \
+  rtl/encoder.sv tests/unit/input_tb.sv > $OUT/input_tb.build.log 2>&1
+$OUT/input/input_tb > $OUT/input_tb.log 2>&1
+finish input_tb
+
+# run MBIST and the clock root in Icarus
+echo "unit: mbist_tb"
+iverilog -g2012 -DFUNCTIONAL -o $OUT/mbist_tb.vvp -s mbist_tb \
+  rtl/chinook_pkg.sv rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/sram_512x64.sv \
+  rtl/clock_reset.sv rtl/mbist_ctrl.sv rtl/mbist_collar.sv tests/unit/mbist_tb.sv $SRAM $CELLS \
+  > $OUT/mbist_tb.build.log 2>&1
+vvp -n $OUT/mbist_tb.vvp > $OUT/mbist_tb.log 2>&1
+finish mbist_tb
+
+# run the output path in Icarus
+echo "unit: output_tb"
+iverilog -g2012 -DFUNCTIONAL -o $OUT/output_tb.vvp -s output_tb \
+  rtl/chinook_pkg.sv rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/sram_512x64.sv \
+  rtl/clock_reset.sv rtl/align_ctrl.sv rtl/fire_serializer.sv tests/unit/output_tb.sv $SRAM $CELLS \
+  > $OUT/output_tb.build.log 2>&1
+lanes=$(sed -n 's/.*localparam int LANES = \([0-9]*\);.*/\1/p' rtl/chinook_pkg.sv)
+vvp -n $OUT/output_tb.vvp +lanes=$lanes > $OUT/output_tb.log 2>&1
+finish output_tb
+
+# run the line engine in Verilator against the reference model's vectors
+echo "unit: line_engine_tb"
+python3 tests/unit/line_engine_vectors.py 1 $OUT/vectors > $OUT/vectors.log 2>&1
+verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-WIDTH -Wno-MULTIDRIVEN -Wno-INITIALDLY \
+  -DFUNCTIONAL --x-assign unique --x-initial unique --top-module line_engine_tb --Mdir $OUT/engine \
+  rtl/chinook_pkg.sv rtl/sram_512x64.sv $LIB/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $LIB/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  rtl/map_reader.sv rtl/comp_lane.sv rtl/resolver.sv rtl/phase_cap.sv rtl/resid_ctrl.sv rtl/line_engine.sv \
+  tests/unit/line_engine_tb.sv > $OUT/line_engine_tb.build.log 2>&1
+$OUT/engine/Vline_engine_tb +vectors=$OUT/vectors > $OUT/line_engine_tb.log 2>&1
+finish line_engine_tb
+
+echo "unit: $((4 - failed)) passed, $failed failed"
+[ $failed -eq 0 ]
