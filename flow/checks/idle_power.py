@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
 # Idle against print power
 #
-# Usage: python3 flow/checks/idle_power.py [--no-print-check] [--limit 15] [--signoff DIR]
-#            [--root DIR] [--design JSON] [--db ODB] [--netlist V] [--spef SPEF] [--sdc SDC]
-#            [--plusargs ARGS] [--lib LIB ...] [--model V ...] [--work DIR]
+# Usage: python3 flow/checks/idle_power.py [--no-print-check | --own-print] [--limit 15]
+#            [--signoff DIR] [--root DIR] [--design JSON] [--db ODB] [--netlist V]
+#            [--spef SPEF] [--sdc SDC] [--plusargs ARGS] [--lib LIB ...] [--model V ...]
+#            [--work DIR]
 # Run it from the repository root after a sign-off run that included power.
 # The print window's standard-cell power is read from the sign-off output
 # (power/instances.tsv). The idle window's is computed here: the bench runs
 # on the final netlist in Verilator, once to read its FIGURE lines and once
 # more to trace the idle window, and OpenROAD reads that trace with the SPEF.
 # The print window is analysed here too, unless --no-print-check, and the
-# check fails if that figure and sign-off's differ by more than 10%. Macros
-# and pads are left out of every figure.
+# check fails if that figure and sign-off's differ by more than 10%. With
+# --own-print no sign-off output is read and the print window analysed here
+# is the reference, so that a synthesized netlist can be compared before
+# layout (--spef none). Macros and pads are left out of every figure.
 
 import argparse
 import hashlib
@@ -345,7 +348,11 @@ parser.add_argument("--lib", action="append", default=[])
 parser.add_argument("--model", action="append", default=None)
 parser.add_argument("--work", default="build/checks/idle_power")
 parser.add_argument("--no-print-check", action="store_true", help="skip the print window here")
+parser.add_argument("--own-print", action="store_true",
+                    help="analyse the print window here and take it as the reference, without sign-off output")
 arguments = parser.parse_args()
+if arguments.own_print and arguments.no_print_check:
+    parser.error("--own-print needs the print window, so it excludes --no-print-check")
 
 # find the inputs
 libs = arguments.lib or LIBS
@@ -362,8 +369,9 @@ for tool in ("verilator", "yosys", "openroad"):
         cannot_run(f"no {tool} on PATH")
 if spef == "none":
     say("note: no SPEF, so wire loads are left out and the figures are only a preview")
-for path in [arguments.design, arguments.db, arguments.netlist, arguments.sdc, report_path,
-             instances_path] + libs + models + ([] if spef == "none" else [spef]):
+signoff_files = [] if arguments.own_print else [report_path, instances_path]
+for path in [arguments.design, arguments.db, arguments.netlist, arguments.sdc] + signoff_files \
+        + libs + models + ([] if spef == "none" else [spef]):
     if not os.path.isfile(path):
         cannot_run(f"no file {path}")
 std_lib = next((lib for lib in libs if "stdcell" in os.path.basename(lib)), None)
@@ -377,27 +385,30 @@ say(f"SPEF {spef}, SDC {arguments.sdc}")
 say(f"Liberty {' '.join(os.path.basename(lib) for lib in libs)}")
 
 # read the sign-off power of the print window
-with open(report_path) as handle:
-    try:
-        report = json.load(handle)
-    except json.JSONDecodeError as error:
-        cannot_run(f"{report_path} does not parse: {error}")
-figures = report.get("figures", {})
-power_check = report.get("checks", {}).get("power")
-if power_check is None:
-    cannot_run(f"{report_path} has no power check")
-for key in ("power_mw", "workload_ns"):
-    if key not in figures:
-        cannot_run(f"{report_path} has no figure {key}")
-say(f"sign-off power {figures['power_mw']:.4f} mW over a window of {figures['workload_ns']:.1f} ns, "
-    f"from {report_path}")
-totals, counts, others = sum_table(instances_path, standard)
-print_signoff = totals["standard"]
-say(f"sign-off print window: standard cells {print_signoff * 1e3:.4f} mW over {counts['standard']} instances, "
-    f"{totals['other'] * 1e3:.4f} mW left out in {counts['other']} macros and pads "
-    f"({', '.join(sorted(others)[:6])}{', ...' if len(others) > 6 else ''})")
-if print_signoff <= 0:
-    cannot_run("the print window's standard-cell power is not positive")
+if arguments.own_print:
+    say("print window analysed here, no sign-off output read")
+else:
+    with open(report_path) as handle:
+        try:
+            report = json.load(handle)
+        except json.JSONDecodeError as error:
+            cannot_run(f"{report_path} does not parse: {error}")
+    figures = report.get("figures", {})
+    power_check = report.get("checks", {}).get("power")
+    if power_check is None:
+        cannot_run(f"{report_path} has no power check")
+    for key in ("power_mw", "workload_ns"):
+        if key not in figures:
+            cannot_run(f"{report_path} has no figure {key}")
+    say(f"sign-off power {figures['power_mw']:.4f} mW over a window of {figures['workload_ns']:.1f} ns, "
+        f"from {report_path}")
+    totals, counts, others = sum_table(instances_path, standard)
+    print_reference = totals["standard"]
+    say(f"sign-off print window: standard cells {print_reference * 1e3:.4f} mW over {counts['standard']} instances, "
+        f"{totals['other'] * 1e3:.4f} mW left out in {counts['other']} macros and pads "
+        f"({', '.join(sorted(others)[:6])}{', ...' if len(others) > 6 else ''})")
+    if print_reference <= 0:
+        cannot_run("the print window's standard-cell power is not positive")
 
 # read the bench from the design description
 with open(arguments.design) as handle:
@@ -487,19 +498,25 @@ say(f"print window {print_window[0]:.1f} to {print_window[1]:.1f} ns, idle windo
 if print_window[1] <= print_window[0] or idle_window[1] <= idle_window[0]:
     cannot_run("a window is empty")
 print_span = print_window[1] - print_window[0]
-if abs(print_span - figures["workload_ns"]) > 0.01 * figures["workload_ns"]:
+if not arguments.own_print and abs(print_span - figures["workload_ns"]) > 0.01 * figures["workload_ns"]:
     cannot_run(f"the netlist run's print window ({print_span:.1f} ns) is not sign-off's ({figures['workload_ns']:.1f} ns)")
 
 # analyse the windows
 idle = analyse("idle", *idle_window)
-if not arguments.no_print_check:
+if arguments.own_print:
+    print_reference = analyse("print", *print_window)
+    if print_reference <= 0:
+        cannot_run("the print window's standard-cell power is not positive")
+elif not arguments.no_print_check:
     print_own = analyse("print", *print_window)
-    difference = 100.0 * (print_own - print_signoff) / print_signoff
-    say(f"print window here {print_own * 1e3:.4f} mW, sign-off {print_signoff * 1e3:.4f} mW ({difference:+.1f}%)")
+    difference = 100.0 * (print_own - print_reference) / print_reference
+    say(f"print window here {print_own * 1e3:.4f} mW, sign-off {print_reference * 1e3:.4f} mW ({difference:+.1f}%)")
     if abs(difference) > PRINT_AGREEMENT:
         cannot_run(f"the print window here differs from sign-off's by {difference:+.1f}%, "
                    f"more than {PRINT_AGREEMENT:g}%")
 
-ratio = 100.0 * idle / print_signoff
-say(f"idle {idle * 1e3:.4f} mW against print {print_signoff * 1e3:.4f} mW: {ratio:.2f}%, limit {arguments.limit:g}%")
+ratio = 100.0 * idle / print_reference
+source = " (print analysed here)" if arguments.own_print else ""
+say(f"idle {idle * 1e3:.4f} mW against print {print_reference * 1e3:.4f} mW{source}: {ratio:.2f}%, "
+    f"limit {arguments.limit:g}%")
 result(ratio < arguments.limit, f"{ratio:.2f}%", f"{arguments.limit:g}%")
