@@ -12,10 +12,15 @@ STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 # take the sources from design.json, unless a run names its own
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk CHINOOK_ROOT=$(CURDIR) \
+ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile CHINOOK_ROOT=$(CURDIR) \
   WORK_HOME=$(WORK_HOME) CHINOOK_VIEWS=$(VIEWS) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   DESIGN_FILES="$(DESIGN_FILES)" $(FLOW_ARGS)
+ORFS = $(ORFS_COMMAND) DESIGN_CONFIG=$(CURDIR)/flow/config.mk
+
+# run the stages from the scan chains on with the layout settings
+# flow/layout.mk includes flow/config.mk, so a change to the clock tree or the
+# routing settings leaves synthesis and placement alone.
+ORFS_LAYOUT = $(ORFS_COMMAND) DESIGN_CONFIG=$(CURDIR)/flow/layout.mk
 
 # copy the SRAM views for the flow
 # The kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, evidently in
@@ -33,17 +38,23 @@ STAMP = STAMP_SETTINGS="$(DESIGN_FILES) $(FLOW_ARGS)" flow/scripts/stamp.sh
 
 # list each stage's inputs, the stamp of the stage before included
 SDC_INPUTS := $(wildcard flow/sdc/*.sdc flow/sdc/*.tcl)
-SYNTH_INPUTS = design.json $(DESIGN_FILES) $(SRAM_LIBS) flow/config.mk $(SDC_INPUTS)
+SYNTH_INPUTS = design.json $(DESIGN_FILES) $(SRAM_LIBS) flow/config.mk $(SDC_INPUTS) flow/scripts/synth_clock_gates.tcl
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk $(SDC_INPUTS) \
   $(addprefix flow/scripts/,pad_ring.tcl make_tracks.tcl fastroute.tcl keep_clock_cells.tcl \
     scan_replace.tcl macro_place.tcl cut_rows.tcl pdn.tcl)
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk
 PLACE_INPUTS = $(STAMPS)/global_place flow/config.mk
-CTS_INPUTS = $(STAMPS)/place flow/config.mk
-ROUTE_INPUTS = $(STAMPS)/cts flow/config.mk flow/scripts/global_route_layers.tcl
-FINAL_INPUTS = $(STAMPS)/route flow/config.mk
+LAYOUT_CONFIG = flow/config.mk flow/layout.mk
+SCAN_INPUTS = $(STAMPS)/place $(LAYOUT_CONFIG) flow/scripts/scan_chains.tcl flow/scripts/spares.tcl
+CTS_INPUTS = $(STAMPS)/scan $(LAYOUT_CONFIG) $(SDC_INPUTS) flow/scripts/post_cts.tcl flow/scripts/fire_hold.tcl \
+  flow/scripts/shift_hold.tcl
+GRT_INPUTS = $(STAMPS)/cts $(LAYOUT_CONFIG) flow/scripts/global_route_layers.tcl flow/scripts/antennas.tcl
+ROUTE_INPUTS = $(STAMPS)/grt $(LAYOUT_CONFIG) flow/scripts/decap.tcl
+ECO_INPUTS = $(STAMPS)/route $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/decap.tcl
+FINAL_INPUTS = $(STAMPS)/eco $(LAYOUT_CONFIG)
+GDS_INPUTS = $(STAMPS)/final $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh
 
-.PHONY: all synth floorplan global_place place cts route final
+.PHONY: all synth floorplan global_place place scan cts grt route eco final gds
 all: place
 
 # run the flow stages
@@ -84,31 +95,89 @@ place: global_place
 	  $(STAMP) write $(STAMPS)/place $(PLACE_INPUTS); \
 	fi
 
-cts: place
+# stitch the scan chains and add the spare groups
+# The stage starts again from the legalized placement (3_5_place_dp.odb) and
+# puts its result where the clock tree stage reads it.
+scan: place
+	@if $(STAMP) check $(STAMPS)/scan $(SCAN_INPUTS); then \
+	  echo "scan: up to date"; \
+	else \
+	  echo "scan: running"; \
+	  rm -f $(RESULTS)/3_6_scan.odb && \
+	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_chains.tcl RUN_LOG_NAME_STEM=3_6_scan && \
+	  test -f $(RESULTS)/3_6_scan.odb && cp $(RESULTS)/3_6_scan.odb $(RESULTS)/3_place.odb && \
+	  $(STAMP) write $(STAMPS)/scan $(SCAN_INPUTS); \
+	fi
+
+cts: scan
 	@if $(STAMP) check $(STAMPS)/cts $(CTS_INPUTS); then \
 	  echo "cts: up to date"; \
 	else \
 	  echo "cts: running"; \
-	  $(ORFS) do-cts && \
+	  $(ORFS_LAYOUT) do-4_1_cts && rm -f $(RESULTS)/4_cts.odb && \
+	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/fire_hold.tcl RUN_LOG_NAME_STEM=4_2_fire_hold && \
+	  test -f $(RESULTS)/4_cts.odb && \
+	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_shift_hold && \
 	  $(STAMP) write $(STAMPS)/cts $(CTS_INPUTS); \
 	fi
 
-route: cts
+# route globally, then judge overflow and setup before the detailed route
+grt: cts
+	@if $(STAMP) check $(STAMPS)/grt $(GRT_INPUTS); then \
+	  echo "grt: up to date"; \
+	else \
+	  echo "grt: running"; \
+	  $(ORFS_LAYOUT) do-5_1_grt && \
+	  $(STAMP) write $(STAMPS)/grt $(GRT_INPUTS); \
+	fi
+
+route: grt
 	@if $(STAMP) check $(STAMPS)/route $(ROUTE_INPUTS); then \
 	  echo "route: up to date"; \
 	else \
 	  echo "route: running"; \
-	  $(ORFS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/global_route_layers.tcl do-route && \
+	  $(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  $(STAMP) write $(STAMPS)/route $(ROUTE_INPUTS); \
 	fi
 
-final: route
+# repair timing on the extracted wires and route the changes
+# The stage starts again from the routed and filled database (5_3_fillcell.odb)
+# and puts its result where the final stage reads it.
+eco: route
+	@if $(STAMP) check $(STAMPS)/eco $(ECO_INPUTS); then \
+	  echo "eco: up to date"; \
+	else \
+	  echo "eco: running"; \
+	  rm -f $(RESULTS)/5_4_eco.odb && \
+	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	    CHINOOK_ECO_STEP=extract && \
+	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    CHINOOK_ECO_STEP=repair && \
+	  test -f $(RESULTS)/5_4_eco.odb && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && \
+	  $(STAMP) write $(STAMPS)/eco $(ECO_INPUTS); \
+	fi
+
+final: eco
 	@if $(STAMP) check $(STAMPS)/final $(FINAL_INPUTS); then \
 	  echo "final: up to date"; \
 	else \
 	  echo "final: running"; \
-	  $(ORFS) do-finish && \
+	  $(ORFS_LAYOUT) do-finish && \
 	  $(STAMP) write $(STAMPS)/final $(FINAL_INPUTS); \
+	fi
+
+# stream the GDS with the seal ring, then fill it
+SEAL_RING := $(RESULTS)/sealring.gds
+gds: final
+	@if $(STAMP) check $(STAMPS)/gds $(GDS_INPUTS); then \
+	  echo "gds: up to date"; \
+	else \
+	  echo "gds: running"; \
+	  DIE_SIDE=$$(sed -n 's/^DIE_SIDE ?= *//p' flow/config.mk) && \
+	  flow/scripts/seal_fill.sh seal $(SEAL_RING) $$DIE_SIDE && \
+	  $(ORFS_LAYOUT) SEAL_GDS=$(SEAL_RING) do-gds && \
+	  flow/scripts/seal_fill.sh fill $(RESULTS)/6_final.gds && \
+	  $(STAMP) write $(STAMPS)/gds $(GDS_INPUTS); \
 	fi
 
 # check the layout
@@ -135,15 +204,120 @@ images:
 	CHINOOK_DB=$(GLOBAL_PLACED_DB) CHINOOK_IMAGES=$(WORK_HOME)/images/$(FLOW_VARIANT) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/save_images.tcl
 
+# draw the routed chip
+.PHONY: images_final
+images_final:
+	mkdir -p $(WORK_HOME)/images
+	CHINOOK_DB=$(RESULTS)/6_final.odb CHINOOK_IMAGES=$(WORK_HOME)/images/$(FLOW_VARIANT)_final CHINOOK_ROUTED=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/save_images.tcl
+
+# time one stage at each corner, one corner a session
+# Without a SPEF the parasitics come from the global route where a guide file
+# is given, else from the placement.
+REPORT_DB ?= $(RESULTS)/4_cts.odb
+REPORT_SPEF ?=
+REPORT_GUIDES ?=
+REPORT_CORNERS ?= slow fast
+.PHONY: report_corners
+report_corners:
+	@for corner in $(REPORT_CORNERS); do \
+	  echo "report_corners: $$corner"; \
+	  CHINOOK_CORNER=$$corner CHINOOK_DB=$(REPORT_DB) CHINOOK_SDC=flow/sdc/chinook_func.sdc \
+	    CHINOOK_SPEF=$(REPORT_SPEF) CHINOOK_GUIDES=$(REPORT_GUIDES) CHINOOK_VIEWS=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/report_corner.tcl \
+	    > $(WORK_HOME)/report_$(FLOW_VARIANT)_$$corner.txt 2>&1 || exit 1; \
+	  grep -A1 -E "^(wns|tns) " $(WORK_HOME)/report_$(FLOW_VARIANT)_$$corner.txt; \
+	done
+
+# sign off the final database and GDS, then run the own checks
+SIGNOFF_OUT = build/signoff/chinook
+SIGNOFF_ARGS ?=
+FINAL_DB = $(RESULTS)/6_final.odb
+FINAL_GDS = $(RESULTS)/6_final.gds
+ODB_PYTHON = openroad -python -no_init -no_splash -exit
+.PHONY: signoff own_checks
+signoff: gds
+	@status=0; \
+	signoff run signoff/chinook.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	exit $$status
+
+own_checks:
+	@failed=0; \
+	echo "own_checks: utilization"; \
+	$(ODB_PYTHON) flow/checks/utilization.py $(FINAL_DB) $$(sed -n 's/^export UTILIZATION_RANGE = //p' flow/config.mk) || failed=$$((failed + 1)); \
+	echo "own_checks: decap gaps"; \
+	$(ODB_PYTHON) flow/checks/decap_gaps.py $(FINAL_DB) 5 || failed=$$((failed + 1)); \
+	echo "own_checks: spare distance"; \
+	$(ODB_PYTHON) flow/checks/spare_distance.py $(FINAL_DB) 200 || failed=$$((failed + 1)); \
+	echo "own_checks: TopMetal2 spacing"; \
+	python3 flow/checks/tm2_spacing.py $(FINAL_GDS) || failed=$$((failed + 1)); \
+	echo "own_checks: clock slew"; \
+	python3 flow/checks/clock_slew.py --db $(FINAL_DB) --spef $(RESULTS)/6_final.spef || failed=$$((failed + 1)); \
+	echo "own_checks: idle power"; \
+	python3 flow/checks/idle_power.py --signoff $(SIGNOFF_OUT) --db $(FINAL_DB) --netlist $(RESULTS)/6_final.v \
+	  --spef $(RESULTS)/6_final.spef || failed=$$((failed + 1)); \
+	echo "own_checks: $$failed failed"; \
+	test $$failed -eq 0
+
+# write the hand-off views
+# GDS, LEF and netlist from the final database, a Liberty file for each corner
+# in a session of its own, the SPEF of the final extraction and the func SDC
+# as the timer reads it.
+VIEW_DIR = build/views
+.PHONY: views
+views: gds
+	mkdir -p $(VIEW_DIR)
+	cp $(FINAL_GDS) $(VIEW_DIR)/chinook.gds
+	cp $(RESULTS)/6_final.spef $(VIEW_DIR)/chinook.spef
+	CHINOOK_CORNER=none CHINOOK_DB=$(FINAL_DB) CHINOOK_VIEW_DIR=$(VIEW_DIR) \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/write_views.tcl
+	for corner in slow typ fast; do \
+	  CHINOOK_CORNER=$$corner CHINOOK_DB=$(FINAL_DB) CHINOOK_SDC=flow/sdc/chinook_func.sdc \
+	    CHINOOK_SPEF=$(RESULTS)/6_final.spef CHINOOK_VIEWS=$(VIEWS) CHINOOK_VIEW_DIR=$(VIEW_DIR) \
+	    CHINOOK_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/write_views.tcl \
+	    > $(VIEW_DIR)/chinook_$$corner.log 2>&1 || exit 1; \
+	done
+
 # gather the checks for CI
 # Other checks join by adding their targets to CI_TARGETS.
-CI_TARGETS += floorplan_ci
+CI_TARGETS += function_ci floorplan_ci
 .PHONY: ci floorplan_ci
 ci: $(CI_TARGETS)
 
+# check the RTL and the bench with the sign-off command
+# Lock, design description, the twelve bench runs, coverage and mutants.
+.PHONY: function_ci model-test cases cases-check
+function_ci: model-test cases-check unit
+	signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+# run the unit benches of single units
+.PHONY: unit
+unit:
+	sh tests/unit/run_unit.sh
+
+model-test:
+	python3 model/chinook_model.py selftest
+
+cases:
+	python3 model/chinook_model.py cases tests/cases
+
+# The committed cases must be what the model writes now.
+cases-check:
+	rm -rf build/cases-check
+	python3 model/chinook_model.py cases build/cases-check
+	diff -r build/cases-check tests/cases
+
 floorplan_ci: place
 	$(MAKE) --no-print-directory check_floorplan
+	$(MAKE) --no-print-directory check_supply
 	$(MAKE) --no-print-directory signoff_early
+
+# check supply pins, grids and macros on the legalized placement
+.PHONY: check_supply
+check_supply:
+	CHINOOK_DB=$(RESULTS)/3_5_place_dp.odb openroad -no_init -no_splash -exit flow/scripts/check_supply.tcl
 
 # count cells for each lane count
 # Synthesize the same RTL with LANES = 6, 7 and 8 from copies of the package.

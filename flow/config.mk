@@ -16,6 +16,12 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 export REMOVE_ABC_BUFFERS = 1
 
+# Gate the clock of every group of at least four flops that share an enable.
+# Between sheets most control registers hold, and with their clocks running
+# the idle power was 44% of the print power in a preview (runs/idle_power.rst).
+export SYNTH_SCRIPT = $(CHINOOK_ROOT)/flow/scripts/synth_clock_gates.tcl
+export CLOCK_GATE_MIN_FLOPS = 4
+
 # read the func constraints
 # The SDC sources its common parts relative to the repository root, where
 # signoff reads it too. Later hooks need the path after the flow has cleared

@@ -39,10 +39,21 @@ module sram_512x64 (
     .A_BIST_BM   ({64{1'b1}})
   );
 
-  // Register the read data beside the pins. The macro's clock-to-output
-  // leaves about 2 ns of the period, so no logic may stand before this flop.
+  logic read_q;
+
+  // note a read, from either port
   always_ff @(posedge clk) begin
-    dout <= macro_dout;
+    read_q <= bist_en ? (bist_men & bist_ren) : (men & ren);
+  end
+
+  // Register the read data beside the pins, only after a read. The macro's
+  // clock-to-output leaves about 2 ns of the period, so no logic may stand
+  // before this flop: synthesis turns the enable into a clock gate, which
+  // also stops these flops between sheets.
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      dout <= macro_dout;
+    end
   end
 
 endmodule

@@ -33,3 +33,16 @@ To see it fail, ``build/check_bad/make_bad.tcl`` copied that database with four 
    check_floorplan: 8 passed, 11 failed
 
 The flip also moved the macro, since ``setOrient`` turns it about its origin, which is why thousands of cells then sat in its halo. The pin-edge test (pins facing the logic) was not seen to fail on its own, because the moved macro failed the orientation test first.
+
+Supply and macro check
+----------------------
+
+``flow/scripts/check_supply.tcl`` joins the CI checks of the placed database. It applies the database's own connection rules, then fails on any supply pin that is on no net or on a net of the wrong kind, on a supply grid that is not in one piece (``check_power_grid``), and on a macro that is not fixed, lies outside the core, or overlaps another. On the 6-lane placement (variant ``trial``) it read 96,259 supply pins and 7 macros and passed. Without its ``global_connect`` it reported 7,222 open pins: the placer's repair buffers get their supplies only at the flow's next ``global_connect``, which is why the check applies the rules first.
+
+It was seen to fail on a spoiled copy made by ``tests/checks/spoil_supply.tcl``, which drops the connection rules, opens ``u_map_ram0``'s ``VDD!`` and moves that SRAM onto ``u_map_ram1``. The check exited 1 with 7,224 misses, among them:
+
+.. code-block:: text
+
+   miss: u_core.u_map_ram0.u_macro/VDD! is on no net
+   miss: u_core.u_map_ram0.u_macro overlaps u_core.u_map_ram1.u_macro
+   check_supply: 7224 failed

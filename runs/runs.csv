@@ -7,3 +7,9 @@ lanes8,lanes.rst,lanes8,6bc23bd LANES=8,,,synthesis,50314,742084,,,,,,38772 cell
 base_117mhz,placement_117mhz.rst,base,6bc23bd,2600,1900,global place,47799,824823,51.9,0.236,0.000,-0.81,0,setup met at the slow corner with ideal sys_clk
 check_fails,check_floorplan.rst,base,6bc23bd,2600,1900,detailed place,,,51.9,,,,,check exits 1 on a spoiled database
 trial6,placement_lanes6.rst,trial,d4a7221 LANES=6,2600,1900,global place,47506,801488,51.3,1.157,0.000,-0.66,,setup met at the slow corner with ideal sys_clk; strobes on tx_clk edges
+scan_l6,scan_chains.rst,base,d4a7221,2600,1900,scan,,,,,,,,"8 chains of 905 or 906 flops, 5 lockup latches, enable tree of 1,037 buffers, 60 spare groups"
+cts_l6,fire_port_hold.rst,base,d4a7221,2600,1900,clock tree,52803,935737,54.99,0.888,0.000,0.041,,"single-corner slack; fire port hold -0.90 ns mended with 127 delay cells"
+grt_l6,first_pass.rst,base,d4a7221,2600,1900,global route,,,,,,0.040,0,"flow's repair with both corners; 0 antenna nets at a 30% margin"
+route_l6,first_pass.rst,base,d4a7221,2600,1900,final,53189,939010,55.08,-1.189,-132.06,-0.060,0,"0 DRC markers; detours around the SRAM rows; sign-off FAIL in electrical, slack, clocks, gatesim, routing"
+eco_l6,first_pass.rst,eco,d4a7221,2600,1900,final after repair,53241,939562,55.10,0.376,0.000,0.055,0,"repair on extracted wires, 0 DRC markers; sign-off started"
+pass2_place,idle_power.rst,pass2,clock gates on enabled flops + SRAM read enable,2600,1900,global place,39639,740613,49.6,1.157,0.000,-0.68,,setup met; idle/print 9.5% in a synthesized-netlist preview

@@ -15,6 +15,19 @@ proc save_views {prefix} {
   save_image -width 1000 ${prefix}_layout.png
   puts "save_images: ${prefix}_layout.png"
 
+  # show the signal wiring of a routed database
+  if {[info exists ::env(CHINOOK_ROUTED)] && $::env(CHINOOK_ROUTED)} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    save_image -width 1000 ${prefix}_routed.png
+    puts "save_images: ${prefix}_routed.png"
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Nets/Power" visible true
+    gui::set_display_controls "Nets/Ground" visible true
+  }
+
   # show the congestion estimate from the placed pins
   gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
   gui::set_heatmap RUDY ShowLegend 1

@@ -1,0 +1,41 @@
+# Chinook-NCS layout settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# build the clock trees within the fanout limit
+# The kit's Liberty limits every net to a fanout of 8, clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+
+# repair timing after the tree, with the port budgets read again
+# The ORFS repair inside the tree step would time the ports against the ideal
+# clocks, so it is skipped and post_cts.tcl repairs instead.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CHINOOK_ROOT)/flow/scripts/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+# The fire port's hold is mended with placement parasitics, and a single-corner
+# estimate from the global route read up to 0.5 ns less on phase_strobe at the
+# fast corner, so it keeps a wider margin. Its setup has over 4 ns to spare.
+export FIRE_HOLD_MARGIN = 0.3
+
+# leave room for sign-off's RC corners
+# Sign-off extracts with 1.12 times the nominal capacitance at the slow corner.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
+
+# route globally with eased lower layers and repair antennas
+# The ORFS repair after global routing takes no ratio margin, so it is left
+# out and antennas.tcl repairs instead.
+export PRE_GLOBAL_ROUTE_TCL = $(CHINOOK_ROOT)/flow/scripts/global_route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CHINOOK_ROOT)/flow/scripts/antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export SKIP_REPORT_METRICS = 1
+
+# add decap before the detailed route, then plain fill
+# Decap cells placed by the filler step after routing break Metal1 spacing on
+# this kit, so FILL_CELLS holds fill cells only.
+export PRE_DETAIL_ROUTE_TCL = $(CHINOOK_ROOT)/flow/scripts/decap.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

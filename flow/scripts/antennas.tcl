@@ -1,0 +1,6 @@
+# Antenna repair after global routing
+
+# repair with a 30% margin on the ratio
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

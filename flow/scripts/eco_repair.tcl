@@ -1,0 +1,129 @@
+# Timing repair on the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# extract the routed parasitics in a session of their own
+# Nets that detour around the SRAM rows come out far longer than the global
+# route's estimate, so the repair works from the extracted wires. The
+# extraction drops the router's patches from the database, so it runs alone
+# and writes only a SPEF, which the repair session reads.
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+if {$::env(CHINOOK_ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit 0
+}
+read_spef $spef
+report_worst_slack -max
+report_worst_slack -min
+
+# take out the fill cells, keep the decap
+set fills 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr fills
+  }
+}
+puts "eco_repair: $fills fill cells removed"
+
+# note every cell's master, place and nets
+set before [dict create]
+set nets_before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set names {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  dict set nets_before [$inst getName] $names
+}
+
+# repair slew, capacitance and timing, then legalize
+# Buffer removal is left out, since a removed buffer merges the wires of its
+# two nets into shapes that the router cannot read.
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -skip_buffer_removal
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+utl::info FLW 970 "Placement violations [check_placement -verbose]."
+
+# close wide gaps with decap before the router sees them
+source $::env(CHINOOK_ROOT)/flow/scripts/decap.tcl
+
+# unroute every net on a new, resized or moved cell
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed $inst
+  }
+}
+set nets [dict create]
+dict for {name names} $nets_before {
+  if {[$block findInst $name] eq "NULL"} {
+    foreach net_name $names {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $net_name $net
+      }
+    }
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+# Also unroute every net on an SRAM or pad pin. The router's own patches at
+# these off-grid pins read back as diagonal wires (DRT-1010), which stop an
+# incremental detailed route.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_repair: [llength $changed] cells changed, [dict size $nets] nets unrouted"
+global_route -end_incremental
+
+# route the changed nets and repair their antennas
+set route_args [list -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+detailed_route {*}$route_args
+if {[repair_antennas -ratio_margin 30]} {
+  detailed_route {*}$route_args
+}
+check_antennas
+
+# fill the rows again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# write the repaired layout
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

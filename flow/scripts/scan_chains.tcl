@@ -1,0 +1,312 @@
+# Scan chains and spare groups
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_5_place_dp.odb 3_place.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 8
+set band [expr {round(40.0 * $dbu)}]
+
+proc net_of {pin_name} {
+  lassign [split $pin_name /] inst_name term_name
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 950 "scan_chains: no instance $inst_name"
+  }
+  return [[$inst findITerm $term_name] getNet]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# make a cell at a point, to be legalized at the end
+proc add_cell {master_name name x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 951 "scan_chains: cannot create $name"
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 952 "scan_chains: cannot create net $name"
+  }
+  return $net
+}
+
+# sort the scan flops by clock branch
+# A branch is the cell or pad that drives the flop's clock net before the tree:
+# the root pad, one of the four root gates or the receiver's clock mux.
+set branches [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set branch [$clock_net getName]
+  dict lappend branches $branch $inst
+}
+dict for {branch flops} $branches {
+  puts "scan_chains: branch $branch, [llength $flops] flops"
+}
+
+# order each branch in a serpentine of 40 um bands
+proc serpentine {flops} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [centre $inst] x y
+    set row [expr {$y / $::band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Take the receiver first, since the chains start at the west pads, and the
+# ungated root last, next to the east pads' output stage.
+set branch_order [lsort [dict keys $branches]]
+set rx_branch [[net_of u_core.u_clock_reset.u_rx_clk_mux.u_cell/X] getName]
+set root_branch [[net_of u_pad_sys_clk/p2c] getName]
+set branch_order [concat [list $rx_branch] \
+  [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $branch_order $rx_branch] $root_branch] \
+  [list $root_branch]]
+set all_flops {}
+foreach branch $branch_order {
+  lappend all_flops {*}[serpentine [dict get $branches $branch]]
+}
+set total [llength $all_flops]
+puts "scan_chains: $total scan flops in [dict size $branches] branches"
+
+# cut the order into chains of equal length
+set chains {}
+set first 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+  lappend chains [lrange $all_flops $first [expr {$first + $length - 1}]]
+  incr first $length
+}
+
+# end each chain on a flop with a reset
+# In test mode the scan-out mux shows the last flop, and every output must be
+# low while rst_n is, so the last flop must be one that the reset clears. A
+# synchronizer's first stage may not end a chain either, since the mux would be
+# a second load on it, which the crossing check rejects.
+proc resettable {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set balanced {}
+foreach flops $chains {
+  set index [expr {[llength $flops] - 1}]
+  while {[string match *stage1* [[lindex $flops $index] getName]] || ![resettable [lindex $flops $index]]} {
+    incr index -1
+  }
+  set last [lindex $flops $index]
+  lappend balanced [concat [lreplace $flops $index $index] [list $last]]
+}
+set chains $balanced
+
+# find the scan pins at the pads
+set test_mode_net [net_of u_pad_test_mode/p2c]
+set scan_en_net [net_of u_pad_scan_en/p2c]
+
+# build the enable from scan_en and test_mode
+# One kit cell at the south pads, then a buffer; repair_design below builds the
+# fanout tree to every SE pin.
+lassign [centre [$block findInst u_pad_scan_en]] pad_x pad_y
+set core [$block getCoreArea]
+set enable_y [expr {[$core yMin] + round(20 * $dbu)}]
+set enable_gate [add_cell sg13g2_and2_1 scan_enable_and $pad_x $enable_y]
+set enable_raw [new_net scan_enable_raw]
+[$enable_gate findITerm A] connect $scan_en_net
+[$enable_gate findITerm B] connect $test_mode_net
+[$enable_gate findITerm X] connect $enable_raw
+set enable_buffer [add_cell sg13g2_buf_8 scan_enable_buf $pad_x [expr {$enable_y + round(4 * $dbu)}]]
+set enable_net [new_net scan_enable]
+[$enable_buffer findITerm A] connect $enable_raw
+[$enable_buffer findITerm X] connect $enable_net
+
+# buffer test_mode for the scan-out muxes at the east pads
+lassign [centre [$block findInst u_pad_fire_data_4]] pad_x pad_y
+set select_buffer [add_cell sg13g2_buf_2 scan_out_select_buf [expr {[$core xMax] - round(20 * $dbu)}] $pad_y]
+set select_net [new_net scan_out_select]
+[$select_buffer findITerm A] connect $test_mode_net
+[$select_buffer findITerm X] connect $select_net
+
+# stitch each chain
+set enable_pins {}
+set order_file $::env(RESULTS_DIR)/3_6_scan_chains.tsv
+set order [open $order_file w]
+puts $order "chain\tposition\tkind\tinstance\tclock"
+set latches 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops [lindex $chains $chain]
+  set previous_net [net_of u_pad_rx_data_$chain/p2c]
+  set previous_clock ""
+  set position 0
+  set chain_latches 0
+  foreach inst $flops {
+    set clock_net [[$inst findITerm CLK] getNet]
+
+    # hold the bit for half a cycle where the chain changes branch
+    # A lockup latch on the launching branch's clock, open while it is low,
+    # lets the next branch's edge come late by up to half the shift period.
+    if {$previous_clock ne "" && $clock_net ne $previous_clock} {
+      lassign [centre $inst] x y
+      set latch [add_cell sg13g2_dllrq_1 scan_lockup_$latches $x $y]
+      set tie [add_cell sg13g2_tiehi scan_lockup_tie_$latches $x $y]
+      set tie_net [new_net scan_lockup_high_$latches]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm GATE_N] connect $previous_clock
+      set kept [$previous_net isDoNotTouch]
+      $previous_net setDoNotTouch 0
+      [$latch findITerm D] connect $previous_net
+      $previous_net setDoNotTouch $kept
+      set latch_net [new_net scan_lockup_q_$latches]
+      [$latch findITerm Q] connect $latch_net
+      puts $order "$chain\t$position\tlockup\t[$latch getName]\t[$previous_clock getName]"
+      set previous_net $latch_net
+      incr latches
+      incr chain_latches
+    }
+
+    # The tx_clk divider's output net is dont_touch (keep_clock_cells.tcl), so
+    # lift the mark while its next flop is connected.
+    set kept [$previous_net isDoNotTouch]
+    $previous_net setDoNotTouch 0
+    [$inst findITerm SCD] connect $previous_net
+    $previous_net setDoNotTouch $kept
+    lappend enable_pins [$inst findITerm SCE]
+    puts $order "$chain\t$position\tflop\t[$inst getName]\t[$clock_net getName]"
+    set q_term [$inst findITerm Q]
+    set q_net [$q_term getNet]
+    if {$q_net eq "NULL"} {
+      set q_net [new_net scan_q_[$inst getId]]
+      $q_term connect $q_net
+    }
+    set previous_net $q_net
+    set previous_clock $clock_net
+    incr position
+  }
+
+  # put the scan-out mux before the fire_data pad
+  set pad [$block findInst u_pad_fire_data_$chain]
+  set pad_term [$pad findITerm c2p]
+  set function_net [$pad_term getNet]
+  lassign [centre $pad] pad_x pad_y
+  set mux_x [expr {[$core xMax] - round(20 * $dbu)}]
+  set mux [add_cell sg13g2_mux2_1 scan_out_mux_$chain $mux_x $pad_y]
+  set out_net [new_net scan_out_$chain]
+  $pad_term disconnect
+  [$mux findITerm A0] connect $function_net
+  set kept [$previous_net isDoNotTouch]
+  $previous_net setDoNotTouch 0
+  [$mux findITerm A1] connect $previous_net
+  $previous_net setDoNotTouch $kept
+  [$mux findITerm S] connect $select_net
+  [$mux findITerm X] connect $out_net
+  $pad_term connect $out_net
+  puts $order "$chain\t$position\tmux\t[$mux getName]\t"
+  puts "scan_chains: chain $chain rx_data\[$chain\] -> fire_data\[$chain\], [llength $flops] flops,\
+    $chain_latches lockup latches, last [[lindex $flops end] getName]"
+}
+close $order
+puts "scan_chains: $latches lockup latches, order in $order_file"
+
+# build the enable tree
+# The enable is constant in every mode, so repair_design leaves its fanout
+# alone. Drive each run of 8 SE pins in chain order, which is also local, from
+# a buffer at their centre, and each run of 8 buffers from the level above.
+set loads $enable_pins
+set level 0
+while {[llength $loads] > 8} {
+  set drivers {}
+  set master [expr {$level == 0 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set index [llength $drivers]
+    set buffer [add_cell $master scan_enable_buf_${level}_$index \
+      [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    set net [new_net scan_enable_${level}_$index]
+    [$buffer findITerm X] connect $net
+    foreach iterm $group {
+      $iterm connect $net
+    }
+    lappend drivers [$buffer findITerm A]
+  }
+  puts "scan_chains: enable tree level $level, [llength $drivers] buffers for [llength $loads] loads"
+  set loads $drivers
+  incr level
+}
+foreach iterm $loads {
+  $iterm connect $enable_net
+}
+
+# connect the new cells' supplies
+global_connect
+
+# add the spare groups
+source $::env(CHINOOK_ROOT)/flow/scripts/spares.tcl
+
+# buffer the new nets and legalize
+estimate_parasitics -placement
+repair_design_helper
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+optimize_mirroring
+utl::info FLW 953 "Placement violations [check_placement -verbose]."
+global_connect
+
+# report nets over the fanout limit, which the clock trees still have to mend
+set over 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  if {$loads > 8} {
+    incr over
+    if {$over <= 10} {
+      puts "scan_chains: net [$net getName] has $loads loads"
+    }
+  }
+}
+puts "scan_chains: $over nets over a fanout of 8"
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/3_6_scan.odb

@@ -8,7 +8,35 @@ The design is documented in `doc/`: the specification (`doc/spec.rst`), the pins
 
 ## Status
 
-STATUS_TABLE
+The figures below come from the runs named in the last column; `runs/runs.csv` lists every run. The design is **not signed off**: no run of `signoff run signoff/chinook.toml` has given `SIGNOFF PASS`, and the routed chip's sign-off is still open.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| lanes, cells | `LANES` 6 to 8, nearest 32,000 cells | `LANES` 6: 38,714 cells without buffers (50,649 with) at synthesis | `runs/lanes.rst`, commit 6bc23bd |
+| throughput | `line_cycles` at most 8,192/`LANES` + 80 (1,445) and 1,468 | 1,381 | `+test=workload`, `make function_ci` at d4a7221 |
+| bench | every run passes | 12 of 12 | `make function_ci` |
+| coverage | 90% of lines and branches | 99.6% lines, 99.4% branches | `make function_ci`, runs/mutants.rst |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 (four survivors listed) | runs/mutants.rst |
+| setup at placement, slow corner, OCV 5%, 0.25 ns | worst slack no worse than -0.43 ns | +1.157 ns, TNS 0 (ideal clocks) | `runs/placement_lanes6.rst`, d4a7221 |
+| utilization | 52% at RTL freeze | 51.3% after global placement, core 1,900 um, die 2,600 um | `runs/placement_lanes6.rst` |
+| constraints | locked clocks and port budgets, no unconstrained endpoint | early sign-off PARTIAL, no failure (lock, sdc, constrained, exceptions) | `make signoff_early` |
+| setup and hold, all modes, slow and fast corners | closed | not yet measured on a routed chip | open |
+| idle power | at most 15% of print power | about 45% in a preview on the synthesized netlist without clock gates on enabled flops | open, see Open items |
+| static IR drop | 1.6% at the workload's power | not yet measured | open |
+| DRC, LVS, antennas, seal ring, fill | clean | not yet run | open |
+| decap gaps | no filler-only gap over 5 um | check written (`flow/checks/decap_gaps.py`), not yet run on the routed chip | open |
+| spare groups | within 200 um of every cell | 184.9 um on a trial of the hook at placement | open on the routed chip |
+
+### Closed
+
+- Specification, interface and design review table, the reference model and its generated cases.
+- RTL of every unit, the padded top with 77 pads, and the testbench with twelve runs, all passing with coverage and mutants above their bars.
+- Constraints for `func`, `shift` and `mbist`, the flow through placement on the designed floorplan (SRAM rows, pad ring, power grid, scan flops), and the CI check of the floorplan and scan targets.
+
+### Open
+
+OPEN_ITEMS
+
 
 ## Test command
 
