@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work started, by re
      - Scan shift resets the chains through the reset synchronizers, and a 0 shifted into a gate-enable flop removes shift pulses.
      - serious
      - In test mode each reset comes from ``rst_n`` after its synchronizer, and every root gate's ``SCE`` is ``test_mode & scan_en``.
-     - scan shift simulation on the final netlist (not yet run: needs the routed chip)
+     - scan shift simulation on the final netlist: not yet written (listed open); synthesis ties every inserted clock gate's ``SCE`` to the same shift enable (runs/idle_power.rst)
    * - DR-7
      - The first lines of a sheet print unwritten alignment slots and an old residual.
      - serious
@@ -61,7 +61,7 @@ The plan was reviewed against the requirements before design work started, by re
      - In ``mbist`` the receiver has no clock, so about 310 flops are unclocked.
      - minor
      - ``rx_clk`` is defined and timed in ``mbist`` as in ``func``.
-     - sign-off ``constrained`` in ``mbist`` (``signoff run --early`` in CI; the full run needs the routed chip)
+     - sign-off ``constrained`` in ``mbist``: passed in the early run (CI) and in the first whole sign-off run of the routed chip
    * - DR-11
      - A 4 kbit fire buffer in flops does not fit band A or the 52% core.
      - serious
@@ -71,12 +71,12 @@ The plan was reviewed against the requirements before design work started, by re
      - Hold on ``rx_data`` at the pins misses by the ``rx_clk`` insertion delay at the fast corner.
      - serious
      - The ``rx_clk`` mux and tree are local to the west pads, and the inputs get hold delay for the insertion.
-     - sign-off hold in ``func`` and ``mbist`` at the fast corner (needs the routed chip)
+     - sign-off hold in ``func`` and ``mbist`` at the fast corner: in the first whole run no ``rx_data`` path missed; the one func miss (-0.010 ns) was an SRAM data input, repaired since and not yet signed off
    * - DR-13
      - An IR limit judged on a whole-run average with idle time proves 2% only at 0.95 times print power.
      - moderate
      - The power window is the workload's print window.
-     - sign-off ``power`` and ``ir`` on ``+test=workload`` (needs the routed chip)
+     - sign-off ``power`` and ``ir`` on ``+test=workload``: both passed in the first whole run (117.9 mW, 0.76% drop against 1.6%)
    * - DR-14
      - The fire FIFO size left out the header beats and the serializer's latency, so the lanes would stall in a line.
      - minor

@@ -426,7 +426,7 @@ Static drop is linear in current, so the 2% limit at 1.25 times full-density pow
 Power
 -----
 
-Between sheets the four root gates are closed and the align SRAMs see no access. The clock then reaches only the receiver, parser, configuration, align control, encoder and the output stage, about a tenth of the flops. The idle standard-cell power must stay under 15% of the power while printing, measured on the workload's two windows.
+Between sheets the four root gates are closed and the align SRAMs see no access. The parser, the configuration, the align control and the output stage still run on the ungated root, and they hold about 2,800 flops, most of which only keep their value between sheets. Synthesis therefore puts a clock gate (``sg13g2_slgcp_1``) on every group of at least four flops that share an enable, with its ``SCE`` on the same shift enable as the root gates, and the SRAM wrapper loads its read register only after a read. Fewer than 500 flops then stay on the ungated root. The idle standard-cell power must stay under 15% of the power while printing, measured on the workload's two windows.
 
 Workload
 ~~~~~~~~
