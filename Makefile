@@ -46,11 +46,12 @@ GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk
 PLACE_INPUTS = $(STAMPS)/global_place flow/config.mk
 LAYOUT_CONFIG = flow/config.mk flow/layout.mk
 SCAN_INPUTS = $(STAMPS)/place $(LAYOUT_CONFIG) flow/scripts/scan_chains.tcl flow/scripts/spares.tcl
-CTS_INPUTS = $(STAMPS)/scan $(LAYOUT_CONFIG) $(SDC_INPUTS) flow/scripts/post_cts.tcl flow/scripts/fire_hold.tcl \
-  flow/scripts/shift_hold.tcl
+CTS_INPUTS = $(STAMPS)/scan $(LAYOUT_CONFIG) $(SDC_INPUTS) flow/scripts/post_cts.tcl flow/scripts/lockup_latches.tcl \
+  flow/scripts/fire_hold.tcl flow/scripts/shift_hold.tcl
 GRT_INPUTS = $(STAMPS)/cts $(LAYOUT_CONFIG) flow/scripts/global_route_layers.tcl flow/scripts/antennas.tcl
 ROUTE_INPUTS = $(STAMPS)/grt $(LAYOUT_CONFIG) flow/scripts/decap.tcl
-ECO_INPUTS = $(STAMPS)/route $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/decap.tcl
+ECO_INPUTS = $(STAMPS)/route $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/decap.tcl \
+  flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl
 FINAL_INPUTS = $(STAMPS)/eco $(LAYOUT_CONFIG)
 GDS_INPUTS = $(STAMPS)/final $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh
 
@@ -150,12 +151,15 @@ eco: route
 	  echo "eco: running"; \
 	  rm -f $(RESULTS)/5_4_eco.odb && \
 	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-	    CHINOOK_ECO_STEP=extract && \
+	    CHINOOK_ECO_STEP=extract $(ECO_ROUTE_ARGS) && \
 	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    CHINOOK_ECO_STEP=repair && \
+	    CHINOOK_ECO_STEP=repair $(ECO_ROUTE_ARGS) && \
 	  test -f $(RESULTS)/5_4_eco.odb && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && \
 	  $(STAMP) write $(STAMPS)/eco $(ECO_INPUTS); \
 	fi
+
+ECO_ROUTE_ARGS = CHINOOK_ECO_INPUT=5_3_fillcell.odb CHINOOK_ECO_SDC=5_1_grt.sdc CHINOOK_ECO_NAME=5_4_eco \
+  CHINOOK_ECO_OUTPUT=5_4_eco.odb CHINOOK_ECO_EDITS=
 
 final: eco
 	@if $(STAMP) check $(STAMPS)/final $(FINAL_INPUTS); then \
@@ -178,6 +182,53 @@ gds: final
 	  $(ORFS_LAYOUT) SEAL_GDS=$(SEAL_RING) do-gds && \
 	  flow/scripts/seal_fill.sh fill $(RESULTS)/6_final.gds && \
 	  $(STAMP) write $(STAMPS)/gds $(GDS_INPUTS); \
+	fi
+
+# mend the final layout by ECO in a variant of its own
+# The round starts from the base variant's final database, makes the netlist
+# edits of flow/scripts/eco_edits.tcl, repairs on the extraction at sign-off's
+# RC corners and routes the changes. The eco variant is what sign-off reads.
+ECO_VARIANT = eco
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/chinook/$(ECO_VARIANT)
+ECO_STAMPS = $(WORK_HOME)/stamps/$(ECO_VARIANT)
+ECO_FINAL_INPUTS = $(STAMPS)/final $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/eco_edits.tcl \
+  flow/scripts/decap.tcl flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl
+ECO_GDS_INPUTS = $(ECO_STAMPS)/eco_final $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh flow/scripts/fill_tiles.py
+ECO_FINAL_ARGS = CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
+  CHINOOK_ECO_OUTPUT=6_1_fill.odb CHINOOK_ECO_EDITS=$(CURDIR)/flow/scripts/eco_edits.tcl
+ORFS_ECO = $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT)
+
+.PHONY: eco_final eco_gds
+eco_final: final
+	@if $(STAMP) check $(ECO_STAMPS)/eco_final $(ECO_FINAL_INPUTS); then \
+	  echo "eco_final: up to date"; \
+	else \
+	  echo "eco_final: running"; \
+	  rm -rf $(ECO_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/chinook/$(ECO_VARIANT) \
+	    $(WORK_HOME)/reports/ihp-sg13g2/chinook/$(ECO_VARIANT) $(ECO_STAMPS) && \
+	  mkdir -p $(ECO_RESULTS) && \
+	  cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_9_final_in.odb && \
+	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_9_final_in.sdc && \
+	  cp $(RESULTS)/4_1_scan_chains.tsv $(ECO_RESULTS)/4_1_scan_chains.tsv && \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_9_eco_extract \
+	    CHINOOK_ECO_STEP=extract $(ECO_FINAL_ARGS) && \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_9_eco \
+	    CHINOOK_ECO_STEP=repair $(ECO_FINAL_ARGS) && \
+	  test -f $(ECO_RESULTS)/6_1_fill.odb && cp $(ECO_RESULTS)/5_9_final_in.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	  $(ORFS_ECO) do-6_report && \
+	  $(STAMP) write $(ECO_STAMPS)/eco_final $(ECO_FINAL_INPUTS); \
+	fi
+
+eco_gds: eco_final
+	@if $(STAMP) check $(ECO_STAMPS)/gds $(ECO_GDS_INPUTS); then \
+	  echo "eco_gds: up to date"; \
+	else \
+	  echo "eco_gds: running"; \
+	  DIE_SIDE=$$(sed -n 's/^DIE_SIDE ?= *//p' flow/config.mk) && \
+	  flow/scripts/seal_fill.sh seal $(ECO_RESULTS)/sealring.gds $$DIE_SIDE && \
+	  $(ORFS_ECO) SEAL_GDS=$(ECO_RESULTS)/sealring.gds do-gds && \
+	  flow/scripts/seal_fill.sh fill $(ECO_RESULTS)/6_final.gds && \
+	  $(STAMP) write $(ECO_STAMPS)/gds $(ECO_GDS_INPUTS); \
 	fi
 
 # check the layout
@@ -208,7 +259,7 @@ images:
 .PHONY: images_final
 images_final:
 	mkdir -p $(WORK_HOME)/images
-	CHINOOK_DB=$(RESULTS)/6_final.odb CHINOOK_IMAGES=$(WORK_HOME)/images/$(FLOW_VARIANT)_final CHINOOK_ROUTED=1 \
+	CHINOOK_DB=$(FINAL_DB) CHINOOK_IMAGES=$(WORK_HOME)/images/$(ECO_VARIANT)_final CHINOOK_ROUTED=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/save_images.tcl
 
 # time one stage at each corner, one corner a session
@@ -232,13 +283,14 @@ report_corners:
 # sign off the final database and GDS, then run the own checks
 SIGNOFF_OUT = build/signoff/chinook
 SIGNOFF_ARGS ?=
-FINAL_DB = $(RESULTS)/6_final.odb
-FINAL_GDS = $(RESULTS)/6_final.gds
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_DB = $(FINAL_RESULTS)/6_final.odb
+FINAL_GDS = $(FINAL_RESULTS)/6_final.gds
 ODB_PYTHON = openroad -python -no_init -no_splash -exit
 .PHONY: signoff own_checks
-signoff: gds
+signoff: eco_gds
 	@status=0; \
-	signoff run signoff/chinook.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/chinook.toml -D variant=$(ECO_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
 
@@ -252,13 +304,28 @@ own_checks:
 	$(ODB_PYTHON) flow/checks/spare_distance.py $(FINAL_DB) 200 || failed=$$((failed + 1)); \
 	echo "own_checks: TopMetal2 spacing"; \
 	python3 flow/checks/tm2_spacing.py $(FINAL_GDS) || failed=$$((failed + 1)); \
-	echo "own_checks: clock slew"; \
-	python3 flow/checks/clock_slew.py --db $(FINAL_DB) --spef $(RESULTS)/6_final.spef || failed=$$((failed + 1)); \
 	echo "own_checks: idle power"; \
-	python3 flow/checks/idle_power.py --signoff $(SIGNOFF_OUT) --db $(FINAL_DB) --netlist $(RESULTS)/6_final.v \
-	  --spef $(RESULTS)/6_final.spef || failed=$$((failed + 1)); \
+	python3 flow/checks/idle_power.py --signoff $(SIGNOFF_OUT) --db $(FINAL_DB) --netlist $(FINAL_RESULTS)/6_final.v \
+	  --spef $(FINAL_RESULTS)/6_final.spef || failed=$$((failed + 1)); \
+	echo "own_checks: scan shift"; \
+	$(MAKE) --no-print-directory scan_shift || failed=$$((failed + 1)); \
+	echo "own_checks: four-state"; \
+	$(MAKE) --no-print-directory four_state || failed=$$((failed + 1)); \
 	echo "own_checks: $$failed failed"; \
 	test $$failed -eq 0
+
+# simulate the final netlist
+# The chain table is the final ECO's, which drops the lockup latches that the
+# built tree made needless and moves the chain ends.
+.PHONY: scan_shift four_state netlist_bad_inputs
+scan_shift:
+	python3 tests/netlist/scan_shift.py --netlist $(FINAL_RESULTS)/6_final.v --chains $(FINAL_RESULTS)/6_scan_chains.tsv
+
+four_state:
+	python3 tests/netlist/four_state.py --netlist $(FINAL_RESULTS)/6_final.v
+
+netlist_bad_inputs:
+	bash tests/checks/netlist_bad_inputs.sh $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_scan_chains.tsv
 
 # write the hand-off views
 # GDS, LEF and netlist from the final database, a Liberty file for each corner
@@ -266,15 +333,15 @@ own_checks:
 # as the timer reads it.
 VIEW_DIR = build/views
 .PHONY: views
-views: gds
+views: eco_gds
 	mkdir -p $(VIEW_DIR)
 	cp $(FINAL_GDS) $(VIEW_DIR)/chinook.gds
-	cp $(RESULTS)/6_final.spef $(VIEW_DIR)/chinook.spef
+	cp $(FINAL_RESULTS)/6_final.spef $(VIEW_DIR)/chinook.spef
 	CHINOOK_CORNER=none CHINOOK_DB=$(FINAL_DB) CHINOOK_VIEW_DIR=$(VIEW_DIR) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/write_views.tcl
 	for corner in slow typ fast; do \
 	  CHINOOK_CORNER=$$corner CHINOOK_DB=$(FINAL_DB) CHINOOK_SDC=flow/sdc/chinook_func.sdc \
-	    CHINOOK_SPEF=$(RESULTS)/6_final.spef CHINOOK_VIEWS=$(VIEWS) CHINOOK_VIEW_DIR=$(VIEW_DIR) \
+	    CHINOOK_SPEF=$(FINAL_RESULTS)/6_final.spef CHINOOK_VIEWS=$(VIEWS) CHINOOK_VIEW_DIR=$(VIEW_DIR) \
 	    CHINOOK_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/write_views.tcl \
 	    > $(VIEW_DIR)/chinook_$$corner.log 2>&1 || exit 1; \

@@ -20,6 +20,13 @@ export HOLD_SLACK_MARGIN = 0.05
 # fast corner, so it keeps a wider margin. Its setup has over 4 ns to spare.
 export FIRE_HOLD_MARGIN = 0.3
 
+# balance the fire port registers on the extracted tree
+# Sign-off allows 0.5 ns from the mean of the 32 registers.
+export PORT_SKEW_TARGET = 0.2
+
+# repair on the extraction scaled to sign-off's RC corners
+export ECO_SETUP_MARGIN = 0.1
+
 # leave room for sign-off's RC corners
 # Sign-off extracts with 1.12 times the nominal capacitance at the slow corner.
 export SLEW_MARGIN = 15

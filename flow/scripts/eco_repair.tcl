@@ -1,7 +1,7 @@
 # Timing repair on the routed layout
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(CHINOOK_ECO_INPUT) $::env(CHINOOK_ECO_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -11,16 +11,13 @@ set block [ord::get_db_block]
 # route's estimate, so the repair works from the extracted wires. The
 # extraction drops the router's patches from the database, so it runs alone
 # and writes only a SPEF, which the repair session reads.
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+set spef $::env(RESULTS_DIR)/$::env(CHINOOK_ECO_NAME)_before.spef
 if {$::env(CHINOOK_ECO_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   exit 0
 }
-read_spef $spef
-report_worst_slack -max
-report_worst_slack -min
 
 # take out the fill cells, keep the decap
 set fills 0
@@ -46,10 +43,36 @@ foreach inst [$block getInsts] {
   dict set nets_before [$inst getName] $names
 }
 
+# make the netlist edits of this round
+set ::eco_touched_nets [dict create]
+if {$::env(CHINOOK_ECO_EDITS) ne ""} {
+  source $::env(CHINOOK_ECO_EDITS)
+}
+
+# read the extraction at sign-off's RC corners
+# Sign-off scales the nominal capacitance by 1.12 at the slow corner and 0.88
+# at the fast one. The placement estimate goes in first, so that the resizer
+# has a model for the nets that it or the edits change, and the SPEF then
+# overrides it on the nets that the extraction knows.
+estimate_parasitics -placement
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  set scaled $::env(RESULTS_DIR)/$::env(CHINOOK_ECO_NAME)_before_$corner.spef
+  exec python3 $::env(CHINOOK_ROOT)/flow/scripts/scale_spef.py $spef $scaled $factor
+  read_spef -corner $corner $scaled
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# delay early fire port registers on the extracted clock tree
+source $::env(CHINOOK_ROOT)/flow/scripts/port_skew_proc.tcl
+balance_port_skew $::env(PORT_SKEW_TARGET) {}
+
 # repair slew, capacitance and timing, then legalize
 # Buffer removal is left out, since a removed buffer merges the wires of its
 # two nets into shapes that the router cannot read.
 global_route -start_incremental
+# The extraction is already at sign-off's corners, so a smaller setup margin serves.
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 repair_design_helper
 repair_timing_helper -skip_buffer_removal
 set_placement_padding -global \
@@ -103,6 +126,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+dict for {name net} $::eco_touched_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set nets $name $net
+  }
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -113,7 +141,7 @@ puts "eco_repair: [llength $changed] cells changed, [dict size $nets] nets unrou
 global_route -end_incremental
 
 # route the changed nets and repair their antennas
-set route_args [list -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+set route_args [list -verbose 1 -output_drc $::env(REPORTS_DIR)/$::env(CHINOOK_ECO_NAME)_drc.rpt]
 detailed_route {*}$route_args
 if {[repair_antennas -ratio_margin 30]} {
   detailed_route {*}$route_args
@@ -126,4 +154,4 @@ global_connect
 check_placement -verbose
 
 # write the repaired layout
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(CHINOOK_ECO_OUTPUT)

@@ -42,6 +42,15 @@ set ::clock_tree_built 1
 read_sdc $::env(CHINOOK_SDC)
 set_propagated_clock [all_clocks]
 
+# settle the lockup latches on the built tree
+# A lockup latch is needed only where the next flop's clock comes later than
+# the launching flop's. Where it comes earlier the latch only costs the func
+# check half a cycle, since sign-off times the scan path at the func period,
+# so such a latch is taken out.
+estimate_parasitics -placement
+source $::env(CHINOOK_ROOT)/flow/scripts/lockup_latches.tcl
+settle_lockup_latches $::env(RESULTS_DIR)/3_6_scan_chains.tsv $::env(RESULTS_DIR)/4_1_scan_chains.tsv
+
 # keep the fire port out of the repair
 # With both corners loaded, tx_clk_pin gets the latency of one corner against
 # data of the other, and the flow shows misses of about 2 ns on fire_data and

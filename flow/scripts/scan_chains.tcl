@@ -75,28 +75,37 @@ proc serpentine {flops} {
   return $ordered
 }
 
-# Take the receiver first, since the chains start at the west pads, and the
-# ungated root last, next to the east pads' output stage.
+# order the ungated root last, next to the east pads' output stage
 set branch_order [lsort [dict keys $branches]]
 set rx_branch [[net_of u_core.u_clock_reset.u_rx_clk_mux.u_cell/X] getName]
 set root_branch [[net_of u_pad_sys_clk/p2c] getName]
-set branch_order [concat [list $rx_branch] \
+set branch_order [concat \
   [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $branch_order $rx_branch] $root_branch] \
   [list $root_branch]]
-set all_flops {}
+set rx_flops [serpentine [dict get $branches $rx_branch]]
+set other_flops {}
 foreach branch $branch_order {
-  lappend all_flops {*}[serpentine [dict get $branches $branch]]
+  lappend other_flops {*}[serpentine [dict get $branches $branch]]
 }
-set total [llength $all_flops]
+set total [expr {[llength $rx_flops] + [llength $other_flops]}]
 puts "scan_chains: $total scan flops in [dict size $branches] branches"
 
-# cut the order into chains of equal length
+# start every chain on the receiver's branch
+# In shift the scan inputs have no minimum delay at the pins. A chain that
+# starts on the deep sys_clk tree needs about 2.7 ns of delay cells after its
+# pin at the slow corner, which the rx_data budget in func cannot spare. The
+# receiver's tree is short, so a slice of its flops heads each chain.
 set chains {}
-set first 0
+set rx_first 0
+set other_first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
-  lappend chains [lrange $all_flops $first [expr {$first + $length - 1}]]
-  incr first $length
+  set rx_count [expr {[llength $rx_flops] / $chain_count + ($chain < [llength $rx_flops] % $chain_count ? 1 : 0)}]
+  set other_count [expr {$length - $rx_count}]
+  lappend chains [concat [lrange $rx_flops $rx_first [expr {$rx_first + $rx_count - 1}]] \
+    [lrange $other_flops $other_first [expr {$other_first + $other_count - 1}]]]
+  incr rx_first $rx_count
+  incr other_first $other_count
 }
 
 # end each chain on a flop with a reset

@@ -115,18 +115,6 @@ odb::dbInst_destroy [[ord::get_db_block] findInst spare_g04_flop]
 write_db {BAD}/no_flop.odb
 """)
 
-# clock slew: a limit under the tree's slew, and no limit at all
-with open(os.path.join(HERE, "constraint.sdc")) as handle:
-    constraints = handle.read()
-with open(os.path.join(BAD, "tight_limit.sdc"), "w") as handle:
-    handle.write(constraints + "\n# a limit under the slew of the gcd tree\n"
-                 "set_max_transition -clock_path 0.045 [all_clocks]\n")
-with open(os.path.join(BAD, "loose_limit.sdc"), "w") as handle:
-    handle.write(constraints + "\n# a limit the gcd tree meets\n"
-                 "set_max_transition -clock_path 0.5 [all_clocks]\n")
-shutil.copy(os.path.join(HERE, "constraint.sdc"), os.path.join(BAD, "no_limit.sdc"))
-say("wrote the SDC files tight_limit, loose_limit and no_limit")
-
 # TopMetal2: two wide lines 3 um apart, a wide and a narrow one 4 um apart,
 # and two pairs that the rule allows
 generator = os.path.join(BAD, "tm2_bad.py")

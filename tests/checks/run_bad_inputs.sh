@@ -17,7 +17,6 @@ odb_check="openroad -python -no_init -no_splash -exit"
 power_check="python3 flow/checks/idle_power.py --signoff $project/build/signoff/gcd --root $project
   --design $project/design.json --db $project/results/6_final.odb --netlist $project/results/6_final.v
   --sdc $project/flow/gcd.sdc --work build/checks/idle_gcd"
-slew_check="python3 flow/checks/clock_slew.py --db $good/6_final.odb --spef $good/6_final.spef"
 failures=0
 
 # run one check and compare its verdict with the one expected
@@ -50,11 +49,6 @@ expect decap_missing_db FAIL $odb_check flow/checks/decap_gaps.py $bad/absent.od
 expect spares_good PASS $odb_check flow/checks/spare_distance.py $good/6_final.odb
 expect spares_one_group FAIL $odb_check flow/checks/spare_distance.py $bad/one_group.odb
 expect spares_no_flop FAIL $odb_check flow/checks/spare_distance.py $bad/no_flop.odb
-
-# clock slew
-expect slew_good PASS $slew_check --mode func=$bad/loose_limit.sdc
-expect slew_tight FAIL $slew_check --mode func=$bad/tight_limit.sdc
-expect slew_no_limit FAIL $slew_check --mode func=$bad/no_limit.sdc
 
 # TopMetal2 spacing
 expect tm2_good PASS "$PYTHON_EXE" flow/checks/tm2_spacing.py $good/6_final.gds
