@@ -53,7 +53,7 @@ ROUTE_INPUTS = $(STAMPS)/grt $(LAYOUT_CONFIG) flow/scripts/decap.tcl
 ECO_INPUTS = $(STAMPS)/route $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/decap.tcl \
   flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl
 FINAL_INPUTS = $(STAMPS)/eco $(LAYOUT_CONFIG)
-GDS_INPUTS = $(STAMPS)/final $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh
+GDS_INPUTS = $(STAMPS)/final $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh flow/scripts/fill_tiles.py
 
 .PHONY: all synth floorplan global_place place scan cts grt route eco final gds
 all: place
@@ -159,7 +159,7 @@ eco: route
 	fi
 
 ECO_ROUTE_ARGS = CHINOOK_ECO_INPUT=5_3_fillcell.odb CHINOOK_ECO_SDC=5_1_grt.sdc CHINOOK_ECO_NAME=5_4_eco \
-  CHINOOK_ECO_OUTPUT=5_4_eco.odb CHINOOK_ECO_EDITS=
+  CHINOOK_ECO_OUTPUT=5_4_eco.odb CHINOOK_ECO_EDITS= CHINOOK_ECO_DRIVERS=0 CHINOOK_ECO_ANTENNA_ROUNDS=1
 
 final: eco
 	@if $(STAMP) check $(STAMPS)/final $(FINAL_INPUTS); then \
@@ -188,14 +188,15 @@ gds: final
 # The round starts from the base variant's final database, makes the netlist
 # edits of flow/scripts/eco_edits.tcl, repairs on the extraction at sign-off's
 # RC corners and routes the changes. The eco variant is what sign-off reads.
-ECO_VARIANT = eco
+ECO_VARIANT ?= eco
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/chinook/$(ECO_VARIANT)
 ECO_STAMPS = $(WORK_HOME)/stamps/$(ECO_VARIANT)
 ECO_FINAL_INPUTS = $(STAMPS)/final $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/eco_edits.tcl \
-  flow/scripts/decap.tcl flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl
+  flow/scripts/eco_drivers.tcl flow/scripts/decap.tcl flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl
 ECO_GDS_INPUTS = $(ECO_STAMPS)/eco_final $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh flow/scripts/fill_tiles.py
 ECO_FINAL_ARGS = CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
-  CHINOOK_ECO_OUTPUT=6_1_fill.odb CHINOOK_ECO_EDITS=$(CURDIR)/flow/scripts/eco_edits.tcl
+  CHINOOK_ECO_OUTPUT=6_1_fill.odb CHINOOK_ECO_EDITS=$(CURDIR)/flow/scripts/eco_edits.tcl CHINOOK_ECO_DRIVERS=1 \
+  CHINOOK_ECO_ANTENNA_ROUNDS=3
 ORFS_ECO = $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT)
 
 .PHONY: eco_final eco_gds
@@ -210,6 +211,7 @@ eco_final: final
 	  cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_9_final_in.odb && \
 	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_9_final_in.sdc && \
 	  cp $(RESULTS)/4_1_scan_chains.tsv $(ECO_RESULTS)/4_1_scan_chains.tsv && \
+	  cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/ && \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_9_eco_extract \
 	    CHINOOK_ECO_STEP=extract $(ECO_FINAL_ARGS) && \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_9_eco \

@@ -1,7 +1,7 @@
 Chinook-NCS design review
 =========================
 
-The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and worked concrete failing cases through it. A second reading of the plan and the requirements added the cases R2-1 to R2-6. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench. Rows marked open are listed in ``signoff/pending`` or in the README's open items.
+The plan was checked against the requirements before design work started, by working concrete failing cases through it. A second reading of the plan and the requirements added the cases R2-1 to R2-6. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench. Rows marked open are listed in ``signoff/pending`` or in the README's open items.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work started, by re
      - Scan shift resets the chains through the reset synchronizers, and a 0 shifted into a gate-enable flop removes shift pulses.
      - serious
      - In test mode each reset comes from ``rst_n`` after its synchronizer, and every root gate's ``SCE`` is ``test_mode & scan_en``.
-     - scan shift simulation on the final netlist: not yet written (listed open); synthesis ties every inserted clock gate's ``SCE`` to the same shift enable (runs/idle_power.rst)
+     - ``make scan_shift`` on the final netlist: eight chains of 905 to 907 flops shift zeros, ones and a random stream with no wrong or unknown bit, while the zeros hold every gate-enable flop at 0 for about 900 cycles (runs/second_pass.rst); the same run fails with the clock gates' ``SCE`` tied low (``tests/checks/netlist_bad_inputs.sh``)
    * - DR-7
      - The first lines of a sheet print unwritten alignment slots and an old residual.
      - serious

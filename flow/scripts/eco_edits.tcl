@@ -143,29 +143,6 @@ while {[gets $table line] >= 0} {
 }
 close $table
 
-# end each chain on a fire port register
-# The sign-off's port skew check traces each scan-out mux to the register on
-# either input, so a chain that ends on a late gated branch reads as a fire
-# port register 3 ns after the others. Each chain now ends on one of the
-# registers of fire_data[16] to fire_data[23], which share the fire port's
-# clock leaves and reset.
-for {set chain 0} {$chain < 8} {incr chain} {
-  set tail ""
-  foreach row $rows {
-    if {[lindex $row 0] == $chain && [lindex $row 2] eq "flop"} {
-      set tail [string map {\\ {}} [lindex $row 3]]
-    }
-  }
-  set register [format {u_core.u_fire_serializer.fire_data\[%d\]$_DFFE_PN0P_} [expr {16 + $chain}]]
-  set plain_register [string map {\\ {}} $register]
-  if {$tail eq $plain_register} {
-    continue
-  }
-  eco_scan_move $register [string map {[ \\[ ] \\]} $tail]
-  set rows [eco_table_move $rows $plain_register $tail]
-  puts "eco_edits: chain $chain ends on $plain_register after $tail"
-}
-
 # keep each synchronizer's first stage off the lockup latches
 # A first stage may feed only its second stage, and a lockup latch after it is
 # a second load that the crossing check rejects. The second stage follows the
@@ -256,48 +233,3 @@ foreach iterm $loads {
   }
 }
 eco_touch $shift_net
-
-# hang each spare flop on its own nearby leaf
-# The scan stage left several spares on one leaf, whose wire then reached
-# 2 mm. A spare takes the nearest leaf with at most six loads, one spare a leaf.
-set leaves {}
-foreach inst [$eco_block getInsts] {
-  if {[string match clkbuf_leaf_*_core_sys_clk_regs [$inst getName]]} {
-    lappend leaves [list [[$inst findITerm X] getNet] {*}[eco_centre $inst]]
-  }
-}
-set used [dict create]
-foreach inst [$eco_block getInsts] {
-  if {![string match spare_*_flop [$inst getName]]} {
-    continue
-  }
-  lassign [eco_centre $inst] x y
-  set best "NULL"
-  set best_distance inf
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    if {[dict exists $used [$net getName]]} {
-      continue
-    }
-    set count 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![string match spare_* [[$iterm getInst] getName]]} {
-        incr count
-      }
-    }
-    if {$count > 6} {
-      continue
-    }
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} {
-    utl::error FLW 996 "eco_edits: no free leaf for [$inst getName]"
-  }
-  dict set used [$best getName] 1
-  eco_move [$inst findITerm CLK] $best
-}
-puts "eco_edits: [dict size $used] spare flops moved to their own leaves"

@@ -44,6 +44,9 @@ foreach inst [$block getInsts] {
 }
 
 # make the netlist edits of this round
+# The incremental global route starts first, so that it routes the nets that
+# the edits make.
+global_route -start_incremental
 set ::eco_touched_nets [dict create]
 if {$::env(CHINOOK_ECO_EDITS) ne ""} {
   source $::env(CHINOOK_ECO_EDITS)
@@ -54,14 +57,37 @@ if {$::env(CHINOOK_ECO_EDITS) ne ""} {
 # at the fast one. The placement estimate goes in first, so that the resizer
 # has a model for the nets that it or the edits change, and the SPEF then
 # overrides it on the nets that the extraction knows.
-estimate_parasitics -placement
 foreach {corner factor} {slow 1.12 fast 0.88} {
-  set scaled $::env(RESULTS_DIR)/$::env(CHINOOK_ECO_NAME)_before_$corner.spef
-  exec python3 $::env(CHINOOK_ROOT)/flow/scripts/scale_spef.py $spef $scaled $factor
-  read_spef -corner $corner $scaled
+  exec python3 $::env(CHINOOK_ROOT)/flow/scripts/scale_spef.py $spef \
+    $::env(RESULTS_DIR)/$::env(CHINOOK_ECO_NAME)_before_$corner.spef $factor
 }
+proc read_extraction {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(CHINOOK_ECO_NAME)_before_$corner.spef
+  }
+}
+read_extraction
 report_worst_slack -max
 report_worst_slack -min
+
+# mend the drivers that the extracted wires overload
+# repair_design judges each net by its own placement estimate, which misses
+# the routes that detour around the SRAM rows. A driver over its slew or
+# capacitance limit on the extracted wires takes the next larger size of its
+# kind, or a buffer beside it that drives the long wire where it is already
+# the largest. A new master or buffer leaves the resizer's parasitics stale, so
+# the extraction is read again after each round.
+if {$::env(CHINOOK_ECO_DRIVERS)} {
+  source $::env(CHINOOK_ROOT)/flow/scripts/eco_drivers.tcl
+  for {set round 0} {$round < 3} {incr round} {
+    set resized [mend_overloaded_drivers]
+    read_extraction
+    if {$resized == 0} {
+      break
+    }
+  }
+}
 
 # delay early fire port registers on the extracted clock tree
 source $::env(CHINOOK_ROOT)/flow/scripts/port_skew_proc.tcl
@@ -70,7 +96,6 @@ balance_port_skew $::env(PORT_SKEW_TARGET) {}
 # repair slew, capacitance and timing, then legalize
 # Buffer removal is left out, since a removed buffer merges the wires of its
 # two nets into shapes that the router cannot read.
-global_route -start_incremental
 # The extraction is already at sign-off's corners, so a smaller setup margin serves.
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 repair_design_helper
@@ -143,7 +168,10 @@ global_route -end_incremental
 # route the changed nets and repair their antennas
 set route_args [list -verbose 1 -output_drc $::env(REPORTS_DIR)/$::env(CHINOOK_ECO_NAME)_drc.rpt]
 detailed_route {*}$route_args
-if {[repair_antennas -ratio_margin 30]} {
+for {set round 0} {$round < $::env(CHINOOK_ECO_ANTENNA_ROUNDS)} {incr round} {
+  if {![repair_antennas -ratio_margin 30]} {
+    break
+  }
   detailed_route {*}$route_args
 }
 check_antennas
