@@ -13,3 +13,10 @@ grt_l6,first_pass.rst,base,d4a7221,2600,1900,global route,,,,,,0.040,0,"flow's r
 route_l6,first_pass.rst,base,d4a7221,2600,1900,final,53189,939010,55.08,-1.189,-132.06,-0.060,0,"0 DRC markers; detours around the SRAM rows; sign-off FAIL in electrical, slack, clocks, gatesim, routing"
 eco_l6,first_pass.rst,eco,d4a7221,2600,1900,final after repair,53241,939562,55.10,0.376,0.000,0.055,0,"repair on extracted wires, 0 DRC markers; sign-off started"
 pass2_place,idle_power.rst,pass2,clock gates on enabled flops + SRAM read enable,2600,1900,global place,39639,740613,49.6,1.157,0.000,-0.68,,setup met; idle/print 9.5% in a synthesized-netlist preview
+cts_cg,second_pass.rst,base,215a34d clock gates,2600,1900,clock tree,,,,0.15,,0.05,,"flow's two-corner view after repair; register clock arrivals 2.2 to 5.5 ns at slow; 99 of 218 lockup latches taken out; 1,867 hold buffers"
+grt_cg,second_pass.rst,base,215a34d,2600,1900,global route,,,,,,,0,"usage 17.7%, Metal2 28.9%"
+route_cg,second_pass.rst,base,215a34d,2600,1900,final,,,,-0.987,,0.000,0,"sign-off subset on the routed base: hold met in every mode; setup 22 endpoints; port skew 1.12 ns; 245 slew misses on the shift enable"
+eco_try_spares,second_pass.rst,eco,215a34d,2600,1900,final ECO,,,,,,,,"spare flops moved to own leaves and chains ended on fire registers: detailed route 600 to 845 markers, stopped"
+eco_try_tails,second_pass.rst,eco,215a34d,2600,1900,final ECO,,,,,,,,"chains ended on fire registers: detailed route 260 markers, stopped"
+eco_first,second_pass.rst,eco,215a34d,2600,1900,final ECO + sign-off,,940450,55.12,-1.313,,0.025,0,"whole sign-off FAIL: setup 3 endpoints (a221oi_1 into 427 fF), 2 antenna nets, clocks; DRC, LVS, gatesim, crossings passed; idle 19.6% of print"
+eco2,second_pass.rst,eco2,215a34d,2600,1900,final ECO + sign-off,,940760,55.13,-0.698,,0.004,0,"whole sign-off FAIL: setup 3 endpoints, 1 slew and 3 capacitance pins, port skew 1.12 ns, clock slew 127 pins, routing top_layer (limit); DRC, LVS, antenna, gatesim, hold passed; idle 19.6% of print"
