@@ -38,19 +38,22 @@ STAMP = STAMP_SETTINGS="$(DESIGN_FILES) $(FLOW_ARGS)" flow/scripts/stamp.sh
 
 # list each stage's inputs, the stamp of the stage before included
 SDC_INPUTS := $(wildcard flow/sdc/*.sdc flow/sdc/*.tcl)
-SYNTH_INPUTS = design.json $(DESIGN_FILES) $(SRAM_LIBS) flow/config.mk $(SDC_INPUTS) flow/scripts/synth_clock_gates.tcl
+SYNTH_INPUTS = design.json $(DESIGN_FILES) $(SRAM_LIBS) flow/config.mk $(SDC_INPUTS)
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk $(SDC_INPUTS) \
   $(addprefix flow/scripts/,pad_ring.tcl make_tracks.tcl fastroute.tcl keep_clock_cells.tcl \
     scan_replace.tcl macro_place.tcl cut_rows.tcl pdn.tcl)
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk
 PLACE_INPUTS = $(STAMPS)/global_place flow/config.mk
 LAYOUT_CONFIG = flow/config.mk flow/layout.mk
-SCAN_INPUTS = $(STAMPS)/place $(LAYOUT_CONFIG) flow/scripts/scan_chains.tcl flow/scripts/spares.tcl
+SCAN_INPUTS = $(STAMPS)/place $(LAYOUT_CONFIG) flow/scripts/scan_chains.tcl flow/scripts/spares.tcl \
+  flow/scripts/long_nets.tcl
 CTS_INPUTS = $(STAMPS)/scan $(LAYOUT_CONFIG) $(SDC_INPUTS) flow/scripts/post_cts.tcl flow/scripts/lockup_latches.tcl \
+  flow/scripts/balance_gates.tcl \
   flow/scripts/fire_hold.tcl flow/scripts/shift_hold.tcl
-GRT_INPUTS = $(STAMPS)/cts $(LAYOUT_CONFIG) flow/scripts/global_route_layers.tcl flow/scripts/antennas.tcl
+GRT_INPUTS = $(STAMPS)/cts $(LAYOUT_CONFIG) flow/scripts/global_route_layers.tcl flow/scripts/antennas.tcl \
+  flow/scripts/long_nets.tcl
 ROUTE_INPUTS = $(STAMPS)/grt $(LAYOUT_CONFIG) flow/scripts/decap.tcl
-ECO_INPUTS = $(STAMPS)/route $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/decap.tcl \
+ECO_INPUTS = $(STAMPS)/route $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/decap.tcl flow/scripts/long_nets.tcl \
   flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl
 FINAL_INPUTS = $(STAMPS)/eco $(LAYOUT_CONFIG)
 GDS_INPUTS = $(STAMPS)/final $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh flow/scripts/fill_tiles.py
@@ -191,7 +194,7 @@ gds: final
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/chinook/$(ECO_VARIANT)
 ECO_STAMPS = $(WORK_HOME)/stamps/$(ECO_VARIANT)
-ECO_FINAL_INPUTS = $(STAMPS)/final $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/eco_edits.tcl \
+ECO_FINAL_INPUTS = $(STAMPS)/final $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/eco_edits.tcl flow/scripts/long_nets.tcl \
   flow/scripts/eco_drivers.tcl flow/scripts/decap.tcl flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl
 ECO_GDS_INPUTS = $(ECO_STAMPS)/eco_final $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh flow/scripts/fill_tiles.py
 ECO_FINAL_ARGS = CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
@@ -309,45 +312,50 @@ own_checks:
 	echo "own_checks: idle power"; \
 	python3 flow/checks/idle_power.py --signoff $(SIGNOFF_OUT) --db $(FINAL_DB) --netlist $(FINAL_RESULTS)/6_final.v \
 	  --spef $(FINAL_RESULTS)/6_final.spef || failed=$$((failed + 1)); \
+	echo "own_checks: signal layers"; \
+	$(ODB_PYTHON) flow/checks/signal_layers.py $(FINAL_DB) || failed=$$((failed + 1)); \
+	echo "own_checks: clock arrivals"; \
+	python3 flow/checks/clock_arrivals.py --db $(FINAL_DB) --parasitics $(SIGNOFF_OUT)/parasitics \
+	  --views $(VIEWS) || failed=$$((failed + 1)); \
 	echo "own_checks: scan shift"; \
 	$(MAKE) --no-print-directory scan_shift || failed=$$((failed + 1)); \
 	echo "own_checks: four-state"; \
 	$(MAKE) --no-print-directory four_state || failed=$$((failed + 1)); \
+	echo "own_checks: pad list"; \
+	$(ODB_PYTHON) flow/scripts/pad_list.py --db $(FINAL_DB) --check doc/pads.rst || failed=$$((failed + 1)); \
 	echo "own_checks: $$failed failed"; \
 	test $$failed -eq 0
 
 # simulate the final netlist
 # The chain table is the final ECO's, which drops the lockup latches that the
 # built tree made needless and moves the chain ends.
-.PHONY: scan_shift four_state netlist_bad_inputs
+.PHONY: scan_shift four_state netlist_bad_inputs pad_list_bad_inputs checks_bad_inputs
 scan_shift:
 	python3 tests/netlist/scan_shift.py --netlist $(FINAL_RESULTS)/6_final.v --chains $(FINAL_RESULTS)/6_scan_chains.tsv
 
 four_state:
 	python3 tests/netlist/four_state.py --netlist $(FINAL_RESULTS)/6_final.v
 
+checks_bad_inputs:
+	bash tests/checks/run_bad_inputs.sh $(FINAL_RESULTS) $(SIGNOFF_OUT)
+
+pad_list_bad_inputs:
+	bash tests/checks/pad_list_bad_inputs.sh $(FINAL_DB)
+
 netlist_bad_inputs:
 	bash tests/checks/netlist_bad_inputs.sh $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_scan_chains.tsv
 
 # write the hand-off views
-# GDS, LEF and netlist from the final database, a Liberty file for each corner
-# in a session of its own, the SPEF of the final extraction and the func SDC
-# as the timer reads it.
-VIEW_DIR = build/views
-.PHONY: views
+# GDS, LVS netlist, LEF, netlist, SPEF and a Liberty model for each corner and
+# an SDC for each mode, from the final database and its sign-off run, which
+# views.sh checks by the files' hashes.
+.PHONY: views check_views
 views: eco_gds
-	mkdir -p $(VIEW_DIR)
-	cp $(FINAL_GDS) $(VIEW_DIR)/chinook.gds
-	cp $(FINAL_RESULTS)/6_final.spef $(VIEW_DIR)/chinook.spef
-	CHINOOK_CORNER=none CHINOOK_DB=$(FINAL_DB) CHINOOK_VIEW_DIR=$(VIEW_DIR) \
-	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/write_views.tcl
-	for corner in slow typ fast; do \
-	  CHINOOK_CORNER=$$corner CHINOOK_DB=$(FINAL_DB) CHINOOK_SDC=flow/sdc/chinook_func.sdc \
-	    CHINOOK_SPEF=$(FINAL_RESULTS)/6_final.spef CHINOOK_VIEWS=$(VIEWS) CHINOOK_VIEW_DIR=$(VIEW_DIR) \
-	    CHINOOK_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/write_views.tcl \
-	    > $(VIEW_DIR)/chinook_$$corner.log 2>&1 || exit 1; \
-	done
+	FLOW_HOME=$(FLOW_HOME) CHINOOK_VIEWS=$(VIEWS) NUM_CORES=$(NUM_CORES) \
+	  flow/scripts/views.sh $(FINAL_RESULTS) $(SIGNOFF_OUT) build/views/$(ECO_VARIANT)
+
+check_views:
+	python3 flow/scripts/check_views.py build/views/$(ECO_VARIANT)
 
 # gather the checks for CI
 # Other checks join by adding their targets to CI_TARGETS.

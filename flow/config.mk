@@ -16,11 +16,10 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 export REMOVE_ABC_BUFFERS = 1
 
-# Gate the clock of every group of at least four flops that share an enable.
-# Between sheets most control registers hold, and with their clocks running
-# the idle power was 44% of the print power in a preview (runs/idle_power.rst).
-export SYNTH_SCRIPT = $(CHINOOK_ROOT)/flow/scripts/synth_clock_gates.tcl
-export CLOCK_GATE_MIN_FLOPS = 4
+# no clock gates on groups of flops
+# The plan's root gates stop every region between sheets. Gates on small
+# groups of flops made the tree builder balance each gated net alone, which
+# spread the register clock arrivals over 3 ns (runs/second_pass.rst).
 
 # read the func constraints
 # The SDC sources its common parts relative to the repository root, where

@@ -6,7 +6,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # The kit's Liberty limits every net to a fanout of 8, clock nets too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 
 # repair timing after the tree, with the port budgets read again
 # The ORFS repair inside the tree step would time the ports against the ideal
@@ -23,6 +23,9 @@ export FIRE_HOLD_MARGIN = 0.3
 # balance the fire port registers on the extracted tree
 # Sign-off allows 0.5 ns from the mean of the 32 registers.
 export PORT_SKEW_TARGET = 0.2
+
+# buffer nets longer than this in every repair after placement
+export MAX_WIRE_UM = 600
 
 # repair on the extraction scaled to sign-off's RC corners
 export ECO_SETUP_MARGIN = 0.1

@@ -43,7 +43,7 @@ sdc = ["flow/sdc/chinook_mbist.sdc"]
 [[inserted]]
 hold = { test_mode = 0, scan_en = 0 }
 stage = "layout"
-reason = "The eight scan chains, their enable tree, the lockup latches and the scan-out muxes in front of fire_data[0] to fire_data[7] are stitched after placement. With test_mode at 0 every scan-out mux passes the functional output and the enable is 0, so every scan flop loads D."
+reason = "The eight scan chains, their enable tree, the lockup latches and the test_mode buffer at its pad are stitched after placement. Each chain ends on the register that drives fire_data[0] to fire_data[7], so no cell stands between a chain and its pin. With test_mode at 0 the enable is 0, so every scan flop loads D."
 
 [[allow]]
 what = "latch"

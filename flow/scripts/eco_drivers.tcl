@@ -6,7 +6,11 @@ proc overloaded_drivers {} {
     report_check_types -max_slew -max_capacitance -violators -format end
   }
   set drivers [dict create]
+  set kind slew
   foreach line [split $report \n] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      continue
+    }
     if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> name]} {
       continue
     }
@@ -29,23 +33,29 @@ proc overloaded_drivers {} {
         [string match clk* [get_full_name $cell]]} {
       continue
     }
-    dict set drivers [get_full_name $cell] [list $cell $net $driver]
+    set name [get_full_name $cell]
+    if {[dict exists $drivers $name] && [lindex [dict get $drivers $name] 3] eq "capacitance"} {
+      continue
+    }
+    dict set drivers $name [list $cell $net $driver $kind]
   }
   return $drivers
 }
 
 set ::eco_buffered [dict create]
 
-# upsize each overloaded driver, or buffer it
-# A new master keeps the extracted wires valid. A driver that is already the
-# largest of its kind gets a buf_8 beside it, which takes over every load.
+# upsize each overloaded driver, or buffer its wire
+# A new master keeps the extracted wires valid, which mends a slew miss. Every
+# buffer size has the same 300 fF limit, so a capacitance miss, or a driver
+# already the largest of its kind, gets a buf_8 halfway between the driver and
+# its loads, which takes over every load and halves the wire that each drives.
 proc mend_overloaded_drivers {} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
   set resized 0
   set left {}
   dict for {name item} [overloaded_drivers] {
-    lassign $item cell net driver
+    lassign $item cell net driver kind
     # The extraction still gives a buffered net its old wire, so skip it.
     if {[dict exists $::eco_buffered $name]} {
       continue
@@ -53,10 +63,10 @@ proc mend_overloaded_drivers {} {
     set inst [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
     set larger ""
-    if {[regexp {^(.*_)([0-9]+)$} $master -> kind size]} {
+    if {$kind ne "capacitance" && [regexp {^(.*_)([0-9]+)$} $master -> family size]} {
       foreach next {2 4 8 16} {
-        if {$next > $size && [[ord::get_db] findMaster $kind$next] ne "NULL"} {
-          set larger $kind$next
+        if {$next > $size && [[ord::get_db] findMaster $family$next] ne "NULL"} {
+          set larger $family$next
           break
         }
       }
@@ -70,16 +80,30 @@ proc mend_overloaded_drivers {} {
     if {$output eq "NULL"} {
       utl::error FLW 997 "eco_drivers: no net [get_full_name $net]"
     }
-    set buffer [odb::dbInst_create $block $buffer_master eco_drive_[dict size $::eco_buffered]]
-    set box [$inst getBBox]
-    $buffer setLocation [$box xMax] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    set driven [odb::dbNet_create $block eco_drive_[dict size $::eco_buffered]_out]
+    set loads {}
+    set sum_x 0
+    set sum_y 0
     foreach iterm [$output getITerms] {
       if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $driven
+        lappend loads $iterm
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
       }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 4 + $sum_x / [llength $loads] / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 4 + $sum_y / [llength $loads] / 2}]
+    set buffer [odb::dbInst_create $block $buffer_master eco_drive_[dict size $::eco_buffered]]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set driven [odb::dbNet_create $block eco_drive_[dict size $::eco_buffered]_out]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $driven
     }
     [$buffer findITerm A] connect $output
     [$buffer findITerm X] connect $driven

@@ -98,6 +98,7 @@ balance_port_skew $::env(PORT_SKEW_TARGET) {}
 # two nets into shapes that the router cannot read.
 # The extraction is already at sign-off's corners, so a smaller setup margin serves.
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+source $::env(CHINOOK_ROOT)/flow/scripts/long_nets.tcl
 repair_design_helper
 repair_timing_helper -skip_buffer_removal
 set_placement_padding -global \

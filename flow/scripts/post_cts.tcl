@@ -1,46 +1,16 @@
 # Timing repair after the clock tree
 
-# hang the spare flops on the nearest leaves
-# They sit on the sys_clk root net, which the tree builder drives only at its
-# root, so their clock pins would see the root's slew. Move each to the
-# nearest leaf net of the ungated tree that has room for one more load.
-set block [ord::get_db_block]
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_*_core_sys_clk_regs [$inst getName]]} {
-    set net [[$inst findITerm X] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] <= 8} {
-      lappend leaves [list $net {*}[$inst getLocation]]
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  if {![string match spare_*_flop [$inst getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_distance inf
-  foreach leaf $leaves {
-    lassign $leaf net lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance < $best_distance && [llength [$net getITerms]] <= 8} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best ne ""} {
-    set clock [$inst findITerm CLK]
-    $clock disconnect
-    $clock connect $best
-  }
-}
-
 # read the constraints again over the built tree
 # SDC_FILE is cleared by now, so the path comes from CHINOOK_SDC.
 set ::clock_tree_built 1
 read_sdc $::env(CHINOOK_SDC)
 set_propagated_clock [all_clocks]
+
+# balance the root gates' subtrees
+# The gates' enables are timed after this, so they see the added delay.
+set ::balance_buffer sg13g2_buf_2
+source $::env(CHINOOK_ROOT)/flow/scripts/balance_gates.tcl
+balance_gate_subtrees 3 0.08
 
 # settle the lockup latches on the built tree
 # A lockup latch is needed only where the next flop's clock comes later than

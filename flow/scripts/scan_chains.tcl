@@ -43,12 +43,41 @@ proc new_net {name} {
   return $net
 }
 
+# find the fire port register behind each scan-out pad
+# Each chain ends on the register that drives its fire_data pad, so that the
+# pin is driven by that register alone in every mode and the scan-out path has
+# the fire port's own clock latency. Repair may have put buffers on the way.
+proc fire_register {chain} {
+  set net [net_of u_pad_fire_data_$chain/c2p]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 954 "scan_chains: no driver on fire_data\[$chain\]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      return $inst
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      utl::error FLW 955 "scan_chains: fire_data\[$chain\] is driven by $master, not a register"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set chain_ends {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set end [fire_register $chain]
+  lappend chain_ends $end
+  puts "scan_chains: chain $chain ends on [$end getName]"
+}
+
 # sort the scan flops by clock branch
 # A branch is the cell or pad that drives the flop's clock net before the tree:
-# the root pad, one of the four root gates or the receiver's clock mux.
+# one of the root clock gates or the receiver's clock mux.
 set branches [dict create]
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || $inst in $chain_ends} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
@@ -72,22 +101,56 @@ proc serpentine {flops} {
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
+  return [pair_synchronizers $ordered]
+}
+
+# put each synchronizer's second stage right after its first
+# A first stage may feed only its second stage, so a lockup latch or a
+# scan-out after it would be a second load, which the crossing check rejects.
+proc pair_synchronizers {flops} {
+  set seconds [dict create]
+  foreach inst $flops {
+    set name [$inst getName]
+    if {[string match *.stage1* $name]} {
+      set second [$::block findInst [string map {.stage1 .q} $name]]
+      if {$second ne "NULL" && $second in $flops} {
+        dict set seconds $name $second
+      }
+    }
+  }
+  set moved [dict values $seconds]
+  set ordered {}
+  foreach inst $flops {
+    if {$inst in $moved} {
+      continue
+    }
+    lappend ordered $inst
+    if {[dict exists $seconds [$inst getName]]} {
+      lappend ordered [dict get $seconds [$inst getName]]
+    }
+  }
   return $ordered
 }
 
-# order the ungated root last, next to the east pads' output stage
-set branch_order [lsort [dict keys $branches]]
+# order the fire path's branch last, next to the chain ends
 set rx_branch [[net_of u_core.u_clock_reset.u_rx_clk_mux.u_cell/X] getName]
-set root_branch [[net_of u_pad_sys_clk/p2c] getName]
-set branch_order [concat \
-  [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $branch_order $rx_branch] $root_branch] \
-  [list $root_branch]]
+set fire_branch [[[lindex $chain_ends 0] findITerm CLK] getNet]
+set fire_branch [$fire_branch getName]
+set branch_order {}
+foreach branch [lsort [dict keys $branches]] {
+  if {$branch ne $rx_branch && $branch ne $fire_branch} {
+    lappend branch_order $branch
+  }
+}
+if {[dict exists $branches $fire_branch]} {
+  lappend branch_order $fire_branch
+}
 set rx_flops [serpentine [dict get $branches $rx_branch]]
 set other_flops {}
 foreach branch $branch_order {
   lappend other_flops {*}[serpentine [dict get $branches $branch]]
 }
-set total [expr {[llength $rx_flops] + [llength $other_flops]}]
+set total [expr {[llength $rx_flops] + [llength $other_flops] + $chain_count}]
 puts "scan_chains: $total scan flops in [dict size $branches] branches"
 
 # start every chain on the receiver's branch
@@ -101,41 +164,19 @@ set other_first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
   set rx_count [expr {[llength $rx_flops] / $chain_count + ($chain < [llength $rx_flops] % $chain_count ? 1 : 0)}]
-  set other_count [expr {$length - $rx_count}]
+  set other_count [expr {$length - $rx_count - 1}]
   lappend chains [concat [lrange $rx_flops $rx_first [expr {$rx_first + $rx_count - 1}]] \
     [lrange $other_flops $other_first [expr {$other_first + $other_count - 1}]]]
   incr rx_first $rx_count
   incr other_first $other_count
 }
 
-# end each chain on a flop with a reset
-# In test mode the scan-out mux shows the last flop, and every output must be
-# low while rst_n is, so the last flop must be one that the reset clears. A
-# synchronizer's first stage may not end a chain either, since the mux would be
-# a second load on it, which the crossing check rejects.
-proc resettable {inst} {
-  set net [[$inst findITerm RESET_B] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
+# end each chain on its fire port register
+set ended {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend ended [concat [lindex $chains $chain] [list [lindex $chain_ends $chain]]]
 }
-
-set balanced {}
-foreach flops $chains {
-  set index [expr {[llength $flops] - 1}]
-  while {[string match *stage1* [[lindex $flops $index] getName]] || ![resettable [lindex $flops $index]]} {
-    incr index -1
-  }
-  set last [lindex $flops $index]
-  lappend balanced [concat [lreplace $flops $index $index] [list $last]]
-}
-set chains $balanced
+set chains $ended
 
 # find the scan pins at the pads
 set test_mode_net [net_of u_pad_test_mode/p2c]
@@ -157,12 +198,29 @@ set enable_net [new_net scan_enable]
 [$enable_buffer findITerm A] connect $enable_raw
 [$enable_buffer findITerm X] connect $enable_net
 
-# buffer test_mode for the scan-out muxes at the east pads
-lassign [centre [$block findInst u_pad_fire_data_4]] pad_x pad_y
-set select_buffer [add_cell sg13g2_buf_2 scan_out_select_buf [expr {[$core xMax] - round(20 * $dbu)}] $pad_y]
-set select_net [new_net scan_out_select]
-[$select_buffer findITerm A] connect $test_mode_net
-[$select_buffer findITerm X] connect $select_net
+# buffer test_mode at its pad
+# The pad's input cell drives only this buffer, so that the long net to the
+# receiver's clock mux, the reset muxes and the enable gate has a cell's drive
+# and repair_design can buffer it further.
+set test_mode_pad [$block findInst u_pad_test_mode]
+set pad_box [$test_mode_pad getBBox]
+set test_mode_y [expr {[$core yMin] + round(8 * $dbu)}]
+set test_mode_buffer [add_cell sg13g2_buf_4 test_mode_buf \
+  [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}] $test_mode_y]
+set test_mode_loads {}
+foreach iterm [$test_mode_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend test_mode_loads $iterm
+  }
+}
+set buffered_test_mode [new_net test_mode_buffered]
+foreach iterm $test_mode_loads {
+  $iterm disconnect
+  $iterm connect $buffered_test_mode
+}
+[$test_mode_buffer findITerm A] connect $test_mode_net
+[$test_mode_buffer findITerm X] connect $buffered_test_mode
+puts "scan_chains: test_mode buffered at its pad for [llength $test_mode_loads] loads"
 
 # stitch each chain
 set enable_pins {}
@@ -221,24 +279,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
   }
 
-  # put the scan-out mux before the fire_data pad
-  set pad [$block findInst u_pad_fire_data_$chain]
-  set pad_term [$pad findITerm c2p]
-  set function_net [$pad_term getNet]
-  lassign [centre $pad] pad_x pad_y
-  set mux_x [expr {[$core xMax] - round(20 * $dbu)}]
-  set mux [add_cell sg13g2_mux2_1 scan_out_mux_$chain $mux_x $pad_y]
-  set out_net [new_net scan_out_$chain]
-  $pad_term disconnect
-  [$mux findITerm A0] connect $function_net
-  set kept [$previous_net isDoNotTouch]
-  $previous_net setDoNotTouch 0
-  [$mux findITerm A1] connect $previous_net
-  $previous_net setDoNotTouch $kept
-  [$mux findITerm S] connect $select_net
-  [$mux findITerm X] connect $out_net
-  $pad_term connect $out_net
-  puts $order "$chain\t$position\tmux\t[$mux getName]\t"
   puts "scan_chains: chain $chain rx_data\[$chain\] -> fire_data\[$chain\], [llength $flops] flops,\
     $chain_latches lockup latches, last [[lindex $flops end] getName]"
 }
@@ -287,7 +327,8 @@ global_connect
 # add the spare groups
 source $::env(CHINOOK_ROOT)/flow/scripts/spares.tcl
 
-# buffer the new nets and legalize
+# buffer the new nets and the long ones, then legalize
+source $::env(CHINOOK_ROOT)/flow/scripts/long_nets.tcl
 estimate_parasitics -placement
 repair_design_helper
 set_placement_padding -global \

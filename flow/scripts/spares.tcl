@@ -1,7 +1,7 @@
 # Spare cell groups
 
-# Sourced as POST_GLOBAL_PLACE_TCL, before detailed placement legalizes the
-# new cells. SPARE_REACH (um) and SPARE_CLOCK_PIN override the defaults.
+# Sourced by the scan stage, before detailed placement legalizes the new
+# cells. SPARE_REACH (um) overrides the default reach.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,28 +28,43 @@ foreach name [concat $gate_masters $flop_master sg13g2_tielo sg13g2_tiehi] {
   }
 }
 
-# find the clock of the spare flops
-# The flops hang on the ungated sys_clk root, so that an ECO that uses one
-# finds it already on the tree.
-set clock_pin u_pad_sys_clk/p2c
-if {[info exists ::env(SPARE_CLOCK_PIN)]} {
-  set clock_pin $::env(SPARE_CLOCK_PIN)
+# find the gated clock nets that the spare flops can join
+# Each spare flop takes the clock net of the nearest register behind a root
+# clock gate, so that the tree builder puts it in a nearby leaf cluster and an
+# ECO that uses it finds it already on a balanced branch.
+set ::gated_flops {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set box [$inst getBBox]
+    lappend ::gated_flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
+  }
 }
-set clock_net NULL
-lassign [split $clock_pin /] clock_inst clock_term
-set inst [$block findInst $clock_inst]
-if {$inst ne "NULL" && [$inst findITerm $clock_term] ne "NULL"} {
-  set clock_net [[$inst findITerm $clock_term] getNet]
+if {[llength $::gated_flops] == 0} {
+  utl::error FLW 931 "spares: no register behind a root clock gate"
 }
-if {$clock_net eq "NULL"} {
-  # Without the pad, as in a block run, take the port of the first clock.
-  set clock_port [lindex [get_property [lindex [all_clocks] 0] sources] 0]
-  set clock_net [$block findNet [get_full_name $clock_port]]
+puts "spares: [llength $::gated_flops] registers behind root clock gates to take a clock from"
+
+proc nearest_clock {x y} {
+  set best NULL
+  set best_distance inf
+  foreach item $::gated_flops {
+    lassign $item fx fy net
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
 }
-if {$clock_net eq "NULL"} {
-  utl::error FLW 931 "spares: no clock net for the spare flops"
-}
-puts "spares: flops on net [$clock_net getName]"
 
 # collect the areas to keep clear
 # Macros with 10 um around them and every blockage, partial ones included, so
@@ -185,6 +200,7 @@ puts [format "spares: %d groups, every sample within %.1f um of one" [llength $s
 # a dont_touch flop on a clock net stops the tree builder.
 set group 0
 set held {}
+set clock_counts [dict create]
 foreach site $sites {
   lassign $site cx cy row_y row_orient
   set prefix [format "spare_g%02d" $group]
@@ -232,7 +248,9 @@ foreach site $sites {
     [$flop findITerm $pin] connect $net
   }
   lappend ties $tie
+  set clock_net [nearest_clock $cx $cy]
   [$flop findITerm CLK] connect $clock_net
+  dict incr clock_counts [$clock_net getName]
 
   # place the row of cells around the site
   set cells [concat $ties $members]
@@ -256,5 +274,8 @@ foreach site $sites {
 global_connect
 foreach inst $held {
   $inst setDoNotTouch 1
+}
+dict for {name count} $clock_counts {
+  puts "spares: $count spare flops on $name"
 }
 puts "spares: $group groups of [expr {[llength $gate_masters] + 1}] cells and their ties"

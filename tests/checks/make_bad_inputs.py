@@ -1,136 +1,131 @@
 #!/usr/bin/env python3
 # Bad inputs for the layout checks
-#
-# Usage: python3 tests/checks/make_bad_inputs.py [--rebuild]
-# Run it from the repository root. It lays out the ORFS gcd design with the
-# project's spare and decap hooks (build/checks/gcd), runs the sign-off power
-# check on it in a scratch project (build/checks/gcdproj), and derives from
-# that layout one bad input or more for each check in build/checks/bad.
-# tests/checks/run_bad_inputs.sh then runs every check on them.
 
 import argparse
+import json
 import os
 import shutil
 import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-HERE = os.path.join(ROOT, "tests", "checks", "gcd")
-BUILD = os.path.join(ROOT, "build", "checks")
-FLOW = os.path.join(BUILD, "gcd")
-PROJECT = os.path.join(BUILD, "gcdproj")
-BAD = os.path.join(BUILD, "bad")
-FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-RESULTS = os.path.join(FLOW, "work", "results", "ihp-sg13g2", "gcd", "base")
+SLOW_SPEF = "slow_1p08V_125C.spef"
+LAYOUT_SPOILS = ("no_decap", "one_group", "no_flop", "small_core", "topmetal_wire")
 
 
 def say(text):
     print(f"make_bad_inputs: {text}", flush=True)
 
 
-def run(command, log, cwd=None):
-    say(f"running {' '.join(command[:3])} ..., log {os.path.relpath(log, ROOT)}")
-    with open(log, "w") as handle:
-        done = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT)
-    if done.returncode != 0:
-        say(f"failed, see {log}")
-        sys.exit(1)
+def fail(text):
+    say(text)
+    sys.exit(1)
 
 
-def openroad(name, script):
-    path = os.path.join(BAD, f"{name}.tcl")
-    with open(path, "w") as handle:
-        handle.write(script)
-    run(["openroad", "-no_init", "-no_splash", "-exit", path], os.path.join(BAD, f"{name}.log"), cwd=ROOT)
+def origin(source):
+    return f"{os.path.abspath(source)} {os.path.getmtime(source)}\n"
 
 
-parser = argparse.ArgumentParser(description="bad inputs for the layout checks")
-parser.add_argument("--rebuild", action="store_true", help="lay out gcd and run sign-off again")
+def fresh(target, source):
+    """A copy is kept while the note beside it names the same source, unchanged."""
+    note = target + ".from"
+    if arguments.force or not os.path.exists(target) or not os.path.isfile(note):
+        return False
+    with open(note) as handle:
+        return handle.read() == origin(source)
+
+
+def note(target, source):
+    with open(target + ".from", "w") as handle:
+        handle.write(origin(source))
+
+
+parser = argparse.ArgumentParser(description="spoiled copies of the final layout and sign-off output")
+parser.add_argument("--results", default="build/flow/results/ihp-sg13g2/chinook/eco")
+parser.add_argument("--signoff", default="build/signoff/chinook")
+parser.add_argument("--out", default="build/checks/bad")
+parser.add_argument("--force", action="store_true", help="make every copy again")
 arguments = parser.parse_args()
-os.makedirs(BAD, exist_ok=True)
 
-# lay out gcd with the project's hooks
-final = os.path.join(RESULTS, "6_final.odb")
-if arguments.rebuild or not os.path.isfile(final):
-    if os.path.isdir(FLOW):
-        shutil.rmtree(FLOW)
-    os.makedirs(FLOW)
-    make = ["make", "-f", f"{FLOW_HOME}/Makefile", f"DESIGN_CONFIG={HERE}/config.mk",
-            f"WORK_HOME={FLOW}/work", f"CHINOOK_ROOT={ROOT}", f"GCD_SDC={HERE}/constraint.sdc",
-            f"NUM_CORES={os.cpu_count() or 4}", "finish"]
-    run(make, os.path.join(FLOW, "flow.log"))
-say(f"gcd layout in {os.path.relpath(RESULTS, ROOT)}")
+database = os.path.join(arguments.results, "6_final.odb")
+stream = os.path.join(arguments.results, "6_final.gds")
+slow_spef = os.path.join(arguments.signoff, "parasitics", SLOW_SPEF)
+report = os.path.join(arguments.signoff, "report.json")
+instances = os.path.join(arguments.signoff, "power", "instances.tsv")
+for path in (database, stream, slow_spef, report, instances):
+    if not os.path.isfile(path):
+        fail(f"no file {path}")
+os.makedirs(arguments.out, exist_ok=True)
 
-# set up the scratch sign-off project and run its power check
-report = os.path.join(PROJECT, "build", "signoff", "gcd", "report.json")
-if arguments.rebuild or not os.path.isfile(report):
-    if os.path.isdir(PROJECT):
-        shutil.rmtree(PROJECT)
-    for folder in ("rtl", "tb", "flow", "signoff", "results"):
-        os.makedirs(os.path.join(PROJECT, folder))
+# spoil copies of the database
+for spoil in LAYOUT_SPOILS:
+    target = os.path.join(arguments.out, f"{spoil}.odb")
+    if fresh(target, database):
+        say(f"{target} is up to date")
+        continue
+    log = os.path.join(arguments.out, f"{spoil}.log")
+    say(f"writing {target}, log {log}")
+    with open(log, "w") as handle:
+        done = subprocess.run(["openroad", "-python", "-no_init", "-no_splash", "-exit",
+                               os.path.join(ROOT, "tests", "checks", "spoil_layout.py"), database, target, spoil],
+                              stdout=handle, stderr=subprocess.STDOUT)
+    if done.returncode != 0 or not os.path.isfile(target):
+        fail(f"the {spoil} copy failed, see {log}")
+    note(target, database)
 
-    # The source's header holds a comment that Verilator reads as a pragma.
-    with open(f"{FLOW_HOME}/designs/src/gcd/gcd.v") as handle:
-        source = handle.read().replace("// verilator-xinit: zeros", "// xinit: zeros")
-    with open(os.path.join(PROJECT, "rtl", "gcd.v"), "w") as handle:
-        handle.write(source)
-    shutil.copy(os.path.join(HERE, "gcd_tb.sv"), os.path.join(PROJECT, "tb"))
-    shutil.copy(os.path.join(HERE, "design.json"), PROJECT)
-    shutil.copy(os.path.join(HERE, "constraint.sdc"), os.path.join(PROJECT, "flow", "gcd.sdc"))
-    shutil.copy(os.path.join(HERE, "gcd.toml"), os.path.join(PROJECT, "signoff"))
-    shutil.copy(os.path.join(HERE, "gcd.limits.toml"), os.path.join(PROJECT, "signoff"))
-    for name in ("1_2_yosys.v", "6_final.odb", "6_final.gds", "6_final.v", "6_final.spef"):
-        shutil.copy(os.path.join(RESULTS, name), os.path.join(PROJECT, "results"))
-    run(["signoff", "run", "signoff/gcd.toml", "--only", "bench,power"],
-        os.path.join(PROJECT, "signoff.log"), cwd=PROJECT)
-say(f"sign-off power output in {os.path.relpath(os.path.dirname(report), ROOT)}")
+# add two wide TopMetal2 lines 3 um apart beside the die
+target = os.path.join(arguments.out, "tm2_close.gds")
+if fresh(target, stream):
+    say(f"{target} is up to date")
+else:
+    try:
+        import klayout.db as kdb
+    except ImportError:
+        fail("no klayout module; run the script with $PYTHON_EXE")
+    say(f"writing {target}")
+    layout = kdb.Layout()
+    layout.read(stream)
+    top = layout.top_cells()[0]
+    die = top.dbbox()
+    metal = layout.layer(134, 0)
+    for left in (die.right + 50.0, die.right + 63.0):
+        top.shapes(metal).insert(kdb.DBox(left, die.bottom + 100.0, left + 10.0, die.bottom + 300.0))
+    layout.write(target)
+    note(target, stream)
 
-# decap gaps: take every decap out and fill the rows with filler alone
-openroad("no_decap", f"""
-read_db {final}
-foreach inst [[ord::get_db_block] getInsts] {{
-  if {{[string match sg13g2_decap_* [[$inst getMaster] getName]]}} {{
-    odb::dbInst_destroy $inst
-  }}
-}}
-remove_fillers
-filler_placement {{sg13g2_fill_1 sg13g2_fill_2}}
-write_db {BAD}/no_decap.odb
-""")
+# cut the slow SPEF after its header and name map
+folder = os.path.join(arguments.out, "parasitics_cut")
+target = os.path.join(folder, SLOW_SPEF)
+os.makedirs(folder, exist_ok=True)
+if fresh(target, slow_spef):
+    say(f"{target} is up to date")
+else:
+    say(f"writing {target}")
+    with open(slow_spef) as source, open(target, "w") as handle:
+        for number, line in enumerate(source):
+            if number >= 2000:
+                break
+            handle.write(line)
+    note(target, slow_spef)
 
-# spare distance: keep one corner group only, and break a group's flop
-openroad("one_group", f"""
-read_db {final}
-foreach inst [[ord::get_db_block] getInsts] {{
-  if {{[string match spare_g* [$inst getName]] && ![string match spare_g00_* [$inst getName]]}} {{
-    $inst setDoNotTouch 0
-    odb::dbInst_destroy $inst
-  }}
-}}
-write_db {BAD}/one_group.odb
-""")
-openroad("no_flop", f"""
-read_db {final}
-odb::dbInst_destroy [[ord::get_db_block] findInst spare_g04_flop]
-write_db {BAD}/no_flop.odb
-""")
+# leave a parasitics folder empty
+os.makedirs(os.path.join(arguments.out, "parasitics_empty"), exist_ok=True)
 
-# TopMetal2: two wide lines 3 um apart, a wide and a narrow one 4 um apart,
-# and two pairs that the rule allows
-generator = os.path.join(BAD, "tm2_bad.py")
-with open(generator, "w") as handle:
-    handle.write(f"""import klayout.db as kdb
-layout = kdb.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("tm2_bad")
-metal = layout.layer(134, 0)
-for box in [(0, 0, 10, 100), (13, 0, 23, 100),
-            (50, 0, 54, 100), (56.5, 0, 60.5, 100),
-            (100, 0, 110, 100), (113, 0, 117, 40),
-            (150, 0, 160, 100), (164, 20, 168, 80)]:
-    top.shapes(metal).insert(kdb.DBox(*box))
-layout.write("{BAD}/tm2_bad.gds")
-""")
-python = os.environ.get("PYTHON_EXE", "python3")
-run([python, generator], os.path.join(BAD, "tm2_bad.log"))
-say("done; run tests/checks/run_bad_inputs.sh")
+# copy the sign-off power output with one broken table line
+folder = os.path.join(arguments.out, "signoff_broken")
+target = os.path.join(folder, "power", "instances.tsv")
+if fresh(target, instances):
+    say(f"{target} is up to date")
+else:
+    say(f"writing {target}")
+    os.makedirs(os.path.dirname(target), exist_ok=True)
+    with open(report) as handle:
+        json.load(handle)
+    shutil.copy(report, os.path.join(folder, "report.json"))
+    with open(instances) as source, open(target, "w") as handle:
+        for number, line in enumerate(source):
+            if number == 10:
+                line = line.split("\t")[0] + "\tbroken\n"
+            handle.write(line)
+    note(target, instances)
+say(f"bad inputs in {arguments.out}")

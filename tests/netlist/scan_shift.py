@@ -63,8 +63,8 @@ def read_table(path):
     for chain in range(CHAINS):
         if chain not in chains:
             raise Failure(f"{path} has no chain {chain}")
-        if not chains[chain]["flops"] or chains[chain]["mux"] is None:
-            raise Failure(f"{path} chain {chain} has no flops or no scan-out mux")
+        if not chains[chain]["flops"]:
+            raise Failure(f"{path} chain {chain} has no flops")
     return chains
 
 
@@ -117,7 +117,8 @@ def check_links(chain, entry, instances, drivers):
     problems = []
     source = f"u_pad_rx_data_{chain}"
     lockups = dict(entry["lockups"])
-    for position, flop in enumerate(entry["flops"] + [entry["mux"]]):
+    tail = [entry["mux"]] if entry["mux"] else []
+    for position, flop in enumerate(entry["flops"] + tail):
         if flop not in instances:
             problems.append(f"position {position}: {flop} is not in the netlist")
             source = flop
@@ -137,8 +138,10 @@ def check_links(chain, entry, instances, drivers):
         source = flop
     pad = instances.get(f"u_pad_fire_data_{chain}")
     found = None if pad is None else trace_back(pad[1].get("c2p"), instances, drivers)
-    if found is None or found[0] != entry["mux"] or found[1] or found[2] % 2:
-        problems.append(f"fire_data[{chain}] is not driven by {entry['mux']}")
+    # Without a scan-out mux the chain's last flop drives the pad itself.
+    last = entry["mux"] or entry["flops"][-1]
+    if found is None or found[0] != last or found[1] or found[2] % 2:
+        problems.append(f"fire_data[{chain}] is not driven by {last}")
     return problems
 
 
