@@ -366,13 +366,17 @@ ci: $(CI_TARGETS)
 # check the RTL and the bench with the sign-off command
 # Lock, design description, the twelve bench runs, coverage and mutants.
 .PHONY: function_ci model-test cases cases-check
-function_ci: model-test cases-check unit
+function_ci: model-test cases-check unit formal
 	signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # run the unit benches of single units
-.PHONY: unit
+.PHONY: unit formal
 unit:
 	sh tests/unit/run_unit.sh
+
+# prove the mutant and reset properties
+formal:
+	bash tests/formal/run_formal.sh
 
 model-test:
 	python3 model/chinook_model.py selftest

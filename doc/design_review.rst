@@ -1,7 +1,7 @@
 Chinook-NCS design review
 =========================
 
-The plan was checked against the requirements before design work started, by working concrete failing cases through it. A second reading of the plan and the requirements added the cases R2-1 to R2-6. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench. Rows marked open are listed in ``signoff/pending`` or in the README's open items.
+The plan was checked against the requirements before design work started, by working concrete failing cases through it. A second reading of the plan and the requirements added the cases R2-1 to R2-6. A third reading, of the root clock gate change, added R3-1 to R3-11. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench. Rows marked open are listed in ``signoff/pending`` or in the README's open items.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,7 @@ The plan was checked against the requirements before design work started, by wor
      - Hold on ``rx_data`` at the pins misses by the ``rx_clk`` insertion delay at the fast corner.
      - serious
      - The ``rx_clk`` mux and tree are local to the west pads, and the inputs get hold delay for the insertion.
-     - sign-off hold in ``func`` and ``mbist`` at the fast corner: in the first whole run no ``rx_data`` path missed; the one func miss (-0.010 ns) was an SRAM data input, repaired since and not yet signed off
+     - sign-off hold in ``func`` and ``mbist`` at the fast corner: no ``rx_data`` path missed in any whole run, and hold was met in every mode and corner in the run of the final ECO database eco2 (worst +0.004 ns)
    * - DR-13
      - An IR limit judged on a whole-run average with idle time proves 2% only at 0.95 times print power.
      - moderate
@@ -112,3 +112,58 @@ The plan was checked against the requirements before design work started, by wor
      - serious
      - At a sheet's start the table must be a permutation, which makes every neighbour pair differ. Otherwise the last legal table stays and ``STAGGER_ERROR`` is set. The reset table is the identity.
      - ``+test=errors``
+   * - R3-1
+     - A request falls a cycle too early, or logic stands between an enable flop and its gate, so a register write, map write, line word, line pulse, frame start or SRAM access lands on an edge that the gate blocks.
+     - serious
+     - None needed. Each gate's ``GATE`` pin is driven by its own flop on ``clk_free``, and every request is high in the cycle before each edge that its region uses: the header states ahead of ``reg_wr``, ``shadow_load``, ``sheet_start`` and ``line_begin``, ``line_open`` over the line words and ``line_end``, ``map_open`` over the map writes, and ``STATUS[12]`` ahead of the first ``frame_start``. ``SCE`` is ``test_mode & scan_en``, which is constant in ``func``.
+     - ``clock_gates_tb`` in ``tests/unit/run_unit.sh``: two cores take the same traffic, one with its region gates held open, and every output, register, parser pulse and SRAM access must match on every edge, while watches stop on any pulse or access at a blocked edge. It fails with ``header_open`` left out of the configuration request, ``map_open`` out of the map request, the FIFO's words out of the payload request or ``STATUS[12]`` out of the fire request.
+   * - R3-2
+     - Shift starts while every gate enable is 0.
+     - serious
+     - None needed. ``SCE`` is ORed ahead of each gate's latch, so every pulse passes, ``u_free_gate`` included.
+     - ``clock_gates_tb`` phase ``shift``: 20 pulses through all eight region gates with their enables at 0. It fails with ``SCE`` tied low.
+   * - R3-3
+     - ``mbist_en`` rises while every gate is closed, and the controller's own gate misses the first edge of ``mbist_mode``.
+     - serious
+     - None needed. Every gate opens on the second edge after ``mbist_mode`` rises. The controller issues its first command from ``IDLE`` on that edge, and the collars first need the edge after it.
+     - ``clock_gates_tb`` phase ``mbist``: March C- passes in 5,129 cycles with no access on a blocked edge. It fails when the controller issues from ``MARCH`` only (no result after 6,000 cycles), or when the align enable leaves out ``mbist_mode``.
+   * - R3-4
+     - ``mbist_en`` falls in mid-march. The controller clears on the next edge, which its gate still passes, but the collars keep their last ``bist_men`` when their gates close.
+     - minor
+     - None needed. ``bist_en`` is low outside ``mbist``, so the macros ignore the stale command, and the interface asks for a reset before printing.
+     - ``clock_gates_tb`` phase ``mbist cut short``: controller idle and every gate closed within 6 cycles
+   * - R3-5
+     - A map packet arrives between sheets with the map and payload gates closed.
+     - serious
+     - None needed. ``map_open`` rises on the edge after the header, at least four words before the first map write, and falls with the CRC word. The FIFO's words open the payload gate a cycle before the parser takes them.
+     - ``clock_gates_tb`` phases ``map packet`` (8 entries) and ``map reload`` (2,048 entries), each entered with every gate closed
+   * - R3-6
+     - A register write comes in the first cycle after the configuration gate opens, two writes come back to back, and an offset write is followed at once by line 0.
+     - serious
+     - None needed. The gate opens with the header, two edges before ``reg_wr``. ``reg_wr`` and ``shadow_load`` hold it for the check that follows, and ``fill_busy`` for the slot limit fill.
+     - ``clock_gates_tb`` phases ``first write``, ``back-to-back writes`` (six packets one ``rx_clk`` cycle apart) and ``write then sheet``
+   * - R3-7
+     - ``rst_n`` falls in a frame or in a map packet with gates open, the receiver stays in reset alone while ``rx_clk`` is stopped, or test mode bypasses the synchronizers. A packet then starts on the receiver's first edge after reset.
+     - serious
+     - None needed. The enable flops clear with ``rst_sys_n`` and every gated register clears asynchronously, so no region needs an edge in reset. With the receiver in reset the FIFO stays empty and the payload gate stays closed.
+     - ``clock_gates_tb`` phases ``reset in a frame``, ``write after reset``, ``reset in a map packet``, ``receiver reset alone`` and ``shift``. It fails when ``en_lane_q`` resets to 1.
+   * - R3-8
+     - A simulator that clears flops on the edge of the reset and starts them at 0 leaves the gated regions at their power-up values through the first reset, because ``rst_sys_n`` can start low and no gated clock runs in reset. The live registers then read 0.
+     - minor
+     - None in the RTL, since the clear is level-sensitive in the cells. A bench must hold ``rst_n`` high for three ``sys_clk`` edges before its first reset, as the top-level testbench does.
+     - ``clock_gates_tb`` phase ``reset`` (its first run, without the three edges, failed on the live registers)
+   * - R3-9
+     - Without the synthesis clock gates, each SRAM wrapper's 64 read-data flops get an enable mux on the SRAM read path, which the wrapper's comment says must carry no logic after 6.4 ns of clock-to-output.
+     - moderate
+     - Open. Time the SRAM read paths of the new netlist at the slow corner. If they miss, and the macro holds its output between reads, load ``dout`` on every edge. Otherwise gate the 64 flops with a ``clock_gate`` enabled by ``read_q``. The wrapper's comment must be corrected either way.
+     - sign-off ``slack`` at the slow corner, not yet run on this change
+   * - R3-10
+     - Between sheets ``clk_free`` (186 flops), the receiver (313 flops on ``rx_clk``, mostly FIFO storage) and the root's net to the nine gates still run, and the idle limit is 15% of print power.
+     - moderate
+     - Open. The routed figure of 19.63% was taken with the four gates of the earlier structure, and the new one has not been measured.
+     - idle power check in ``make signoff``, not yet run on this change
+   * - R3-11
+     - The timing budget table gives the enable path one period less the gate's insertion. The enable flop is clocked at the end of the ``clk_free`` branch and the gate's clock pin sits on the root, so the path loses the branch's whole insertion delay, which the requirements ask for.
+     - minor
+     - Word the budget as section Clocks does (one period less the insertion delay of ``clk_free``). The gates' setup checks time it.
+     - sign-off ``slack`` in ``func`` and ``mbist``, not yet run on this change

@@ -183,7 +183,7 @@ A sheet starts with a line packet for line 0, accepted while no sheet is printin
    * - sheet printing, ``L`` below the next expected number, or the sheet's ``LAST`` line already received
      - refused (``LINE_ORDER``), discarded
    * - sheet printing, ``L`` at or above the next expected number, and tick ``L - 2`` not yet processed
-     - too early: discarded (``LINE_ORDER``), line ``L`` prints blank, next expected number is ``L + 1``
+     - too early: discarded (``LINE_ORDER``), line ``L`` prints blank, next expected number is ``L + 1``; with ``LAST`` set, line ``L`` is still the sheet's ``LAST`` line
    * - sheet printing, ``L`` at or above the next expected number, otherwise
      - accepted; lines skipped on the way print blank; next expected number is ``L + 1``
    * - payload CRC fails on an accepted line

@@ -190,7 +190,7 @@ The residual SRAM reads on even cycles and writes on odd cycles of the line. The
 Units
 -----
 
-Every unit is one module in ``rtl/``. Stream ports transfer a word on a rising edge where valid and ready are both high. Unless said otherwise a unit runs on ``clk_sys`` with ``rst_sys_n``.
+Every unit is one module in ``rtl/``. Stream ports transfer a word on a rising edge where valid and ready are both high. Every unit uses ``rst_sys_n`` unless said otherwise, and its clocks are given in section Clocks.
 
 .. list-table::
    :header-rows: 1
@@ -202,16 +202,16 @@ Every unit is one module in ``rtl/``. Stream ports transfer a word on a rising e
      - ``clk_rx``
      - registers ``rx_data`` and ``rx_valid`` at the pads and writes ``{sop, data}`` words into the FIFO, ``sop`` marking a packet's first word
    * - ``async_fifo``
-     - both
+     - ``clk_rx``, read side on ``clk_free``
      - 16 words of 17 bits, Gray-coded pointers through ``sync_2ff``
    * - ``packet_parser``
-     - ``clk_sys``
+     - ``clk_free``, payload path on ``clk_payload``
      - frames packets, checks both CRCs, applies register writes, writes map words and line words, keeps ``MAP_ERROR`` and the reload sequence
    * - ``config_regs``
-     - ``clk_sys``
+     - ``clk_config``, ``STATUS`` on ``clk_free``
      - live and shadow registers, the stagger and offset checks at sheet start, ``STATUS``
    * - ``align_ctrl``
-     - ``clk_sys``
+     - ``clk_align``, slot phase on ``clk_free``
      - the sheet sequence (ticks, slots, blanking, sheet end), the slot arbiter, the four streams and the fire FIFO
    * - ``line_engine``
      - ``clk_lane``
@@ -232,19 +232,19 @@ Every unit is one module in ``rtl/``. Stream ports transfer a word on a rising e
      - ``clk_lane``
      - residual reads ahead of the lanes and write-back behind them
    * - ``fire_serializer``
-     - ``clk_fire``, output stage on ``clk_sys``
+     - ``clk_fire``, output stage on ``clk_free``
      - reads the FIFO, sends header and data beats, the phase strobes and the fault cut
    * - ``encoder``
-     - ``clk_sys``
+     - ``clk_free``
      - synchronizers, quadrature decoder and line-tick divider
    * - ``mbist_ctrl``
-     - ``clk_sys``
+     - ``clk_mbist``, synchronizer and result on ``clk_free``
      - March C- sequence for all SRAMs, result
    * - ``mbist_collar``
      - the SRAM's clock
      - drives one SRAM's BIST port and compares its read data
    * - ``clock_reset``
-     - roots
+     - roots, ``clk_free``
      - reset synchronizers with test bypass, ``rx_clk`` test mux, root clock gates and their enable flops, ``tx_clk`` divider
    * - ``chinook_core``
      - 
@@ -266,7 +266,7 @@ The connections between units are fixed here so that units can be written apart.
      - signals
    * - ``rx_frontend``
      - ``async_fifo``
-     - ``wr_en``, ``wr_data[16:0]`` (bit 16 is ``sop``), back ``full``; ``rx_overflow`` (level, ``clk_rx``) to ``config_regs``
+     - ``wr_en``, ``wr_data[16:0]`` (bit 16 is ``sop``), back ``full``; ``rx_overflow`` (pulses, ``clk_rx``) to ``config_regs``
    * - ``async_fifo``
      - ``packet_parser``
      - ``rd_data[16:0]``, ``empty``, back ``rd_en``
@@ -278,7 +278,7 @@ The connections between units are fixed here so that units can be written apart.
      - ``mw_valid``, ``mw_index[10:0]``, ``mw_data[63:0]``, one map word a pulse; ``map_open`` (a map packet is in progress) to ``clock_reset``
    * - ``packet_parser``
      - ``align_ctrl``
-     - ``sheet_start``, ``line_begin``, ``line_num[15:0]``, ``line_last`` (pulse at an accepted line's header; ``sheet_start`` in the same cycle for line 0); ``lw_valid``, ``lw_row[1:0]``, ``lw_word[5:0]``, ``lw_data[63:0]``, back ``lw_ready``; ``line_end``, ``line_crc_ok`` (pulse at the payload CRC)
+     - ``sheet_start``, ``line_begin`` (pulse at an accepted line's header; ``sheet_start`` in the same cycle for line 0), ``line_num[15:0]``, ``line_last`` (loaded with ``line_begin``, and also for a ``LAST`` line that is too early); ``lw_valid``, ``lw_row[1:0]``, ``lw_word[5:0]``, ``lw_data[63:0]``, back ``lw_ready``; ``line_end``, ``line_crc_ok`` (pulse at the payload CRC)
    * - ``align_ctrl``
      - ``packet_parser``
      - ``sheet_active``, ``lines_done[15:0]`` (ticks of this sheet that have been processed)
@@ -321,9 +321,15 @@ The connections between units are fixed here so that units can be written apart.
    * - ``mbist_ctrl``
      - all
      - ``mbist_mode`` (synchronized ``mbist_en``; SRAM ``bist_en``, opens every gate), ``mbist_status[8:0]`` to ``fire_serializer``
+   * - ``packet_parser``
+     - ``clock_reset``
+     - ``header_open`` (a packet header is being read), ``line_open`` (an accepted line packet is in progress), ``payload_req``
+   * - ``align_ctrl``, ``config_regs``
+     - ``clock_reset``
+     - ``align_busy``, ``fill_busy`` (the slot limits are being filled)
    * - requesters
      - ``clock_reset``
-     - ``en_lane_req``, ``en_map_req``, ``en_resid_req``, ``en_fire_req``, each one cycle ahead of the first gated edge that it needs
+     - ``en_lane_req``, ``en_map_req``, ``en_resid_req``, ``en_fire_req``, ``en_align_req``, ``en_config_req``, ``en_payload_req``, formed in ``chinook_core`` (section Clocks)
 
 ``line_engine`` has the ports of the four map banks and of the residual SRAM, and ``align_ctrl`` those of the two align SRAMs: ``men``, ``wen``, ``ren``, ``addr[8:0]``, ``din[63:0]`` and the registered ``dout[63:0]`` of ``sram_512x64``. Each ``mbist_collar`` connects to its wrapper's ``bist_*`` ports and ``dout``.
 
@@ -340,22 +346,91 @@ Clocks
    * - ``sys_clk``
      - south pad
      - 8.51 ns (50 ns in ``shift``)
-     - everything but the receiver, through four root gates
+     - every register but the receiver's, through one of nine gates beside the root
    * - ``rx_clk``
      - west pad, through the test mux beside it
      - 10 ns
      - ``rx_frontend``, the FIFO's write side
    * - ``tx_clk``
-     - divider flop on ``sys_clk``, east pad
+     - divider flop on ``clk_free``, east pad
      - 17.02 ns
      - forwarded with ``fire_data`` and ``phase_strobe``
 
-``clk_lane``, ``clk_map``, ``clk_resid`` and ``clk_fire`` come from ``sg13g2_slgcp_1`` gates beside the ``sys_clk`` root. ``clk_lane`` clocks the line engine, ``clk_map`` the four map SRAMs and their collars, ``clk_resid`` the residual SRAM and its collar, and ``clk_fire`` the serializer's frame logic. The align SRAMs and the control units run on the ungated root. Each gate's enable comes from a flop beside it on the ungated root, which registers the request, so the enable has the period less the gate's own insertion delay. A gate opens for a sheet, for the engine's line in progress, for a map packet (map gate), for a frame or strobe train (fire gate), and always in ``mbist``. In test mode the gate's ``SCE`` input is ``test_mode & scan_en``, so shift pulses always pass.
+The ``sys_clk`` root feeds nothing but nine ``sg13g2_slgcp_1`` gates in ``clock_reset`` and the ``rx_clk`` test mux. Every register on ``sys_clk`` therefore sits behind exactly one gate, and every branch has the same structure (root, gate, the branch's own tree), which lets the tree builder balance the branches against each other. The registers that must run between sheets are on ``clk_free``, whose gate has its enable tied high.
+
+.. list-table:: Gated clocks
+   :header-rows: 1
+
+   * - clock
+     - gate
+     - clocks
+     - request
+   * - ``clk_free``
+     - ``u_free_gate``
+     - reset synchronizer, gate enable flops, ``tx_clk`` divider, ``encoder``, FIFO read side, parser input register and packet control, ``STATUS`` and the overflow synchronizer, align slot phase, serializer output stage, ``mbist_en`` synchronizer and MBIST result
+     - always
+   * - ``clk_lane``
+     - ``u_lane_gate``
+     - ``line_engine``
+     - ``sheet_active | eng_busy``
+   * - ``clk_map``
+     - ``u_map_gate``
+     - map SRAMs and their collars
+     - ``en_lane_req | map_open``
+   * - ``clk_resid``
+     - ``u_resid_gate``
+     - residual SRAM and its collar
+     - ``en_lane_req``
+   * - ``clk_fire``
+     - ``u_fire_gate``
+     - serializer frame logic and strobe train
+     - ``STATUS[12]``, a frame pending or in progress, a train pending or running
+   * - ``clk_align``
+     - ``u_align_gate``
+     - ``align_ctrl``, align SRAMs and their collars
+     - ``align_busy | header_open | line_open``
+   * - ``clk_config``
+     - ``u_config_gate``
+     - live and shadow registers, stagger and offset checks, slot limits
+     - ``header_open | reg_wr | shadow_load | fill_busy``
+   * - ``clk_mbist``
+     - ``u_mbist_gate``
+     - MBIST sequence and command bus
+     - ``mbist_mode`` alone
+   * - ``clk_payload``
+     - ``u_payload_gate``
+     - parser header fields and checks, CRC, word assembly, line word queue, the fields that go with the parser's pulses
+     - ``payload_req``
+
+Each enable is registered by a flop on ``clk_free`` beside the gates. A request that is high in cycle ``c`` sets the enable on the edge that ends ``c``, and the gate's latch, open while the root is low, then passes the edge that ends cycle ``c + 1``. A request must therefore be high in the cycle before every edge on which its region changes state, including the first one. The enable path has one period less the insertion delay of ``clk_free``, since the gate's own clock pin sits on the root. Every enable but those of ``clk_free`` and ``clk_mbist`` is ORed with ``mbist_mode``. The ``SCE`` input of every gate, ``u_free_gate`` included, is ``test_mode & scan_en``, so shift pulses always pass.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The lane, map, residual and fire requests are those of the earlier root gates. The others are derived as follows, with ``w`` the cycle in which a parser pulse is high.
+
+- Align. The parser's header states (``header_open``) hold in the cycle in which the header's last word is taken, which is the cycle before ``sheet_start`` and ``line_begin``. ``line_open`` then holds from that pulse until the line's CRC word is taken, which covers the line words and ``line_end``. ``align_busy`` is ``sheet_active``, the line in progress, the fire FIFO and its reads, ``busy_q`` (one cycle behind the serializer's ``ser_busy``) and the words in the parser queue. The slot phase counts on ``clk_free``, so the time slots keep their place against the other counters while the clock is stopped. The registers derived from the shadow offsets (``cfg_*``) and ``busy_q`` can be stale while the clock is stopped, including after reset. Both are read only within a sheet, and they take their value on the edges that follow the next line header.
+- Configuration. ``header_open`` holds in every cycle of a header, so the gate is open from at least two edges before the earliest ``reg_wr`` or ``shadow_load``. The write and the shadow copy land on the edge that ends cycle ``w``, as without the gate. ``reg_wr`` and ``shadow_load`` keep the gate open for the next edge, on which the stagger and offset checks follow the new values, and ``fill_busy`` covers the 17 cycles of the slot limit fill. No register write moves by a cycle. ``STATUS`` and the overflow synchronizer are on ``clk_free``, because they capture events and follow ``map_error`` and ``sheet_active`` between sheets.
+- Payload. ``payload_req`` is a word waiting in the FIFO, a word in the parser's input register, a header, map or line state, or a word in the line queue. Every payload register changes only with a consumed word or a word taken by ``align_ctrl``, and a consumed word was already in the input register, or was being read from the FIFO, one cycle earlier. ``lines_done_next`` is refreshed on every edge of the payload clock, and the header states keep that clock running from the first header word, so it is current when a line number is checked.
+- MBIST. The enable is ``mbist_mode`` alone, so the edge right after ``mbist_mode`` rises is always blocked. The controller issues its first access from ``IDLE``, with its counters cleared on the edge after ``mbist_mode`` fell (which the gate still passes), so the command bus changes on the same edges as it would on a free clock after one idle cycle. The result register is on ``clk_free`` and follows the collars' fail flags.
+
+Special cases:
+
+- Shift. ``SCE`` passes every pulse whatever the enables. A change of ``SCE`` while the root is high takes effect in the next low phase, so no pulse is cut.
+- Entering ``mbist`` with the gates closed. Every gate opens on the second edge after ``mbist_mode`` rises. The controller's first command leaves on that edge, and the collars first need the edge after it. When ``mbist_en`` falls, the controller and the collars stop after the next edge, which is why the chip must be reset before printing.
+- A map packet between sheets. ``map_open`` rises on the edge after the header is accepted, and the first map word is written at least four words later. It falls with the CRC word, after the last map write.
+- A register write right after the configuration gate opens. The gate opens while the header is read, at least two edges before the write.
+- Reset. The enable flops clear with ``rst_sys_n`` and every gated register clears asynchronously, so no region needs a clock edge to reset. After reset only ``clk_free`` runs until the first packet. With the ``rx_clk`` domain held in reset alone the FIFO stays empty, so ``payload_req`` and every request that follows a packet stay low.
+
+Crossings
+~~~~~~~~~
+
+The receiver reaches ``clk_free`` through the FIFO's Gray pointers and through ``rx_overflow``, each by a ``sync_2ff``. A lost word starts a pulse on ``rx_overflow`` of two ``clk_rx`` cycles (20 ns), and the pulse is followed by at least two cycles low. Each level spans at least two ``clk_free`` edges, so the synchronizer sees every pulse, and ``STATUS[10]`` is set on the rising edge of its output. A word that is lost during a pulse or its low gap raises the next pulse, so a loss after a status clear always sets the flag again. During a long overflow the flag is set again every four ``clk_rx`` cycles.
 
 Resets
 ------
 
-``rst_n`` clears both domains at once. The ``sys_clk`` domain is released by a ``sync_2ff`` on ``clk_sys``. The ``rx_clk`` domain's synchronizer takes the released ``sys_clk`` reset as its input, so the receiver is always released after the logic behind the FIFO. A pulse of 50 ns covers both synchronizers (two edges of each clock need 20 ns of ``rx_clk``) and the asynchronous clear of every pipeline and handshake, none of which needs a clock. In test mode a mux after each synchronizer passes ``rst_n`` directly.
+``rst_n`` clears both domains at once. The ``sys_clk`` domain is released by a ``sync_2ff`` on ``clk_free``. The ``rx_clk`` domain's synchronizer takes the released ``sys_clk`` reset as its input, so the receiver is always released after the logic behind the FIFO. A pulse of 50 ns covers both synchronizers (two edges of each clock need 20 ns of ``rx_clk``) and the asynchronous clear of every pipeline and handshake, none of which needs a clock. In test mode a mux after each synchronizer passes ``rst_n`` directly.
 
 What a reset of each domain alone does:
 
@@ -381,7 +456,7 @@ Timing budgets
    * - scan shift
      - input and output delay 10 ns of the 50 ns period
    * - clock gate enable
-     - one period less the gate's insertion, from a flop beside the gate
+     - one period less the insertion delay of ``clk_free``, from a flop beside the gates
 
 The outputs launch on the ``sys_clk`` edge on which ``tx_clk`` rises and are captured on the next rising edge of ``tx_clk``, 17.02 ns later. The output pad takes about 3.9 ns into 8 pF, and so does the ``tx_clk`` pad, so setup has about 8 ns to spare and hold none. The ``tx_clk`` divider and its pad sit beside the output flops, and the data paths get hold repair. The ``rx_clk`` tree is local to the west pads, and the inputs carry hold delay for its insertion, because the input's minimum delay is 0 at the pins.
 
@@ -426,9 +501,57 @@ Static drop is linear in current, so the 2% limit at 1.25 times full-density pow
 Power
 -----
 
-Between sheets the four root gates are closed and the align SRAMs see no access. The parser, the configuration, the align control and the output stage still run on the ungated root, and they hold about 2,800 flops, most of which only keep their value between sheets. Synthesis therefore puts a clock gate (``sg13g2_slgcp_1``) on every group of at least four flops that share an enable, with its ``SCE`` on the same shift enable as the root gates, and the SRAM wrapper loads its read register only after a read. Fewer than 500 flops then stay on the ungated root. The idle standard-cell power must stay under 15% of the power while printing, measured on the workload's two windows.
+Between sheets only ``clk_free`` and ``rx_clk`` run, and every other gate closes once its request falls. The idle standard-cell power must stay under 15% of the power while printing, measured on the workload's two windows. Synthesis adds no clock gates of its own, so an enabled register inside a region becomes a flop with its output fed back through a mux, and it costs clock power only while its region's gate is open.
+
+The synthesized netlist puts its 7,450 flops and seven SRAMs on the branches below. The receiver's branch is mostly the FIFO's storage, which is clocked by ``rx_clk`` whenever that clock runs.
+
+.. list-table:: Flops by branch
+   :header-rows: 1
+
+   * - branch
+     - flops
+     - SRAMs
+   * - ``clk_lane``
+     - 3,835
+     - 
+   * - ``clk_align``
+     - 1,642
+     - 2
+   * - ``clk_config``
+     - 528
+     - 
+   * - ``clk_payload``
+     - 381
+     - 
+   * - ``clk_rx``
+     - 313
+     - 
+   * - ``clk_map``
+     - 280
+     - 4
+   * - ``clk_free``
+     - 186
+     - 
+   * - ``clk_fire``
+     - 167
+     - 
+   * - ``clk_resid``
+     - 84
+     - 1
+   * - ``clk_mbist``
+     - 34
+     - 
 
 Workload
 ~~~~~~~~
 
 The power and throughput figures come from the bench run ``+test=workload``. It loads the worst-case nozzle map that the printer's rebuild can produce for one module: every fourth nozzle missing (positions ``n mod 4 = 0``, the densest pattern that still leaves every missing nozzle two working neighbours) and every nozzle at ``n mod 4 = 2`` weak, with ``weak_gain`` from 32 to 47 and both weights 8. It then prints two sheets of full-density lines (every drop 3), with ``MODE`` 2, ``GAIN`` 128, offsets 0, 1, 2, 3 and limits of 384, and ends with an idle gap of at least 40 us with the clock running and no packets. The bench prints the windows ``print_start_ns`` and ``print_end_ns`` (from the first tick of the first sheet to the end of the last frame) and ``idle_start_ns`` and ``idle_end_ns`` (the idle gap, starting 2 us after the last strobe).
+
+Known limitations
+-----------------
+
+The fire FIFO has no overflow flag. The lanes start a line only when the FIFO is empty and the previous frame has been sent, and at 6 lanes they deliver no faster than the output takes the words, so the FIFO holds only the words in flight. A flag would never be set at any ``LANES`` up to 8, where one line's surplus is at most 64 of the 128 words. The output unit bench fails if the FIFO ever holds more than 128 words or its write queue more than 4.
+
+Two faults of the first gated RTL have been corrected. The unit bench ``input_events_tb`` shows both, and it fails when either change is taken back. A second receiver overflow after a status clear was not reported, because ``rx_overflow`` stayed high until reset. It is now a train of pulses (section Clocks, Crossings). A ``LAST`` line that came too early was dropped together with its flag, so the sheet never ended and later lines were accepted. The parser now loads ``line_num`` and ``line_last`` for such a line and refuses the lines after it, and ``align_ctrl`` takes the sheet's last line from them whenever it has none yet.
+
+The serializer pauses ``tx_clk`` low when the fire FIFO runs dry inside a frame. At 6 lanes the FIFO never runs dry, so the chip bench does not reach this branch and coverage lists it (``fire_serializer``, ``if (stall)``). The branch has been run only by hand, in the output unit bench with a 5-lane engine stand-in (``+lanes=5 +tick_period=2000``). There the 22 frames paused 2,222 times and every data beat was correct, and the run failed only on the frame end limit and the check that no frame pauses.

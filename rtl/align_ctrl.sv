@@ -4,6 +4,7 @@ module align_ctrl
   import chinook_pkg::*;
 (
   input  logic        clk,
+  input  logic        clk_free,
   input  logic        rst_n,
   input  logic        sheet_start,
   input  logic        line_begin,
@@ -51,7 +52,8 @@ module align_ctrl
   output logic        ram1_ren,
   output logic [8:0]  ram1_addr,
   output logic [63:0] ram1_din,
-  input  logic [63:0] ram1_dout
+  input  logic [63:0] ram1_dout,
+  output logic        align_busy
 );
 
   localparam int SLOTS = OFFSET_SUM_MAX + 2 * ROWS;
@@ -171,8 +173,9 @@ module align_ctrl
   logic [8:0]  ram1_addr_next;
   logic [63:0] ram1_din_next;
 
-  // advance the slot phase
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Advance the slot phase on the free clock. The phase then keeps its
+  // place against every other counter while the align clock is stopped.
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 2'd0;
     end else begin
@@ -223,6 +226,11 @@ module align_ctrl
   end
 
   assign pipeline_busy = busy_q | eng_start;
+
+  // Keep the align clock running through a sheet, the frame after it and
+  // any parser words still queued. busy_q adds the cycle in which it follows
+  // the serializer's last busy cycle.
+  assign align_busy = sheet_active | busy_q | line_running | fire_pending | (lw_fill != 2'd0);
   assign tick_armed = sheet_active & line0_done;
   assign start_line = tick & tick_armed & ~pipeline_busy;
   assign end_tick = last_line + {12'd0, cfg_max_offset};
@@ -273,7 +281,9 @@ module align_ctrl
           sheet_active <= 1'b0;
         end
       end
-      if (line_begin & line_last) begin
+      // A LAST line that is too early loads line_num and line_last without
+      // line_begin, so the flag is also taken whenever the sheet has no end yet.
+      if (line_last & (line_begin | ~last_known)) begin
         last_known <= 1'b1;
         last_line <= line_num;
       end

@@ -18,12 +18,16 @@ module chinook_core (
 );
 
   // clocks and resets
-  logic clk_sys;
+  logic clk_free;
   logic clk_rx;
   logic clk_lane;
   logic clk_map;
   logic clk_resid;
   logic clk_fire;
+  logic clk_align;
+  logic clk_config;
+  logic clk_mbist;
+  logic clk_payload;
   logic rst_sys_n;
   logic rst_rx_n;
   logic tx_run;
@@ -32,6 +36,9 @@ module chinook_core (
   logic en_map_req;
   logic en_resid_req;
   logic en_fire_req;
+  logic en_align_req;
+  logic en_config_req;
+  logic en_payload_req;
 
   // receiver and FIFO
   logic        fifo_wr_en;
@@ -68,6 +75,9 @@ module chinook_core (
   logic        refused;
   logic        line_order;
   logic        map_error;
+  logic        header_open;
+  logic        line_open;
+  logic        payload_req;
 
   // configuration
   logic [15:0]  line_div;
@@ -77,6 +87,7 @@ module chinook_core (
   logic [63:0]  stagger;
   logic [159:0] slot_limit;
   logic [12:0]  status;
+  logic         fill_busy;
 
   // sheet and line sequence
   logic        sheet_active;
@@ -96,6 +107,7 @@ module chinook_core (
   logic [63:0] fw_data;
   logic [10:0] line_cycles;
   logic        map_write_mode;
+  logic        align_busy;
 
   // frame handoff
   logic        frame_start;
@@ -144,33 +156,46 @@ module chinook_core (
   logic [8:0] mbist_status;
 
   // request the gated clocks
+  // Each request is high in the cycle before every edge that its region
+  // needs. The parser's header states come at least one cycle ahead of the
+  // register write, the shadow copy and the sheet start that they lead to.
   assign en_lane_req = sheet_active | eng_busy;
   assign en_map_req = en_lane_req | map_open;
   assign en_resid_req = en_lane_req;
+  assign en_align_req = align_busy | header_open | line_open;
+  assign en_config_req = header_open | reg_wr | shadow_load | fill_busy;
+  assign en_payload_req = payload_req;
   assign map_write_mode = ~sheet_active & ~eng_busy;
 
   clock_reset u_clock_reset (
-    .sys_clk      (sys_clk),
-    .rx_clk       (rx_clk),
-    .rst_n        (rst_n),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .mbist_mode   (mbist_mode),
-    .en_lane_req  (en_lane_req),
-    .en_map_req   (en_map_req),
-    .en_resid_req (en_resid_req),
-    .en_fire_req  (en_fire_req),
-    .tx_run       (tx_run),
-    .clk_sys      (clk_sys),
-    .clk_rx       (clk_rx),
-    .clk_lane     (clk_lane),
-    .clk_map      (clk_map),
-    .clk_resid    (clk_resid),
-    .clk_fire     (clk_fire),
-    .rst_sys_n    (rst_sys_n),
-    .rst_rx_n     (rst_rx_n),
-    .tx_clk       (tx_clk),
-    .tx_rise      (tx_rise)
+    .sys_clk        (sys_clk),
+    .rx_clk         (rx_clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .mbist_mode     (mbist_mode),
+    .en_lane_req    (en_lane_req),
+    .en_map_req     (en_map_req),
+    .en_resid_req   (en_resid_req),
+    .en_fire_req    (en_fire_req),
+    .en_align_req   (en_align_req),
+    .en_config_req  (en_config_req),
+    .en_payload_req (en_payload_req),
+    .tx_run         (tx_run),
+    .clk_free       (clk_free),
+    .clk_rx         (clk_rx),
+    .clk_lane       (clk_lane),
+    .clk_map        (clk_map),
+    .clk_resid      (clk_resid),
+    .clk_fire       (clk_fire),
+    .clk_align      (clk_align),
+    .clk_config     (clk_config),
+    .clk_mbist      (clk_mbist),
+    .clk_payload    (clk_payload),
+    .rst_sys_n      (rst_sys_n),
+    .rst_rx_n       (rst_rx_n),
+    .tx_clk         (tx_clk),
+    .tx_rise        (tx_rise)
   );
 
   // receive packets
@@ -191,7 +216,7 @@ module chinook_core (
     .wr_en    (fifo_wr_en),
     .wr_data  (fifo_wr_data),
     .wr_full  (fifo_wr_full),
-    .rd_clk   (clk_sys),
+    .rd_clk   (clk_free),
     .rd_rst_n (rst_sys_n),
     .rd_en    (fifo_rd_en),
     .rd_data  (fifo_rd_data),
@@ -199,7 +224,8 @@ module chinook_core (
   );
 
   packet_parser u_packet_parser (
-    .clk            (clk_sys),
+    .clk            (clk_free),
+    .clk_payload    (clk_payload),
     .rst_n          (rst_sys_n),
     .fifo_empty     (fifo_rd_empty),
     .fifo_data      (fifo_rd_data),
@@ -230,12 +256,16 @@ module chinook_core (
     .map_crc_error  (map_crc_error),
     .refused        (refused),
     .line_order     (line_order),
-    .map_error      (map_error)
+    .map_error      (map_error),
+    .header_open    (header_open),
+    .line_open      (line_open),
+    .payload_req    (payload_req)
   );
 
   // registers and status
   config_regs u_config_regs (
-    .clk            (clk_sys),
+    .clk            (clk_config),
+    .clk_free       (clk_free),
     .rst_n          (rst_sys_n),
     .reg_wr         (reg_wr),
     .reg_addr       (reg_addr),
@@ -258,11 +288,12 @@ module chinook_core (
     .map_error      (map_error),
     .sheet_active   (sheet_active),
     .rx_overflow    (rx_overflow),
-    .status         (status)
+    .status         (status),
+    .fill_busy      (fill_busy)
   );
 
   encoder u_encoder (
-    .clk       (clk_sys),
+    .clk       (clk_free),
     .rst_n     (rst_sys_n),
     .enc_a     (enc_a),
     .enc_b     (enc_b),
@@ -273,7 +304,8 @@ module chinook_core (
 
   // sheet sequence, alignment buffer and fire FIFO
   align_ctrl u_align_ctrl (
-    .clk           (clk_sys),
+    .clk           (clk_align),
+    .clk_free      (clk_free),
     .rst_n         (rst_sys_n),
     .sheet_start   (sheet_start),
     .line_begin    (line_begin),
@@ -321,7 +353,8 @@ module chinook_core (
     .ram1_ren      (align_ren[1]),
     .ram1_addr     (align_addr[1]),
     .ram1_din      (align_din[1]),
-    .ram1_dout     (align_dout[1])
+    .ram1_dout     (align_dout[1]),
+    .align_busy    (align_busy)
   );
 
   // compensate one line per start
@@ -363,7 +396,7 @@ module chinook_core (
   // send frames and strobes
   fire_serializer u_fire_serializer (
     .clk          (clk_fire),
-    .clk_out      (clk_sys),
+    .clk_out      (clk_free),
     .rst_n        (rst_sys_n),
     .frame_start  (frame_start),
     .frame_tick   (frame_tick),
@@ -391,7 +424,8 @@ module chinook_core (
 
   // test every SRAM in parallel
   mbist_ctrl u_mbist_ctrl (
-    .clk          (clk_sys),
+    .clk          (clk_mbist),
+    .clk_free     (clk_free),
     .rst_n        (rst_sys_n),
     .mbist_en     (mbist_en),
     .mbist_mode   (mbist_mode),
@@ -406,7 +440,7 @@ module chinook_core (
     .mbist_status (mbist_status)
   );
 
-  // align buffer SRAMs on the ungated root
+  // align buffer SRAMs on the align clock
   logic        align_bist_men [2];
   logic        align_bist_wen [2];
   logic        align_bist_ren [2];
@@ -414,7 +448,7 @@ module chinook_core (
   logic [63:0] align_bist_din [2];
 
   sram_512x64 u_align_ram0 (
-    .clk       (clk_sys),
+    .clk       (clk_align),
     .men       (align_men[0]),
     .wen       (align_wen[0]),
     .ren       (align_ren[0]),
@@ -430,7 +464,7 @@ module chinook_core (
   );
 
   mbist_collar u_align_bist0 (
-    .clk        (clk_sys),
+    .clk        (clk_align),
     .rst_n      (rst_sys_n),
     .cmd_men    (cmd_men),
     .cmd_wen    (cmd_wen),
@@ -449,7 +483,7 @@ module chinook_core (
   );
 
   sram_512x64 u_align_ram1 (
-    .clk       (clk_sys),
+    .clk       (clk_align),
     .men       (align_men[1]),
     .wen       (align_wen[1]),
     .ren       (align_ren[1]),
@@ -465,7 +499,7 @@ module chinook_core (
   );
 
   mbist_collar u_align_bist1 (
-    .clk        (clk_sys),
+    .clk        (clk_align),
     .rst_n      (rst_sys_n),
     .cmd_men    (cmd_men),
     .cmd_wen    (cmd_wen),

@@ -11,13 +11,20 @@ module clock_reset (
   input  logic en_map_req,
   input  logic en_resid_req,
   input  logic en_fire_req,
+  input  logic en_align_req,
+  input  logic en_config_req,
+  input  logic en_payload_req,
   input  logic tx_run,
-  output logic clk_sys,
+  output logic clk_free,
   output logic clk_rx,
   output logic clk_lane,
   output logic clk_map,
   output logic clk_resid,
   output logic clk_fire,
+  output logic clk_align,
+  output logic clk_config,
+  output logic clk_mbist,
+  output logic clk_payload,
   output logic rst_sys_n,
   output logic rst_rx_n,
   output logic tx_clk,
@@ -31,9 +38,13 @@ module clock_reset (
   logic en_map_q;
   logic en_resid_q;
   logic en_fire_q;
+  logic en_align_q;
+  logic en_config_q;
+  logic en_mbist_q;
+  logic en_payload_q;
   logic tx_q;
 
-  assign clk_sys = sys_clk;
+  assign shift_enable = test_mode & scan_en;
 
   // select the receiver clock
   clock_mux u_rx_clk_mux (
@@ -43,9 +54,19 @@ module clock_reset (
     .clk    (clk_rx)
   );
 
+  // Pass the root through a gate that is always enabled, so that the
+  // registers that run between sheets sit one gate below the root like all
+  // the others and the tree can balance every branch alike.
+  clock_gate u_free_gate (
+    .clk         (sys_clk),
+    .enable      (1'b1),
+    .test_enable (shift_enable),
+    .gclk        (clk_free)
+  );
+
   // release the system domain first
   sync_2ff u_sys_reset_sync (
-    .clk   (clk_sys),
+    .clk   (clk_free),
     .rst_n (rst_n),
     .d     (1'b1),
     .q     (sys_reset_sync)
@@ -64,24 +85,33 @@ module clock_reset (
   assign rst_sys_n = test_mode ? rst_n : sys_reset_sync;
   assign rst_rx_n = test_mode ? rst_n : rx_reset_sync;
 
-  // register gate enables on the ungated root
-  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+  // register the gate enables beside the gates
+  // A request raised in one cycle opens its gate for the edge that ends the
+  // next cycle. The MBIST controller's gate follows mbist_mode alone, so it
+  // misses the first edge after mbist_mode rises and mbist_ctrl allows for it.
+  always_ff @(posedge clk_free or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       en_lane_q <= 1'b0;
       en_map_q <= 1'b0;
       en_resid_q <= 1'b0;
       en_fire_q <= 1'b0;
+      en_align_q <= 1'b0;
+      en_config_q <= 1'b0;
+      en_mbist_q <= 1'b0;
+      en_payload_q <= 1'b0;
     end else begin
       en_lane_q <= en_lane_req | mbist_mode;
       en_map_q <= en_map_req | mbist_mode;
       en_resid_q <= en_resid_req | mbist_mode;
       en_fire_q <= en_fire_req | mbist_mode;
+      en_align_q <= en_align_req | mbist_mode;
+      en_config_q <= en_config_req | mbist_mode;
+      en_mbist_q <= mbist_mode;
+      en_payload_q <= en_payload_req | mbist_mode;
     end
   end
 
-  // gate the four roots
-  assign shift_enable = test_mode & scan_en;
-
+  // gate the regions
   clock_gate u_lane_gate (
     .clk         (sys_clk),
     .enable      (en_lane_q),
@@ -110,8 +140,36 @@ module clock_reset (
     .gclk        (clk_fire)
   );
 
+  clock_gate u_align_gate (
+    .clk         (sys_clk),
+    .enable      (en_align_q),
+    .test_enable (shift_enable),
+    .gclk        (clk_align)
+  );
+
+  clock_gate u_config_gate (
+    .clk         (sys_clk),
+    .enable      (en_config_q),
+    .test_enable (shift_enable),
+    .gclk        (clk_config)
+  );
+
+  clock_gate u_mbist_gate (
+    .clk         (sys_clk),
+    .enable      (en_mbist_q),
+    .test_enable (shift_enable),
+    .gclk        (clk_mbist)
+  );
+
+  clock_gate u_payload_gate (
+    .clk         (sys_clk),
+    .enable      (en_payload_q),
+    .test_enable (shift_enable),
+    .gclk        (clk_payload)
+  );
+
   // divide by two while a frame runs
-  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+  always_ff @(posedge clk_free or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       tx_q <= 1'b0;
     end else if (tx_run) begin

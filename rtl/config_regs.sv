@@ -2,6 +2,7 @@
 
 module config_regs (
   input  logic         clk,
+  input  logic         clk_free,
   input  logic         rst_n,
   input  logic         reg_wr,
   input  logic [7:0]   reg_addr,
@@ -24,7 +25,8 @@ module config_regs (
   input  logic         map_error,
   input  logic         sheet_active,
   input  logic         rx_overflow,
-  output logic [12:0]  status
+  output logic [12:0]  status,
+  output logic         fill_busy
 );
 
   localparam logic [7:0]  ADDR_MODE = 8'h00;
@@ -173,15 +175,19 @@ module config_regs (
     end
   end
 
+  assign fill_busy = slot_busy | slot_shift;
+
   // synchronize the receiver overflow
+  // The status flags run on the free clock, so that they see every event
+  // and keep following map_error and sheet_active between sheets.
   sync_2ff u_overflow_sync (
-    .clk   (clk),
+    .clk   (clk_free),
     .rst_n (rst_n),
     .d     (rx_overflow),
     .q     (overflow_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       overflow_prev <= 1'b0;
     end else begin
@@ -204,7 +210,7 @@ module config_regs (
 
   assign status_clear = (reg_wr && reg_addr == ADDR_STATUS_CLEAR) ? reg_data[12:0] : 13'h0000;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       status <= 13'h0001;
     end else begin

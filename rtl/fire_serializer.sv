@@ -287,7 +287,7 @@ module fire_serializer
 
   assign en_fire_req = status[12] | frame_pending | in_frame | strobe_pending | train_active;
 
-  // toggle the launch parity on the ungated clock
+  // toggle the launch parity on the free clock
   // launch_cycle is high in every second cycle, the one that ends on a launch
   // edge. tx_clk rises only on those edges and the fire outputs change only on
   // them, which lets the fire port be timed over a full tx_clk period.
@@ -299,7 +299,7 @@ module fire_serializer
     end
   end
 
-  // synchronize the fault pin on the ungated clock
+  // synchronize the fault pin on the free clock
   sync_2ff #(
     .RESET_VALUE (1'b1)
   ) u_fault_sync (

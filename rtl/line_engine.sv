@@ -201,11 +201,14 @@ module line_engine
   end
 
   // step through the windows, the map side one cycle behind
+  // Each lane counts its own nozzle (base + l) alongside base_units, on the
+  // same edges, instead of every lane adding its offset to one shared base.
   logic        windows_on;
   logic        map_step;
   logic [13:0] base_units;
   logic [13:0] base;
   logic        last_window;
+  logic [LANES-1:0][13:0] lane_nozzle;
 
   assign base = 14'(base_units * GRAIN);
   assign last_window = (base + 14'(LANES)) >= 14'(NOZZLES);
@@ -232,6 +235,22 @@ module line_engine
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_nozzle[l] <= 14'(l);
+      end
+    end else if (restart) begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_nozzle[l] <= 14'(l);
+      end
+    end else if (windows_on) begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_nozzle[l] <= lane_nozzle[l] + 14'(LANES);
+      end
+    end
+  end
+
   // form the lane inputs, with zero drops and residual in a blank row
   logic [LANES-1:0]      lane_live;
   logic [LANES-1:0]      lane_first;
@@ -245,12 +264,12 @@ module line_engine
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [13:0] nozzle;
-      nozzle = base + 14'(l);
+      nozzle = lane_nozzle[l];
       lane_live[l] = windows_on & (nozzle < 14'(NOZZLES));
       lane_first[l] = nozzle[10:0] == 11'd0;
       lane_last[l] = nozzle[10:0] == 11'(ROW_NOZZLES - 1);
       lane_blank[l] = blank_rows[nozzle[12:11]];
-      lane_drop[2*l +: 2] = lane_blank[l] ? 2'd0 : drops[6'(base + 14'(l))];
+      lane_drop[2*l +: 2] = lane_blank[l] ? 2'd0 : drops[nozzle[5:0]];
       lane_resid[4*l +: 4] = lane_blank[l] ? 4'd0 : stored_resid[4*l +: 4];
     end
   end

@@ -2,6 +2,7 @@
 
 module mbist_ctrl (
   input  logic       clk,
+  input  logic       clk_free,
   input  logic       rst_n,
   input  logic       mbist_en,
   output logic       mbist_mode,
@@ -45,7 +46,7 @@ module mbist_ctrl (
 
   // synchronize the pin
   sync_2ff u_mbist_en_sync (
-    .clk   (clk),
+    .clk   (clk_free),
     .rst_n (rst_n),
     .d     (mbist_en),
     .q     (mbist_mode)
@@ -59,10 +60,14 @@ module mbist_ctrl (
     descending = (element == 3'd3) || (element == 3'd4);
     read_access = (element == LAST_ELEMENT) || (read_write && !second_access);
     last_access = !read_write || second_access;
-    issue = (state == MARCH) && mbist_mode;
+    issue = ((state == IDLE) || (state == MARCH)) && mbist_mode;
   end
 
   // step through elements and addresses
+  // The controller's gate opens one edge after mbist_mode rises, so the
+  // first access is issued from IDLE, with the counters cleared while
+  // mbist_mode was low. The commands leave on the same edge as they would
+  // with a free clock and an IDLE cycle before the march.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -72,38 +77,28 @@ module mbist_ctrl (
       drain <= 3'd0;
     end else if (!mbist_mode) begin
       state <= IDLE;
-    end else begin
-      case (state)
-        IDLE: begin
-          state <= MARCH;
-          element <= 3'd0;
-          count <= 9'd0;
-          second_access <= 1'b0;
-        end
-        MARCH: begin
-          second_access <= read_write && !second_access;
-          if (last_access) begin
-            count <= count + 9'd1;
-            if (count == LAST_ADDRESS) begin
-              if (element == LAST_ELEMENT) begin
-                state <= DRAIN;
-                drain <= 3'd0;
-              end else begin
-                element <= element + 3'd1;
-              end
-            end
+      element <= 3'd0;
+      count <= 9'd0;
+      second_access <= 1'b0;
+    end else if (issue) begin
+      state <= MARCH;
+      second_access <= read_write && !second_access;
+      if (last_access) begin
+        count <= count + 9'd1;
+        if (count == LAST_ADDRESS) begin
+          if (element == LAST_ELEMENT) begin
+            state <= DRAIN;
+            drain <= 3'd0;
+          end else begin
+            element <= element + 3'd1;
           end
         end
-        DRAIN: begin
-          drain <= drain + 3'd1;
-          if (drain == DRAIN_CYCLES) begin
-            state <= FINISHED;
-          end
-        end
-        default: begin
-          state <= FINISHED;
-        end
-      endcase
+      end
+    end else if (state == DRAIN) begin
+      drain <= drain + 3'd1;
+      if (drain == DRAIN_CYCLES) begin
+        state <= FINISHED;
+      end
     end
   end
 
@@ -128,8 +123,9 @@ module mbist_ctrl (
     end
   end
 
-  // collect the result
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Collect the result on the free clock, so that it follows the collars'
+  // fail flags as before while the controller's clock is stopped.
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       mbist_status <= 9'd0;
     end else begin

@@ -2,6 +2,7 @@
 
 module packet_parser (
   input  logic        clk,
+  input  logic        clk_payload,
   input  logic        rst_n,
   input  logic        fifo_empty,
   input  logic [16:0] fifo_data,
@@ -32,7 +33,10 @@ module packet_parser (
   output logic        map_crc_error,
   output logic        refused,
   output logic        line_order,
-  output logic        map_error
+  output logic        map_error,
+  output logic        header_open,
+  output logic        line_open,
+  output logic        payload_req
 );
 
   typedef enum logic [2:0] {
@@ -112,6 +116,7 @@ module packet_parser (
   logic        decide_refused;
   logic        decide_order;
   logic        decide_early;
+  logic        early_last;
   logic        accept_reg;
   logic        accept_map;
   logic        accept_line;
@@ -166,7 +171,7 @@ module packet_parser (
   // header words and the checks that need no CRC
   assign printing = sheet_active | sheet_pending;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_payload) begin
     if (consume && in_sop) begin
       head0 <= in_word;
     end
@@ -176,7 +181,7 @@ module packet_parser (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_payload or negedge rst_n) begin
     if (!rst_n) begin
       map_format_ok <= 1'b0;
       map_in_order <= 1'b0;
@@ -192,7 +197,9 @@ module packet_parser (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The payload clock runs through every header, so this copy is current
+  // whenever the header check below reads it.
+  always_ff @(posedge clk_payload or negedge rst_n) begin
     if (!rst_n) begin
       lines_done_next <= 17'd1;
     end else begin
@@ -260,6 +267,10 @@ module packet_parser (
     end
   end
 
+  // A LAST line that is too early still ends the sheet, so its number and
+  // flag go to align_ctrl although the line itself is dropped.
+  assign early_last = decide_early & head0[11];
+
   // A register packet is complete after its header, refused or not.
   assign reg_done = accept_reg | (decide_refused & (head0[15:12] == TYPE_REG));
 
@@ -268,16 +279,11 @@ module packet_parser (
     if (!rst_n) begin
       state <= IDLE;
       reg_wr <= 1'b0;
-      reg_addr <= 8'h00;
-      reg_data <= 16'h0000;
       shadow_load <= 1'b0;
       mw_valid <= 1'b0;
-      mw_index <= 11'd0;
       map_open <= 1'b0;
       sheet_start <= 1'b0;
       line_begin <= 1'b0;
-      line_num <= 16'h0000;
-      line_last <= 1'b0;
       line_end <= 1'b0;
       line_crc_ok <= 1'b0;
       hdr_error <= 1'b0;
@@ -287,10 +293,8 @@ module packet_parser (
       line_order <= 1'b0;
       map_error <= 1'b1;
       map_in_sequence <= 1'b0;
-      reload_next <= 12'd0;
       reload_valid <= 1'b0;
       sheet_pending <= 1'b0;
-      next_line <= 17'd0;
       last_seen <= 1'b0;
     end else begin
       reg_wr <= 1'b0;
@@ -344,8 +348,6 @@ module packet_parser (
             end
             if (accept_reg) begin
               reg_wr <= 1'b1;
-              reg_addr <= head0[7:0];
-              reg_data <= field_b;
             end
             if (accept_map) begin
               map_open <= 1'b1;
@@ -355,10 +357,11 @@ module packet_parser (
               end
               state <= MAP_DATA;
             end
+            if (early_last) begin
+              last_seen <= 1'b1;
+            end
             if (accept_line) begin
               line_begin <= 1'b1;
-              line_num <= field_b;
-              line_last <= head0[11];
               last_seen <= head0[11];
               state <= LINE_DATA;
               if (!printing) begin
@@ -367,14 +370,10 @@ module packet_parser (
                 sheet_pending <= 1'b1;
               end
             end
-            if (accept_line || decide_early) begin
-              next_line <= {1'b0, field_b} + 17'd1;
-            end
           end
           MAP_DATA: begin
             if (sub == 2'd3) begin
               mw_valid <= 1'b1;
-              mw_index <= group;
               if (group_done) begin
                 state <= MAP_CRC;
               end
@@ -388,7 +387,6 @@ module packet_parser (
               map_error <= 1'b1;
               reload_valid <= 1'b0;
             end else if (map_in_sequence) begin
-              reload_next <= map_end;
               reload_valid <= 1'b1;
               if (map_end[11]) begin
                 map_error <= 1'b0;
@@ -414,10 +412,48 @@ module packet_parser (
     end
   end
 
+  // hold the fields that go with the pulses
+  always_ff @(posedge clk_payload or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_addr <= 8'h00;
+      reg_data <= 16'h0000;
+      mw_index <= 11'd0;
+      line_num <= 16'h0000;
+      line_last <= 1'b0;
+      reload_next <= 12'd0;
+      next_line <= 17'd0;
+    end else if (take_word) begin
+      if (state == HEAD2 && accept_reg) begin
+        reg_addr <= head0[7:0];
+        reg_data <= field_b;
+      end
+      if (state == HEAD2 && (accept_line || early_last)) begin
+        line_num <= field_b;
+        line_last <= head0[11];
+      end
+      if (state == HEAD2 && (accept_line || decide_early)) begin
+        next_line <= {1'b0, field_b} + 17'd1;
+      end
+      if (state == MAP_DATA && sub == 2'd3) begin
+        mw_index <= group;
+      end
+      if (state == MAP_CRC && crc_match && map_in_sequence) begin
+        reload_next <= map_end;
+      end
+    end
+  end
+
+  // Request the payload clock while words wait or a packet is open, and
+  // while the line word queue still holds words for align_ctrl. Every
+  // change below follows a consumed word or a taken queue entry.
+  assign header_open = in_header;
+  assign line_open = in_line;
+  assign payload_req = ~fifo_empty | in_valid | in_header | in_map | in_line | lw_valid;
+
   // payload position and CRC
   assign group_done = group == group_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_payload or negedge rst_n) begin
     if (!rst_n) begin
       crc_run <= CRC_INIT;
       group <= 11'd0;
@@ -449,7 +485,7 @@ module packet_parser (
   // assemble 64-bit words, first payload word lowest
   assign assembled = {in_word, assembly};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_payload) begin
     if (take_word && (state == MAP_DATA || state == LINE_DATA)) begin
       assembly <= {in_word, assembly[47:16]};
     end
@@ -459,7 +495,7 @@ module packet_parser (
   assign push = take_word && state == LINE_DATA && sub == 2'd3;
   assign pop = lw_valid & lw_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_payload or negedge rst_n) begin
     if (!rst_n) begin
       lw_valid <= 1'b0;
       spare_valid <= 1'b0;
@@ -480,7 +516,7 @@ module packet_parser (
 
   // The map word shares the head register, since map and line packets never
   // overlap and the queue is empty once a line packet has ended.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_payload) begin
     if (take_word && state == MAP_DATA && sub == 2'd3) begin
       head_data <= assembled;
     end else if (pop && spare_valid) begin

@@ -15,6 +15,9 @@ module rx_frontend (
   logic [15:0] data_q;
   logic        valid_prev;
   logic        sop;
+  logic        word_lost;
+  logic [1:0]  overflow_step;
+  logic        overflow_pending;
 
   // pad input registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -35,12 +38,31 @@ module rx_frontend (
   assign fifo_wr_en = valid_q & ~fifo_full;
   assign fifo_wr_data = {sop, data_q};
 
-  // record a word lost to a full FIFO
+  // pulse for words lost to a full FIFO
+  // Each pulse is two rx_clk cycles high and at least two low, so that the
+  // sys_clk synchronizer samples every level. A word lost during a pulse or
+  // its gap raises the next pulse, so every loss after a status clear is seen.
+  assign word_lost = valid_q & fifo_full;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_overflow <= 1'b0;
-    end else if (valid_q && fifo_full) begin
-      rx_overflow <= 1'b1;
+      overflow_step <= 2'd0;
+      overflow_pending <= 1'b0;
+    end else if (overflow_step == 2'd0) begin
+      if (word_lost || overflow_pending) begin
+        rx_overflow <= 1'b1;
+        overflow_step <= 2'd1;
+        overflow_pending <= 1'b0;
+      end
+    end else begin
+      overflow_step <= overflow_step + 2'd1;
+      if (overflow_step == 2'd2) begin
+        rx_overflow <= 1'b0;
+      end
+      if (word_lost) begin
+        overflow_pending <= 1'b1;
+      end
     end
   end
 

@@ -47,9 +47,8 @@ module sram_512x64 (
   end
 
   // Register the read data beside the pins, only after a read. The macro's
-  // clock-to-output leaves about 2 ns of the period, so no logic may stand
-  // before this flop: synthesis turns the enable into a clock gate, which
-  // also stops these flops between sheets.
+  // clock-to-output leaves about 2 ns of the period, so nothing but the
+  // enable mux of each flop may stand between the macro and these flops.
   always_ff @(posedge clk) begin
     if (read_q) begin
       dout <= macro_dout;

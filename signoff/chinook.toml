@@ -60,7 +60,7 @@ reason = "Asynchronous pins, each sampled by a two-flop synchronizer on sys_clk.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_async_fifo.wr_gray", "u_core.u_async_fifo.wr_bin[4]", "u_core.u_async_fifo.rd_gray", "u_core.u_async_fifo.rd_bin[4]", "u_core.u_rx_frontend.rx_overflow"]
-reason = "The FIFO's Gray pointers cross between rx_clk and sys_clk through sync_2ff. Synthesis merges the Gray pointer's top bit with the binary one, so bit 4 appears as the binary register. The receiver's overflow level crosses into sys_clk the same way."
+reason = "The FIFO's Gray pointers cross between rx_clk and sys_clk through sync_2ff. Synthesis merges the Gray pointer's top bit with the binary one, so bit 4 appears as the binary register. The receiver's overflow pulses, each held for two rx_clk cycles and followed by two low ones, cross into sys_clk through a sync_2ff the same way."
 
 [[crossing]]
 scheme = "reset"

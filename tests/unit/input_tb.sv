@@ -7,7 +7,7 @@ module input_tb;
   // clocks and reset
   logic sys_clk = 1'b0;
   logic rx_clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic rst_sys_n;
   logic rst_rx_n;
 
@@ -42,6 +42,43 @@ module input_tb;
   int          ready_mode = 0;
   int          cycle = 0;
   int          stall_cycles = 12;
+
+  // gate the payload and configuration clocks as clock_reset does
+  logic payload_req;
+  logic header_open;
+  logic line_open;
+  logic fill_busy;
+  logic payload_enable;
+  logic config_enable;
+  logic payload_open;
+  logic config_open;
+  logic clk_payload;
+  logic clk_config;
+  int   payload_edges = 0;
+  int   config_edges = 0;
+
+  always @(posedge sys_clk or negedge rst_sys_n) begin
+    if (!rst_sys_n) begin
+      payload_enable <= 1'b0;
+      config_enable <= 1'b0;
+    end else begin
+      payload_enable <= payload_req;
+      config_enable <= header_open | reg_wr | shadow_load | fill_busy;
+    end
+  end
+
+  always_latch begin
+    if (!sys_clk) begin
+      payload_open = payload_enable;
+      config_open = config_enable;
+    end
+  end
+
+  assign clk_payload = sys_clk & payload_open;
+  assign clk_config = sys_clk & config_open;
+
+  always @(posedge clk_payload) payload_edges++;
+  always @(posedge clk_config) config_edges++;
 
   // units under test
   logic        fifo_wr_en;
@@ -112,6 +149,7 @@ module input_tb;
 
   packet_parser u_packet_parser (
     .clk            (sys_clk),
+    .clk_payload    (clk_payload),
     .rst_n          (rst_sys_n),
     .fifo_empty     (fifo_empty),
     .fifo_data      (fifo_rd_data),
@@ -142,11 +180,15 @@ module input_tb;
     .map_crc_error  (map_crc_error),
     .refused        (refused),
     .line_order     (line_order),
-    .map_error      (map_error)
+    .map_error      (map_error),
+    .header_open    (header_open),
+    .line_open      (line_open),
+    .payload_req    (payload_req)
   );
 
   config_regs u_config_regs (
-    .clk            (sys_clk),
+    .clk            (clk_config),
+    .clk_free       (sys_clk),
     .rst_n          (rst_sys_n),
     .reg_wr         (reg_wr),
     .reg_addr       (reg_addr),
@@ -169,7 +211,8 @@ module input_tb;
     .map_error      (map_error),
     .sheet_active   (sheet_active),
     .rx_overflow    (rx_overflow),
-    .status         (status)
+    .status         (status),
+    .fill_busy      (fill_busy)
   );
 
   encoder u_encoder (
@@ -476,11 +519,17 @@ module input_tb;
   logic [159:0] limit_want;
   logic [63:0]  stagger_want;
   int           limits [16];
+  logic [63:0]  snap_edges;
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
     if ($value$plusargs("stall=%d", stall_cycles)) $display("input_tb: align stalls of %0d cycles", stall_cycles);
     $display("input_tb: reset");
+    // Let the synchronizers load 1 first, so that the fall of rst_n is an edge
+    // for the configuration registers, whose gated clock stays stopped.
+    repeat (3) @(posedge sys_clk);
+    #2;
+    rst_n = 1'b0;
     #60;
     rst_n = 1'b1;
     repeat (10) @(posedge sys_clk);
@@ -796,6 +845,13 @@ module input_tb;
     reg_write(8'h01, 16'd64);
     settle();
     if (n_reg - s_reg != 1) fail("no register write after the second reset");
+
+    $display("input_tb: gated clocks between packets");
+    settle();
+    snap_edges = {payload_edges, config_edges};
+    repeat (100) @(posedge sys_clk);
+    $display("input_tb: payload clock %0d edges, configuration clock %0d edges in all", payload_edges, config_edges);
+    if (payload_edges != snap_edges[63:32] || config_edges != snap_edges[31:0]) fail("a gated clock runs with no packet");
 
     if (errors == 0) begin
       $display("input_tb: all steps passed");

@@ -314,6 +314,14 @@ module line_engine_tb;
     @(negedge clk);
     start = 1'b0;
     feeding = 1'b1;
+
+    // Change every setting once the start has been taken. The line must
+    // still follow the values that came with its start pulse.
+    mode = ~mode;
+    gain = ~gain;
+    first = ~first;
+    row_blank = ~row_blank;
+    slot_limit = ~slot_limit;
     if (!busy) begin
       fail("busy not set after start");
     end
@@ -341,7 +349,7 @@ module line_engine_tb;
       fail($sformatf("start to done %0d cycles, budget %0d", cycle - 1 - start_cycle, BUDGET));
     end
     $display("case %0d line %0d: mode %0d gain %0d first %0b blank %4b rate %0d, start to done %0d cycles, line_cycles %0d, errors %0d",
-             c, line, mode, gain, first, row_blank, rate, cycle - 1 - start_cycle, line_cycles, errors);
+             c, line, ~mode, ~gain, ~first, ~row_blank, rate, cycle - 1 - start_cycle, line_cycles, errors);
 
     // wait a random gap before the next line
     repeat ($urandom % 20) @(negedge clk);

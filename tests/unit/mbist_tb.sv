@@ -18,14 +18,21 @@ module mbist_tb;
   logic en_map_req = 1'b0;
   logic en_resid_req = 1'b0;
   logic en_fire_req = 1'b0;
+  logic en_align_req = 1'b0;
+  logic en_config_req = 1'b0;
+  logic en_payload_req = 1'b0;
   logic tx_run = 1'b0;
 
-  logic clk_sys;
+  logic clk_free;
   logic clk_rx;
   logic clk_lane;
   logic clk_map;
   logic clk_resid;
   logic clk_fire;
+  logic clk_align;
+  logic clk_config;
+  logic clk_mbist;
+  logic clk_payload;
   logic rst_sys_n;
   logic rst_rx_n;
   logic tx_clk;
@@ -52,31 +59,39 @@ module mbist_tb;
   always #(RX_HALF) rx_clk = rx_running ? ~rx_clk : 1'b0;
 
   clock_reset u_clock_reset (
-    .sys_clk      (sys_clk),
-    .rx_clk       (rx_clk),
-    .rst_n        (rst_n),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .mbist_mode   (mbist_mode),
-    .en_lane_req  (en_lane_req),
-    .en_map_req   (en_map_req),
-    .en_resid_req (en_resid_req),
-    .en_fire_req  (en_fire_req),
-    .tx_run       (tx_run),
-    .clk_sys      (clk_sys),
-    .clk_rx       (clk_rx),
-    .clk_lane     (clk_lane),
-    .clk_map      (clk_map),
-    .clk_resid    (clk_resid),
-    .clk_fire     (clk_fire),
-    .rst_sys_n    (rst_sys_n),
-    .rst_rx_n     (rst_rx_n),
-    .tx_clk       (tx_clk),
-    .tx_rise      (tx_rise)
+    .sys_clk        (sys_clk),
+    .rx_clk         (rx_clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .mbist_mode     (mbist_mode),
+    .en_lane_req    (en_lane_req),
+    .en_map_req     (en_map_req),
+    .en_resid_req   (en_resid_req),
+    .en_fire_req    (en_fire_req),
+    .en_align_req   (en_align_req),
+    .en_config_req  (en_config_req),
+    .en_payload_req (en_payload_req),
+    .tx_run         (tx_run),
+    .clk_free       (clk_free),
+    .clk_rx         (clk_rx),
+    .clk_lane       (clk_lane),
+    .clk_map        (clk_map),
+    .clk_resid      (clk_resid),
+    .clk_fire       (clk_fire),
+    .clk_align      (clk_align),
+    .clk_config     (clk_config),
+    .clk_mbist      (clk_mbist),
+    .clk_payload    (clk_payload),
+    .rst_sys_n      (rst_sys_n),
+    .rst_rx_n       (rst_rx_n),
+    .tx_clk         (tx_clk),
+    .tx_rise        (tx_rise)
   );
 
   mbist_ctrl u_mbist_ctrl (
-    .clk          (clk_sys),
+    .clk          (clk_mbist),
+    .clk_free     (clk_free),
     .rst_n        (rst_sys_n),
     .mbist_en     (mbist_en),
     .mbist_mode   (mbist_mode),
@@ -92,8 +107,8 @@ module mbist_tb;
   );
 
   // clock each memory as the core does
-  assign ram_clk[0] = clk_sys;
-  assign ram_clk[1] = clk_sys;
+  assign ram_clk[0] = clk_align;
+  assign ram_clk[1] = clk_align;
   assign ram_clk[2] = clk_map;
   assign ram_clk[3] = clk_map;
   assign ram_clk[4] = clk_map;
@@ -151,6 +166,11 @@ module mbist_tb;
   int map_edges = 0;
   int resid_edges = 0;
   int fire_edges = 0;
+  int align_edges = 0;
+  int config_edges = 0;
+  int mbist_edges = 0;
+  int payload_edges = 0;
+  int free_edges = 0;
   int tx_edges = 0;
 
   always @(posedge sys_clk) sys_edges++;
@@ -159,6 +179,11 @@ module mbist_tb;
   always @(posedge clk_map) map_edges++;
   always @(posedge clk_resid) resid_edges++;
   always @(posedge clk_fire) fire_edges++;
+  always @(posedge clk_align) align_edges++;
+  always @(posedge clk_config) config_edges++;
+  always @(posedge clk_mbist) mbist_edges++;
+  always @(posedge clk_payload) payload_edges++;
+  always @(posedge clk_free) free_edges++;
   always @(posedge tx_clk) tx_edges++;
 
   // hold one cell at a fixed value
@@ -189,7 +214,7 @@ module mbist_tb;
   int          latency_errors = 0;
   int          reads_followed = 0;
 
-  always @(posedge clk_sys) begin
+  always @(posedge clk_align) begin
     #0.1;
     if (read_seen[1]) begin
       reads_followed++;
@@ -231,6 +256,11 @@ module mbist_tb;
     map_edges = 0;
     resid_edges = 0;
     fire_edges = 0;
+    align_edges = 0;
+    config_edges = 0;
+    mbist_edges = 0;
+    payload_edges = 0;
+    free_edges = 0;
     tx_edges = 0;
   endtask
 
@@ -239,8 +269,15 @@ module mbist_tb;
       0: return lane_edges;
       1: return map_edges;
       2: return resid_edges;
-      default: return fire_edges;
+      3: return fire_edges;
+      4: return align_edges;
+      5: return config_edges;
+      default: return payload_edges;
     endcase
+  endfunction
+
+  function automatic int all_gated_edges();
+    return lane_edges + map_edges + resid_edges + fire_edges + align_edges + config_edges + mbist_edges + payload_edges;
   endfunction
 
   // request one gate for a number of cycles
@@ -251,7 +288,10 @@ module mbist_tb;
       0: en_lane_req = 1'b1;
       1: en_map_req = 1'b1;
       2: en_resid_req = 1'b1;
-      default: en_fire_req = 1'b1;
+      3: en_fire_req = 1'b1;
+      4: en_align_req = 1'b1;
+      5: en_config_req = 1'b1;
+      default: en_payload_req = 1'b1;
     endcase
     wait_cycles(1);
     check(gated_edges(gate) == 0, "no gated edge on the request's own edge");
@@ -262,8 +302,12 @@ module mbist_tb;
     en_map_req = 1'b0;
     en_resid_req = 1'b0;
     en_fire_req = 1'b0;
+    en_align_req = 1'b0;
+    en_config_req = 1'b0;
+    en_payload_req = 1'b0;
     wait_cycles(4);
-    $display("  request %0d for %0d cycles: lane %0d map %0d resid %0d fire %0d edges", gate, cycles, lane_edges, map_edges, resid_edges, fire_edges);
+    $display("  request %0d for %0d cycles: lane %0d map %0d resid %0d fire %0d align %0d config %0d payload %0d edges",
+             gate, cycles, lane_edges, map_edges, resid_edges, fire_edges, align_edges, config_edges, payload_edges);
   endtask
 
   // wait for done, counting from now
@@ -350,7 +394,8 @@ module mbist_tb;
     $display("mbist_tb: gates closed when idle");
     clear_edges();
     wait_cycles(20);
-    check(lane_edges == 0 && map_edges == 0 && resid_edges == 0 && fire_edges == 0, "no gated edges without a request");
+    check(all_gated_edges() == 0, "no gated edges without a request");
+    check(free_edges == 20, "the free clock runs on every edge");
     check(tx_edges == 0, "no tx_clk edges without tx_run");
 
     // open each gate alone for exactly ten cycles
@@ -362,7 +407,13 @@ module mbist_tb;
     pulse_request(2, 10);
     check(lane_edges == 0 && map_edges == 0 && resid_edges == 10 && fire_edges == 0, "resid request gives ten resid edges only");
     pulse_request(3, 10);
-    check(lane_edges == 0 && map_edges == 0 && resid_edges == 0 && fire_edges == 10, "fire request gives ten fire edges only");
+    check(all_gated_edges() == 10 && fire_edges == 10, "fire request gives ten fire edges only");
+    pulse_request(4, 10);
+    check(all_gated_edges() == 10 && align_edges == 10, "align request gives ten align edges only");
+    pulse_request(5, 10);
+    check(all_gated_edges() == 10 && config_edges == 10, "config request gives ten config edges only");
+    pulse_request(6, 10);
+    check(all_gated_edges() == 10 && payload_edges == 10, "payload request gives ten payload edges only");
 
     // scan_en alone must not open a gate
     $display("mbist_tb: shift enable");
@@ -370,21 +421,21 @@ module mbist_tb;
     scan_en = 1'b1;
     clear_edges();
     wait_cycles(10);
-    check(lane_edges == 0 && map_edges == 0 && resid_edges == 0 && fire_edges == 0, "scan_en without test_mode opens nothing");
+    check(all_gated_edges() == 0, "scan_en without test_mode opens nothing");
 
     // test_mode and scan_en pass every pulse
     test_mode = 1'b1;
     wait_cycles(1);
     clear_edges();
     wait_cycles(10);
-    check(lane_edges == 10 && map_edges == 10 && resid_edges == 10 && fire_edges == 10, "shift pulses pass every gate");
+    check(all_gated_edges() == 80 && free_edges == 10, "shift pulses pass every gate");
 
     // test_mode without scan_en leaves the gates to their enables
     scan_en = 1'b0;
     wait_cycles(1);
     clear_edges();
     wait_cycles(10);
-    check(lane_edges == 0 && map_edges == 0 && resid_edges == 0 && fire_edges == 0, "capture in test mode follows the enables");
+    check(all_gated_edges() == 0, "capture in test mode follows the enables");
 
     // check the reset bypass and rx clock mux
     $display("mbist_tb: test-mode bypass");
@@ -460,7 +511,8 @@ module mbist_tb;
     check(cycles < MBIST_LIMIT, "mbist done within the limit");
     $display("  bank 0 reads followed to the compare: %0d, misaligned %0d", reads_followed, latency_errors);
     check(reads_followed == 2560 && latency_errors == 0, "compare sees each read's word with its check flag");
-    check(lane_edges > cycles - 10 && map_edges > cycles - 10 && resid_edges > cycles - 10 && fire_edges > cycles - 10,
+    check(lane_edges > cycles - 10 && map_edges > cycles - 10 && resid_edges > cycles - 10 && fire_edges > cycles - 10
+          && align_edges > cycles - 10 && config_edges > cycles - 10 && mbist_edges > cycles - 10 && payload_edges > cycles - 10,
           "mbist opens every gate");
     wait_cycles(20);
     check(mbist_status === 9'b0000000_01, "status held while mbist_en stays high");

@@ -28,12 +28,17 @@ module output_tb;
   always #(RX_HALF) rx_clk = ~rx_clk;
 
   // clock root
-  logic clk_sys;
+  logic clk_free;
   logic clk_rx;
   logic clk_lane;
   logic clk_map;
   logic clk_resid;
   logic clk_fire;
+  logic clk_align;
+  logic clk_config;
+  logic clk_mbist;
+  logic clk_payload;
+  logic align_busy;
   logic rst_sys_n;
   logic rst_rx_n;
   logic tx_clk;
@@ -54,6 +59,7 @@ module output_tb;
   logic [63:0] lw_data = 64'd0;
   logic        lw_ready;
   logic        line_end = 1'b0;
+  logic        line_open = 1'b0;
   logic        line_crc_ok = 1'b0;
   logic        sheet_active;
   logic [15:0] lines_done;
@@ -109,31 +115,39 @@ module output_tb;
   assign status = {sheet_active, status_low};
 
   clock_reset u_clock_reset (
-    .sys_clk      (sys_clk),
-    .rx_clk       (rx_clk),
-    .rst_n        (rst_n),
-    .test_mode    (1'b0),
-    .scan_en      (1'b0),
-    .mbist_mode   (mbist_mode),
-    .en_lane_req  (sheet_active | eng_busy),
-    .en_map_req   (1'b0),
-    .en_resid_req (1'b0),
-    .en_fire_req  (en_fire_req),
-    .tx_run       (tx_run),
-    .clk_sys      (clk_sys),
-    .clk_rx       (clk_rx),
-    .clk_lane     (clk_lane),
-    .clk_map      (clk_map),
-    .clk_resid    (clk_resid),
-    .clk_fire     (clk_fire),
-    .rst_sys_n    (rst_sys_n),
-    .rst_rx_n     (rst_rx_n),
-    .tx_clk       (tx_clk),
-    .tx_rise      (tx_rise)
+    .sys_clk        (sys_clk),
+    .rx_clk         (rx_clk),
+    .rst_n          (rst_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .mbist_mode     (mbist_mode),
+    .en_lane_req    (sheet_active | eng_busy),
+    .en_map_req     (1'b0),
+    .en_resid_req   (1'b0),
+    .en_fire_req    (en_fire_req),
+    .en_align_req   (align_busy | line_open),
+    .en_config_req  (1'b0),
+    .en_payload_req (1'b0),
+    .tx_run         (tx_run),
+    .clk_free       (clk_free),
+    .clk_rx         (clk_rx),
+    .clk_lane       (clk_lane),
+    .clk_map        (clk_map),
+    .clk_resid      (clk_resid),
+    .clk_fire       (clk_fire),
+    .clk_align      (clk_align),
+    .clk_config     (clk_config),
+    .clk_mbist      (clk_mbist),
+    .clk_payload    (clk_payload),
+    .rst_sys_n      (rst_sys_n),
+    .rst_rx_n       (rst_rx_n),
+    .tx_clk         (tx_clk),
+    .tx_rise        (tx_rise)
   );
 
   align_ctrl u_align_ctrl (
-    .clk           (clk_sys),
+    .clk           (clk_align),
+    .clk_free      (clk_free),
     .rst_n         (rst_sys_n),
     .sheet_start   (sheet_start),
     .line_begin    (line_begin),
@@ -181,11 +195,12 @@ module output_tb;
     .ram1_ren      (ram1_ren),
     .ram1_addr     (ram1_addr),
     .ram1_din      (ram1_din),
-    .ram1_dout     (ram1_dout)
+    .ram1_dout     (ram1_dout),
+    .align_busy    (align_busy)
   );
 
   sram_512x64 u_align_ram0 (
-    .clk       (clk_sys),
+    .clk       (clk_align),
     .men       (ram0_men),
     .wen       (ram0_wen),
     .ren       (ram0_ren),
@@ -201,7 +216,7 @@ module output_tb;
   );
 
   sram_512x64 u_align_ram1 (
-    .clk       (clk_sys),
+    .clk       (clk_align),
     .men       (ram1_men),
     .wen       (ram1_wen),
     .ren       (ram1_ren),
@@ -218,7 +233,7 @@ module output_tb;
 
   fire_serializer u_fire_serializer (
     .clk          (clk_fire),
-    .clk_out      (clk_sys),
+    .clk_out      (clk_free),
     .rst_n        (rst_sys_n),
     .frame_start  (frame_start),
     .frame_tick   (frame_tick),
@@ -246,6 +261,10 @@ module output_tb;
 
   int errors = 0;
   int cycle = 0;
+  int align_edges = 0;
+  int align_before;
+
+  always @(posedge clk_align) align_edges++;
 
   always @(posedge sys_clk) cycle <= cycle + 1;
 
@@ -617,7 +636,11 @@ module output_tb;
   end
 
   // send one line as the parser would, one word every few cycles
+  // line_open stands for the parser's header and line states, which request
+  // the align clock from the cycle before line_begin until line_end.
   task automatic send_line(input int line, input logic good, input logic last, input logic first);
+    @(negedge sys_clk);
+    line_open = 1'b1;
     @(negedge sys_clk);
     sheet_start = first;
     line_begin = 1'b1;
@@ -653,6 +676,7 @@ module output_tb;
     @(negedge sys_clk);
     line_end = 1'b0;
     line_crc_ok = 1'b0;
+    line_open = 1'b0;
   endtask
 
   // run one sheet: lines in order, skipped and failed lines as planned
@@ -725,7 +749,9 @@ module output_tb;
     $display("output_tb: ticks outside a sheet");
     tick_phase = cycle % tick_period;
     ticks_on = 1'b1;
+    align_before = align_edges;
     wait_cycles(3 * tick_period);
+    check(align_edges == align_before, "align clock stopped without a sheet");
     check(starts == 0, "no line starts without a sheet");
     check(overruns == 0, "no overrun without a sheet");
     check(trains == 0 && rises == 0, "no frame or strobe without a sheet");
@@ -869,6 +895,10 @@ module output_tb;
     plan_sent[1] = 1'b0;
     run_sheet(2);
     wait_train();
+    align_before = align_edges;
+    wait_cycles(2 * tick_period);
+    $display("  align clock edges after the last train: %0d", align_edges - align_before);
+    check(align_edges == align_before, "align clock stopped after the sheet and its frame");
 
     // mbist shows the result
     $display("output_tb: mbist result");

@@ -2,7 +2,7 @@
 # Unit benches
 #
 # Usage: sh tests/unit/run_unit.sh
-# Builds and runs the four unit benches at the package's LANES, and exits 1
+# Builds and runs the six unit benches at the package's LANES, and exits 1
 # if any of them does not print BENCH PASS, or prints BENCH FAIL.
 cd "$(dirname "$0")/../.."
 LIB=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -29,6 +29,14 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module input_t
   rtl/encoder.sv tests/unit/input_tb.sv > $OUT/input_tb.build.log 2>&1
 $OUT/input/input_tb > $OUT/input_tb.log 2>&1
 finish input_tb
+
+# run the overflow and early LAST line cases in Verilator
+echo "unit: input_events_tb"
+verilator --binary --timing --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style --top-module input_events_tb --Mdir $OUT/events -o input_events_tb \
+  rtl/sync_2ff.sv rtl/rx_frontend.sv rtl/async_fifo.sv rtl/packet_parser.sv rtl/config_regs.sv \
+  rtl/encoder.sv tests/unit/input_events_tb.sv > $OUT/input_events_tb.build.log 2>&1
+$OUT/events/input_events_tb > $OUT/input_events_tb.log 2>&1
+finish input_events_tb
 
 # run MBIST and the clock root in Icarus
 echo "unit: mbist_tb"
@@ -61,5 +69,17 @@ verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-WIDTH 
 $OUT/engine/Vline_engine_tb +vectors=$OUT/vectors > $OUT/line_engine_tb.log 2>&1
 finish line_engine_tb
 
-echo "unit: $((4 - failed)) passed, $failed failed"
+# run the root clock gates on two cores, one with its region gates held open
+echo "unit: clock_gates_tb"
+verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-WIDTH -Wno-MULTIDRIVEN -Wno-INITIALDLY -Wno-UNOPTFLAT \
+  -DFUNCTIONAL --x-assign unique --x-initial unique --top-module clock_gates_tb --Mdir $OUT/gates -o clock_gates_tb \
+  rtl/chinook_pkg.sv rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/sram_512x64.sv rtl/clock_reset.sv \
+  rtl/rx_frontend.sv rtl/async_fifo.sv rtl/packet_parser.sv rtl/config_regs.sv rtl/encoder.sv rtl/align_ctrl.sv \
+  rtl/map_reader.sv rtl/comp_lane.sv rtl/resolver.sv rtl/phase_cap.sv rtl/resid_ctrl.sv rtl/line_engine.sv \
+  rtl/fire_serializer.sv rtl/mbist_collar.sv rtl/mbist_ctrl.sv rtl/chinook_core.sv tests/unit/clock_gates_tb.sv \
+  $SRAM $CELLS > $OUT/clock_gates_tb.build.log 2>&1
+$OUT/gates/clock_gates_tb > $OUT/clock_gates_tb.log 2>&1
+finish clock_gates_tb
+
+echo "unit: $((6 - failed)) passed, $failed failed"
 [ $failed -eq 0 ]
