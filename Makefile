@@ -54,6 +54,7 @@ GRT_INPUTS = $(STAMPS)/cts $(LAYOUT_CONFIG) flow/scripts/global_route_layers.tcl
   flow/scripts/long_nets.tcl
 ROUTE_INPUTS = $(STAMPS)/grt $(LAYOUT_CONFIG) flow/scripts/decap.tcl
 ECO_INPUTS = $(STAMPS)/route $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/decap.tcl flow/scripts/long_nets.tcl \
+  flow/scripts/balance_gates.tcl flow/scripts/rebalance_gates.tcl \
   flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl
 FINAL_INPUTS = $(STAMPS)/eco $(LAYOUT_CONFIG)
 GDS_INPUTS = $(STAMPS)/final $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh flow/scripts/fill_tiles.py
@@ -161,7 +162,9 @@ eco: route
 	  $(STAMP) write $(STAMPS)/eco $(ECO_INPUTS); \
 	fi
 
-ECO_ROUTE_ARGS = CHINOOK_ECO_INPUT=5_3_fillcell.odb CHINOOK_ECO_SDC=5_1_grt.sdc CHINOOK_ECO_NAME=5_4_eco \
+# One sg13g2_buf_2 ahead of a root gate adds about 0.11 ns at the slow corner.
+ECO_BALANCE_ARGS = BALANCE_STEP=0.11 BALANCE_TOLERANCE=0.06
+ECO_ROUTE_ARGS = $(ECO_BALANCE_ARGS) CHINOOK_ECO_INPUT=5_3_fillcell.odb CHINOOK_ECO_SDC=5_1_grt.sdc CHINOOK_ECO_NAME=5_4_eco \
   CHINOOK_ECO_OUTPUT=5_4_eco.odb CHINOOK_ECO_EDITS= CHINOOK_ECO_DRIVERS=0 CHINOOK_ECO_ANTENNA_ROUNDS=1
 
 final: eco
@@ -195,9 +198,10 @@ ECO_VARIANT ?= eco
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/chinook/$(ECO_VARIANT)
 ECO_STAMPS = $(WORK_HOME)/stamps/$(ECO_VARIANT)
 ECO_FINAL_INPUTS = $(STAMPS)/final $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/eco_edits.tcl flow/scripts/long_nets.tcl \
+  flow/scripts/balance_gates.tcl flow/scripts/rebalance_gates.tcl \
   flow/scripts/eco_drivers.tcl flow/scripts/decap.tcl flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl
 ECO_GDS_INPUTS = $(ECO_STAMPS)/eco_final $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh flow/scripts/fill_tiles.py
-ECO_FINAL_ARGS = CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
+ECO_FINAL_ARGS = $(ECO_BALANCE_ARGS) CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
   CHINOOK_ECO_OUTPUT=6_1_fill.odb CHINOOK_ECO_EDITS=$(CURDIR)/flow/scripts/eco_edits.tcl CHINOOK_ECO_DRIVERS=1 \
   CHINOOK_ECO_ANTENNA_ROUNDS=3
 ORFS_ECO = $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT)

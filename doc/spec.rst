@@ -462,6 +462,13 @@ The outputs launch on the ``sys_clk`` edge on which ``tx_clk`` rises and are cap
 
 The lanes' pipeline is about 30 cycles deep at 8 lanes, well inside the 80 cycles that the throughput allows.
 
+Clock skew budget
+~~~~~~~~~~~~~~~~~
+
+The clock arrivals at every ``sys_clk`` register (flip-flops and lockup latches) must lie within 0.5 ns of each other at the slow corner on the routed, extracted chip. Skew counts twice against the period, once as setup lost on a path from a late to an early register and once as hold delay that the repair must add the other way. At 0.5 ns it costs 6% of the 8.51 ns period, which the logic budget above keeps, and it keeps the hold buffers to a few hundred, where a spread of 3 ns took 1,867. The subtrees below the root gates are built one by one, so the flow brings their median arrivals together with buffers ahead of the early gates, first on the placement and again on the extraction after routing.
+
+The SRAM clock pins may arrive up to 1.5 ns before the registers' median and never after the latest register. An early SRAM clock gives the read path, whose 6.4 ns clock-to-output leaves little of the period, some of the margin that the address and write data paths have to spare. ``flow/checks/clock_arrivals.py`` measures both in ``make signoff`` and reports the hold buffers that the repair added.
+
 Floorplan
 ---------
 

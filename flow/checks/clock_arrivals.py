@@ -94,7 +94,9 @@ parser.add_argument("--parasitics", default="build/signoff/chinook/parasitics",
 parser.add_argument("--sdc", default="flow/sdc/chinook_func.sdc")
 parser.add_argument("--views", default="build/flow/views", help="folder with the flow's SRAM Liberty")
 parser.add_argument("--corners", default="slow,typ,fast")
-parser.add_argument("--limit", type=float, default=0.5, help="spread limit at the slow corner in ns")
+parser.add_argument("--limit", type=float, default=0.5, help="register spread limit at the slow corner in ns")
+parser.add_argument("--sram-early", type=float, default=1.5,
+                    help="how far an SRAM clock pin may come before the registers' median, in ns")
 parser.add_argument("--timeout", type=int, default=900, help="seconds for each corner")
 parser.add_argument("--work", default="build/checks/clock_arrivals")
 arguments = parser.parse_args()
@@ -155,8 +157,21 @@ for corner in corners:
     say(f"{corner}: cells carrying sys_clk: {carriers.get('buffer', '?')} buffers, "
         f"{carriers.get('inverter', '?')} inverters, {carriers.get('gate', '?')} clock gates, "
         f"{carriers.get('other', '?')} others")
-    spreads[corner] = spread_of([arrival for arrival, kind, pin, master in arrivals])
+    registers = [arrival for arrival, kind, pin, master in arrivals if kind != "sram"]
+    srams = [arrival for arrival, kind, pin, master in arrivals if kind == "sram"]
+    spreads[corner] = (spread_of(registers), registers, srams)
 
-spread = spreads["slow"]
-say(f"spread over every sys_clk clock pin at the slow corner {spread:.3f} ns, limit {arguments.limit:g} ns")
-result(spread <= arguments.limit, f"{spread:.3f}", f"{arguments.limit:g}")
+# judge the registers' spread, and the SRAM clocks against the registers
+# The SRAM clock pins may come early, which the read path's 6.4 ns clock to
+# output at the slow corner uses, but no more than SRAM_EARLY before the
+# registers' median and never after their latest arrival.
+spread, registers, srams = spreads["slow"]
+say(f"spread over the sys_clk register clock pins at the slow corner {spread:.3f} ns, limit {arguments.limit:g} ns")
+passed = spread <= arguments.limit
+if srams:
+    early = statistics.median(registers) - min(srams)
+    late = max(srams) - max(registers)
+    say(f"SRAM clock pins: earliest {early:.3f} ns before the registers' median (limit {arguments.sram_early:g}), "
+        f"latest {late:+.3f} ns after the latest register (limit 0)")
+    passed = passed and early <= arguments.sram_early and late <= 0.0
+result(passed, f"{spread:.3f}", f"{arguments.limit:g}")

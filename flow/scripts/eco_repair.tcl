@@ -89,6 +89,15 @@ if {$::env(CHINOOK_ECO_DRIVERS)} {
   }
 }
 
+# balance the root gates' subtrees again on the extracted tree
+# The new and removed buffers' nets are routed again with the other changes.
+set ::balance_buffer sg13g2_buf_2
+set ::balance_step $::env(BALANCE_STEP)
+source $::env(CHINOOK_ROOT)/flow/scripts/rebalance_gates.tcl
+if {[rebalance_gate_subtrees $::env(BALANCE_TOLERANCE)] > 0} {
+  read_extraction
+}
+
 # delay early fire port registers on the extracted clock tree
 source $::env(CHINOOK_ROOT)/flow/scripts/port_skew_proc.tcl
 balance_port_skew $::env(PORT_SKEW_TARGET) {}
