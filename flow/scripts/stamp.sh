@@ -7,7 +7,9 @@ stamp=$2
 shift 2
 
 # hash the settings, then each file's name and content
-hash=$( { printf '%s\n' "${STAMP_SETTINGS:-}"; for file in "$@"; do printf '%s\n' "$file"; cat "$file"; done; } | sha256sum | cut -d' ' -f1)
+# Names are taken relative to the checkout, so that another checkout that
+# shares the build folder finds the same stamps.
+hash=$( { printf '%s\n' "${STAMP_SETTINGS:-}"; for file in "$@"; do printf '%s\n' "${file#"$PWD"/}"; cat "$file"; done; } | sha256sum | cut -d' ' -f1)
 
 # compare with the stamp, or write it
 case $action in
