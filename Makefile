@@ -201,7 +201,10 @@ ECO_FINAL_INPUTS = $(STAMPS)/final $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl 
   flow/scripts/balance_gates.tcl flow/scripts/rebalance_gates.tcl \
   flow/scripts/eco_drivers.tcl flow/scripts/decap.tcl flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl
 ECO_GDS_INPUTS = $(ECO_STAMPS)/eco_final $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh flow/scripts/fill_tiles.py
-ECO_FINAL_ARGS = $(ECO_BALANCE_ARGS) CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
+# A register further than 150 um from its leaf buffer gets a buffer of its own,
+# shared by the far registers within 100 um of each other.
+ECO_SPLIT_ARGS = CLOCK_SPLIT_REACH=150 CLOCK_SPLIT_GROUP=100
+ECO_FINAL_ARGS = $(ECO_BALANCE_ARGS) $(ECO_SPLIT_ARGS) CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
   CHINOOK_ECO_OUTPUT=6_1_fill.odb CHINOOK_ECO_EDITS=$(CURDIR)/flow/scripts/eco_edits.tcl CHINOOK_ECO_DRIVERS=1 \
   CHINOOK_ECO_ANTENNA_ROUNDS=3
 ORFS_ECO = $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT)

@@ -233,3 +233,77 @@ foreach iterm $loads {
   }
 }
 eco_touch $shift_net
+
+# split clock leaves that reach far registers
+# The free branch's registers sit beside their pads around the die, and the
+# tree builder gave some of its leaves, and the lockup latches on the
+# receiver's tree, wires of up to 1.5 mm, which left 31 register clock pins
+# over 150 ps of slew at the typical corner. Each group of registers more than
+# CLOCK_SPLIT_REACH from its leaf buffer gets a buffer of its own at its
+# centre, fed from the same leaf net, so that only one pin rides the long wire.
+proc eco_clock_sink {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  return [expr {($pin eq "CLK" && [string match sg13g2_*df* $master]) ||
+                ($pin eq "GATE_N" && [string match sg13g2_dl* $master])}]
+}
+
+set split_reach [expr {$::env(CLOCK_SPLIT_REACH) * $eco_dbu}]
+set split_group [expr {$::env(CLOCK_SPLIT_GROUP) * $eco_dbu}]
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_count 0
+foreach net [$eco_block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net isDoNotTouch] || $driver eq "NULL" ||
+      ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [eco_centre [$driver getInst]] dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [eco_clock_sink $iterm]} {
+      lassign [eco_centre [$iterm getInst]] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $split_reach} {
+        lappend far [list $x $y $iterm $distance]
+      }
+    }
+  }
+
+  # gather the far sinks into groups around the farthest one left
+  set far [lsort -integer -decreasing -index 3 $far]
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] fx fy
+    set group {}
+    set rest {}
+    foreach item $far {
+      lassign $item x y
+      if {abs($x - $fx) + abs($y - $fy) <= $split_group} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      incr sum_x [lindex $item 0]
+      incr sum_y [lindex $item 1]
+    }
+    set name clksplit_$split_count
+    set buffer [odb::dbInst_create $eco_block $split_master $name]
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $eco_block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach item $group {
+      eco_move [lindex $item 2] $output
+    }
+    eco_touch $net
+    incr split_count
+  }
+}
+puts "eco_edits: $split_count clock buffers for far register groups"
