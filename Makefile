@@ -328,6 +328,8 @@ own_checks:
 	$(MAKE) --no-print-directory scan_shift || failed=$$((failed + 1)); \
 	echo "own_checks: four-state"; \
 	$(MAKE) --no-print-directory four_state || failed=$$((failed + 1)); \
+	echo "own_checks: memory BIST"; \
+	$(MAKE) --no-print-directory mbist_netlist || failed=$$((failed + 1)); \
 	echo "own_checks: pad list"; \
 	$(ODB_PYTHON) flow/scripts/pad_list.py --db $(FINAL_DB) --check doc/pads.rst || failed=$$((failed + 1)); \
 	echo "own_checks: $$failed failed"; \
@@ -336,12 +338,18 @@ own_checks:
 # simulate the final netlist
 # The chain table is the final ECO's, which drops the lockup latches that the
 # built tree made needless and moves the chain ends.
-.PHONY: scan_shift four_state netlist_bad_inputs pad_list_bad_inputs checks_bad_inputs
+.PHONY: scan_shift four_state netlist_bad_inputs pad_list_bad_inputs checks_bad_inputs mbist_netlist mbist_bad_inputs
 scan_shift:
 	python3 tests/netlist/scan_shift.py --netlist $(FINAL_RESULTS)/6_final.v --chains $(FINAL_RESULTS)/6_scan_chains.tsv
 
 four_state:
 	python3 tests/netlist/four_state.py --netlist $(FINAL_RESULTS)/6_final.v
+
+mbist_netlist:
+	python3 tests/netlist/mbist.py --netlist $(FINAL_RESULTS)/6_final.v
+
+mbist_bad_inputs:
+	bash tests/checks/spoil_mbist.sh $(FINAL_RESULTS)/6_final.v
 
 checks_bad_inputs:
 	bash tests/checks/run_bad_inputs.sh $(FINAL_RESULTS) $(SIGNOFF_OUT)
