@@ -243,6 +243,55 @@ eco_gds: eco_final
 	  $(STAMP) write $(ECO_STAMPS)/gds $(ECO_GDS_INPUTS); \
 	fi
 
+# mend the last misses on the final ECO's own extraction
+# The final ECO repairs on wires that it has just changed, whose parasitics are
+# estimates. This round starts from its routed and filled result, repairs on
+# its extraction with the balance left alone, and routes the changes.
+FIX_VARIANT ?= $(ECO_VARIANT)fix
+FIX_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/chinook/$(FIX_VARIANT)
+FIX_STAMPS = $(WORK_HOME)/stamps/$(FIX_VARIANT)
+FIX_INPUTS = $(ECO_STAMPS)/eco_final $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/long_nets.tcl \
+  flow/scripts/balance_gates.tcl flow/scripts/rebalance_gates.tcl flow/scripts/decap.tcl flow/scripts/scale_spef.py \
+  flow/scripts/port_skew_proc.tcl
+FIX_GDS_INPUTS = $(FIX_STAMPS)/eco_fix $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh flow/scripts/fill_tiles.py
+FIX_ARGS = BALANCE_STEP=0.11 BALANCE_TOLERANCE=10 CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc \
+  CHINOOK_ECO_NAME=5_9_fix CHINOOK_ECO_OUTPUT=6_1_fill.odb CHINOOK_ECO_EDITS= CHINOOK_ECO_DRIVERS=0 \
+  CHINOOK_ECO_ANTENNA_ROUNDS=3
+ORFS_FIX = $(ORFS_LAYOUT) FLOW_VARIANT=$(FIX_VARIANT)
+
+.PHONY: eco_fix eco_fix_gds
+eco_fix: eco_gds
+	@if $(STAMP) check $(FIX_STAMPS)/eco_fix $(FIX_INPUTS); then \
+	  echo "eco_fix: up to date"; \
+	else \
+	  echo "eco_fix: running"; \
+	  rm -rf $(FIX_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/chinook/$(FIX_VARIANT) \
+	    $(WORK_HOME)/reports/ihp-sg13g2/chinook/$(FIX_VARIANT) $(FIX_STAMPS) && \
+	  mkdir -p $(FIX_RESULTS) && \
+	  cp $(ECO_RESULTS)/6_final.odb $(FIX_RESULTS)/5_9_final_in.odb && \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(FIX_RESULTS)/5_9_final_in.sdc && \
+	  cp $(ECO_RESULTS)/6_scan_chains.tsv $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(FIX_RESULTS)/ && \
+	  $(ORFS_FIX) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_9_fix_extract \
+	    CHINOOK_ECO_STEP=extract $(FIX_ARGS) && \
+	  $(ORFS_FIX) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_9_fix \
+	    CHINOOK_ECO_STEP=repair $(FIX_ARGS) && \
+	  test -f $(FIX_RESULTS)/6_1_fill.odb && cp $(FIX_RESULTS)/5_9_final_in.sdc $(FIX_RESULTS)/6_1_fill.sdc && \
+	  $(ORFS_FIX) do-6_report && \
+	  $(STAMP) write $(FIX_STAMPS)/eco_fix $(FIX_INPUTS); \
+	fi
+
+eco_fix_gds: eco_fix
+	@if $(STAMP) check $(FIX_STAMPS)/gds $(FIX_GDS_INPUTS); then \
+	  echo "eco_fix_gds: up to date"; \
+	else \
+	  echo "eco_fix_gds: running"; \
+	  DIE_SIDE=$$(sed -n 's/^DIE_SIDE ?= *//p' flow/config.mk) && \
+	  flow/scripts/seal_fill.sh seal $(FIX_RESULTS)/sealring.gds $$DIE_SIDE && \
+	  $(ORFS_FIX) SEAL_GDS=$(FIX_RESULTS)/sealring.gds do-gds && \
+	  flow/scripts/seal_fill.sh fill $(FIX_RESULTS)/6_final.gds && \
+	  $(STAMP) write $(FIX_STAMPS)/gds $(FIX_GDS_INPUTS); \
+	fi
+
 # check the layout
 # The floorplan check wants legal cell positions, so it reads the placement
 # after legalization. The early sign-off reads the global placement.
@@ -295,14 +344,14 @@ report_corners:
 # sign off the final database and GDS, then run the own checks
 SIGNOFF_OUT = build/signoff/chinook
 SIGNOFF_ARGS ?=
-FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_RESULTS = $(FIX_RESULTS)
 FINAL_DB = $(FINAL_RESULTS)/6_final.odb
 FINAL_GDS = $(FINAL_RESULTS)/6_final.gds
 ODB_PYTHON = openroad -python -no_init -no_splash -exit
 .PHONY: signoff own_checks
-signoff: eco_gds
+signoff: eco_fix_gds
 	@status=0; \
-	signoff run signoff/chinook.toml -D variant=$(ECO_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/chinook.toml -D variant=$(FIX_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
 
@@ -365,7 +414,7 @@ netlist_bad_inputs:
 # an SDC for each mode, from the final database and its sign-off run, which
 # views.sh checks by the files' hashes.
 .PHONY: views check_views
-views: eco_gds
+views: eco_fix_gds
 	FLOW_HOME=$(FLOW_HOME) CHINOOK_VIEWS=$(VIEWS) NUM_CORES=$(NUM_CORES) \
 	  flow/scripts/views.sh $(FINAL_RESULTS) $(SIGNOFF_OUT) build/views/$(ECO_VARIANT)
 
