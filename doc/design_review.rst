@@ -155,15 +155,15 @@ The plan was checked against the requirements before design work started, by wor
    * - R3-9
      - Without the synthesis clock gates, each SRAM wrapper's 64 read-data flops get an enable mux on the SRAM read path, which the wrapper's comment says must carry no logic after 6.4 ns of clock-to-output.
      - moderate
-     - Open. Time the SRAM read paths of the new netlist at the slow corner. If they miss, and the macro holds its output between reads, load ``dout`` on every edge. Otherwise gate the 64 flops with a ``clock_gate`` enabled by ``read_q``. The wrapper's comment must be corrected either way.
-     - sign-off ``slack`` at the slow corner, not yet run on this change
+     - None needed. The SRAM read paths with the mux meet setup at the slow corner, so the mux stays. The wrapper's comment was corrected.
+     - sign-off ``slack`` of the eco and eco3 runs: worst setup +1.16 ns at the slow corner in ``func`` and ``mbist``
    * - R3-10
      - Between sheets ``clk_free`` (186 flops), the receiver (313 flops on ``rx_clk``, mostly FIFO storage) and the root's net to the nine gates still run, and the idle limit is 15% of print power.
      - moderate
-     - Open. The routed figure of 19.63% was taken with the four gates of the earlier structure, and the new one has not been measured.
-     - idle power check in ``make signoff``, not yet run on this change
+     - None needed. On the routed chip idle standard-cell power is 8.66% of print power (7.44 mW against 85.93 mW).
+     - idle power check in ``make signoff`` of the eco run
    * - R3-11
      - The timing budget table gives the enable path one period less the gate's insertion. The enable flop is clocked at the end of the ``clk_free`` branch and the gate's clock pin sits on the root, so the path loses the branch's whole insertion delay, which the requirements ask for.
      - minor
      - Word the budget as section Clocks does (one period less the insertion delay of ``clk_free``). The gates' setup checks time it.
-     - sign-off ``slack`` in ``func`` and ``mbist``, not yet run on this change
+     - sign-off ``slack`` in ``func`` and ``mbist`` of the eco and eco3 runs: the gate enables meet setup at every corner

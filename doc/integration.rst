@@ -229,7 +229,7 @@ The chip has eight scan chains clocked by ``sys_clk``. Chain ``i`` starts at ``r
 
 The expected result is that every bit you apply to ``rx_data[i]`` appears on ``fire_data[i]`` unchanged, not inverted, after exactly as many rising edges as chain ``i`` has flops, counting the edge that takes it in. Shift a flush of zeros, a flush of ones and a random sequence at least twice the longest chain. Any wrong or unknown bit fails the chain. Lockup latches in the chains add no cycles.
 
-.. list-table:: Chain lengths in the database of the last sign-off run
+.. list-table:: Chain lengths in the release database (variant eco3fix)
    :header-rows: 1
 
    * - chain
@@ -242,14 +242,14 @@ The expected result is that every bit you apply to ``rx_data[i]`` appears on ``f
      - 6
      - 7
    * - flops
-     - 906
-     - 906
-     - 906
-     - 906
-     - 907
-     - 905
-     - 906
-     - 905
+     - 932
+     - 932
+     - 932
+     - 932
+     - 932
+     - 931
+     - 931
+     - 931
 
 The lengths change whenever the chains are rebuilt. Take them from the scan chain table that the flow writes with the final database.
 
@@ -303,9 +303,9 @@ The figures below are from the last sign-off run and are replaced with each new 
    * - run
      - database
      - verdict
-   * - ``make signoff`` at commit dbf9af1
-     - final ECO variant ``eco2``
-     - SIGNOFF FAIL (open items under Known limitations)
+   * - ``make signoff`` at commit 1b034db
+     - final ECO variant ``eco``
+     - SIGNOFF FAIL (clock slew, since mended in the release database; see the README)
 
 .. list-table:: Power from the last sign-off run
    :header-rows: 1
@@ -314,19 +314,19 @@ The figures below are from the last sign-off run and are replaced with each new 
      - print
      - idle
    * - standard cells
-     - 53.07 mW
-     - 10.42 mW
+     - 85.93 mW
+     - 7.44 mW
    * - SRAMs
-     - 7.31 mW
-     - 0.06 mW with the pads
+     - 7.30 mW
+     - 0.05 mW with the pads
    * - pads
-     - 15.93 mW
+     - 15.91 mW
      -
    * - total
-     - 76.31 mW
-     - 10.47 mW
+     - 109.15 mW
+     - 7.49 mW
 
-Of the print power, 30.91 mW is in the clock network. Static drop on the core grid at the print power is 0.45% on ``VDD`` and 0.42% on ``VSS``, against a limit of 1.6%.
+Of the print power, 46.53 mW is in the clock network. Idle standard-cell power is 8.7% of print. Static drop on the core grid at the print power is 0.69%, against a limit of 1.6%.
 
 Hand-off views
 --------------
@@ -364,14 +364,9 @@ Hand-off views
 Known limitations
 -----------------
 
-The design is not yet signed off. These open items of the last sign-off run matter for integration:
+These open items of the release matter for integration (the README gives the release run and its verdict):
 
-- Setup misses by 0.698 ns at the slow corner on 3 internal paths in ``func`` and ``mbist``, so 117.5 MHz is not yet met at 1.08 V and 125 C. At the typical corner setup has 2.06 ns to spare, and hold is met in every mode and corner.
-- The clock arrival at the 32 fire output registers lies up to 1.12 ns from their mean at the slow corner, against 0.5 ns. The port budgets above are still met.
-- In the database of the last sign-off run the chains end on internal registers and reach ``fire_data[7:0]`` through a scan-out mux. The chains are to end on the fire registers as described under Scan test, which will change their lengths.
-- The ``test_mode`` pad drives a long net whose slew (1.64 ns) exceeds the pad's 1.2 ns at the slow corner. Keep ``test_mode`` static, as it is in every mode.
-- Idle power of the standard cells is 19.6% of their print power, against a goal of 15%.
-- Clock slew exceeds 150 ps on 127 of 7,423 register clock pins, and 3 driver pins exceed 300 fF.
+- The ``sys_clk`` registers' clock arrivals spread by about 0.64 ns at the slow corner, against the specification's 0.5 ns. Setup and hold are met in every mode and corner with it.
 - Only the chain shift has been run in test mode. No capture patterns exist, and capture (``test_mode`` high, ``scan_en`` low) has no timing constraints.
 - The phase cap decides each drop as it passes, before the line's phase totals are known. A line whose drops lie in its first half can therefore lose drops that a count over the whole line would keep.
 - No order of ``VDD`` and ``IOVDD`` at power-up is specified.

@@ -20,3 +20,8 @@ eco_try_spares,second_pass.rst,eco,215a34d,2600,1900,final ECO,,,,,,,,"spare flo
 eco_try_tails,second_pass.rst,eco,215a34d,2600,1900,final ECO,,,,,,,,"chains ended on fire registers: detailed route 260 markers, stopped"
 eco_first,second_pass.rst,eco,215a34d,2600,1900,final ECO + sign-off,,940450,55.12,-1.313,,0.025,0,"whole sign-off FAIL: setup 3 endpoints (a221oi_1 into 427 fF), 2 antenna nets, clocks; DRC, LVS, gatesim, crossings passed; idle 19.6% of print"
 eco2,second_pass.rst,eco2,215a34d,2600,1900,final ECO + sign-off,,940760,55.13,-0.698,,0.004,0,"whole sign-off FAIL: setup 3 endpoints, 1 slew and 3 capacitance pins, port skew 1.12 ns, clock slew 127 pins, routing top_layer (limit); DRC, LVS, antenna, gatesim, hold passed; idle 19.6% of print"
+p4_grt_065,third_pass.rst,p4,2fa98b6 before the overflow and LAST fixes,2600,1900,global route,,,53,,,,3036,"reroute after the repair overflowed by one track in 3,036 tiles at Metal2/Metal3 adjustments 0.65/0.5"
+p4_grt_055,third_pass.rst,p4,2fa98b6 before the overflow and LAST fixes,2600,1900,global route,,,53,,,,0,"adjustments 0.55/0.45: no overflow; 696 long-wire buffers"
+p4_routed,third_pass.rst,p4,2fa98b6 before the overflow and LAST fixes,2600,1900,route + ECO,,,,1.19,,0.03,0,"flops' clock arrivals 3.00 to 3.89 ns at slow (0.88 ns), fire subtree 0.5 ns late: rebalancing on the extraction added"
+p4eco_routed,third_pass.rst,p4eco,2fa98b6 before the overflow and LAST fixes,2600,1900,final ECO,,,,,,,0,"after rebalancing on the extraction: flops 2.91 to 3.43 ns at slow (0.52 ns), 0 DRC markers"
+base_cts,third_pass.rst,base,2fa98b6,2600,1900,clock tree + repair,,,53,1.15,,0.02,,"root gates' means 2.22 to 3.80 ns as built, 3.74 to 3.82 after 83 balance buffers; 146 hold buffers"
