@@ -416,10 +416,10 @@ netlist_bad_inputs:
 .PHONY: views check_views
 views: eco_fix_gds
 	FLOW_HOME=$(FLOW_HOME) CHINOOK_VIEWS=$(VIEWS) NUM_CORES=$(NUM_CORES) \
-	  flow/scripts/views.sh $(FINAL_RESULTS) $(SIGNOFF_OUT) build/views/$(ECO_VARIANT)
+	  flow/scripts/views.sh $(FINAL_RESULTS) $(SIGNOFF_OUT) build/views/$(FIX_VARIANT)
 
 check_views:
-	python3 flow/scripts/check_views.py build/views/$(ECO_VARIANT)
+	python3 flow/scripts/check_views.py build/views/$(FIX_VARIANT)
 
 # gather the checks for CI
 # Other checks join by adding their targets to CI_TARGETS.

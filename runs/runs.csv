@@ -25,3 +25,6 @@ p4_grt_055,third_pass.rst,p4,2fa98b6 before the overflow and LAST fixes,2600,190
 p4_routed,third_pass.rst,p4,2fa98b6 before the overflow and LAST fixes,2600,1900,route + ECO,,,,1.19,,0.03,0,"flops' clock arrivals 3.00 to 3.89 ns at slow (0.88 ns), fire subtree 0.5 ns late: rebalancing on the extraction added"
 p4eco_routed,third_pass.rst,p4eco,2fa98b6 before the overflow and LAST fixes,2600,1900,final ECO,,,,,,,0,"after rebalancing on the extraction: flops 2.91 to 3.43 ns at slow (0.52 ns), 0 DRC markers"
 base_cts,third_pass.rst,base,2fa98b6,2600,1900,clock tree + repair,,,53,1.15,,0.02,,"root gates' means 2.22 to 3.80 ns as built, 3.74 to 3.82 after 83 balance buffers; 146 hold buffers"
+eco_signoff,third_pass.rst,eco,1b034db,2600,1900,final ECO + sign-off,40875,992243,56.56,1.158,,0.045,0,"SIGNOFF FAIL: clock slew 31 pins (438 ps at typical) and stale pending rows; DRC, LVS clean; idle 8.66%; clock spread 0.641 ns"
+eco3_signoff,third_pass.rst,eco3,f628e4c,2600,1900,final ECO + sign-off --record,40875,,56.61,,,-0.055,0,"SIGNOFF FAIL: hold -0.055 ns at fast on 2 endpoints; clock slew met; idle 8.91%; clock spread 0.733 ns; figures recorded in runs/signoff.csv"
+release_1_0,third_pass.rst,eco3fix,900b189,2600,1900,last ECO round + sign-off --release,40875,,56.61,1.134,,0.038,0,"SIGNOFF PASS (release); own checks: clock spread 0.731 ns against 0.5 fails, the rest pass"

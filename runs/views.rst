@@ -1,5 +1,13 @@
-Hand-off views of eco2
-======================
+Hand-off views
+==============
+
+Release views
+-------------
+
+The views of the release database (variant eco3fix) were written by ``make views ECO_VARIANT=eco3 SIGNOFF_OUT=build/signoff/release`` into build/views/eco3fix, from the database and GDS whose hashes the release run of sign-off recorded, and read back by ``make check_views ECO_VARIANT=eco3``: ``CHECK views PASS 20/20 items`` (build/check_views_eco3fix.log). The GDS is 129,471,306 bytes, the netlist 7,915,111 and the slow Liberty model 47,205. The record of the first write-out, on the earlier database eco2, follows.
+
+First write-out, eco2
+---------------------
 
 The hand-off views of the eco2 database were written into build/views/eco2
 by ``flow/scripts/views.sh`` (the recipe of ``make views``) and read back with
