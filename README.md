@@ -27,8 +27,8 @@ Release 1.0 is the routed, filled GDS of variant `eco3fix`, built from commit 90
 | slew, capacitance, fanout | Liberty's limits | met in every mode and corner | release run (`electrical`) |
 | sys_clk register clock spread, slow | 0.5 ns (specification, Clock skew budget) | 0.731 ns over 7,204 registers (flops 3.51 to 4.19 ns, a lockup latch at 4.24 ns); SRAM clocks at most 1.331 ns early (limit 1.5) | `flow/checks/clock_arrivals.py` in the release run, open |
 | hold buffers | as few as the tree allows | 434 cells named `hold*`, 606 delay cells in all (1,867 hold buffers in the second pass) | `flow/checks/clock_arrivals.py` |
-| idle power | at most 15% of print power | PASS: idle 7.7029 mW against print 86.4451 mW: 8.91% (standard cells, typical corner, workload windows) | `flow/checks/idle_power.py` in the release run |
-| power at print | no limit | 109.7 mW in all (standard cells 86.4451 mW, clock network 47.0 mW, SRAMs 7.3 mW, pads 15.9 mW) | release run (`power`) |
+| idle power | at most 15% of print power | PASS: idle 7.70 mW against print 86.45 mW, 8.91% (standard cells, typical corner, workload windows) | `flow/checks/idle_power.py` in the release run |
+| power at print | no limit | 109.7 mW in all (standard cells 86.45 mW, clock network 47.0 mW, SRAMs 7.3 mW, pads 15.9 mW) | release run (`power`) |
 | static IR drop | 1.6% at the workload's power | 0.69% | release run |
 | DRC | zero | clean, density included | release run |
 | LVS, antennas | clean | LVS passed; no antenna violation | release run |
