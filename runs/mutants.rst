@@ -1,7 +1,7 @@
 Mutants and coverage on the RTL
 ===============================
 
-You repeat this run with ``signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants --out build/rtlfix-function -j 4``. The figures below are from that run on the RTL with the nine root clock gates, the receiver overflow pulse and the early ``LAST`` line fix, at ``LANES`` = 6, before that RTL was committed. It took about 3.5 minutes on 4 cores.
+You repeat this run with ``signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants --out build/rtlfix-function -j 4``. The figures below are from that run on the RTL with the nine root clock gates, the receiver overflow pulse and the early ``LAST`` line fix, at ``LANES`` = 6, before that RTL was committed. It took about 3.5 minutes on 4 cores. The same command was run again on commit a8d5998, with the unit benches and proofs described below and an ``--out`` folder of its own. It gave the same figures and the same survivors in 3 minutes 21 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -16,18 +16,18 @@ You repeat this run with ``signoff run signoff/chinook.toml --only lock,design,b
      - lines 99.06% (1,681 of 1,697), branches 98.53% (672 of 682)
      - 90%
    * - mutants, all modules
-     - 28 of 30 caught (93.3%), 1 more proved equivalent and redrawn
+     - 28 of 30 caught (93.3%), 1 more (mutant 20) proved equivalent and redrawn
      - 85%
    * - mutants, control logic
-     - 17 of 20 caught (85%), 92 more set aside by the command's rule for idle RAM pins, unused reads and scan
+     - 17 of 20 caught (85%), 1 more (mutant 92, ``resid_men`` stuck at 1) set aside by the command's rule for idle RAM pins, unused reads and scan, and redrawn
      - 70%
 
-The ten branches that no run reaches are the serializer's stall (``fire_serializer.sv:232``), the clamp of a slot limit above 512 in ``line_engine.sv:93``, a read mismatch in ``mbist_collar.sv:65``, the too-early ``LAST`` line in ``packet_parser.sv:360`` and six branches of the receiver's overflow pulse in ``rx_frontend.sv`` (lines 52 to 63). The chip bench never overflows the receive FIFO and sends no line too early. Both are run by ``input_events_tb``.
+The ten branches that no run reaches are the serializer's stall (``fire_serializer.sv:232``), the clamp of a slot limit above 512 in ``line_engine.sv:93``, a read mismatch in ``mbist_collar.sv:65``, the too-early ``LAST`` line in ``packet_parser.sv:360`` and six branches of the receiver's overflow pulse in ``rx_frontend.sv`` (lines 52 to 63). The chip bench never overflows the receive FIFO and sends no line too early. Both are run by ``input_events_tb``, and the line that comes too early also by ``sheet_end_tb``.
 
 Survivors
 ---------
 
-Mutants 14, 93, 103 and 105 survive as before, and mutant 15 now falls on the new overflow pulse. The sign-off's own draw cannot see the unit benches and proofs below, so its figures stay as they are.
+Mutants 14, 93, 103 and 105 survive as before, and mutant 15 now falls on the new overflow pulse. The sign-off's own draw cannot see the unit benches and proofs below, so its figures stay as they are. Every scratch copy named below is a copy of the RTL with one change, kept outside the repository.
 
 .. list-table::
    :header-rows: 1
@@ -41,13 +41,13 @@ Mutants 14, 93, 103 and 105 survive as before, and mutant 15 now falls on the ne
    * - 93, ``line_engine.sv:84``, ``accept_start`` stuck at 1 in the load of ``density3``
      - Caught by ``line_engine_tb``, which now changes ``mode``, ``gain``, ``first``, ``row_blank`` and ``slot_limit`` right after each start. With the mutant applied to a scratch copy of the RTL the bench fails (15,369 errors), and it passes on the RTL. No chip-level run can catch it, because the shadow ``GAIN`` changes only at a sheet's start, while the engine is idle.
    * - 103, ``align_ctrl.sv:405``, ``line_begin`` stuck at 1 in the load of ``write_tag``
-     - Proved in two steps. ``tests/formal/parser_line_num`` proves on ``packet_parser``, with any enable on the payload clock, that outside reset ``line_num`` changes only on the edge that raises ``line_begin``, or on the edge that raises ``line_order`` with ``line_last`` high (a ``LAST`` line that is too early). Reset clears ``line_num`` and ``write_tag`` together. The edge that ends a ``line_begin`` cycle reaches ``align_ctrl``, because ``header_open`` keeps the align clock's request high in the cycle before (Chinook-NCS specification, section Clocks, Enable timing). So ``write_tag`` equals ``line_num[3:0]`` on every edge of the align clock from a ``line_begin`` to the next too-early ``LAST`` line. ``write_tag`` is read only at a ``line_end`` with a good CRC, and after a too-early ``LAST`` line no line is accepted, and so no ``line_end`` comes, until the next sheet's line 0 raises ``line_begin``. Loading it on every edge therefore changes nothing that is read. This last step rests on reading the RTL and the enable rule, not on a proof.
+     - Proved in ``tests/formal/align_write_tag`` on ``packet_parser`` and ``align_ctrl`` together. A flop in the proof loads ``line_num[3:0]`` on every edge of the align clock, as ``write_tag`` does with the mutant. The proof shows that this flop equals ``write_tag`` whenever a ``line_end`` with a good CRC writes the tag into the slot table, so the slot table is the same with the mutant. It also shows that both equal ``line_num[3:0]`` from the cycle after ``line_begin`` to the line's ``line_end``, which makes the proof inductive. Assumed: a reset has been applied, the root clock runs, the payload clock has any enable, and the align clock is enabled at least by the chip's request (``align_busy | header_open | line_open``, registered and latched as in ``clock_reset``, Chinook-NCS specification, section Clocks, Enable timing). Every other input is free, including the FIFO words, the offsets, the ticks and the data from the engine, the serializer and the SRAMs. On a scratch copy with the mutant applied, the flop equals ``write_tag`` in every cycle. The proof fails with ``header_open`` left out of the align request, and with a scratch parser that loads ``line_num`` on the edge after ``line_begin``. In both cases a bounded run of 40 steps finds a trace from reset in which ``write_tag`` still holds line 0's number in the cycle after line 1's ``line_begin``. Only one step rests on reading the RTL, which is that ``write_tag`` has no reader but the slot table write (``align_ctrl.sv:443``). ``parser_line_num`` is no longer needed for this mutant.
    * - 105, ``resid_ctrl.sv:203``, ``read_issue`` stuck at 1 in ``resid_ren``
-     - Neither, so it stays listed. ``resid_men`` is unchanged, so the extra reads fall only on write slots, as a read-through. The wrapper's read flop then loads on the same edge at which ``resid_ctrl`` takes the residual word, so the word it takes is still the one it read. A proof needs a model of the macro's read-through and the line engine around it, which was not written.
+     - Caught by ``resid_ctrl_tb``, and by ``line_engine_tb``, which the earlier answer overlooked. ``resid_men`` is unchanged, so with the residual in use every write also has ``ren`` high, and the macro makes it a write-through read. The residual SRAM reads on even cycles of the line and writes on odd ones (Chinook-NCS specification, section Memories). ``resid_ctrl_tb`` runs ``resid_ctrl`` with the SRAM wrapper and the kit's behavioural model of the macro, and checks that every access keeps to its slot, that a line reads each word once (none when the residual is not used) and writes each word once, and that no write reads the macro. It also checks every lane's residual against the value written in the line before. With the mutant applied to a scratch copy, ``resid_ctrl_tb`` fails with 3,072 errors (``write to word 0 also reads the macro``, 512 in each of the six lines that use the residual), and ``line_engine_tb`` fails with 8,192 errors (``residual read and write together``). Both pass on the RTL. The lane residuals stay correct with the mutant, because the wrapper's read flop loads the write-through word on the edge at which ``resid_ctrl`` takes the word it read, so no chip-level run can catch it.
 
-Run the proofs with ``sh tests/formal/run_formal.sh`` (Yosys with ``read_slang``, SBY, smtbmc with z3). Both are proved by k-induction in under a second. The script fails on any result other than a finished proof. It was seen to fail with the input assumption removed from the synchronizer proof, with a parser that loads ``line_num`` for every line that is too early, not only a ``LAST`` line, and with the parser proof's earlier property (``line_begin`` alone) on the fixed parser.
+Run the proofs with ``sh tests/formal/run_formal.sh`` (Yosys with ``read_slang``, SBY, smtbmc with z3). All three are proved by k-induction, ``align_write_tag`` in about 3 seconds and the other two in under a second. The script fails on any result other than a finished proof. It was seen to fail with the input assumption removed from the synchronizer proof, with a parser that loads ``line_num`` for every line that is too early, not only a ``LAST`` line, and with the parser proof's earlier property (``line_begin`` alone) on the fixed parser.
 
-Fixed RTL issues
+Fixed RTL faults
 ----------------
 
 ``input_events_tb`` shows two faults of the first gated RTL. It passes on the changed RTL and is now part of ``sh tests/unit/run_unit.sh``. On scratch copies with one of the two changes taken back, it fails with 1 error (overflow) or with 5 errors (early ``LAST`` line).
@@ -55,7 +55,7 @@ Fixed RTL issues
 .. list-table::
    :header-rows: 1
 
-   * - issue
+   * - fault
      - what the bench saw
      - change
    * - A second receiver overflow after a clear was never flagged. ``rx_overflow`` in ``rx_frontend`` stayed high from the first lost word until reset, and ``STATUS[10]`` is set on its rising edge only.
@@ -65,9 +65,11 @@ Fixed RTL issues
      - line 4 after the ``LAST`` line 3 was accepted, and line 3 never reached ``align_ctrl`` as the last line
      - ``packet_parser`` sets ``last_seen`` and loads ``line_num`` and ``line_last`` for a too-early ``LAST`` line. ``align_ctrl`` takes ``last_line`` from them whenever ``line_last`` is high and the sheet has no last line yet, so no new port is needed. The fields load on the edge that raises ``line_order``, and ``align_ctrl`` takes them on the next edge, which the align gate passes because ``header_open`` was high in the cycle before.
 
+``sheet_end_tb`` checks the ``align_ctrl`` half of the early ``LAST`` line fix. It runs ``packet_parser`` and ``align_ctrl`` with both align SRAMs, the payload and align clock gates, and stand-ins for the engine and the serializer, through three sheets at offsets 0, 1, 2 and 3. The first has its ``LAST`` line 1 in time. In the second, ``LAST`` line 4 comes after tick 0, while only line 2 may come, and line 2 follows it. The third starts again from line 0. For every tick the bench checks the frame flags, the blank rows and every lane word, then that the sheet ends after tick ``last`` + 3, that ``lines_done`` has counted its ticks and that one more tick starts nothing. It passes on the RTL. On a scratch copy with the ``align_ctrl`` change taken back (``if (line_begin & line_last)``), it fails with 281 errors. The second sheet gets no ``frame_last`` at tick 7 and is still active afterwards, tick 8 starts a line, and line 0 of the third sheet is refused.
+
 During a long overflow the status flag is set again every four ``clk_rx`` cycles, so a clear holds for a few cycles at most. The fire FIFO's missing overflow flag and the unreached stall branch are written up in Chinook-NCS specification, section Known limitations.
 
 Not run
 -------
 
-The mutants were not rerun with another ``--seed``. Gate-level simulation was not part of this run. The ``align_ctrl`` half of the early ``LAST`` line fix was run only in a scratch bench of ``align_ctrl`` alone, and no unit or top-level bench checks it, since ``input_events_tb`` stops at the parser and the reference model has no notion of a line that comes too early.
+The mutants were not rerun with another ``--seed``. Gate-level simulation was not part of either run. The ``align_ctrl`` half of the early ``LAST`` line fix is checked by ``sheet_end_tb`` alone, with an engine that returns a fire word every fourth cycle and a serializer that is never busy. The chip bench still sends no line too early, and the reference model has no notion of one. ``resid_ctrl_tb`` drives ``resid_ctrl`` with the line engine's timing, read off ``line_engine`` in its unit bench at ``LANES`` = 6 (``step`` five cycles after ``launch``, results 13 cycles behind their window and four nozzles back), not with the engine itself.

@@ -356,10 +356,22 @@ module line_engine_tb;
   endtask
 
   string vectors;
+  string vector_files [6] = '{"cfg", "map", "resid0", "align", "fire", "resid"};
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin
       vectors = "build/engine/vectors";
+    end
+
+    // stop on a missing vector file, which $readmemh only warns about
+    foreach (vector_files[f]) begin
+      int fd;
+      fd = $fopen({vectors, "/", vector_files[f], ".hex"}, "r");
+      if (fd == 0) begin
+        $display("BENCH FAIL: no vector file %s/%s.hex", vectors, vector_files[f]);
+        $finish;
+      end
+      $fclose(fd);
     end
     $readmemh({vectors, "/cfg.hex"}, config_mem);
     $readmemh({vectors, "/map.hex"}, map_mem);
