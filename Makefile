@@ -48,7 +48,7 @@ LAYOUT_CONFIG = flow/config.mk flow/layout.mk
 SCAN_INPUTS = $(STAMPS)/place $(LAYOUT_CONFIG) flow/scripts/scan_chains.tcl flow/scripts/spares.tcl \
   flow/scripts/long_nets.tcl
 CTS_INPUTS = $(STAMPS)/scan $(LAYOUT_CONFIG) $(SDC_INPUTS) flow/scripts/post_cts.tcl flow/scripts/lockup_latches.tcl \
-  flow/scripts/balance_gates.tcl \
+  flow/scripts/balance_gates.tcl flow/scripts/rebalance_gates.tcl flow/scripts/clock_leaves.tcl \
   flow/scripts/fire_hold.tcl flow/scripts/shift_hold.tcl
 GRT_INPUTS = $(STAMPS)/cts $(LAYOUT_CONFIG) flow/scripts/global_route_layers.tcl flow/scripts/antennas.tcl \
   flow/scripts/long_nets.tcl
@@ -162,9 +162,8 @@ eco: route
 	  $(STAMP) write $(STAMPS)/eco $(ECO_INPUTS); \
 	fi
 
-# One sg13g2_buf_2 ahead of a root gate adds about 0.11 ns at the slow corner.
-ECO_BALANCE_ARGS = BALANCE_STEP=0.11 BALANCE_TOLERANCE=0.06
-ECO_ROUTE_ARGS = $(ECO_BALANCE_ARGS) CHINOOK_ECO_INPUT=5_3_fillcell.odb CHINOOK_ECO_SDC=5_1_grt.sdc CHINOOK_ECO_NAME=5_4_eco \
+# The clock is left alone here; the final ECO balances it on its extraction.
+ECO_ROUTE_ARGS = BALANCE_STEP=0.11 BALANCE_TOLERANCE=10 CHINOOK_ECO_INPUT=5_3_fillcell.odb CHINOOK_ECO_SDC=5_1_grt.sdc CHINOOK_ECO_NAME=5_4_eco \
   CHINOOK_ECO_OUTPUT=5_4_eco.odb CHINOOK_ECO_EDITS= CHINOOK_ECO_DRIVERS=0 CHINOOK_ECO_ANTENNA_ROUNDS=1
 
 final: eco
@@ -201,10 +200,12 @@ ECO_FINAL_INPUTS = $(STAMPS)/final $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl 
   flow/scripts/balance_gates.tcl flow/scripts/rebalance_gates.tcl \
   flow/scripts/eco_drivers.tcl flow/scripts/decap.tcl flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl
 ECO_GDS_INPUTS = $(ECO_STAMPS)/eco_final $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh flow/scripts/fill_tiles.py
-# A register further than 150 um from its leaf buffer gets a buffer of its own,
-# shared by the far registers within 100 um of each other.
-ECO_SPLIT_ARGS = CLOCK_SPLIT_REACH=150 CLOCK_SPLIT_GROUP=100
-ECO_FINAL_ARGS = $(ECO_BALANCE_ARGS) $(ECO_SPLIT_ARGS) CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
+# The final ECO is the one round after routing that changes the clock tree.
+# It sets the count of balance buffers behind each root gate again on the
+# extraction, since the routed wires move the subtrees apart. One sg13g2_buf_2
+# in the chain adds about 0.11 ns at the slow corner.
+ECO_BALANCE_ARGS = BALANCE_STEP=0.11 BALANCE_TOLERANCE=0.06
+ECO_FINAL_ARGS = $(ECO_BALANCE_ARGS) CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
   CHINOOK_ECO_OUTPUT=6_1_fill.odb CHINOOK_ECO_EDITS=$(CURDIR)/flow/scripts/eco_edits.tcl CHINOOK_ECO_DRIVERS=1 \
   CHINOOK_ECO_ANTENNA_ROUNDS=3
 ORFS_ECO = $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT)
@@ -355,6 +356,14 @@ signoff: eco_fix_gds
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
 
+# time every mode and corner with the GDS fill extracted
+# OpenRCX passes over fill in the database, so the fill goes on a grounded net
+# in a copy of the database, and sign-off's own timing is left as it is.
+.PHONY: fill_timing
+fill_timing: eco_fix_gds
+	FLOW_HOME=$(FLOW_HOME) python3 flow/scripts/fill_timing.py --compare --jobs 4 --views $(VIEWS) \
+	  --db $(FINAL_DB) --gds $(FINAL_GDS) --out build/fill_timing/$(FIX_VARIANT)
+
 own_checks:
 	@failed=0; \
 	echo "own_checks: utilization"; \
@@ -379,6 +388,9 @@ own_checks:
 	$(MAKE) --no-print-directory four_state || failed=$$((failed + 1)); \
 	echo "own_checks: memory BIST"; \
 	$(MAKE) --no-print-directory mbist_netlist || failed=$$((failed + 1)); \
+	echo "own_checks: timing with fill"; \
+	FLOW_HOME=$(FLOW_HOME) python3 flow/scripts/fill_timing.py --jobs 4 --views $(VIEWS) --db $(FINAL_DB) \
+	  --gds $(FINAL_GDS) --out build/fill_timing/$(FIX_VARIANT) || failed=$$((failed + 1)); \
 	echo "own_checks: pad list"; \
 	$(ODB_PYTHON) flow/scripts/pad_list.py --db $(FINAL_DB) --check doc/pads.rst || failed=$$((failed + 1)); \
 	echo "own_checks: $$failed failed"; \

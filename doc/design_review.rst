@@ -1,7 +1,7 @@
 Chinook-NCS design review
 =========================
 
-The plan was checked against the requirements before design work started, by working concrete failing cases through it. A second reading of the plan and the requirements added the cases R2-1 to R2-6. A third reading, of the root clock gate change, added R3-1 to R3-11. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench. Rows marked open are listed in ``signoff/pending`` or in the README's open items.
+The plan was checked against the requirements before design work started, by working concrete failing cases through it. A second reading of the plan and the requirements added the cases R2-1 to R2-6. A third reading, of the root clock gate change, added R3-1 to R3-11. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench. Rows marked open are listed in ``tb/pending`` or in the README's open items.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +82,26 @@ The plan was checked against the requirements before design work started, by wor
      - minor
      - The lanes start only with an empty FIFO. The surplus of 64 words at 8 lanes plus header and latency fits 128.
      - ``+test=workload`` (``FIGURE line_cycles``, 1,381 against 1,445); the bench checks every frame's start and end against the tick
+   * - DR-15
+     - A group gate below a root gate that drives its registers directly breaks the clock slew limit: ``sg13g2_slgcp_1`` may drive 8 loads, and 64 clock pins give about 0.73 ns of slew at the typical corner.
+     - serious
+     - A group gate drives a level of leaf buffers, never registers. Release 1.1 builds no group gates, so the row stands for that change.
+     - none yet; sign-off clock slew and ``flow/checks/clock_arrivals.py`` when group gates are built
+   * - DR-16
+     - A comparison bench whose reference holds the group gates open loads every register on every edge, and one that shares the group gates hides a wrong enable.
+     - serious
+     - The reference is the release 1.0 core under its own module names, compared on the ports, the parser pulses, the SRAM accesses and every register on every edge in every mode, or a formal equivalence of the two RTLs. Not built in release 1.1.
+     - none yet; the extended ``tests/unit/clock_gates_tb.sv``, seen to fail on a spoiled group enable, when group gates are built
+   * - DR-17
+     - With a clock net for each group gate, the scan stage would order hundreds of branches by name and put a lockup latch at every change.
+     - serious
+     - A flop's branch is its root gate, traced through its group gate; chains are stitched by place within a root branch, with lockup latches only between root branches. Not built in release 1.1.
+     - none yet; ``make scan_shift`` and the lockup latch count when group gates are built
+   * - DR-18
+     - Opening every gate in ``mbist`` would open the group gates too, so every register would load on every edge and March C- would never end.
+     - serious
+     - Only the root gates open in ``mbist``. Group gates keep their load enables in every mode, and only the test-mode scan enable forces them open. Not built in release 1.1.
+     - none yet; ``+test=mbist``, the gated unit bench and ``make mbist_netlist`` when group gates are built
    * - R2-1
      - The phase cap decides each drop before the line's phase totals are known. With a limit of 300, a line solid in colours 0 and 1 only (256 drops a phase) loses drops that a line-wide count would keep.
      - moderate

@@ -1,7 +1,7 @@
 Chinook-NCS specification
 =========================
 
-Chinook-NCS is the nozzle-compensation and drop-scheduling controller of one module of a page-wide inkjet print bar. A module has 8,192 nozzles in four colours, each firing a two-bit drop size, so one image line is 16,384 bits. The chip receives lines and configuration from the bar's FPGA, hides missing and weak nozzles by moving their density to neighbours and to the next line, limits how many nozzles fire in each of 16 phases, and sends the line to the drive chips. It is one flat design in IHP SG13G2 at 117.5 MHz with a pad ring, seven 512x64 SRAMs and about 32,000 standard cells. The pins, packets, registers and output frames are in Chinook-NCS interface. This document is the plan that the RTL, the reference model and the layout follow.
+Chinook-NCS is the nozzle-compensation and drop-scheduling controller of one module of a page-wide inkjet print bar. A module has 8,192 nozzles in four colours, each firing a two-bit drop size, so one image line is 16,384 bits. The chip receives lines and configuration from the bar's FPGA, hides missing and weak nozzles by moving their density to neighbours and to the next line, limits how many nozzles fire in each of 16 phases, and sends the line to the drive chips. It is one flat design in IHP SG13G2 at 117.5 MHz with a pad ring, seven 512x64 SRAMs and about 41,000 logic cells (synthesis at ``LANES`` = 6, without buffers). The first plan assumed about 32,000, but the fewest lanes that meet the throughput goal gave 38,714 cells in the trial synthesis, and the released RTL gives 40,875 (sign-off's ``logic_cells``, release 1.0). The pins, packets, registers and output frames are in Chinook-NCS interface. This document is the plan that the RTL, the reference model and the layout follow.
 
 Data flow
 ---------
@@ -40,7 +40,7 @@ A line moves through the chip in three steps. The parser writes it into the row-
      - 80 kHz
      - 12.5 us (1,468 cycles)
 
-``LANES`` is 6. The trial synthesis counted 38,714, 45,460 and 38,772 cells without buffers at 6, 7 and 8 lanes (50,649, 94,237 and 50,314 with them), and 6 lanes come nearest the planned 32,000 by the count that sign-off uses, which leaves buffers out. At 6 lanes a line takes 1,381 cycles in the lanes, within both the 8,192 / 6 + 80 = 1,445 of the throughput goal and the 1,468 of the line period.
+``LANES`` is 6. The trial synthesis counted 38,714, 45,460 and 38,772 cells without buffers at 6, 7 and 8 lanes (50,649, 94,237 and 50,314 with them), and 6 lanes come nearest the first plan's 32,000 by the count that sign-off uses, which leaves buffers out. No lane count reaches that figure, so the planned size is the measured one. At 6 lanes a line takes 1,381 cycles in the lanes, within both the 8,192 / 6 + 80 = 1,445 of the throughput goal and the 1,468 of the line period.
 
 The output moves 6 nozzles a ``sys_clk`` cycle. With more than 6 lanes the lanes outrun it, so the fire FIFO holds the surplus of one line: (1 - 6 / ``LANES``) x 256 words, 64 words at 8 lanes, plus the words in flight. Its 128-word region holds that with room to spare. The lanes start a line only when the fire FIFO is empty and the previous frame has been sent, so they never stall inside a line.
 
@@ -465,9 +465,46 @@ The lanes' pipeline is about 30 cycles deep at 8 lanes, well inside the 80 cycle
 Clock skew budget
 ~~~~~~~~~~~~~~~~~
 
-The clock arrivals at every ``sys_clk`` register (flip-flops and lockup latches) must lie within 0.5 ns of each other at the slow corner on the routed, extracted chip. Skew counts twice against the period, once as setup lost on a path from a late to an early register and once as hold delay that the repair must add the other way. At 0.5 ns it costs 6% of the 8.51 ns period, which the logic budget above keeps, and it keeps the hold buffers to a few hundred, where a spread of 3 ns took 1,867. The subtrees below the root gates are built one by one, so the flow brings their median arrivals together with buffers ahead of the early gates, first on the placement and again on the extraction after routing.
+The clock arrivals at every ``sys_clk`` register (flip-flops and lockup latches) must lie within 0.5 ns of each other at the slow corner on the routed, extracted chip. Skew counts twice against the period, once as setup lost on a path from a late to an early register and once as hold delay that the repair must add the other way. At 0.5 ns it costs 6% of the 8.51 ns period, which the logic budget above keeps, and it keeps the hold buffers to a few hundred, where a spread of 3 ns took 1,867.
 
 The SRAM clock pins may arrive up to 1.5 ns before the registers' median and never after the latest register. An early SRAM clock gives the read path, whose 6.4 ns clock-to-output leaves little of the period, some of the margin that the address and write data paths have to spare. ``flow/checks/clock_arrivals.py`` measures both in ``make signoff`` and reports the hold buffers that the repair added.
+
+Clock tree
+~~~~~~~~~~
+
+The tree below each root gate is built for its load and for the 150 ps clock slew limit, not with the tree builder's own choice of cells, which put ``sg13g2_buf_16`` at every level and added dummy loads for balance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - load and reason
+   * - leaf
+     - ``sg13g2_buf_4``
+     - up to 8 register clock pins (the Liberty fanout limit) within a cluster of 100 um, about 23 fF of pins and 20 fF of wire, which ``sg13g2_buf_4`` drives in about 0.09 ns of slew at the slow corner
+   * - branch
+     - ``sg13g2_buf_4``
+     - up to 8 leaf inputs of 3.7 fF and branch wires of up to 200 um between buffers
+   * - root of each gate's tree
+     - ``sg13g2_buf_8``
+     - the first level's wires across the region
+   * - SRAM clock pins
+     - ``sg13g2_buf_16``
+     - two macros' clock and BIST clock pins, which a leaf buffer drove with 0.34 ns of slew
+   * - far registers
+     - ``sg13g2_buf_4`` leaf, ``sg13g2_buf_8`` repeaters every 300 um
+     - registers more than 150 um from their leaf, mostly synchronizers and spare flops beside their pads
+
+No dummy loads are used. The tree builder clusters sinks only on nets with a few hundred of them, so on the smaller gated nets a leaf could reach registers over a millimetre away. After the tree is built, such a register moves to the nearest leaf of its own gate with a free load, or its group gets a leaf of its own, fed through repeaters from a branch as many levels up as the wire needs repeaters. Registers that the builder hung on a branch net, one level early, get a leaf of their own.
+
+The delay that balances the regions is placed below each root gate, between the gate and its tree, so it stops with the gate between sheets. It is set in three steps:
+
+1. Within each gate's tree, every leaf whose registers arrive more than 0.08 ns before the 85th percentile of that tree's leaves gets ``sg13g2_buf_2`` pads ahead of it, about 0.1 ns each.
+2. Between the trees, a chain of ``sg13g2_buf_2`` behind each early gate brings the middle of its range of arrivals (first to 99th percentile) to the latest one, first on the placement estimate and again after legalization.
+3. After routing, the final ECO sets the count of each gate's chain again on its own extraction. No other clock buffer is added after routing.
+
+The SRAM clocks are then padded to 1.1 ns ahead of the leaves' median. The tree's root nets carry the tree builder's default routing rule; no wider rule is applied to the other clock nets, because their wire capacitance is a small part of the tree's power next to the register clock pins and the buffers.
 
 Floorplan
 ---------
@@ -507,6 +544,24 @@ Static drop is linear in current, so the 2% limit at 1.25 times full-density pow
 
 Power
 -----
+
+The workload's print window (typical corner, from the sign-off power run) sets these targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.0
+   * - standard-cell power at print
+     - at most 60 mW
+     - 86.45 mW
+   * - clock network at print (the tree's cells and their nets)
+     - at most 25 mW
+     - 47.0 mW
+   * - standard-cell power between sheets
+     - at most 15% of print, and not above 7.70 mW
+     - 7.70 mW, 8.91%
 
 Between sheets only ``clk_free`` and ``rx_clk`` run, and every other gate closes once its request falls. The idle standard-cell power must stay under 15% of the power while printing, measured on the workload's two windows. Synthesis adds no clock gates of its own, so an enabled register inside a region becomes a flop with its output fed back through a mux, and it costs clock power only while its region's gate is open.
 

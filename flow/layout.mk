@@ -3,10 +3,20 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # build the clock trees within the fanout limit
-# The kit's Liberty limits every net to a fanout of 8, clock nets too.
+# The kit's Liberty limits every net to a fanout of 8, clock nets too. The
+# cells of each level are named here, since the tree builder would otherwise
+# take sg13g2_buf_16 for every level.
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 50
+export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE = 200
+CTS_LEAF_BUF ?= sg13g2_buf_4
+CTS_TREE_BUF ?= sg13g2_buf_4
+CTS_ROOT_BUF ?= sg13g2_buf_8
+CTS_EXTRA_ARGS ?= -dont_use_dummy_load
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -buf_list {$(sort $(CTS_LEAF_BUF) $(CTS_TREE_BUF))} -root_buf $(CTS_ROOT_BUF) -sink_clustering_buffer $(CTS_LEAF_BUF) \
+  $(CTS_EXTRA_ARGS)
 
 # repair timing after the tree, with the port budgets read again
 # The ORFS repair inside the tree step would time the ports against the ideal

@@ -28,3 +28,7 @@ base_cts,third_pass.rst,base,2fa98b6,2600,1900,clock tree + repair,,,53,1.15,,0.
 eco_signoff,third_pass.rst,eco,1b034db,2600,1900,final ECO + sign-off,40875,992243,56.56,1.158,,0.045,0,"SIGNOFF FAIL: clock slew 31 pins (438 ps at typical) and stale pending rows; DRC, LVS clean; idle 8.66%; clock spread 0.641 ns"
 eco3_signoff,third_pass.rst,eco3,f628e4c,2600,1900,final ECO + sign-off --record,40875,,56.61,,,-0.055,0,"SIGNOFF FAIL: hold -0.055 ns at fast on 2 endpoints; clock slew met; idle 8.91%; clock spread 0.733 ns; figures recorded in runs/signoff.csv"
 release_1_0,third_pass.rst,eco3fix,900b189,2600,1900,last ECO round + sign-off --release,40875,,56.61,1.134,,0.038,0,"SIGNOFF PASS (release); own checks: clock spread 0.731 ns against 0.5 fails, the rest pass"
+tree_t1,clock_tree_1_1.rst,t1,adf8c3f,2600,1900,clock tree trial,,,,1.10,,,,"leaves buf_4, branches buf_8, root buf_16, no dummy loads: clock 21.0 mW, spread 0.612 ns, 28 register clock pins over 150 ps"
+tree_t7,clock_tree_1_1.rst,t7,adf8c3f,2600,1900,clock tree trial,,,,0.55,,,,"branches buf_4, root buf_8, cluster 100 um, far registers and branch-net registers given leaves, pads to the median: clock 17.2 mW, spread 0.587 ns"
+tree_t9,clock_tree_1_1.rst,t9,adf8c3f,2600,1900,clock tree trial,,,,0.55,,,,"pads to each gate's 85th percentile, gates balanced by range middle: clock 18.2 mW, spread 0.369 ns"
+tree_t12,clock_tree_1_1.rst,t12,adf8c3f,2600,1900,clock tree trial,,,,1.17,,,,"SRAM drivers, branch-net registers grouped by place, buf_1 pads to the 80th percentile: clock 18.7 mW, spread 0.389 ns, no register clock pin over 150 ps; taken into the flow"

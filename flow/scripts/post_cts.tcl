@@ -6,11 +6,45 @@ set ::clock_tree_built 1
 read_sdc $::env(CHINOOK_SDC)
 set_propagated_clock [all_clocks]
 
+# give far registers and those on branch nets leaves of their own
+set ::leaf_buffer sg13g2_buf_4
+set ::leaf_repeat_buffer sg13g2_buf_8
+set ::leaf_repeat_um 300
+set ::leaf_count 0
+set ::leaf_repeat_count 0
+set ::leaf_pad_count 0
+source $::env(CHINOOK_ROOT)/flow/scripts/clock_leaves.tcl
+lift_branch_sinks 150 100
+gather_far_sinks 150 100
+
+# bring each gate's early leaves up to its late ones
+# The target is a high quantile of the gate's leaves, so that the subtree's
+# range is set by its few latest leaves.
+# One sg13g2_buf_1 ahead of a leaf adds about 0.12 ns at the slow corner,
+# for less power than the larger buffers.
+set ::leaf_pad_buffer sg13g2_buf_1
+set ::leaf_pad_step 0.12
+balance_leaves 3 0.8 0.08
+
 # balance the root gates' subtrees
 # The gates' enables are timed after this, so they see the added delay.
+# One sg13g2_buf_2 in a chain adds about 0.11 ns at the slow corner.
 set ::balance_buffer sg13g2_buf_2
+set ::balance_step 0.11
 source $::env(CHINOOK_ROOT)/flow/scripts/balance_gates.tcl
-balance_gate_subtrees 3 0.08
+balance_gate_subtrees 5 0.05
+
+# set the balance again on the legal placement
+# The balance buffers stand on their gates until they are legalized, and the
+# moves lengthen the chains' wires.
+detailed_placement
+estimate_parasitics -placement
+source $::env(CHINOOK_ROOT)/flow/scripts/rebalance_gates.tcl
+rebalance_gate_subtrees 0.05
+
+# keep the SRAM clocks a set time ahead of the registers
+balance_macro_clocks sg13g2_buf_16 1.1 0.1
+detailed_placement
 
 # settle the lockup latches on the built tree
 # A lockup latch is needed only where the next flop's clock comes later than

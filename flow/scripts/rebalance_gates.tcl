@@ -2,36 +2,23 @@
 
 source $::env(CHINOOK_ROOT)/flow/scripts/balance_gates.tcl
 
-# median clock arrival at a set of register clock pins (ns)
-proc median_arrival {pins} {
-  set values {}
-  foreach iterm $pins {
-    set pin [get_pins -quiet [[$iterm getInst] getName]/CLK]
-    if {$pin eq ""} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && $arrival < 1e9} {
-      lappend values $arrival
-    }
-  }
-  if {[llength $values] == 0} {
-    return ""
-  }
-  return [lindex [lsort -real $values] [expr {[llength $values] / 2}]]
-}
-
-# list the balance buffers in front of a gate, the nearest first
+# list the balance buffers behind a gate, the nearest first
 proc gate_buffers {gate} {
   set buffers {}
-  set net [[$gate findITerm CLK] getNet]
+  set net [[$gate findITerm GCLK] getNet]
   while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbal_* [[$driver getInst] getName]]} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![string match clkbal_* [[[lindex $loads 0] getInst] getName]]} {
       break
     }
-    lappend buffers [$driver getInst]
-    set net [[[$driver getInst] findITerm A] getNet]
+    set buffer [[lindex $loads 0] getInst]
+    lappend buffers $buffer
+    set net [[$buffer findITerm X] getNet]
   }
   return $buffers
 }
@@ -39,20 +26,21 @@ proc gate_buffers {gate} {
 # take out the balance buffer nearest a gate
 proc undelay_gate {gate} {
   set buffer [lindex [gate_buffers $gate] 0]
-  set clock [$gate findITerm CLK]
-  set output [$clock getNet]
-  set feed [[$buffer findITerm A] getNet]
+  set clock [$gate findITerm GCLK]
+  set input [$clock getNet]
+  set output [[$buffer findITerm X] getNet]
   $clock disconnect
   odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  $clock connect $feed
+  odb::dbNet_destroy $input
+  $clock connect $output
 }
 
 # set the balance buffers again on the routed, extracted tree
 # The tree was balanced on placement estimates, and the routed wires move the
-# subtrees' medians apart again. With the extraction loaded, each gate gets the
-# count of buffers that brings its median to the earliest common arrival: a
-# gate whose buffers can all go sets that arrival, and the others follow it.
+# subtrees apart again. With the extraction loaded, each gate gets the count
+# of buffers that brings the middle of its range of arrivals to the earliest
+# common arrival: a gate whose buffers can all go sets that arrival, and the
+# others follow it.
 proc rebalance_gate_subtrees {tolerance} {
   set block [ord::get_db_block]
   set step $::balance_step
@@ -62,7 +50,7 @@ proc rebalance_gate_subtrees {tolerance} {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
       continue
     }
-    set median [median_arrival [subtree_clock_pins $inst]]
+    set median [mid_arrival [subtree_clock_pins $inst]]
     if {$median ne ""} {
       dict set medians [$inst getName] $median
       dict set counts [$inst getName] [llength [gate_buffers $inst]]
@@ -84,7 +72,7 @@ proc rebalance_gate_subtrees {tolerance} {
     set offset [expr {$target - $median}]
     set change [expr {abs($offset) > $tolerance ? int(round($offset / $step)) : 0}]
     set change [expr {max($change, -$count)}]
-    puts [format "balance_gates: %-50s median %.3f ns, %d buffers, %+d" $name $median $count $change]
+    puts [format "balance_gates: %-50s middle %.3f ns, %d buffers, %+d" $name $median $count $change]
     set gate [$block findInst $name]
     if {$change > 0} {
       delay_gate $gate $change
@@ -94,6 +82,6 @@ proc rebalance_gate_subtrees {tolerance} {
     }
     incr changed [expr {abs($change)}]
   }
-  puts [format "balance_gates: target median %.3f ns, %d buffers added or taken out" $target $changed]
+  puts [format "balance_gates: target middle %.3f ns, %d buffers added or taken out" $target $changed]
   return $changed
 }
