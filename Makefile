@@ -205,7 +205,9 @@ ECO_GDS_INPUTS = $(ECO_STAMPS)/eco_final $(LAYOUT_CONFIG) flow/scripts/seal_fill
 # extraction, since the routed wires move the subtrees apart. One sg13g2_buf_2
 # in the chain adds about 0.11 ns at the slow corner.
 ECO_BALANCE_ARGS = BALANCE_STEP=0.11 BALANCE_TOLERANCE=0.06
-ECO_FINAL_ARGS = $(ECO_BALANCE_ARGS) CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
+# Clock drivers whose loads see more than 0.2 ns of slew on the extraction
+# are sized up first (flow/scripts/eco_edits.tcl).
+ECO_FINAL_ARGS = $(ECO_BALANCE_ARGS) CLOCK_SLEW_LIMIT=0.2 CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
   CHINOOK_ECO_OUTPUT=6_1_fill.odb CHINOOK_ECO_EDITS=$(CURDIR)/flow/scripts/eco_edits.tcl CHINOOK_ECO_DRIVERS=1 \
   CHINOOK_ECO_ANTENNA_ROUNDS=3
 ORFS_ECO = $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT)

@@ -89,3 +89,35 @@ The spread needed work on the leaves. In t1 the earliest registers were those th
 The pads cost 1.22 mW for 743 cells. ``sg13g2_buf_2`` pads to the 85th percentile (t11) cost twice that for 0.05 ns less spread.
 
 The SRAMs' clocks were padded to the leaves' median less 1.1 ns in the first attempt, before the gate chains were built, which left the align SRAMs 1.8 ns early once the chains were added. The step now runs after the balance, and each SRAM has a ``sg13g2_buf_16`` of its own beside its clock pins, since one leaf buffer had driven two SRAMs up to a millimetre apart with 0.34 ns of slew.
+
+On the routed chip
+------------------
+
+The flow with t12's tree ran to the routed database of the base variant. On its extraction (``6_final.spef``, nominal capacitance, slow Liberty, ``judge_tree.tcl``) the registers spread over 1.192 ns (4.447 to 5.640 ns), against 0.389 ns at the clock tree stage. The late leaves sit below branch nets that the placement estimate had seen as short: the routes detour around the SRAM rows, and ``sg13g2_buf_4`` branch buffers drove them with up to 0.62 ns of slew at the next level. The align gate itself, an ``sg13g2_slgcp_1`` with no balance chain behind it (its tree was the latest), drove its root buffers with 0.70 ns of slew. This is the cost of the smaller branch cells: with ``sg13g2_buf_16`` throughout, release 1.0 had moved only from 0.569 to 0.641 ns.
+
+.. code-block:: text
+
+   clkbuf_leaf_225_u_core.clk_align_regs  sg13g2_buf_4  in_arr 5.556 in_slew 0.623
+   clkbuf_6_48_0_u_core.clk_align_regs    sg13g2_buf_4  in_arr 4.922 in_slew 0.124
+   clkbuf_4_12_0_u_core.clk_align_regs    sg13g2_buf_4  in_arr 4.653 in_slew 0.134
+   clkbuf_3_6_1_u_core.clk_align_regs     sg13g2_buf_4  in_arr 4.251 in_slew 0.473
+   clkbuf_3_6_0_u_core.clk_align_regs     sg13g2_buf_4  in_arr 3.798 in_slew 0.075
+   clkbuf_2_3_1_u_core.clk_align_regs     sg13g2_buf_4  in_arr 3.478 in_slew 0.409
+
+The final ECO is the round after routing that may change the clock. It now sizes up, on its extraction, every clock buffer whose loads see more than 0.2 ns of slew, and puts an ``sg13g2_buf_8`` behind a root gate whose output is that slow, before it sets the gate chains again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - clock edits after routing
+     - spread on its extraction (ns)
+     - clock power (mW)
+   * - base, final
+     - none
+     - 1.192
+     - 19.6
+   * - ``eco``, final ECO
+     - 54 clock buffers sized up, the align gate buffered, chains set again (32 buffers out)
+     - 0.691
+     - 19.7

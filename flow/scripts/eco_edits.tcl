@@ -233,3 +233,76 @@ foreach iterm $loads {
   }
 }
 eco_touch $shift_net
+
+# size the clock drivers on the routed wires
+# The tree was sized on placement estimates, and branch routes that detour
+# around the SRAM rows gave some nets over 0.4 ns of slew at the slow corner,
+# which made their leaves up to 0.9 ns late. A clock buffer whose loads see
+# more than CLOCK_SLEW_LIMIT on the extraction takes the next larger size,
+# which moves no wire. A root gate cannot be sized, so one whose output is
+# that slow gets an sg13g2_buf_8 behind it; the balance chain, where the gate
+# has one, goes between the two.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set slew_limit $::env(CLOCK_SLEW_LIMIT)
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc eco_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+  }
+  return $worst
+}
+
+set upsized 0
+set gate_drivers 0
+foreach net [$eco_block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set index [lsearch $sizes $master]
+  if {($index < 0 || $index == [llength $sizes] - 1) && $master ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set slew [eco_load_slew $net]
+  if {$slew <= $slew_limit} {
+    continue
+  }
+  if {$master eq "sg13g2_slgcp_1"} {
+    set name clkdrv_[incr gate_drivers]
+    set buffer [odb::dbInst_create $eco_block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set input [odb::dbNet_create $eco_block ${name}_in]
+    $input setSigType CLOCK
+    set clock [$inst findITerm GCLK]
+    $clock disconnect
+    $clock connect $input
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    eco_touch $input
+    eco_touch $net
+    puts [format "eco_edits: %s drives %.3f ns of slew, buffered" [$inst getName] $slew]
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+  eco_touch $net
+  incr upsized
+  puts [format "eco_edits: %s %s -> %s, %.3f ns of slew" [$inst getName] $master [lindex $sizes [expr {$index + 1}]] $slew]
+}
+puts "eco_edits: $upsized clock buffers sized up, $gate_drivers root gates buffered"
