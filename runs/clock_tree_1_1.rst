@@ -121,3 +121,24 @@ The final ECO is the round after routing that may change the clock. It now sizes
      - 54 clock buffers sized up, the align gate buffered, chains set again (32 buffers out)
      - 0.691
      - 19.7
+   * - ``ecofix``, last round (the release)
+     - none
+     - 0.772 (1.12 times the nominal capacitance)
+     - 19.7
+   * - ``eco2``, final ECO, a trial
+     - sizing repeated until no clock net is over 0.2 ns (79 buffers), the align gate buffered, 240 ``sg13g2_buf_1`` pads on leaves more than 0.1 ns before their gate's 70th percentile (at most three a leaf), chains set again
+     - 0.530 (1.12 times the nominal capacitance)
+     - 20.4
+
+The spread figures in this table are from ``judge_tree.tcl`` on each round's own extraction at the slow corner, on the gated registers. The ``eco`` and base rows use the nominal capacitance, and the last two rows scale it by 1.12 as sign-off does at the slow corner, which widens the spread by about 0.08 ns. The sign-off figure of the release is in the README.
+
+The ``eco2`` trial came nearest the budget, but it was not taken into the release. Its standard cells came to 59.6 mW at print on the same estimate that gives the release 58.95 mW, within 0.4 mW of the 60 mW target, and it had not been through its last repair round when the release's sign-off run had to start. It was run from a version of ``flow/scripts/eco_edits.tcl`` that is not committed. The released flow keeps the single sizing pass at 0.2 ns and no pads after routing.
+
+Three attempts at the spread
+----------------------------
+
+1. At the clock tree stage: leaves for far and branch-net registers, pads on early leaves, and the gates balanced by the middle of their range (t7 to t12). It met the budget on the placement estimate (0.389 ns) and lost it on the routed wires (1.192 ns), because the smaller branch cells are slowed by routes that the estimate does not see.
+2. In the final ECO: clock drivers sized on the extraction and the slow root gate buffered (``eco``): 0.691 ns on its extraction, and 0.772 ns on the last round's with sign-off's slow scaling.
+3. In the final ECO, trial ``eco2``: sizing repeated and early leaves padded on the extraction: 0.530 ns, for 0.7 mW more clock power.
+
+What limits the spread is the align region's tree, whose late leaves hang on branch nets of up to 650 um that detour around the SRAM rows. Stronger branch cells at the tree stage (t1, ``sg13g2_buf_8``) would hold those edges, for about 3 mW more clock power, which the 60 mW target does not leave. Gates on groups of registers that load rarely (``runs/power_release_1_0.rst``) would free that power, and they are the next step.
