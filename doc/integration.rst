@@ -229,7 +229,7 @@ The chip has eight scan chains clocked by ``sys_clk``. Chain ``i`` starts at ``r
 
 The expected result is that every bit you apply to ``rx_data[i]`` appears on ``fire_data[i]`` unchanged, not inverted, after exactly as many rising edges as chain ``i`` has flops, counting the edge that takes it in. Shift a flush of zeros, a flush of ones and a random sequence at least twice the longest chain. Any wrong or unknown bit fails the chain. Lockup latches in the chains add no cycles.
 
-.. list-table:: Chain lengths in the release database (variant eco3fix)
+.. list-table:: Chain lengths in the release database (variant ecofix)
    :header-rows: 1
 
    * - chain
@@ -303,9 +303,9 @@ The figures below are from the last sign-off run and are replaced with each new 
    * - run
      - database
      - verdict
-   * - ``make signoff`` at commit 1b034db
-     - final ECO variant ``eco``
-     - SIGNOFF FAIL (clock slew, since mended in the release database; see the README)
+   * - ``make signoff`` with ``--record`` at commit 47319ca
+     - release 1.1, variant ``ecofix``
+     - SIGNOFF PASS
 
 .. list-table:: Power from the last sign-off run
    :header-rows: 1
@@ -314,19 +314,19 @@ The figures below are from the last sign-off run and are replaced with each new 
      - print
      - idle
    * - standard cells
-     - 85.93 mW
-     - 7.44 mW
+     - 58.39 mW
+     - 5.28 mW
    * - SRAMs
      - 7.30 mW
-     - 0.05 mW with the pads
+     - 0.06 mW with the pads
    * - pads
-     - 15.91 mW
+     - 15.92 mW
      -
    * - total
-     - 109.15 mW
-     - 7.49 mW
+     - 81.62 mW
+     - 5.33 mW
 
-Of the print power, 46.53 mW is in the clock network. Idle standard-cell power is 8.7% of print. Static drop on the core grid at the print power is 0.69%, against a limit of 1.6%.
+Of the print power, 19.27 mW is in the clock network. Idle standard-cell power is 9.0% of print. Static drop on the core grid at the print power is 0.60%, against a limit of 1.6%.
 
 Hand-off views
 --------------
@@ -366,7 +366,7 @@ Known limitations
 
 These open items of the release matter for integration (the README gives the release run and its verdict):
 
-- The ``sys_clk`` registers' clock arrivals spread by about 0.64 ns at the slow corner, against the specification's 0.5 ns. Setup and hold are met in every mode and corner with it.
+- The ``sys_clk`` registers' clock arrivals spread by about 0.77 ns at the slow corner, against the specification's 0.5 ns. Setup and hold are met in every mode and corner with it, also with the metal fill in the extraction.
 - Only the chain shift has been run in test mode. No capture patterns exist, and capture (``test_mode`` high, ``scan_en`` low) has no timing constraints.
 - The phase cap decides each drop as it passes, before the line's phase totals are known. A line whose drops lie in its first half can therefore lose drops that a count over the whole line would keep.
 - No order of ``VDD`` and ``IOVDD`` at power-up is specified.

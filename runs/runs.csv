@@ -32,3 +32,8 @@ tree_t1,clock_tree_1_1.rst,t1,adf8c3f,2600,1900,clock tree trial,,,,1.10,,,,"lea
 tree_t7,clock_tree_1_1.rst,t7,adf8c3f,2600,1900,clock tree trial,,,,0.55,,,,"branches buf_4, root buf_8, cluster 100 um, far registers and branch-net registers given leaves, pads to the median: clock 17.2 mW, spread 0.587 ns"
 tree_t9,clock_tree_1_1.rst,t9,adf8c3f,2600,1900,clock tree trial,,,,0.55,,,,"pads to each gate's 85th percentile, gates balanced by range middle: clock 18.2 mW, spread 0.369 ns"
 tree_t12,clock_tree_1_1.rst,t12,adf8c3f,2600,1900,clock tree trial,,,,1.17,,,,"SRAM drivers, branch-net registers grouped by place, buf_1 pads to the 80th percentile: clock 18.7 mW, spread 0.389 ns, no register clock pin over 150 ps; taken into the flow"
+base_1_1,clock_tree_1_1.rst,base,a848669,2600,1900,routed (judge_tree.tcl on the extraction),,,,0.97,,,0,"register clock spread 1.192 ns on the routed wires (0.389 at the tree stage): sg13g2_buf_4 branch buffers slowed by routes around the SRAM rows"
+eco_1_1,clock_tree_1_1.rst,eco,a848669,2600,1900,final ECO,,,,0.65,,,0,"54 clock drivers sized up on the extraction, align gate buffered: spread 0.691 ns (nominal capacitance), clock 19.7 mW"
+eco2_trial,clock_tree_1_1.rst,eco2,0a01fa1,2600,1900,final ECO trial,,,,0.44,,,0,"sizing repeated and 240 leaf pads on the extraction: spread 0.530 ns (1.12 scaling), standard cells about 59.6 mW; not released"
+record_1_1,clock_tree_1_1.rst,ecofix,47319ca,2600,1900,last ECO round + sign-off --record,40875,930339,54.84,0.521,,0.057,0,"SIGNOFF PASS; standard cells 58.39 mW, clock 19.27 mW, idle 9.03%; own check clock_arrivals 0.772 ns fails; fill_timing setup +0.350 hold +0.052"
+release_1_1,clock_tree_1_1.rst,ecofix,47319ca,2600,1900,last ECO round + sign-off --release,40875,930339,54.84,0.521,,0.057,0,"SIGNOFF PASS (release), record 24 of 24; figures equal the record run's"
