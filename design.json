@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/group_gate.sv",
     "rtl/sram_512x64.sv",
     "rtl/clock_reset.sv",
     "rtl/rx_frontend.sv",

@@ -53,7 +53,9 @@ module align_ctrl
   output logic [8:0]  ram1_addr,
   output logic [63:0] ram1_din,
   input  logic [63:0] ram1_dout,
-  output logic        align_busy
+  output logic        align_busy,
+  // held low where a unit bench leaves it open
+  input  logic        scan_shift = 1'b0
 );
 
   localparam int SLOTS = OFFSET_SUM_MAX + 2 * ROWS;
@@ -247,6 +249,49 @@ module align_ctrl
     end
   end
 
+  // A LAST line that is too early loads line_num and line_last without
+  // line_begin, so the flag is also taken whenever the sheet has no end yet.
+  logic last_take;
+  logic last_line_clk;
+
+  assign last_take = line_last & (line_begin | ~last_known);
+
+  group_gate u_last_line_gate (
+    .clk         (clk),
+    .enable      (last_take),
+    .test_enable (scan_shift),
+    .gclk        (last_line_clk)
+  );
+
+  always_ff @(posedge last_line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_line <= 16'd0;
+    end else begin
+      last_line <= line_num;
+    end
+  end
+
+  // count the lines of the sheet
+  logic lines_done_load;
+  logic lines_done_clk;
+
+  assign lines_done_load = sheet_start | (eng_done & line_running);
+
+  group_gate u_lines_done_gate (
+    .clk         (clk),
+    .enable      (lines_done_load),
+    .test_enable (scan_shift),
+    .gclk        (lines_done_clk)
+  );
+
+  always_ff @(posedge lines_done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lines_done <= 16'd0;
+    end else begin
+      lines_done <= sheet_start ? 16'd0 : lines_done + 16'd1;
+    end
+  end
+
   // run the sheet sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -255,9 +300,7 @@ module align_ctrl
       line_running <= 1'b0;
       final_tick <= 1'b0;
       last_known <= 1'b0;
-      last_line <= 16'd0;
       tick_count <= 16'd0;
-      lines_done <= 16'd0;
       overrun <= 1'b0;
     end else begin
       overrun <= tick & tick_armed & pipeline_busy;
@@ -266,7 +309,6 @@ module align_ctrl
         line0_done <= 1'b0;
         last_known <= 1'b0;
         tick_count <= 16'd0;
-        lines_done <= 16'd0;
       end else begin
         if (line_end & sheet_active) begin
           line0_done <= 1'b1;
@@ -274,18 +316,12 @@ module align_ctrl
         if (start_line) begin
           tick_count <= tick_count + 16'd1;
         end
-        if (eng_done & line_running) begin
-          lines_done <= lines_done + 16'd1;
-        end
         if (eng_done & line_running & final_tick) begin
           sheet_active <= 1'b0;
         end
       end
-      // A LAST line that is too early loads line_num and line_last without
-      // line_begin, so the flag is also taken whenever the sheet has no end yet.
-      if (line_last & (line_begin | ~last_known)) begin
+      if (last_take) begin
         last_known <= 1'b1;
-        last_line <= line_num;
       end
       if (start_line) begin
         line_running <= 1'b1;
@@ -343,26 +379,56 @@ module align_ctrl
     end
   end
 
-  // step each row's line and slot once per started tick
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_line <= '0;
-      read_slot <= '0;
-      line_slot <= '0;
-      line_blank <= '0;
-    end else if (settle == 2'd1) begin
-      for (int r = 0; r < ROWS; r++) begin
+  // step each row's line and slot once per started tick, one gate a row
+  logic row_step;
+  logic line_take;
+  logic line_slot_clk;
+
+  assign row_step = (settle == 2'd1) | start_line;
+  assign line_take = start_line & (settle != 2'd1);
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row_step
+    logic gclk;
+
+    group_gate u_gate (
+      .clk         (clk),
+      .enable      (row_step),
+      .test_enable (scan_shift),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_line[r] <= '0;
+        read_slot[r] <= '0;
+      end else if (settle == 2'd1) begin
         read_line[r] <= 17'd0 - {13'd0, cfg_offset[r]};
         read_slot[r] <= (cfg_offset[r] == 4'd0) ? 3'd0 : 3'd2;
-      end
-    end else if (start_line) begin
-      for (int r = 0; r < ROWS; r++) begin
+      end else begin
         read_line[r] <= read_line[r] + 17'd1;
         if ({1'b0, read_slot[r]} + 4'd1 == cfg_modulus[r]) begin
           read_slot[r] <= 3'd0;
         end else begin
           read_slot[r] <= read_slot[r] + 3'd1;
         end
+      end
+    end
+  end
+
+  // take each row's slot and blank flag for the line
+  group_gate u_line_slot_gate (
+    .clk         (clk),
+    .enable      (line_take),
+    .test_enable (scan_shift),
+    .gclk        (line_slot_clk)
+  );
+
+  always_ff @(posedge line_slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_slot <= '0;
+      line_blank <= '0;
+    end else begin
+      for (int r = 0; r < ROWS; r++) begin
         line_slot[r] <= row_slot_q[r];
         line_blank[r] <= ~(row_in_range_q[r] & row_avail_q[r]);
       end
@@ -391,28 +457,47 @@ module align_ctrl
     end
   end
 
+  // step the division
+  logic div_step;
+  logic div_clk;
+
+  assign div_step = line_begin | (div_busy & (settle == 2'd0));
   assign div_finish = div_busy & (settle == 2'd0) & (div_count == 4'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  group_gate u_div_gate (
+    .clk         (clk),
+    .enable      (div_step),
+    .test_enable (scan_shift),
+    .gclk        (div_clk)
+  );
+
+  always_ff @(posedge div_clk or negedge rst_n) begin
     if (!rst_n) begin
       div_value <= 16'd0;
       div_count <= 4'd0;
-      div_busy <= 1'b0;
       div_rem <= '0;
+    end else if (line_begin) begin
+      div_value <= line_num;
+      div_count <= DIV_STEPS;
+      div_rem <= '0;
+    end else begin
+      div_value <= {div_value[13:0], 2'b00};
+      div_count <= div_count - 4'd1;
+      div_rem <= div_rem_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_busy <= 1'b0;
       write_slot <= '0;
       write_tag <= 4'd0;
       write_known <= 1'b0;
     end else if (line_begin) begin
-      div_value <= line_num;
-      div_count <= DIV_STEPS;
       div_busy <= 1'b1;
-      div_rem <= '0;
       write_tag <= line_num[3:0];
       write_known <= 1'b0;
     end else if (div_busy & (settle == 2'd0)) begin
-      div_value <= {div_value[13:0], 2'b00};
-      div_count <= div_count - 4'd1;
-      div_rem <= div_rem_next;
       if (div_finish) begin
         div_busy <= 1'b0;
         write_known <= 1'b1;
@@ -452,10 +537,37 @@ module align_ctrl
   assign lw_head_addr = lw_addr_q[lw_rd_ptr];
   assign lw_pop = (lw_fill != 2'd0) & (((phase == 2'd2) & ~lw_head_addr[0]) | ((phase == 2'd0) & lw_head_addr[0]));
 
-  always_ff @(posedge clk) begin
-    if (lw_push) begin
-      lw_addr_q[lw_wr_ptr] <= {write_slot[lw_row], lw_word};
-      lw_data_q[lw_wr_ptr] <= lw_data;
+  // gate each entry as two data halves and the address
+  for (genvar e = 0; e < LW_DEPTH; e++) begin : g_lw_entry
+    logic load;
+    logic addr_clk;
+
+    assign load = lw_push & (lw_wr_ptr == 1'(e));
+
+    for (genvar c = 0; c < 2; c++) begin : g_half
+      logic gclk;
+
+      group_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_shift),
+        .gclk        (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        lw_data_q[e][32*c +: 32] <= lw_data[32*c +: 32];
+      end
+    end
+
+    group_gate u_addr_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_shift),
+      .gclk        (addr_clk)
+    );
+
+    always_ff @(posedge addr_clk) begin
+      lw_addr_q[e] <= {write_slot[lw_row], lw_word};
     end
   end
 
@@ -517,15 +629,28 @@ module align_ctrl
     end
   end
 
-  // collect lane words, blank rows as zeros
-  always_ff @(posedge clk) begin
-    if (ar_pipe_valid[2]) begin
-      if (ar_pipe_zero[2]) begin
-        ar_queue[ar_wr_ptr] <= 64'd0;
-      end else if (ar_pipe_ram[2]) begin
-        ar_queue[ar_wr_ptr] <= ram1_dout;
-      end else begin
-        ar_queue[ar_wr_ptr] <= ram0_dout;
+  // collect lane words, blank rows as zeros, two gates an entry
+  logic [63:0] ar_word;
+
+  assign ar_word = ar_pipe_zero[2] ? 64'd0 : ar_pipe_ram[2] ? ram1_dout : ram0_dout;
+
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_ar_entry
+    logic load;
+
+    assign load = ar_pipe_valid[2] & (ar_wr_ptr == 2'(e));
+
+    for (genvar c = 0; c < 2; c++) begin : g_half
+      logic gclk;
+
+      group_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_shift),
+        .gclk        (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        ar_queue[e][32*c +: 32] <= ar_word[32*c +: 32];
       end
     end
   end
@@ -553,9 +678,24 @@ module align_ctrl
   // and waits here for its time slot.
   assign fw_pop = (fw_fill != 3'd0) & (((phase == 2'd0) & ~ring_wr[0]) | ((phase == 2'd2) & ring_wr[0]));
 
-  always_ff @(posedge clk) begin
-    if (fw_valid) begin
-      fw_queue[fw_wr_ptr] <= fw_data;
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_fw_entry
+    logic load;
+
+    assign load = fw_valid & (fw_wr_ptr == 2'(e));
+
+    for (genvar c = 0; c < 2; c++) begin : g_half
+      logic gclk;
+
+      group_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_shift),
+        .gclk        (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        fw_queue[e][32*c +: 32] <= fw_data[32*c +: 32];
+      end
     end
   end
 
@@ -593,12 +733,28 @@ module align_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fr_pipe_valid[2]) begin
-      if (fr_pipe_ram[2]) begin
-        fr_queue[fr_wr_ptr] <= ram1_dout;
-      end else begin
-        fr_queue[fr_wr_ptr] <= ram0_dout;
+  // collect ring words, two gates an entry
+  logic [63:0] fr_word;
+
+  assign fr_word = fr_pipe_ram[2] ? ram1_dout : ram0_dout;
+
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_fr_entry
+    logic load;
+
+    assign load = fr_pipe_valid[2] & (fr_wr_ptr == 2'(e));
+
+    for (genvar c = 0; c < 2; c++) begin : g_half
+      logic gclk;
+
+      group_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_shift),
+        .gclk        (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        fr_queue[e][32*c +: 32] <= fr_word[32*c +: 32];
       end
     end
   end

@@ -10,13 +10,17 @@ module async_fifo (
   input  logic        rd_rst_n,
   input  logic        rd_en,
   output logic [16:0] rd_data,
-  output logic        rd_empty
+  output logic        rd_empty,
+  // held low where a unit bench leaves it open
+  input  logic        scan_shift = 1'b0
 );
 
   localparam int DEPTH = 16;
   localparam int ADDR_BITS = 4;
 
-  logic [16:0] storage [DEPTH];
+  // The storage is packed, because yosys cannot map an array whose entries
+  // each load on their own gated clock.
+  logic [DEPTH-1:0][16:0] storage;
 
   logic [ADDR_BITS:0] wr_bin;
   logic [ADDR_BITS:0] wr_gray;
@@ -49,9 +53,19 @@ module async_fifo (
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      storage[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+  // gate each entry on its own write
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic gclk;
+
+    group_gate u_gate (
+      .clk         (wr_clk),
+      .enable      (wr_push & (wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(e))),
+      .test_enable (scan_shift),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      storage[e] <= wr_data;
     end
   end
 

@@ -30,6 +30,7 @@ module chinook_core (
   logic clk_payload;
   logic rst_sys_n;
   logic rst_rx_n;
+  logic scan_shift;
   logic tx_run;
   logic tx_rise;
   logic en_lane_req;
@@ -194,6 +195,7 @@ module chinook_core (
     .clk_payload    (clk_payload),
     .rst_sys_n      (rst_sys_n),
     .rst_rx_n       (rst_rx_n),
+    .scan_shift     (scan_shift),
     .tx_clk         (tx_clk),
     .tx_rise        (tx_rise)
   );
@@ -211,16 +213,17 @@ module chinook_core (
   );
 
   async_fifo u_async_fifo (
-    .wr_clk   (clk_rx),
-    .wr_rst_n (rst_rx_n),
-    .wr_en    (fifo_wr_en),
-    .wr_data  (fifo_wr_data),
-    .wr_full  (fifo_wr_full),
-    .rd_clk   (clk_free),
-    .rd_rst_n (rst_sys_n),
-    .rd_en    (fifo_rd_en),
-    .rd_data  (fifo_rd_data),
-    .rd_empty (fifo_rd_empty)
+    .wr_clk     (clk_rx),
+    .wr_rst_n   (rst_rx_n),
+    .wr_en      (fifo_wr_en),
+    .wr_data    (fifo_wr_data),
+    .wr_full    (fifo_wr_full),
+    .rd_clk     (clk_free),
+    .rd_rst_n   (rst_sys_n),
+    .rd_en      (fifo_rd_en),
+    .rd_data    (fifo_rd_data),
+    .rd_empty   (fifo_rd_empty),
+    .scan_shift (scan_shift)
   );
 
   packet_parser u_packet_parser (
@@ -259,7 +262,8 @@ module chinook_core (
     .map_error      (map_error),
     .header_open    (header_open),
     .line_open      (line_open),
-    .payload_req    (payload_req)
+    .payload_req    (payload_req),
+    .scan_shift     (scan_shift)
   );
 
   // registers and status
@@ -354,7 +358,8 @@ module chinook_core (
     .ram1_addr     (align_addr[1]),
     .ram1_din      (align_din[1]),
     .ram1_dout     (align_dout[1]),
-    .align_busy    (align_busy)
+    .align_busy    (align_busy),
+    .scan_shift    (scan_shift)
   );
 
   // compensate one line per start
@@ -390,7 +395,8 @@ module chinook_core (
     .resid_ren      (resid_ren),
     .resid_addr     (resid_addr),
     .resid_din      (resid_din),
-    .resid_dout     (resid_dout)
+    .resid_dout     (resid_dout),
+    .scan_shift     (scan_shift)
   );
 
   // send frames and strobes
@@ -419,7 +425,8 @@ module chinook_core (
     .fire_data    (fire_data),
     .phase_strobe (phase_strobe),
     .fault_seen   (fault_seen),
-    .en_fire_req  (en_fire_req)
+    .en_fire_req  (en_fire_req),
+    .scan_shift   (scan_shift)
   );
 
   // test every SRAM in parallel
@@ -448,19 +455,20 @@ module chinook_core (
   logic [63:0] align_bist_din [2];
 
   sram_512x64 u_align_ram0 (
-    .clk       (clk_align),
-    .men       (align_men[0]),
-    .wen       (align_wen[0]),
-    .ren       (align_ren[0]),
-    .addr      (align_addr[0]),
-    .din       (align_din[0]),
-    .dout      (align_dout[0]),
-    .bist_en   (mbist_mode),
-    .bist_men  (align_bist_men[0]),
-    .bist_wen  (align_bist_wen[0]),
-    .bist_ren  (align_bist_ren[0]),
-    .bist_addr (align_bist_addr[0]),
-    .bist_din  (align_bist_din[0])
+    .clk        (clk_align),
+    .men        (align_men[0]),
+    .wen        (align_wen[0]),
+    .ren        (align_ren[0]),
+    .addr       (align_addr[0]),
+    .din        (align_din[0]),
+    .dout       (align_dout[0]),
+    .bist_en    (mbist_mode),
+    .bist_men   (align_bist_men[0]),
+    .bist_wen   (align_bist_wen[0]),
+    .bist_ren   (align_bist_ren[0]),
+    .bist_addr  (align_bist_addr[0]),
+    .bist_din   (align_bist_din[0]),
+    .scan_shift (scan_shift)
   );
 
   mbist_collar u_align_bist0 (
@@ -483,19 +491,20 @@ module chinook_core (
   );
 
   sram_512x64 u_align_ram1 (
-    .clk       (clk_align),
-    .men       (align_men[1]),
-    .wen       (align_wen[1]),
-    .ren       (align_ren[1]),
-    .addr      (align_addr[1]),
-    .din       (align_din[1]),
-    .dout      (align_dout[1]),
-    .bist_en   (mbist_mode),
-    .bist_men  (align_bist_men[1]),
-    .bist_wen  (align_bist_wen[1]),
-    .bist_ren  (align_bist_ren[1]),
-    .bist_addr (align_bist_addr[1]),
-    .bist_din  (align_bist_din[1])
+    .clk        (clk_align),
+    .men        (align_men[1]),
+    .wen        (align_wen[1]),
+    .ren        (align_ren[1]),
+    .addr       (align_addr[1]),
+    .din        (align_din[1]),
+    .dout       (align_dout[1]),
+    .bist_en    (mbist_mode),
+    .bist_men   (align_bist_men[1]),
+    .bist_wen   (align_bist_wen[1]),
+    .bist_ren   (align_bist_ren[1]),
+    .bist_addr  (align_bist_addr[1]),
+    .bist_din   (align_bist_din[1]),
+    .scan_shift (scan_shift)
   );
 
   mbist_collar u_align_bist1 (
@@ -525,19 +534,20 @@ module chinook_core (
   logic [63:0] map_bist_din [4];
 
   sram_512x64 u_map_ram0 (
-    .clk       (clk_map),
-    .men       (map_men[0]),
-    .wen       (map_wen[0]),
-    .ren       (map_ren[0]),
-    .addr      (map_addr[8:0]),
-    .din       (map_din[63:0]),
-    .dout      (map_dout[63:0]),
-    .bist_en   (mbist_mode),
-    .bist_men  (map_bist_men[0]),
-    .bist_wen  (map_bist_wen[0]),
-    .bist_ren  (map_bist_ren[0]),
-    .bist_addr (map_bist_addr[0]),
-    .bist_din  (map_bist_din[0])
+    .clk        (clk_map),
+    .men        (map_men[0]),
+    .wen        (map_wen[0]),
+    .ren        (map_ren[0]),
+    .addr       (map_addr[8:0]),
+    .din        (map_din[63:0]),
+    .dout       (map_dout[63:0]),
+    .bist_en    (mbist_mode),
+    .bist_men   (map_bist_men[0]),
+    .bist_wen   (map_bist_wen[0]),
+    .bist_ren   (map_bist_ren[0]),
+    .bist_addr  (map_bist_addr[0]),
+    .bist_din   (map_bist_din[0]),
+    .scan_shift (scan_shift)
   );
 
   mbist_collar u_map_bist0 (
@@ -560,19 +570,20 @@ module chinook_core (
   );
 
   sram_512x64 u_map_ram1 (
-    .clk       (clk_map),
-    .men       (map_men[1]),
-    .wen       (map_wen[1]),
-    .ren       (map_ren[1]),
-    .addr      (map_addr[17:9]),
-    .din       (map_din[127:64]),
-    .dout      (map_dout[127:64]),
-    .bist_en   (mbist_mode),
-    .bist_men  (map_bist_men[1]),
-    .bist_wen  (map_bist_wen[1]),
-    .bist_ren  (map_bist_ren[1]),
-    .bist_addr (map_bist_addr[1]),
-    .bist_din  (map_bist_din[1])
+    .clk        (clk_map),
+    .men        (map_men[1]),
+    .wen        (map_wen[1]),
+    .ren        (map_ren[1]),
+    .addr       (map_addr[17:9]),
+    .din        (map_din[127:64]),
+    .dout       (map_dout[127:64]),
+    .bist_en    (mbist_mode),
+    .bist_men   (map_bist_men[1]),
+    .bist_wen   (map_bist_wen[1]),
+    .bist_ren   (map_bist_ren[1]),
+    .bist_addr  (map_bist_addr[1]),
+    .bist_din   (map_bist_din[1]),
+    .scan_shift (scan_shift)
   );
 
   mbist_collar u_map_bist1 (
@@ -595,19 +606,20 @@ module chinook_core (
   );
 
   sram_512x64 u_map_ram2 (
-    .clk       (clk_map),
-    .men       (map_men[2]),
-    .wen       (map_wen[2]),
-    .ren       (map_ren[2]),
-    .addr      (map_addr[26:18]),
-    .din       (map_din[191:128]),
-    .dout      (map_dout[191:128]),
-    .bist_en   (mbist_mode),
-    .bist_men  (map_bist_men[2]),
-    .bist_wen  (map_bist_wen[2]),
-    .bist_ren  (map_bist_ren[2]),
-    .bist_addr (map_bist_addr[2]),
-    .bist_din  (map_bist_din[2])
+    .clk        (clk_map),
+    .men        (map_men[2]),
+    .wen        (map_wen[2]),
+    .ren        (map_ren[2]),
+    .addr       (map_addr[26:18]),
+    .din        (map_din[191:128]),
+    .dout       (map_dout[191:128]),
+    .bist_en    (mbist_mode),
+    .bist_men   (map_bist_men[2]),
+    .bist_wen   (map_bist_wen[2]),
+    .bist_ren   (map_bist_ren[2]),
+    .bist_addr  (map_bist_addr[2]),
+    .bist_din   (map_bist_din[2]),
+    .scan_shift (scan_shift)
   );
 
   mbist_collar u_map_bist2 (
@@ -630,19 +642,20 @@ module chinook_core (
   );
 
   sram_512x64 u_map_ram3 (
-    .clk       (clk_map),
-    .men       (map_men[3]),
-    .wen       (map_wen[3]),
-    .ren       (map_ren[3]),
-    .addr      (map_addr[35:27]),
-    .din       (map_din[255:192]),
-    .dout      (map_dout[255:192]),
-    .bist_en   (mbist_mode),
-    .bist_men  (map_bist_men[3]),
-    .bist_wen  (map_bist_wen[3]),
-    .bist_ren  (map_bist_ren[3]),
-    .bist_addr (map_bist_addr[3]),
-    .bist_din  (map_bist_din[3])
+    .clk        (clk_map),
+    .men        (map_men[3]),
+    .wen        (map_wen[3]),
+    .ren        (map_ren[3]),
+    .addr       (map_addr[35:27]),
+    .din        (map_din[255:192]),
+    .dout       (map_dout[255:192]),
+    .bist_en    (mbist_mode),
+    .bist_men   (map_bist_men[3]),
+    .bist_wen   (map_bist_wen[3]),
+    .bist_ren   (map_bist_ren[3]),
+    .bist_addr  (map_bist_addr[3]),
+    .bist_din   (map_bist_din[3]),
+    .scan_shift (scan_shift)
   );
 
   mbist_collar u_map_bist3 (
@@ -672,19 +685,20 @@ module chinook_core (
   logic [63:0] resid_bist_din;
 
   sram_512x64 u_resid_ram (
-    .clk       (clk_resid),
-    .men       (resid_men),
-    .wen       (resid_wen),
-    .ren       (resid_ren),
-    .addr      (resid_addr),
-    .din       (resid_din),
-    .dout      (resid_dout),
-    .bist_en   (mbist_mode),
-    .bist_men  (resid_bist_men),
-    .bist_wen  (resid_bist_wen),
-    .bist_ren  (resid_bist_ren),
-    .bist_addr (resid_bist_addr),
-    .bist_din  (resid_bist_din)
+    .clk        (clk_resid),
+    .men        (resid_men),
+    .wen        (resid_wen),
+    .ren        (resid_ren),
+    .addr       (resid_addr),
+    .din        (resid_din),
+    .dout       (resid_dout),
+    .bist_en    (mbist_mode),
+    .bist_men   (resid_bist_men),
+    .bist_wen   (resid_bist_wen),
+    .bist_ren   (resid_bist_ren),
+    .bist_addr  (resid_bist_addr),
+    .bist_din   (resid_bist_din),
+    .scan_shift (scan_shift)
   );
 
   mbist_collar u_resid_bist (

@@ -27,6 +27,7 @@ module clock_reset (
   output logic clk_payload,
   output logic rst_sys_n,
   output logic rst_rx_n,
+  output logic scan_shift,
   output logic tx_clk,
   output logic tx_rise
 );
@@ -45,6 +46,7 @@ module clock_reset (
   logic tx_q;
 
   assign shift_enable = test_mode & scan_en;
+  assign scan_shift = shift_enable;
 
   // select the receiver clock
   clock_mux u_rx_clk_mux (

@@ -27,7 +27,9 @@ module fire_serializer
   output logic [23:0] fire_data,
   output logic [7:0]  phase_strobe,
   output logic        fault_seen,
-  output logic        en_fire_req
+  output logic        en_fire_req,
+  // held low where a unit bench leaves it open
+  input  logic        scan_shift = 1'b0
 );
 
   localparam logic [9:0] LAST_HEADER_BEAT = 10'(HEADER_BEATS - 1);
@@ -168,13 +170,30 @@ module fire_serializer
     end
   end
 
+  // load the next beat
+  logic beat_clk;
+
+  group_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (frame_begin | prepare),
+    .test_enable (scan_shift),
+    .gclk        (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_data <= 24'd0;
+    end else begin
+      beat_data <= (frame_begin | sending_header) ? header_beat : bits[23:0];
+    end
+  end
+
   // sequence the frame's beats
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_pending <= 1'b0;
       in_frame <= 1'b0;
       beat_next <= 10'd0;
-      beat_data <= 24'd0;
       beat_ready <= 1'b0;
       sending_header <= 1'b0;
       sending_data <= 1'b0;
@@ -206,7 +225,6 @@ module fire_serializer
       if (frame_begin) begin
         frame_pending <= 1'b0;
         in_frame <= 1'b1;
-        beat_data <= header_beat;
         beat_ready <= 1'b1;
         beat_next <= 10'd1;
         tx_run <= 1'b1;
@@ -215,7 +233,6 @@ module fire_serializer
           beat_ready <= 1'b0;
         end
         if (prepare) begin
-          beat_data <= sending_header ? header_beat : bits[23:0];
           beat_ready <= 1'b1;
           beat_next <= beat_next + 10'd1;
           tx_run <= 1'b1;
@@ -345,12 +362,32 @@ module fire_serializer
     end
   end
 
-  always_ff @(posedge clk_out or negedge rst_n) begin
+  // The output flops load only on the launch edges that change them, so
+  // fire_data is gated on the same terms that pick fire_next.
+  logic fire_load;
+  logic fire_clk;
+
+  assign fire_load = launch_cycle & (mbist_mode | (tx_rise & beat_ready) | ~in_frame);
+
+  group_gate u_fire_gate (
+    .clk         (clk_out),
+    .enable      (fire_load),
+    .test_enable (scan_shift),
+    .gclk        (fire_clk)
+  );
+
+  always_ff @(posedge fire_clk or negedge rst_n) begin
     if (!rst_n) begin
       fire_data <= 24'd0;
-      phase_strobe <= 8'd0;
     end else begin
       fire_data <= fire_next;
+    end
+  end
+
+  always_ff @(posedge clk_out or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_strobe <= 8'd0;
+    end else begin
       phase_strobe <= phase_next;
     end
   end

@@ -34,7 +34,9 @@ module line_engine
   output logic         resid_ren,
   output logic [8:0]   resid_addr,
   output logic [63:0]  resid_din,
-  input  logic [63:0]  resid_dout
+  input  logic [63:0]  resid_dout,
+  // held low where a unit bench leaves it open
+  input  logic         scan_shift = 1'b0
 );
 
   localparam int GRAIN = (LANES % 16 == 0) ? 16 : (LANES % 8 == 0) ? 8 : (LANES % 4 == 0) ? 4 : (LANES % 2 == 0) ? 2 : 1;
@@ -71,7 +73,31 @@ module line_engine
 
   assign scaled_gain = 12'(gain) * 12'd12;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the 182 settings flops in six clusters. Each of the first five
+  // takes three limits, and the last takes the sixteenth limit with the
+  // modes and densities, 32 flops.
+  logic [5:0] settings_clk;
+
+  for (genvar c = 0; c < 6; c++) begin : g_settings_gate
+    group_gate u_gate (
+      .clk         (clk),
+      .enable      (accept_start),
+      .test_enable (scan_shift),
+      .gclk        (settings_clk[c])
+    );
+  end
+
+  for (genvar j = 0; j < 16; j++) begin : g_line_limit
+    always_ff @(posedge settings_clk[j / 3] or negedge rst_n) begin
+      if (!rst_n) begin
+        line_limit[j] <= '0;
+      end else begin
+        line_limit[j] <= (slot_limit[10*j +: 10] > 10'd512) ? 10'd512 : slot_limit[10*j +: 10];
+      end
+    end
+  end
+
+  always_ff @(posedge settings_clk[5] or negedge rst_n) begin
     if (!rst_n) begin
       mask_missing <= 1'b0;
       full_comp <= 1'b0;
@@ -80,8 +106,7 @@ module line_engine
       density1 <= '0;
       density2 <= '0;
       density3 <= '0;
-      line_limit <= '0;
-    end else if (accept_start) begin
+    end else begin
       mask_missing <= mode >= 2'd1;
       full_comp <= mode >= 2'd2;
       use_resid <= (mode >= 2'd2) & ~first;
@@ -89,9 +114,6 @@ module line_engine
       density1 <= 5'(gain >> 5);
       density2 <= 5'(gain >> 4);
       density3 <= 5'(scaled_gain >> 7);
-      for (int j = 0; j < 16; j++) begin
-        line_limit[j] <= (slot_limit[10*j +: 10] > 10'd512) ? 10'd512 : slot_limit[10*j +: 10];
-      end
     end
   end
 
@@ -130,9 +152,24 @@ module line_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_word[fifo_write] <= ar_data;
+  for (genvar e = 0; e < ALIGN_DEPTH; e++) begin : g_fifo_entry
+    logic load;
+
+    assign load = push & (fifo_write == 2'(e));
+
+    for (genvar c = 0; c < 2; c++) begin : g_half
+      logic gclk;
+
+      group_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_shift),
+        .gclk        (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        fifo_word[e][32*c +: 32] <= ar_data[32*c +: 32];
+      end
     end
   end
 
@@ -191,12 +228,29 @@ module line_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop && !align_words[0]) begin
-      drops[31:0] <= fifo_word[fifo_read];
-    end
-    if (pop && align_words[0]) begin
-      drops[63:32] <= fifo_word[fifo_read];
+  // load the two halves of the gearbox in turn, two gates a half
+  logic [63:0] drops_word;
+
+  assign drops_word = fifo_word[fifo_read];
+
+  for (genvar h = 0; h < 2; h++) begin : g_drops
+    logic load;
+
+    assign load = pop & (align_words[0] == 1'(h));
+
+    for (genvar c = 0; c < 2; c++) begin : g_quarter
+      logic gclk;
+
+      group_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_shift),
+        .gclk        (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        drops[32*h + 16*c +: 16] <= drops_word[32*c +: 32];
+      end
     end
   end
 
@@ -290,7 +344,8 @@ module line_engine
     .map_addr       (map_addr),
     .map_din        (map_din),
     .map_dout       (map_dout),
-    .lane_entry     (lane_entry)
+    .lane_entry     (lane_entry),
+    .scan_shift     (scan_shift)
   );
 
   logic [LANES-1:0]   cap_live;
@@ -314,7 +369,8 @@ module line_engine
     .resid_ren  (resid_ren),
     .resid_addr (resid_addr),
     .resid_din  (resid_din),
-    .resid_dout (resid_dout)
+    .resid_dout (resid_dout),
+    .scan_shift (scan_shift)
   );
 
   // run step 1 in one lane per nozzle
@@ -377,16 +433,17 @@ module line_engine
   phase_cap #(
     .OUTPUT_SKEW (RESOLVE_SKEW)
   ) u_phase_cap (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .restart   (restart),
-    .limit     (line_limit),
-    .in_live   (settled_live),
-    .in_fire   (settled_fire),
-    .in_resid  (settled_resid),
-    .out_live  (cap_live),
-    .out_fire  (cap_fire),
-    .out_resid (cap_resid)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .restart    (restart),
+    .limit      (line_limit),
+    .in_live    (settled_live),
+    .in_fire    (settled_fire),
+    .in_resid   (settled_resid),
+    .out_live   (cap_live),
+    .out_fire   (cap_fire),
+    .out_resid  (cap_resid),
+    .scan_shift (scan_shift)
   );
 
   // pack the drops into fire words
@@ -457,9 +514,22 @@ module line_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire_wait[1]) begin
-      fw_data <= fire_wait_odd[1] ? fire_buffer[63:32] : fire_buffer[31:0];
+  logic [63:0] fire_word;
+
+  assign fire_word = fire_wait_odd[1] ? fire_buffer[63:32] : fire_buffer[31:0];
+
+  for (genvar c = 0; c < 2; c++) begin : g_fw_data
+    logic gclk;
+
+    group_gate u_gate (
+      .clk         (clk),
+      .enable      (fire_wait[1]),
+      .test_enable (scan_shift),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      fw_data[32*c +: 32] <= fire_word[32*c +: 32];
     end
   end
 

@@ -18,7 +18,8 @@ module map_reader
   output logic [35:0]         map_addr,
   output logic [255:0]        map_din,
   input  logic [255:0]        map_dout,
-  output logic [16*LANES-1:0] lane_entry
+  output logic [16*LANES-1:0] lane_entry,
+  input  logic                scan_shift
 );
 
   localparam int GRAIN = (LANES % 16 == 0) ? 16 : (LANES % 8 == 0) ? 8 : (LANES % 4 == 0) ? 4 : (LANES % 2 == 0) ? 2 : 1;
@@ -104,15 +105,27 @@ module map_reader
     end
   end
 
-  // hold 16 nozzles in the map bus register at the lanes
+  // hold 16 nozzles in the map bus register at the lanes, two entries a gate
   logic [15:0][15:0] entries;
 
-  always_ff @(posedge clk) begin
-    if (arrive[2] && !arrive_odd[2]) begin
-      entries[7:0] <= map_dout[127:0];
-    end
-    if (arrive[2] && arrive_odd[2]) begin
-      entries[15:8] <= map_dout[255:128];
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic load;
+
+    assign load = arrive[2] & (arrive_odd[2] == 1'(h));
+
+    for (genvar c = 0; c < 4; c++) begin : g_pair
+      logic gclk;
+
+      group_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_shift),
+        .gclk        (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        entries[8*h + 2*c +: 2] <= map_dout[128*h + 32*c +: 32];
+      end
     end
   end
 

@@ -36,7 +36,9 @@ module packet_parser (
   output logic        map_error,
   output logic        header_open,
   output logic        line_open,
-  output logic        payload_req
+  output logic        payload_req,
+  // held low where a unit bench leaves it open
+  input  logic        scan_shift = 1'b0
 );
 
   typedef enum logic [2:0] {
@@ -171,24 +173,48 @@ module packet_parser (
   // header words and the checks that need no CRC
   assign printing = sheet_active | sheet_pending;
 
-  always_ff @(posedge clk_payload) begin
-    if (consume && in_sop) begin
-      head0 <= in_word;
-    end
-    if (take_word && state == HEAD1) begin
-      field_b <= in_word;
-      map_end <= {1'b0, head0[10:0]} + in_word[11:0];
-    end
+  logic head0_clk;
+
+  group_gate u_head0_gate (
+    .clk         (clk_payload),
+    .enable      (consume & in_sop),
+    .test_enable (scan_shift),
+    .gclk        (head0_clk)
+  );
+
+  always_ff @(posedge head0_clk) begin
+    head0 <= in_word;
   end
 
-  always_ff @(posedge clk_payload or negedge rst_n) begin
+  // The second header word loads 33 flops, the field and map end on one
+  // gate and the checks on the other.
+  logic       head1_take;
+  logic [1:0] head1_clk;
+
+  assign head1_take = take_word & (state == HEAD1);
+
+  for (genvar c = 0; c < 2; c++) begin : g_head1_gate
+    group_gate u_gate (
+      .clk         (clk_payload),
+      .enable      (head1_take),
+      .test_enable (scan_shift),
+      .gclk        (head1_clk[c])
+    );
+  end
+
+  always_ff @(posedge head1_clk[0]) begin
+    field_b <= in_word;
+    map_end <= {1'b0, head0[10:0]} + in_word[11:0];
+  end
+
+  always_ff @(posedge head1_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       map_format_ok <= 1'b0;
       map_in_order <= 1'b0;
       line_zero <= 1'b0;
       line_behind <= 1'b0;
       line_early <= 1'b0;
-    end else if (take_word && state == HEAD1) begin
+    end else begin
       map_format_ok <= !head0[11] && in_word[11:0] != 12'd0 && (!in_word[11] || in_word[10:0] == 11'd0);
       map_in_order <= head0[10:0] == 11'd0 || (reload_valid && {1'b0, head0[10:0]} == reload_next);
       line_zero <= in_word == 16'h0000;
@@ -413,20 +439,33 @@ module packet_parser (
   end
 
   // hold the fields that go with the pulses
-  always_ff @(posedge clk_payload or negedge rst_n) begin
+  logic reg_clk;
+
+  group_gate u_reg_gate (
+    .clk         (clk_payload),
+    .enable      (take_word & (state == HEAD2) & accept_reg),
+    .test_enable (scan_shift),
+    .gclk        (reg_clk)
+  );
+
+  always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_addr <= 8'h00;
       reg_data <= 16'h0000;
+    end else begin
+      reg_addr <= head0[7:0];
+      reg_data <= field_b;
+    end
+  end
+
+  always_ff @(posedge clk_payload or negedge rst_n) begin
+    if (!rst_n) begin
       mw_index <= 11'd0;
       line_num <= 16'h0000;
       line_last <= 1'b0;
       reload_next <= 12'd0;
       next_line <= 17'd0;
     end else if (take_word) begin
-      if (state == HEAD2 && accept_reg) begin
-        reg_addr <= head0[7:0];
-        reg_data <= field_b;
-      end
       if (state == HEAD2 && (accept_line || early_last)) begin
         line_num <= field_b;
         line_last <= head0[11];
@@ -453,17 +492,35 @@ module packet_parser (
   // payload position and CRC
   assign group_done = group == group_last;
 
-  always_ff @(posedge clk_payload or negedge rst_n) begin
+  logic crc_load;
+  logic crc_clk;
+
+  assign crc_load = consume & (in_sop | state == HEAD1 | state == HEAD2 | state == MAP_DATA | state == LINE_DATA);
+
+  group_gate u_crc_gate (
+    .clk         (clk_payload),
+    .enable      (crc_load),
+    .test_enable (scan_shift),
+    .gclk        (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc_run <= CRC_INIT;
+    end else if (!in_sop && state == HEAD2) begin
+      crc_run <= CRC_INIT;
+    end else begin
+      crc_run <= crc_next;
+    end
+  end
+
+  always_ff @(posedge clk_payload or negedge rst_n) begin
+    if (!rst_n) begin
       group <= 11'd0;
       group_last <= 11'd0;
       sub <= 2'd0;
-    end else if (consume) begin
-      if (in_sop || state == HEAD1) begin
-        crc_run <= crc_next;
-      end else if (state == HEAD2) begin
-        crc_run <= CRC_INIT;
+    end else if (consume && !in_sop) begin
+      if (state == HEAD2) begin
         sub <= 2'd0;
         if (head0[15:12] == TYPE_MAP) begin
           group <= head0[10:0];
@@ -473,7 +530,6 @@ module packet_parser (
           group_last <= LINE_LAST_GROUP;
         end
       end else if (state == MAP_DATA || state == LINE_DATA) begin
-        crc_run <= crc_next;
         sub <= sub + 2'd1;
         if (sub == 2'd3 && !group_done) begin
           group <= group + 11'd1;
@@ -485,9 +541,22 @@ module packet_parser (
   // assemble 64-bit words, first payload word lowest
   assign assembled = {in_word, assembly};
 
-  always_ff @(posedge clk_payload) begin
-    if (take_word && (state == MAP_DATA || state == LINE_DATA)) begin
-      assembly <= {in_word, assembly[47:16]};
+  logic [47:0] assembly_next;
+
+  assign assembly_next = {in_word, assembly[47:16]};
+
+  for (genvar c = 0; c < 2; c++) begin : g_assembly
+    logic gclk;
+
+    group_gate u_gate (
+      .clk         (clk_payload),
+      .enable      (take_word & (state == MAP_DATA | state == LINE_DATA)),
+      .test_enable (scan_shift),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      assembly[24*c +: 24] <= assembly_next[24*c +: 24];
     end
   end
 
@@ -516,23 +585,68 @@ module packet_parser (
 
   // The map word shares the head register, since map and line packets never
   // overlap and the queue is empty once a line packet has ended.
+  logic        map_word;
+  logic        head_load;
+  logic [63:0] head_next;
+
+  assign map_word = take_word & (state == MAP_DATA) & (sub == 2'd3);
+  assign head_load = map_word | (pop & spare_valid) | (push & (pop | ~lw_valid));
+  assign head_next = (!map_word && pop && spare_valid) ? spare_data : assembled;
+
+  for (genvar c = 0; c < 2; c++) begin : g_head_data
+    logic gclk;
+
+    group_gate u_gate (
+      .clk         (clk_payload),
+      .enable      (head_load),
+      .test_enable (scan_shift),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      head_data[32*c +: 32] <= head_next[32*c +: 32];
+    end
+  end
+
   always_ff @(posedge clk_payload) begin
-    if (take_word && state == MAP_DATA && sub == 2'd3) begin
-      head_data <= assembled;
-    end else if (pop && spare_valid) begin
-      head_data <= spare_data;
-      lw_row <= spare_row;
-      lw_word <= spare_word;
-    end else if (push && (pop || !lw_valid)) begin
-      head_data <= assembled;
-      lw_row <= group[7:6];
-      lw_word <= group[5:0];
+    if (!map_word) begin
+      if (pop && spare_valid) begin
+        lw_row <= spare_row;
+        lw_word <= spare_word;
+      end else if (push && (pop || !lw_valid)) begin
+        lw_row <= group[7:6];
+        lw_word <= group[5:0];
+      end
     end
-    if (push && lw_valid && !pop) begin
-      spare_data <= assembled;
-      spare_row <= group[7:6];
-      spare_word <= group[5:0];
-    end
+  end
+
+  // keep a second line word while the head waits, data in two clusters and
+  // its position in a third
+  logic       spare_load;
+  logic [2:0] spare_clk;
+
+  assign spare_load = push & lw_valid & ~pop;
+
+  for (genvar c = 0; c < 3; c++) begin : g_spare_gate
+    group_gate u_gate (
+      .clk         (clk_payload),
+      .enable      (spare_load),
+      .test_enable (scan_shift),
+      .gclk        (spare_clk[c])
+    );
+  end
+
+  always_ff @(posedge spare_clk[0]) begin
+    spare_data[31:0] <= assembled[31:0];
+  end
+
+  always_ff @(posedge spare_clk[1]) begin
+    spare_data[63:32] <= assembled[63:32];
+  end
+
+  always_ff @(posedge spare_clk[2]) begin
+    spare_row <= group[7:6];
+    spare_word <= group[5:0];
   end
 
   assign lw_data = head_data;

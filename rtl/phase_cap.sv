@@ -14,7 +14,8 @@ module phase_cap
   input  logic [4*LANES-1:0] in_resid,
   output logic [LANES-1:0]   out_live,
   output logic [2*LANES-1:0] out_fire,
-  output logic [4*LANES-1:0] out_resid
+  output logic [4*LANES-1:0] out_resid,
+  input  logic               scan_shift
 );
 
   // Window positions advance in steps of the largest power of two that
@@ -66,20 +67,37 @@ module phase_cap
   // Credit is acc after the add of the next visit less 512 times cnt, so
   // cnt < acc >> 9 is credit >= 512. Open is registered from it, because a
   // position comes back two windows later at the earliest.
+  // Each position's credit has a gate of its own, since the positions are
+  // visited on different edges.
   logic [15:0][18:0] credit;
   logic [15:0]       open;
 
+  for (genvar j = 0; j < 16; j++) begin : g_credit
+    logic gclk;
+
+    group_gate u_gate (
+      .clk         (clk),
+      .enable      (restart | visit[j]),
+      .test_enable (scan_shift),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        credit[j] <= '0;
+      end else if (restart) begin
+        credit[j] <= 19'(limit[10*j +: 10]);
+      end else begin
+        credit[j] <= credit[j] + 19'(limit[10*j +: 10]) - ((wants[j] && open[j]) ? 19'd512 : 19'd0);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit <= '0;
       open <= '0;
     end else begin
       for (int j = 0; j < 16; j++) begin
-        if (restart) begin
-          credit[j] <= 19'(limit[10*j +: 10]);
-        end else if (visit[j]) begin
-          credit[j] <= credit[j] + 19'(limit[10*j +: 10]) - ((wants[j] && open[j]) ? 19'd512 : 19'd0);
-        end
         open[j] <= credit[j][18:9] != 10'd0;
       end
     end

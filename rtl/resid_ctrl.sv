@@ -19,7 +19,9 @@ module resid_ctrl
   output logic               resid_ren,
   output logic [8:0]         resid_addr,
   output logic [63:0]        resid_din,
-  input  logic [63:0]        resid_dout
+  input  logic [63:0]        resid_dout,
+  // held low where a unit bench leaves it open
+  input  logic               scan_shift = 1'b0
 );
 
   localparam int GRAIN = (LANES % 16 == 0) ? 16 : (LANES % 8 == 0) ? 8 : (LANES % 4 == 0) ? 4 : (LANES % 2 == 0) ? 2 : 1;
@@ -86,14 +88,27 @@ module resid_ctrl
     end
   end
 
+  // load the two halves of the read buffer in turn, two gates a half
   logic [31:0][3:0] read_buffer;
 
-  always_ff @(posedge clk) begin
-    if (arrive[2] && !arrive_odd[2]) begin
-      read_buffer[15:0] <= resid_dout;
-    end
-    if (arrive[2] && arrive_odd[2]) begin
-      read_buffer[31:16] <= resid_dout;
+  for (genvar h = 0; h < 2; h++) begin : g_read_half
+    logic load;
+
+    assign load = arrive[2] & (arrive_odd[2] == 1'(h));
+
+    for (genvar c = 0; c < 2; c++) begin : g_quarter
+      logic gclk;
+
+      group_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_shift),
+        .gclk        (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        read_buffer[16*h + 8*c +: 8] <= resid_dout[32*c +: 32];
+      end
     end
   end
 
@@ -209,9 +224,22 @@ module resid_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_issue) begin
-      resid_din <= pending_odd ? write_buffer[31:16] : write_buffer[15:0];
+  logic [63:0] write_data;
+
+  assign write_data = pending_odd ? write_buffer[31:16] : write_buffer[15:0];
+
+  for (genvar c = 0; c < 2; c++) begin : g_resid_din
+    logic gclk;
+
+    group_gate u_gate (
+      .clk         (clk),
+      .enable      (write_issue),
+      .test_enable (scan_shift),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      resid_din[32*c +: 32] <= write_data[32*c +: 32];
     end
   end
 

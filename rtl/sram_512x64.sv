@@ -13,7 +13,9 @@ module sram_512x64 (
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [8:0]  bist_addr,
-  input  logic [63:0] bist_din
+  input  logic [63:0] bist_din,
+  // held low where a unit bench leaves it open
+  input  logic        scan_shift = 1'b0
 );
 
   logic [63:0] macro_dout;
@@ -47,11 +49,21 @@ module sram_512x64 (
   end
 
   // Register the read data beside the pins, only after a read. The macro's
-  // clock-to-output leaves about 2 ns of the period, so nothing but the
-  // enable mux of each flop may stand between the macro and these flops.
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      dout <= macro_dout;
+  // clock-to-output leaves about 2 ns of the period, so the flops load
+  // through a clock gate and no mux stands between them and the macro.
+  // Each gate takes 16 flops, because the 64 lie along 763 um of pin edge.
+  for (genvar c = 0; c < 4; c++) begin : g_dout
+    logic gclk;
+
+    group_gate u_gate (
+      .clk         (clk),
+      .enable      (read_q),
+      .test_enable (scan_shift),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      dout[16*c +: 16] <= macro_dout[16*c +: 16];
     end
   end
 
