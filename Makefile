@@ -35,6 +35,11 @@ $(VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 
 STAMP = STAMP_SETTINGS="$(DESIGN_FILES) $(FLOW_ARGS)" flow/scripts/stamp.sh
+# The ECO rounds' arguments are part of their stamps, so a changed argument
+# alone runs its round again.
+ECO_STAMP = STAMP_SETTINGS="$(DESIGN_FILES) $(FLOW_ARGS) $(ECO_ROUTE_ARGS)" flow/scripts/stamp.sh
+ECO_FINAL_STAMP = STAMP_SETTINGS="$(DESIGN_FILES) $(FLOW_ARGS) $(ECO_FINAL_ARGS)" flow/scripts/stamp.sh
+FIX_STAMP = STAMP_SETTINGS="$(DESIGN_FILES) $(FLOW_ARGS) $(FIX_ARGS)" flow/scripts/stamp.sh
 
 # list each stage's inputs, the stamp of the stage before included
 SDC_INPUTS := $(wildcard flow/sdc/*.sdc flow/sdc/*.tcl)
@@ -49,12 +54,13 @@ SCAN_INPUTS = $(STAMPS)/place $(LAYOUT_CONFIG) flow/scripts/scan_chains.tcl flow
   flow/scripts/long_nets.tcl
 CTS_INPUTS = $(STAMPS)/scan $(LAYOUT_CONFIG) $(SDC_INPUTS) flow/scripts/post_cts.tcl flow/scripts/lockup_latches.tcl \
   flow/scripts/balance_gates.tcl flow/scripts/rebalance_gates.tcl flow/scripts/clock_leaves.tcl \
+  flow/scripts/group_gates.tcl flow/scripts/band_split.tcl flow/scripts/pre_cts.tcl \
   flow/scripts/fire_hold.tcl flow/scripts/shift_hold.tcl
 GRT_INPUTS = $(STAMPS)/cts $(LAYOUT_CONFIG) flow/scripts/global_route_layers.tcl flow/scripts/antennas.tcl \
   flow/scripts/long_nets.tcl
 ROUTE_INPUTS = $(STAMPS)/grt $(LAYOUT_CONFIG) flow/scripts/decap.tcl
 ECO_INPUTS = $(STAMPS)/route $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/decap.tcl flow/scripts/long_nets.tcl \
-  flow/scripts/balance_gates.tcl flow/scripts/rebalance_gates.tcl \
+  flow/scripts/balance_gates.tcl flow/scripts/rebalance_gates.tcl flow/scripts/group_gates.tcl \
   flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl
 FINAL_INPUTS = $(STAMPS)/eco $(LAYOUT_CONFIG)
 GDS_INPUTS = $(STAMPS)/final $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh flow/scripts/fill_tiles.py
@@ -149,7 +155,7 @@ route: grt
 # The stage starts again from the routed and filled database (5_3_fillcell.odb)
 # and puts its result where the final stage reads it.
 eco: route
-	@if $(STAMP) check $(STAMPS)/eco $(ECO_INPUTS); then \
+	@if $(ECO_STAMP) check $(STAMPS)/eco $(ECO_INPUTS); then \
 	  echo "eco: up to date"; \
 	else \
 	  echo "eco: running"; \
@@ -159,7 +165,7 @@ eco: route
 	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    CHINOOK_ECO_STEP=repair $(ECO_ROUTE_ARGS) && \
 	  test -f $(RESULTS)/5_4_eco.odb && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && \
-	  $(STAMP) write $(STAMPS)/eco $(ECO_INPUTS); \
+	  $(ECO_STAMP) write $(STAMPS)/eco $(ECO_INPUTS); \
 	fi
 
 # The clock is left alone here; the final ECO balances it on its extraction.
@@ -197,7 +203,7 @@ ECO_VARIANT ?= eco
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/chinook/$(ECO_VARIANT)
 ECO_STAMPS = $(WORK_HOME)/stamps/$(ECO_VARIANT)
 ECO_FINAL_INPUTS = $(STAMPS)/final $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/eco_edits.tcl flow/scripts/long_nets.tcl \
-  flow/scripts/balance_gates.tcl flow/scripts/rebalance_gates.tcl \
+  flow/scripts/balance_gates.tcl flow/scripts/rebalance_gates.tcl flow/scripts/group_gates.tcl \
   flow/scripts/eco_drivers.tcl flow/scripts/decap.tcl flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl
 ECO_GDS_INPUTS = $(ECO_STAMPS)/eco_final $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh flow/scripts/fill_tiles.py
 # The final ECO is the one round after routing that changes the clock tree.
@@ -214,7 +220,7 @@ ORFS_ECO = $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT)
 
 .PHONY: eco_final eco_gds
 eco_final: final
-	@if $(STAMP) check $(ECO_STAMPS)/eco_final $(ECO_FINAL_INPUTS); then \
+	@if $(ECO_FINAL_STAMP) check $(ECO_STAMPS)/eco_final $(ECO_FINAL_INPUTS); then \
 	  echo "eco_final: up to date"; \
 	else \
 	  echo "eco_final: running"; \
@@ -231,7 +237,7 @@ eco_final: final
 	    CHINOOK_ECO_STEP=repair $(ECO_FINAL_ARGS) && \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb && cp $(ECO_RESULTS)/5_9_final_in.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  $(ORFS_ECO) do-6_report && \
-	  $(STAMP) write $(ECO_STAMPS)/eco_final $(ECO_FINAL_INPUTS); \
+	  $(ECO_FINAL_STAMP) write $(ECO_STAMPS)/eco_final $(ECO_FINAL_INPUTS); \
 	fi
 
 eco_gds: eco_final
@@ -254,8 +260,8 @@ FIX_VARIANT ?= $(ECO_VARIANT)fix
 FIX_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/chinook/$(FIX_VARIANT)
 FIX_STAMPS = $(WORK_HOME)/stamps/$(FIX_VARIANT)
 FIX_INPUTS = $(ECO_STAMPS)/eco_final $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/long_nets.tcl \
-  flow/scripts/balance_gates.tcl flow/scripts/rebalance_gates.tcl flow/scripts/decap.tcl flow/scripts/scale_spef.py \
-  flow/scripts/port_skew_proc.tcl
+  flow/scripts/balance_gates.tcl flow/scripts/rebalance_gates.tcl flow/scripts/group_gates.tcl flow/scripts/decap.tcl \
+  flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl
 FIX_GDS_INPUTS = $(FIX_STAMPS)/eco_fix $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh flow/scripts/fill_tiles.py
 FIX_ARGS = BALANCE_STEP=0.11 BALANCE_TOLERANCE=10 CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc \
   CHINOOK_ECO_NAME=5_9_fix CHINOOK_ECO_OUTPUT=6_1_fill.odb CHINOOK_ECO_EDITS= CHINOOK_ECO_DRIVERS=0 \
@@ -264,7 +270,7 @@ ORFS_FIX = $(ORFS_LAYOUT) FLOW_VARIANT=$(FIX_VARIANT)
 
 .PHONY: eco_fix eco_fix_gds
 eco_fix: eco_gds
-	@if $(STAMP) check $(FIX_STAMPS)/eco_fix $(FIX_INPUTS); then \
+	@if $(FIX_STAMP) check $(FIX_STAMPS)/eco_fix $(FIX_INPUTS); then \
 	  echo "eco_fix: up to date"; \
 	else \
 	  echo "eco_fix: running"; \
@@ -280,7 +286,7 @@ eco_fix: eco_gds
 	    CHINOOK_ECO_STEP=repair $(FIX_ARGS) && \
 	  test -f $(FIX_RESULTS)/6_1_fill.odb && cp $(FIX_RESULTS)/5_9_final_in.sdc $(FIX_RESULTS)/6_1_fill.sdc && \
 	  $(ORFS_FIX) do-6_report && \
-	  $(STAMP) write $(FIX_STAMPS)/eco_fix $(FIX_INPUTS); \
+	  $(FIX_STAMP) write $(FIX_STAMPS)/eco_fix $(FIX_INPUTS); \
 	fi
 
 eco_fix_gds: eco_fix
@@ -384,6 +390,9 @@ own_checks:
 	echo "own_checks: clock arrivals"; \
 	python3 flow/checks/clock_arrivals.py --db $(FINAL_DB) --parasitics $(SIGNOFF_OUT)/parasitics \
 	  --views $(VIEWS) || failed=$$((failed + 1)); \
+	echo "own_checks: delay cells on the worst setup paths"; \
+	python3 flow/checks/hold_on_setup.py --db $(FINAL_DB) --spef $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  --views $(VIEWS) --work build/checks/hold_on_setup --out build/checks/hold_on_setup/summary.txt || failed=$$((failed + 1)); \
 	echo "own_checks: scan shift"; \
 	$(MAKE) --no-print-directory scan_shift || failed=$$((failed + 1)); \
 	echo "own_checks: four-state"; \
@@ -401,7 +410,8 @@ own_checks:
 # simulate the final netlist
 # The chain table is the final ECO's, which drops the lockup latches that the
 # built tree made needless and moves the chain ends.
-.PHONY: scan_shift four_state netlist_bad_inputs pad_list_bad_inputs checks_bad_inputs mbist_netlist mbist_bad_inputs
+.PHONY: scan_shift four_state netlist_bad_inputs pad_list_bad_inputs checks_bad_inputs mbist_netlist mbist_bad_inputs \
+  sram_read_bad_inputs
 scan_shift:
 	python3 tests/netlist/scan_shift.py --netlist $(FINAL_RESULTS)/6_final.v --chains $(FINAL_RESULTS)/6_scan_chains.tsv
 
@@ -413,6 +423,10 @@ mbist_netlist:
 
 mbist_bad_inputs:
 	bash tests/checks/spoil_mbist.sh $(FINAL_RESULTS)/6_final.v
+
+# run the SRAM read bench on spoiled copies of the wrapper and the gate
+sram_read_bad_inputs:
+	bash tests/checks/spoil_sram_read.sh build/checks/sram_read
 
 checks_bad_inputs:
 	bash tests/checks/run_bad_inputs.sh $(FINAL_RESULTS) $(SIGNOFF_OUT)
@@ -444,13 +458,22 @@ ci: $(CI_TARGETS)
 # check the RTL and the bench with the sign-off command
 # Lock, design description, the twelve bench runs, coverage and mutants.
 .PHONY: function_ci model-test cases cases-check
-function_ci: model-test cases-check unit formal
+function_ci: model-test cases-check unit formal compare
 	signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # run the unit benches of single units
-.PHONY: unit formal
+.PHONY: unit formal compare compare_spoils
 unit:
 	sh tests/unit/run_unit.sh
+
+# compare the RTL with release 1.1's on every run of the bench
+# The release's RTL comes from git (commit 47319ca), so the checkout needs its
+# history. The spoils show that a wrong or merged group enable is caught.
+compare:
+	python3 tests/compare/run_compare.py --out build/compare
+
+compare_spoils:
+	python3 tests/compare/spoil_compare.py --full --out build/compare_spoils
 
 # prove the mutant and reset properties
 formal:

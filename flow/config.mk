@@ -25,7 +25,7 @@ export REMOVE_ABC_BUFFERS = 1
 # The SDC sources its common parts relative to the repository root, where
 # signoff reads it too. Later hooks need the path after the flow has cleared
 # SDC_FILE, so it is also kept under a name of its own.
-export SDC_FILE = $(CHINOOK_ROOT)/flow/sdc/chinook_func.sdc
+export SDC_FILE = $(CHINOOK_ROOT)/flow/sdc/chinook_flow.sdc
 export CHINOOK_SDC = $(SDC_FILE)
 
 # keep ABC off the pad cells

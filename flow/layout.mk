@@ -22,9 +22,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 # The ORFS repair inside the tree step would time the ports against the ideal
 # clocks, so it is skipped and post_cts.tcl repairs instead.
 export SKIP_CTS_REPAIR_TIMING = 1
+# Each root gate whose registers lie in more than one band is split by band
+# before the tree builder runs (flow/scripts/band_split.tcl).
+export PRE_CTS_TCL = $(CHINOOK_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(CHINOOK_ROOT)/flow/scripts/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
+# Hold repair first keeps this much setup slack on every path it delays
+# (specification, Timing closure): 0.85 ns is a tenth of the period, and the
+# placement estimate reads setup about 0.05 ns better than sign-off.
+export HOLD_SETUP_MARGIN = 0.9
 # The fire port's hold is mended with placement parasitics, and a single-corner
 # estimate from the global route read up to 0.5 ns less on phase_strobe at the
 # fast corner, so it keeps a wider margin. Its setup has over 4 ns to spare.

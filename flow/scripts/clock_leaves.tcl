@@ -13,11 +13,14 @@ proc leaf_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# list the root gates, and the receiver's clock mux where asked
+# list the gates and band buffers, and the receiver's clock mux where asked
+# A root gate that was split by band (band_split.tcl) is left out, and its
+# band buffers stand in for it, so that leaves stay within their band.
 proc clock_roots {with_rx} {
   set roots {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ||
+    if {([[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![split_gate $inst]) ||
+        [string match clkband_* [$inst getName]] ||
         ($with_rx && [string match *u_rx_clk_mux.u_cell [$inst getName]])} {
       lappend roots $inst
     }
@@ -25,10 +28,21 @@ proc clock_roots {with_rx} {
   return $roots
 }
 
+# give the net that a root drives its tree from
+# A group gate's tree hangs below its u_drive buffer, and the gate itself
+# drives nothing else.
 proc root_net {root} {
   foreach iterm [$root getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [[$root getMaster] getName] eq "sg13g2_slgcp_1"} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [string match *u_drive [[$load getInst] getName]]} {
+            return [[[$load getInst] findITerm X] getNet]
+          }
+        }
+      }
+      return $net
     }
   }
   return NULL
@@ -187,6 +201,11 @@ proc feed_far_leaf {leaf root x y} {
   set feed $root
   set net [[$leaf findITerm A] getNet]
   set levels 1
+  # A band buffer can be its own band's only leaf; the feed then stays on its
+  # output, within its band.
+  if {[[$leaf findITerm X] getNet] eq $root} {
+    set net NULL
+  }
   while {$net ne "NULL" && $net ne $root} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -198,7 +217,12 @@ proc feed_far_leaf {leaf root x y} {
       set feed $net
       break
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    # The climb can reach a gate, which has no A pin.
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
     incr levels
   }
   set driver [$feed getFirstOutput]
@@ -385,6 +409,26 @@ proc balance_leaves {rounds quantile tolerance} {
       dict for {gate values} $by_gate {
         set sorted [lsort -real $values]
         dict set targets $gate [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+      }
+
+      # bring a tree's leaves up to the latest group gate hung on it
+      # A group gate hung late on a tree, within what the lift allows, comes
+      # after the tree's own leaves, and a chain cannot make it earlier. The
+      # raise is capped, so that one stray gate does not pad a whole tree.
+      set quantiles $targets
+      foreach group [group_gate_list] {
+        set parent [net_root_gate [[$group findITerm CLK] getNet]]
+        if {$parent eq "NULL" || ![dict exists $targets [$parent getName]]} {
+          continue
+        }
+        set middle [mid_arrival [subtree_clock_pins $group]]
+        set cap [expr {[dict get $quantiles [$parent getName]] + $::leaf_group_raise}]
+        if {$middle ne "" && $middle > [dict get $targets [$parent getName]]} {
+          dict set targets [$parent getName] [expr {min($middle, $cap)}]
+        }
+      }
+      dict for {gate target} $targets {
+        puts [format "clock_leaves: %-50s leaf target %.3f ns" $gate $target]
       }
     }
     set early 0

@@ -175,18 +175,25 @@ foreach row [eco_table_number $rows] {
 close $table
 
 # buffer the shift enable of the clock gates
-# The net is constant in every mode, so the repair leaves its 235 loads on one
-# driver. Drive each run of 8 gates, in placement order, from a buffer at
+# The net is constant in every mode, so the repair leaves its loads (over 200
+# with the group gates) on one driver. Drive each run of 8 gates, in placement order, from a buffer at
 # their centre, and each run of 8 buffers from the level above.
 proc eco_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set shift_net [$eco_block findNet u_core.u_clock_reset.shift_enable]
-if {$shift_net eq "NULL"} {
-  utl::error FLW 995 "eco_edits: no net u_core.u_clock_reset.shift_enable"
+# The net is found from the free gate's SCE pin, since synthesis names it
+# after its last port (u_core.scan_shift, which reaches every group gate).
+set free_gate [$eco_block findInst u_core.u_clock_reset.u_free_gate.u_cell]
+if {$free_gate eq "NULL"} {
+  utl::error FLW 995 "eco_edits: no instance u_core.u_clock_reset.u_free_gate.u_cell"
 }
+set shift_net [[$free_gate findITerm SCE] getNet]
+if {$shift_net eq "NULL"} {
+  utl::error FLW 996 "eco_edits: the free gate's SCE pin is unconnected"
+}
+puts "eco_edits: shift enable net [$shift_net getName], [llength [$shift_net getITerms]] pins"
 set keyed {}
 foreach iterm [$shift_net getITerms] {
   if {[$iterm isInputSignal]} {

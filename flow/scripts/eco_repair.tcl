@@ -98,6 +98,11 @@ if {[rebalance_gate_subtrees $::env(BALANCE_TOLERANCE)] > 0} {
   read_extraction
 }
 
+# take out clock cells left without loads
+if {[remove_idle_clock_cells] > 0} {
+  read_extraction
+}
+
 # delay early fire port registers on the extracted clock tree
 source $::env(CHINOOK_ROOT)/flow/scripts/port_skew_proc.tcl
 balance_port_skew $::env(PORT_SKEW_TARGET) {}
@@ -109,7 +114,11 @@ balance_port_skew $::env(PORT_SKEW_TARGET) {}
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 source $::env(CHINOOK_ROOT)/flow/scripts/long_nets.tcl
 repair_design_helper
-repair_timing_helper -skip_buffer_removal
+repair_timing_helper -setup -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) \
+  -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -skip_buffer_removal -verbose
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -17,13 +17,31 @@ foreach library [dict get $libraries $corner] {
 read_db $::env(JUDGE_DB)
 read_sdc $::env(JUDGE_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+# scale the wire capacitance as sign-off scales it at this corner
+# JUDGE_CAP_SCALE (1.12 at the slow corner) multiplies every capacitance of
+# the platform's wire model, so that a tree judged on the global route sees
+# the loads that sign-off will.
+set scale [expr {[info exists ::env(JUDGE_CAP_SCALE)] ? $::env(JUDGE_CAP_SCALE) : 1.0}]
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $rc_file] "\n"] {
+  if {[regexp {^(set_(layer|wire)_rc .*-capacitance )([0-9.eE+-]+)(.*)$} $line -> head kind value tail]} {
+    set line "$head[expr {$value * $scale}]$tail"
+  }
+  if {[string match set_* $line]} {
+    eval $line
+  }
+}
+close $rc_file
+puts "JUDGE wire capacitance scaled by $scale"
 if {[info exists ::env(JUDGE_SPEF)] && $::env(JUDGE_SPEF) ne ""} {
   read_spef $::env(JUDGE_SPEF)
 } else {
   estimate_parasitics -$::env(JUDGE_PARASITICS)
 }
 source $::env(CHINOOK_ROOT)/flow/scripts/balance_gates.tcl
+source $::env(CHINOOK_ROOT)/flow/scripts/group_gates.tcl
+source $::env(CHINOOK_ROOT)/flow/scripts/clock_leaves.tcl
+set ::group_sram_rows [sram_rows]
 
 # count the tree's cells by master and by name
 set block [ord::get_db_block]
@@ -31,7 +49,8 @@ set classes [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  foreach {pattern class} {clkbuf_* tree clkload* dummy clkbal_* balance clksplit* split hold* hold} {
+  foreach {pattern class} {clkbuf_* tree clkload* dummy clkbal_* balance clksplit* split hold* hold
+                           clkband_* band clkcross_* crossing *u_drive gate_buffer} {
     if {[string match $pattern $name]} {
       dict incr classes "$class $master"
     }
@@ -46,15 +65,42 @@ foreach key [lsort [dict keys $classes]] {
 
 if {$corner eq "slow"} {
   # read each register's late rising arrival and clock slew, by root gate
+  # Each register belongs to the gate or band buffer nearest above it.
   set gated [dict create]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" && ![string match clkband_* [$inst getName]]} {
       continue
     }
     foreach iterm [subtree_clock_pins $inst] {
       dict set gated [[$iterm getInst] getName] [$inst getName]
     }
   }
+
+  # read the gates' and their buffers' output slew and delay
+  set worst_gate_slew 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    set name [$inst getName]
+    set output [get_pins -quiet $name/GCLK]
+    if {$output eq ""} {
+      continue
+    }
+    set slew [get_property $output slew_max_rise]
+    set delay [expr {[get_property $output arrival_max_rise] - [get_property [get_pins $name/CLK] arrival_max_rise]}]
+    set line [format "GATE %-60s output slew %.3f ns, delay %.3f ns" $name $slew $delay]
+    set worst_gate_slew [expr {max($worst_gate_slew, $slew)}]
+    set drive [get_pins -quiet [string map {.u_cell .u_drive} $name]/X]
+    if {[is_group_gate $inst] && $drive ne ""} {
+      set drive_slew [get_property $drive slew_max_rise]
+      append line [format ", buffer slew %.3f ns" $drive_slew]
+      set worst_gate_slew [expr {max($worst_gate_slew, $drive_slew)}]
+    }
+    puts $line
+  }
+  puts [format "GATESLEW worst gate or gate buffer output slew %.3f ns" $worst_gate_slew]
+  set bands [dict create]
   set all {}
   set worst_slew 0.0
   set over 0
@@ -76,10 +122,23 @@ if {$corner eq "slow"} {
       incr over
     }
     set region [expr {[dict exists $gated $cell] ? [dict get $gated $cell] : "ungated"}]
-    dict lappend regions $region $arrival
-    if {$region ne "ungated"} {
-      lappend all $arrival
+    # The receiver's group gates hang on rx_clk, which reaches them in no mode
+    # as sys_clk's branch; all_registers lists them regardless.
+    if {$region ne "ungated" && [is_group_gate [$block findInst $region]] &&
+        [is_rx_root [net_root_gate [[[$block findInst $region] findITerm CLK] getNet]]]} {
+      set region "rx group gates"
     }
+    dict lappend regions $region $arrival
+    if {$region ni {ungated "rx group gates"}} {
+      lappend all $arrival
+      dict lappend bands [band_of [lindex [leaf_centre $inst] 1]] $arrival
+    }
+  }
+  dict for {band values} $bands {
+    set sorted [lsort -real $values]
+    puts [format "BAND %d %5d  %.3f %.3f %.3f  spread %.3f" $band [llength $sorted] \
+      [lindex $sorted 0] [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end] \
+      [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
   }
   dict for {region values} $regions {
     set sorted [lsort -real $values]
@@ -105,7 +164,8 @@ if {$corner eq "slow"} {
   foreach inst [get_cells *] {
     set name [get_name $inst]
     set class ""
-    foreach {pattern kind} {clkbuf_* tree clkload* dummy clkbal_* balance clkpad_* pad clkleaf_* leaf clksplit* split} {
+    foreach {pattern kind} {clkbuf_* tree clkload* dummy clkbal_* balance clkpad_* pad clkleaf_* leaf clksplit* split
+                            clkband_* band clkcross_* crossing *u_drive gate_buffer} {
       if {[string match $pattern $name]} {
         set class $kind
       }

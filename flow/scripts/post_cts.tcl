@@ -6,6 +6,11 @@ set ::clock_tree_built 1
 read_sdc $::env(CHINOOK_SDC)
 set_propagated_clock [all_clocks]
 
+# free the band trunks and the group gates' output nets
+source $::env(CHINOOK_ROOT)/flow/scripts/band_split.tcl
+release_band_nets
+release_group_nets
+
 # give far registers and those on branch nets leaves of their own
 set ::leaf_buffer sg13g2_buf_4
 set ::leaf_repeat_buffer sg13g2_buf_8
@@ -17,6 +22,11 @@ source $::env(CHINOOK_ROOT)/flow/scripts/clock_leaves.tcl
 lift_branch_sinks 150 100
 gather_far_sinks 150 100
 
+# hang the group gates early on their roots' trees
+# The margin leaves each group gate a little early, for its balance chain.
+source $::env(CHINOOK_ROOT)/flow/scripts/balance_gates.tcl
+lift_group_gates 0.1 400
+
 # bring each gate's early leaves up to its late ones
 # The target is a high quantile of the gate's leaves, so that the subtree's
 # range is set by its few latest leaves.
@@ -24,6 +34,7 @@ gather_far_sinks 150 100
 # for less power than the larger buffers.
 set ::leaf_pad_buffer sg13g2_buf_1
 set ::leaf_pad_step 0.12
+set ::leaf_group_raise 0.2
 balance_leaves 3 0.8 0.08
 
 # balance the root gates' subtrees
@@ -31,8 +42,8 @@ balance_leaves 3 0.8 0.08
 # One sg13g2_buf_2 in a chain adds about 0.11 ns at the slow corner.
 set ::balance_buffer sg13g2_buf_2
 set ::balance_step 0.11
-source $::env(CHINOOK_ROOT)/flow/scripts/balance_gates.tcl
-balance_gate_subtrees 5 0.05
+balance_gate_subtrees 5 0.05 roots
+balance_gate_subtrees 5 0.05 groups
 
 # set the balance again on the legal placement
 # The balance buffers stand on their gates until they are legalized, and the
@@ -62,9 +73,18 @@ settle_lockup_latches $::env(RESULTS_DIR)/3_6_scan_chains.tsv $::env(RESULTS_DIR
 # and mended in single-corner sessions instead (fire_hold.tcl).
 set_false_path -to [get_ports {fire_data[*] phase_strobe[*]}]
 
-# repair setup, then hold
+# repair setup, then hold with a setup margin of its own
+# A delay cell that buys 0.3 ns of hold at the fast corner costs about 0.65 ns
+# of setup at the slow one. Hold repair first leaves alone every path whose
+# setup slack would fall below HOLD_SETUP_MARGIN, and a second pass mends
+# what that left with the plain margin.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+# take out clock cells left without loads
+remove_idle_clock_cells
 
 # legalize the repair buffers
 detailed_placement

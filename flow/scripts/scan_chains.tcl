@@ -72,6 +72,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "scan_chains: chain $chain ends on [$end getName]"
 }
 
+# find the root branch of a clock net
+# A group gate's output buffer (u_drive) and the gate itself are passed, so a
+# register behind a group gate joins the branch of the root gate above it. In
+# shift every gate is open and the tree balances a root branch as one.
+proc root_branch {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_buf_8" && [string match *u_drive [$inst getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {$master eq "sg13g2_slgcp_1" && ![string match *u_clock_reset.* [$inst getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $net
+}
+
 # sort the scan flops by clock branch
 # A branch is the cell or pad that drives the flop's clock net before the tree:
 # one of the root clock gates or the receiver's clock mux.
@@ -80,7 +103,7 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || $inst in $chain_ends} {
     continue
   }
-  set clock_net [[$inst findITerm CLK] getNet]
+  set clock_net [root_branch [[$inst findITerm CLK] getNet]]
   set branch [$clock_net getName]
   dict lappend branches $branch $inst
 }
@@ -234,13 +257,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous_clock ""
   set position 0
   set chain_latches 0
+  set previous_branch ""
   foreach inst $flops {
     set clock_net [[$inst findITerm CLK] getNet]
+    set branch [root_branch $clock_net]
 
     # hold the bit for half a cycle where the chain changes branch
     # A lockup latch on the launching branch's clock, open while it is low,
     # lets the next branch's edge come late by up to half the shift period.
-    if {$previous_clock ne "" && $clock_net ne $previous_clock} {
+    if {$previous_branch ne "" && $branch ne $previous_branch} {
       lassign [centre $inst] x y
       set latch [add_cell sg13g2_dllrq_1 scan_lockup_$latches $x $y]
       set tie [add_cell sg13g2_tiehi scan_lockup_tie_$latches $x $y]
@@ -276,6 +301,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set previous_net $q_net
     set previous_clock $clock_net
+    set previous_branch $branch
     incr position
   }
 

@@ -85,6 +85,14 @@ expect arrivals_loose_limit PASS $arrivals --parasitics "$signoff/parasitics" --
 expect arrivals_missing_spef FAIL $arrivals --parasitics $bad/parasitics_empty --work $logs/arrivals_missing
 expect arrivals_cut_spef FAIL $arrivals --parasitics $bad/parasitics_cut --work $logs/arrivals_cut
 
+# delay cells on the worst setup paths
+# The chip run takes func alone; a cut extraction must stop the count.
+holds="python3 flow/checks/hold_on_setup.py --db $results/6_final.odb --views build/flow/views --paths 100"
+expect holds_chip ANY $holds --spef "$signoff/parasitics/slow_1p08V_125C.spef" --modes func --work $logs/holds_chip
+expect holds_missing_spef FAIL $holds --spef $bad/parasitics_empty/slow_1p08V_125C.spef --modes func --work $logs/holds_missing
+expect holds_cut_spef FAIL $holds --spef $bad/parasitics_cut/slow_1p08V_125C.spef --modes func --work $logs/holds_cut
+expect holds_unknown_mode FAIL $holds --spef "$signoff/parasitics/slow_1p08V_125C.spef" --modes print --work $logs/holds_mode
+
 # idle against print power
 # The bench build is confined to four cores, since the check asks Verilator
 # for as many jobs as the machine has.
