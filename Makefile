@@ -203,7 +203,7 @@ ECO_VARIANT ?= eco
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/chinook/$(ECO_VARIANT)
 ECO_STAMPS = $(WORK_HOME)/stamps/$(ECO_VARIANT)
 ECO_FINAL_INPUTS = $(STAMPS)/final $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/eco_edits.tcl flow/scripts/long_nets.tcl \
-  flow/scripts/balance_gates.tcl flow/scripts/rebalance_gates.tcl flow/scripts/group_gates.tcl \
+  flow/scripts/balance_gates.tcl flow/scripts/rebalance_gates.tcl flow/scripts/group_gates.tcl flow/scripts/clock_leaves.tcl \
   flow/scripts/eco_drivers.tcl flow/scripts/decap.tcl flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl
 ECO_GDS_INPUTS = $(ECO_STAMPS)/eco_final $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh flow/scripts/fill_tiles.py
 # The final ECO is the one round after routing that changes the clock tree.
@@ -212,8 +212,9 @@ ECO_GDS_INPUTS = $(ECO_STAMPS)/eco_final $(LAYOUT_CONFIG) flow/scripts/seal_fill
 # in the chain adds about 0.11 ns at the slow corner.
 ECO_BALANCE_ARGS = BALANCE_STEP=0.11 BALANCE_TOLERANCE=0.06
 # Clock drivers whose loads see more than 0.2 ns of slew on the extraction
-# are sized up first (flow/scripts/eco_edits.tcl).
-ECO_FINAL_ARGS = $(ECO_BALANCE_ARGS) CLOCK_SLEW_LIMIT=0.2 CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
+# are sized up first (flow/scripts/eco_edits.tcl), and after the chains each
+# tree's early leaves are padded to its 90th percentile.
+ECO_FINAL_ARGS = $(ECO_BALANCE_ARGS) CLOCK_SLEW_LIMIT=0.2 ECO_LEAF_QUANTILE=0.9 CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
   CHINOOK_ECO_OUTPUT=6_1_fill.odb CHINOOK_ECO_EDITS=$(CURDIR)/flow/scripts/eco_edits.tcl CHINOOK_ECO_DRIVERS=1 \
   CHINOOK_ECO_ANTENNA_ROUNDS=3
 ORFS_ECO = $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT)

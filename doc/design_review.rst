@@ -1,7 +1,7 @@
 Chinook-NCS design review
 =========================
 
-The plan was checked against the requirements before design work started, by working concrete failing cases through it. A second reading of the plan and the requirements added the cases R2-1 to R2-6. A third reading, of the root clock gate change, added R3-1 to R3-11. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench. Rows marked open are listed in ``tb/pending`` or in the README's open items.
+The plan was checked against the requirements before design work started, by working concrete failing cases through it. A second reading of the plan and the requirements added the cases R2-1 to R2-6. A third reading, of the root clock gate change, added R3-1 to R3-11. Readings of the group gate plan added DR-15 to DR-22. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench. Rows marked open are listed in ``tb/pending`` or in the README's open items.
 
 .. list-table::
    :header-rows: 1
@@ -85,23 +85,43 @@ The plan was checked against the requirements before design work started, by wor
    * - DR-15
      - A group gate below a root gate that drives its registers directly breaks the clock slew limit: ``sg13g2_slgcp_1`` may drive 8 loads, and 64 clock pins give about 0.73 ns of slew at the typical corner.
      - serious
-     - A group gate drives a level of leaf buffers, never registers. Release 1.1 builds no group gates, so the row stands for that change.
-     - none yet; sign-off clock slew and ``flow/checks/clock_arrivals.py`` when group gates are built
+     - A group gate drives one ``sg13g2_buf_8`` (``u_drive``), which drives a level of leaf buffers, never registers (DR-19). Built in release 1.2.
+     - sign-off clock slew; the gate output slews of ``flow/scripts/judge_tree.tcl``; ``flow/checks/clock_arrivals.py``
    * - DR-16
      - A comparison bench whose reference holds the group gates open loads every register on every edge, and one that shares the group gates hides a wrong enable.
      - serious
-     - The reference is the release 1.0 core under its own module names, compared on the ports, the parser pulses, the SRAM accesses and every register on every edge in every mode, or a formal equivalence of the two RTLs. Not built in release 1.1.
-     - none yet; the extended ``tests/unit/clock_gates_tb.sv``, seen to fail on a spoiled group enable, when group gates are built
+     - The reference is the release 1.1 RTL under its own module names (``ref_``), run beside the new RTL (``dut_``) on the same pins by the locked testbench, every run, and by a test-mode bench, and compared on the chip's outputs on every change. Inside scan-shift bursts the outputs are not judged, since the gated registers then load where the release's muxes held; the chip shifts scan data there.
+     - ``make compare`` (``tests/compare``), 19 runs; seen to fail on a spoiled group enable and on a gate driven by a merged enable (``make compare_spoils``); mutants run again
    * - DR-17
      - With a clock net for each group gate, the scan stage would order hundreds of branches by name and put a lockup latch at every change.
      - serious
-     - A flop's branch is its root gate, traced through its group gate; chains are stitched by place within a root branch, with lockup latches only between root branches. Not built in release 1.1.
-     - none yet; ``make scan_shift`` and the lockup latch count when group gates are built
+     - A flop's branch is its root gate, traced through its group gate (``flow/scripts/scan_chains.tcl``); chains are stitched by place within a root branch, with lockup latches only between root branches. Built in release 1.2.
+     - ``make scan_shift`` and the lockup latch count
    * - DR-18
      - Opening every gate in ``mbist`` would open the group gates too, so every register would load on every edge and March C- would never end.
      - serious
-     - Only the root gates open in ``mbist``. Group gates keep their load enables in every mode, and only the test-mode scan enable forces them open. Not built in release 1.1.
-     - none yet; ``+test=mbist``, the gated unit bench and ``make mbist_netlist`` when group gates are built
+     - Only the root gates open in ``mbist``. Group gates keep their load enables in every mode, and only the test-mode scan enable forces them open. Built in release 1.2.
+     - ``+test=mbist``, ``make compare`` and ``make mbist_netlist``
+   * - DR-19
+     - A gate cannot drive a level of leaf buffers within 150 ps. The kit has ``sg13g2_slgcp_1`` only; at the slow corner it gives 0.16 ns of slew at 23 fF, and eight ``sg13g2_buf_4`` leaf inputs with the wire between 100 um clusters make 90 to 150 fF, 0.6 to 0.95 ns of slew. A bank's read register along its pin edge (763 um) gives over 1 ns, and gate delay then moves with load by up to 0.7 ns.
+     - serious
+     - Every group gate drives exactly one ``sg13g2_buf_8`` beside it, which drives the leaves; each root gate drives one split or balance buffer. A group takes one gate per 32 flops, and an SRAM's read register one per 16.
+     - sign-off clock slew; ``clock_arrivals`` by gate; the gate output slews of ``judge_tree.tcl`` in ``runs/clock_tree_1_2.rst``
+   * - DR-20
+     - Joining flops by register name counts 4,149 candidates, but five registers (``credit``, ``write_buffer``, ``fire_buffer``, ``slot_tag``, ``limit_live``) load on 2 to 57 enables each. One gate on the OR of ``credit``'s enables, muxes removed, adds a skipped position's limit again on every line.
+     - moderate
+     - A group is the flops on one enable net, and groups under 16 flops keep their muxes. ``credit`` takes one gate per position on that position's own enable.
+     - ``runs/group_gates_1_2.rst`` by ``flow/scripts/group_list.py``; the DR-16 comparison seen to fail on a merged ``credit`` enable; ``+test=phase_cap``
+   * - DR-21
+     - A balance chain between a root gate and its split moves both parts alike. ``clk_free`` clocks registers in band B and band A, and the band-A part sits behind about 1.1 mm of trunk through two channels, so band B stays about 0.7 ns early; ``clk_lane`` has the same across row 3.
+     - moderate
+     - A gate whose registers lie in more than one band splits at its buffer into one band buffer per band, each with its own balance chain after the split; far bands are fed by a trunk of repeaters through the channels, and the tree is built within each band (``flow/scripts/band_split.tcl``).
+     - ``clock_arrivals`` by gate and band on the routed chip; hold cell count against release 1.1
+   * - DR-22
+     - A spread within budget does not keep delay cells off setup-critical paths: on the worst release 1.1 setup path (``fr_fill[2]`` to ``beat_data[1]``, +0.52 ns) five ``sg13g2_dlygate4sd3_1`` cost 3.42 ns at the slow corner.
+     - moderate
+     - Hold repair first keeps 0.9 ns of setup slack on every path it delays, then mends what is left with the ordinary margin.
+     - ``flow/checks/hold_on_setup.py`` (hold cells on the 100 worst setup paths of each mode); the worst setup slack target
    * - R2-1
      - The phase cap decides each drop before the line's phase totals are known. With a limit of 300, a line solid in colours 0 and 1 only (256 drops a phase) loses drops that a line-wide count would keep.
      - moderate

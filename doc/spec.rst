@@ -422,6 +422,71 @@ Special cases:
 - A register write right after the configuration gate opens. The gate opens while the header is read, at least two edges before the write.
 - Reset. The enable flops clear with ``rst_sys_n`` and every gated register clears asynchronously, so no region needs a clock edge to reset. After reset only ``clk_free`` runs until the first packet. With the ``rx_clk`` domain held in reset alone the FIFO stays empty, so ``payload_req`` and every request that follows a packet stay low.
 
+Register groups
+~~~~~~~~~~~~~~~
+
+Inside an open region, a register that loads only on some cycles is clocked through a group gate of its own. A group is the set of flops on one enable net, so a register whose bits load on different conditions (a queue's entries, the phase cap's credits) is several groups. Release 1.2 gates every group of 16 or more flops that loads in fewer than half of the print cycles, by the power table of release 1.1 (``runs/power_release_1_1.rst``), where 4,415 such flops took 16.4 mW of clock-pin power while their values recirculated through enable muxes. ``runs/group_gates_1_2.rst`` lists each group with its predicted saving. The configuration registers are not gated, because their root gate already passes the clock in 0.2% of cycles, and groups of fewer than 16 flops (the residual write buffer, the fire buffer, the slot tags) keep their muxes.
+
+A group gate (``group_gate``) is an ``sg13g2_slgcp_1`` (``u_cell``) followed by one ``sg13g2_buf_8`` (``u_drive``), which drives the group's leaves. The kit has the gate in one size only, and its output cannot drive a level of leaf buffers within the clock slew limit. Its clock is the register's region clock, so every group gate sits below its root gate and stops with it between sheets. One gate serves at most 32 flops, and at most 16 of an SRAM's read-data register, whose flops lie along 763 um of the macro's pin edge; the gates of one group share its enable.
+
+The gate's enable is the register's load condition, formed in the same cycle, and the gated register loads on every edge that the gate passes. The latch in the gate is open while its clock is low, so the enable must settle before the rising edge at the gate, which comes earlier than at the registers by the gate's own insertion (about 0.6 ns). Only the scan enable (``test_mode & scan_en``) forces a group gate open. In ``mbist`` the root gates open, but the group gates keep their enables, so the registers load exactly as when printing.
+
+.. list-table:: Group gates
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - enable
+     - gates
+   * - ``align_ctrl``
+     - ``ar_queue``, ``fw_queue``, ``fr_queue`` entries
+     - the entry's write
+     - 24
+   * - ``align_ctrl``
+     - ``lw_data_q`` and ``lw_addr_q`` entries
+     - the entry's push
+     - 6
+   * - ``align_ctrl``
+     - ``read_line``, ``read_slot`` of each row
+     - the line start or the settle step
+     - 4
+   * - ``align_ctrl``
+     - divider, ``line_slot`` and ``line_blank``, ``last_line``, ``lines_done``
+     - their own loads
+     - 4
+   * - ``sram_512x64``
+     - ``dout`` of each of the seven wrappers
+     - ``read_q``
+     - 28
+   * - ``line_engine``
+     - line settings (limits, densities, blank rows, mask and modes)
+     - ``accept_start``
+     - 6
+   * - ``line_engine``
+     - ``drops`` halves, ``fifo_word`` entries, ``fw_data``
+     - the half's pop, the entry's push, the fire wait
+     - 14
+   * - ``map_reader``, ``resid_ctrl``
+     - ``entries``, ``read_buffer`` halves, ``resid_din``
+     - the half's arrival, the write issue
+     - 14
+   * - ``phase_cap``
+     - ``credit`` of each position
+     - the restart or the position's visit
+     - 16
+   * - ``packet_parser``
+     - spare word, head word, assembly, header fields, register write, CRC, ``head0``
+     - the word taken in each state
+     - 12
+   * - ``async_fifo``
+     - ``storage`` entries, on ``clk_rx``
+     - the entry's write
+     - 16
+   * - ``fire_serializer``
+     - ``fire_data``, ``beat_data``
+     - the launch and the beat
+     - 2
+
 Crossings
 ~~~~~~~~~
 
@@ -506,6 +571,32 @@ The delay that balances the regions is placed below each root gate, between the 
 
 The SRAM clocks are then padded to 1.1 ns ahead of the leaves' median. The tree's root nets carry the tree builder's default routing rule; no wider rule is applied to the other clock nets, because their wire capacitance is a small part of the tree's power next to the register clock pins and the buffers.
 
+Bands and trunks
+^^^^^^^^^^^^^^^^
+
+The SRAMs block Metal1 to Metal4 and Metal5 runs horizontally, so a vertical clock wire can cross an SRAM row only through the 80 um channel between the row's two macros or beyond the row's ends. A branch net that crosses a row detours around it, and in release 1.1 such nets took the register arrivals from a 0.39 ns spread at the tree stage to 1.19 ns on the routed wires. The logic between two full SRAM rows is a band, and the residual row, which covers only the core's east half, does not divide the band below the map rows.
+
+Before the tree is built, each root gate whose clock pins lie in more than one band drives a split buffer (``clksplit_*``, ``sg13g2_buf_8``) beside it, which feeds one band buffer (``clkband_*``) per band: the gate's own band directly, and every other band through a trunk of ``sg13g2_buf_8`` repeaters (``clkcross_*``) that crosses each row in the channel nearest its path, with a repeater just outside the row on both sides and at least one every 350 um. Each pin moves to its band buffer's net, so the tree builder builds each band's tree by itself and no tree net crosses a row. The nets from the gate to the band buffers are marked special while the tree is built, so that the builder passes over them. Each band buffer is then balanced as a root of its own, with its chain behind it.
+
+Group gates in the tree
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree builder takes a group gate's clock pin for one more sink of its region's leaves, so the gate's registers come a gate, a buffer and a leaf level (about 0.6 to 0.9 ns) after the region's other registers. After the tree is built, each group gate moves to the net of its band buffer's tree, in its own band, whose arrival is nearest the tree's middle register arrival less the gate's own insertion and a margin of 0.1 ns, and not later. Nets within 400 um are tried first, then within 1,200 um. A net driven by a gate is never taken, since a gate drives its one buffer alone. Where a small tree has no net early enough, the gate takes the earliest net in reach, and the leaf balance brings that tree's own leaves up to the gate's registers. The band buffers and the root gates are balanced first, each by a chain of ``sg13g2_buf_2`` (ahead of a band buffer's input, behind a root gate's output), and each group gate then gets a chain between the gate and its ``u_drive`` that brings its registers to the same middle arrival. After routing, the final ECO sets both kinds of chain again on its extraction.
+
+Clock cells left without loads by these moves are taken out at the end of the tree stage and in every ECO round.
+
+Judging a tree
+^^^^^^^^^^^^^^
+
+A tree is judged with ``flow/scripts/judge_tree.tcl`` on the global route's parasitics, with the wire capacitance scaled by 1.12 as sign-off scales it at the slow corner, before any detailed route. It reports the register arrivals by gate or band buffer and by band, the output slew and delay of every gate and gate buffer, the register clock slew, the tree's cells by kind and, at the typical corner with a sign-off activity file, the tree's power.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Hold repair runs in two passes. The first leaves alone every path whose setup slack would fall below 0.9 ns (``HOLD_SETUP_MARGIN``), since a delay cell that buys 0.3 ns of hold at the fast corner costs about 0.65 ns of setup at the slow corner. The second mends what the first left with the ordinary margin. The hold cells on the 100 worst setup paths of each mode are counted on the sign-off extraction by ``flow/checks/hold_on_setup.py``.
+
+The flow's own constraints (``flow/sdc/chinook_flow.sdc``) add a limit of 1.0 ns on every net's slew, about an eighth of the period, below Liberty's 2.5 ns, so that repair leaves no slow net on a path with little setup slack (in release 1.1 a net on the worst setup path had 1.27 ns of slew and 1.04 ns of delay). The sign-off modes leave this limit out, because it would also hold the output pads' board side, which sees 2.26 ns at 8 pF within the pad's delay tables.
+
 Floorplan
 ---------
 
@@ -545,25 +636,31 @@ Static drop is linear in current, so the 2% limit at 1.25 times full-density pow
 Power
 -----
 
-The workload's print window (typical corner, from the sign-off power run) sets these targets:
+The workload's print window (typical corner, from the sign-off power run) sets these targets. Release 1.2's are those of the group gates; release 1.1's still bound it.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - target
+     - target (release 1.2)
      - release 1.0
+     - release 1.1
    * - standard-cell power at print
-     - at most 60 mW
+     - at most 48 mW
      - 86.45 mW
+     - 58.39 mW
    * - clock network at print (the tree's cells and their nets)
-     - at most 25 mW
+     - not above 19.27 mW
      - 47.0 mW
+     - 19.27 mW
    * - standard-cell power between sheets
-     - at most 15% of print, and not above 7.70 mW
+     - at most 15% of print, and not above 5.28 mW
      - 7.70 mW, 8.91%
+     - 5.28 mW, 9.03%
 
-Between sheets only ``clk_free`` and ``rx_clk`` run, and every other gate closes once its request falls. The idle standard-cell power must stay under 15% of the power while printing, measured on the workload's two windows. Synthesis adds no clock gates of its own, so an enabled register inside a region becomes a flop with its output fed back through a mux, and it costs clock power only while its region's gate is open.
+Release 1.2 also aims at a worst setup slack of at least 0.85 ns (a tenth of the period) at the slow corner in ``func`` and ``mbist``, fewer hold cells than release 1.1's 688, and a cell area below release 1.1's 930,339 um2.
+
+Between sheets only ``clk_free`` and ``rx_clk`` run, and every other gate closes once its request falls. The idle standard-cell power must stay under 15% of the power while printing, measured on the workload's two windows. Synthesis adds no clock gates of its own. An enabled register inside a region is a flop with its output fed back through a mux, unless its group is behind a group gate (Register groups), and it costs clock power only while its region's gate, and its group's, is open.
 
 The synthesized netlist puts its 7,450 flops and seven SRAMs on the branches below. The receiver's branch is mostly the FIFO's storage, which is clocked by ``rx_clk`` whenever that clock runs.
 

@@ -37,3 +37,11 @@ eco_1_1,clock_tree_1_1.rst,eco,a848669,2600,1900,final ECO,,,,0.65,,,0,"54 clock
 eco2_trial,clock_tree_1_1.rst,eco2,0a01fa1,2600,1900,final ECO trial,,,,0.44,,,0,"sizing repeated and 240 leaf pads on the extraction: spread 0.530 ns (1.12 scaling), standard cells about 59.6 mW; not released"
 record_1_1,clock_tree_1_1.rst,ecofix,47319ca,2600,1900,last ECO round + sign-off --record,40875,930339,54.84,0.521,,0.057,0,"SIGNOFF PASS; standard cells 58.39 mW, clock 19.27 mW, idle 9.03%; own check clock_arrivals 0.772 ns fails; fill_timing setup +0.350 hold +0.052"
 release_1_1,clock_tree_1_1.rst,ecofix,47319ca,2600,1900,last ECO round + sign-off --release,40875,930339,54.84,0.521,,0.057,0,"SIGNOFF PASS (release), record 24 of 24; figures equal the record run's"
+bandtest_cts,clock_tree_1_2.rst,bandtest,47319ca,2600,1900,clock tree (band split alone),,,,0.76,,0.03,,"release 1.1 netlist, root gates split by band: spread 0.563 ns (placement); 192 balance, 251 hold cells"
+bandtest_grt,clock_tree_1_2.rst,bandtest,47319ca,2600,1900,global route,,,,0.25,,,0,"spread 0.671 ns with capacitance x1.12; the lane region's band-A part 0.4 ns early"
+group_g1,clock_tree_1_2.rst,base,ed250b4,2600,1900,clock tree,,,,,,,,"group gates lifted within 400 um only: 69 of 146 left late, spread 3.05 ns, 799 hold cells; stopped"
+group_g2,clock_tree_1_2.rst,base,ed250b4,2600,1900,clock tree,,,,0.85,,-0.16,,"trunk nets and the gate's own output allowed: root gate output slew 1.17 ns, spread 0.63 ns, 1464 balance, 903 hold; stopped"
+group_g4,clock_tree_1_2.rst,base,ed250b4,2600,1900,clock tree,,,,0.92,,-0.08,,"own tree only, leaves raised to late gates: align tree raised 1.5 ns, 1599 balance buffers; stopped"
+group_g5,clock_tree_1_2.rst,base,ed250b4,2600,1900,clock tree,,,,1.04,,-0.01,,"0.15 ns late allowed, trunks for small trees, receiver gates apart: spread 0.49 ns without the receiver, 697 balance, 460 hold"
+group_g6_cts,clock_tree_1_2.rst,base,ec37152,2600,1900,clock tree,,,,1.04,,-0.04,,"far leaves of group gates fed from u_drive: spread 0.536 ns, gate output slew at most 0.246 ns, 717 balance, 408 hold"
+group_g6_grt,clock_tree_1_2.rst,base,ec37152,2600,1900,global route,,,,0.05,0,,0,"spread 1.171 ns with capacitance x1.12 (4.530 to 5.701); grt repair to +0.051 ns; 916 hold cells"

@@ -84,12 +84,24 @@ reason = "FIFO words, written on rx_clk and read on sys_clk only once the synchr
 name = ["u_pad_fire_data_*/pad", "u_pad_phase_strobe_*/pad", "u_pad_tx_clk/pad"]
 reason = "The drive chips load every output with 8 pF, as the interface requires. The pad's Liberty limits its pin to a few pF, but its delay tables reach 30 pF, so the pin is held to the range of its tables."
 
-# release 1.1 power targets at print (specification, Power)
+# release 1.2 targets (specification, Power)
 [[goal]]
 figure = "std_cell_power_mw"
 value = "power_mw - macro_power_mw - pad_power_mw"
-max = 60
+max = 48
 
 [[goal]]
 figure = "clock_power_mw"
-max = 25
+max = 19.27
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.85
+
+[[goal]]
+figure = "setup_slack_mbist_slow_1p08V_125C_ns"
+min = 0.85
+
+[[goal]]
+figure = "cell_area_um2"
+max = 930339

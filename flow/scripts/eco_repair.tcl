@@ -103,6 +103,31 @@ if {[remove_idle_clock_cells] > 0} {
   read_extraction
 }
 
+# pad each tree's early leaves on the extraction
+# The chains above set each tree's middle; the routed wires also spread the
+# leaves within a tree, which a chain cannot mend. Where ECO_LEAF_QUANTILE
+# is set, every leaf more than 0.08 ns ahead of that quantile of its tree's
+# leaves gets sg13g2_buf_1 pads of about 0.12 ns each.
+if {[info exists ::env(ECO_LEAF_QUANTILE)] && $::env(ECO_LEAF_QUANTILE) ne ""} {
+  source $::env(CHINOOK_ROOT)/flow/scripts/clock_leaves.tcl
+  set ::leaf_pad_buffer sg13g2_buf_1
+  set ::leaf_pad_step 0.12
+  set ::leaf_group_raise 0.0
+  set ::leaf_pad_count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkpad_([0-9]+)$} [$inst getName] -> index]} {
+      set ::leaf_pad_count [expr {max($::leaf_pad_count, $index)}]
+    }
+  }
+  set pads_before $::leaf_pad_count
+  proc leaf_refresh {} {
+    read_extraction
+  }
+  balance_leaves 1 $::env(ECO_LEAF_QUANTILE) 0.08
+  puts "eco_repair: [expr {$::leaf_pad_count - $pads_before}] leaf pads added on the extraction"
+  read_extraction
+}
+
 # delay early fire port registers on the extracted clock tree
 source $::env(CHINOOK_ROOT)/flow/scripts/port_skew_proc.tcl
 balance_port_skew $::env(PORT_SKEW_TARGET) {}
