@@ -1,6 +1,29 @@
 Mutants and coverage on the RTL
 ===============================
 
+Release 1.2, group gates
+------------------------
+
+The RTL with the 146 group gates (commit ed250b4) was run with ``signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants --out build/signoff-function12 -j 4`` in about 4.5 minutes: bench 12 of 12 runs, lines 99.07%, branches 98.49%, mutants 26 of 30 caught (86.7%, bar 85%), control mutants 19 of 20 (95%, bar 70%). The draw is the command's own for this RTL, so its numbers differ from release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - answer
+   * - 4, ``group_gate.sv:21``, the clock into ``u_drive`` of ``u_resid_ram.g_dout[3]`` inverted, so those 16 read-data flops load on the falling edge
+     - Caught by ``tests/unit/sram_read_tb.sv``, whose SRAM model gives the read data 6.4 ns after the clock (the slow corner's clock-to-output). The falling edge at 4.25 ns then captures unknown data: ``make sram_read_bad_inputs`` shows the bench failing on a scratch copy with this change (9,185 errors) and on one with a gate's enable tied high. In the chip bench's zero-delay SRAM model the data is already settled at the falling edge, so the bench cannot see it.
+   * - 15, ``sync_2ff.sv:14``, a synchronizer's first stage never reset
+     - Proved by ``tests/formal/sync_reset``, as mutant 14 of release 1.1 (below).
+   * - 16, ``rx_frontend.sv:53``, ``rx_overflow`` never rises
+     - Caught by ``input_events_tb``, as mutant 15 of release 1.1 (below).
+   * - 21, ``clock_gate.sv:10``, ``SCE`` of ``u_free_gate`` stuck at 1
+     - Equivalent. The free gate's ``GATE`` is tied high, so the gate passes every edge whatever ``SCE`` is.
+   * - 106 (control), ``resid_ctrl.sv:218``, ``read_issue`` stuck at 1 in ``resid_ren``
+     - Caught by ``resid_ctrl_tb``, as mutant 105 of release 1.1 (below).
+
+The sections below are release 1.1's.
+
 You repeat this run with ``signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants --out build/rtlfix-function -j 4``. The figures below are from that run on the RTL with the nine root clock gates, the receiver overflow pulse and the early ``LAST`` line fix, at ``LANES`` = 6, before that RTL was committed. It took about 3.5 minutes on 4 cores. The same command was run again on commit a8d5998, with the unit benches and proofs described below and an ``--out`` folder of its own. It gave the same figures and the same survivors in 3 minutes 21 seconds.
 
 .. list-table::

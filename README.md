@@ -99,11 +99,11 @@ These figures are from commit 47319ca and the runs it names; the README is updat
 make ci
 ```
 
-This runs, in order: the reference model's self-test and the check that the committed cases are what it writes, the unit benches (`tests/unit`, eight), the formal proofs (`tests/formal`, three), the sign-off command on the lock, the design description, the testbench, coverage and mutants (`signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants`), synthesis and the flow through global placement with its own checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the floorplan and scan check (`flow/scripts/check_floorplan.tcl`). It needs the tools of this machine image: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with slang, Verilator, Icarus Verilog, SBY, KLayout, Python 3, and the installed `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/chinook.toml` is signed off.
+This runs, in order: the reference model's self-test and the check that the committed cases are what it writes, the unit benches (`tests/unit`, nine), the formal proofs (`tests/formal`, three), the comparison of the RTL with release 1.1's (`tests/compare`, 19 runs, which needs the checkout's git history), the sign-off command on the lock, the design description, the testbench, coverage and mutants (`signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants`), synthesis and the flow through global placement with its own checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the floorplan and scan check (`flow/scripts/check_floorplan.tcl`). It needs the tools of this machine image: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with slang, Verilator, Icarus Verilog, SBY, KLayout, Python 3, and the installed `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/chinook.toml` is signed off.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make eco_final`, `make eco_gds`, `make eco_fix` and `make eco_fix_gds` (the flow stages, each redone when the content of its inputs changes; `ECO_VARIANT` names the final ECO's variant and `FIX_VARIANT`, by default that name with `fix`, the last round's), `make signoff` (the whole flow to the last round's GDS, the sign-off command on it, and the own checks in `flow/checks/`, `flow/scripts/fill_timing.py` and `tests/netlist/`), `make fill_timing` (every mode and corner timed with the GDS fill extracted), `make scan_shift`, `make four_state` and `make mbist_netlist` (the netlist simulations), `make views` and `make check_views` (hand-off views and their read-back), `make formal` (the proofs), `make checks_bad_inputs`, `make pad_list_bad_inputs`, `make mbist_bad_inputs` and `make netlist_bad_inputs` (each own check on spoiled copies of the chip's files), `make unit` (unit benches), `make cases` (regenerates `tests/cases/` from the reference model) and `make model-test` (the model's self-test).
+Other targets: `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make eco_final`, `make eco_gds`, `make eco_fix` and `make eco_fix_gds` (the flow stages, each redone when the content of its inputs changes; `ECO_VARIANT` names the final ECO's variant and `FIX_VARIANT`, by default that name with `fix`, the last round's), `make signoff` (the whole flow to the last round's GDS, the sign-off command on it, and the own checks in `flow/checks/`, `flow/scripts/fill_timing.py` and `tests/netlist/`), `make fill_timing` (every mode and corner timed with the GDS fill extracted), `make scan_shift`, `make four_state` and `make mbist_netlist` (the netlist simulations), `make views` and `make check_views` (hand-off views and their read-back), `make formal` (the proofs), `make compare` and `make compare_spoils` (the release comparison, and the same on RTL with a spoiled or merged group enable, which must fail), `make checks_bad_inputs`, `make pad_list_bad_inputs`, `make mbist_bad_inputs`, `make sram_read_bad_inputs` and `make netlist_bad_inputs` (each own check on spoiled copies of the chip's files), `make unit` (unit benches), `make cases` (regenerates `tests/cases/` from the reference model) and `make model-test` (the model's self-test).
 
-`flow/scripts/judge_tree.tcl` reads a stage's database and reports the register clock arrivals by root gate, the clock slew and the tree's power; `flow/scripts/power_table.py`, `flow/scripts/exception_table.py` and `flow/scripts/worst_paths.py` write the power, exception and worst-path records in `runs/` from a sign-off output.
+`flow/scripts/judge_tree.tcl` reads a stage's database (with `JUDGE_CAP_SCALE=1.12` on the global route, as sign-off scales the slow corner) and reports the register clock arrivals by gate, band buffer and band, the gates' output slew, the clock slew and the tree's power; `flow/scripts/power_table.py`, `flow/scripts/group_list.py`, `flow/scripts/exception_table.py` and `flow/scripts/worst_paths.py` write the power, register group, exception and worst-path records in `runs/` from a sign-off output, and `flow/checks/hold_on_setup.py` counts the delay cells on the 100 worst setup paths of each mode.
 
 Build output goes to `build/`, which you can make a link to a cache folder.
 
@@ -115,7 +115,8 @@ Build output goes to `build/`, which you can make a link to a cache folder.
 | `tb/` | the top-level testbench `chinook_tb`, twelve runs, and `tb/pending`, the list of open items |
 | `model/` | the reference model and the case generator |
 | `tests/cases/` | generated bench cases (`model/chinook_model.py cases tests/cases`) |
-| `tests/unit/` | unit benches of single units, the clock gate comparison, the input events, the residual controller and the end of a sheet |
+| `tests/unit/` | unit benches of single units, the clock gate comparison, the input events, the residual controller, the end of a sheet and the SRAM wrapper's gated read register |
+| `tests/compare/` | the release 1.1 RTL beside the current RTL on every bench run, compared on the pins, the SRAM pins, the core's signals and every register |
 | `tests/formal/` | SBY proofs of the synchronizer reset, the parser's line number and the align write tag |
 | `tests/netlist/` | scan shift, MBIST and four-state simulations of the final netlist |
 | `tests/checks/` | spoilers of the chip's own database, GDS and netlist that each own check is seen to fail on |
