@@ -111,9 +111,16 @@ proc gather_far_sinks {reach group} {
   set group [expr {$group * $dbu}]
   set master [[ord::get_db] findMaster $::leaf_buffer]
   set leaves [gate_leaves 1]
+  # A leaf's load counts every pin on its net, buffers included.
   set loads [dict create]
   dict for {leaf gate} $leaves {
-    dict set loads $leaf [llength [leaf_sinks $leaf]]
+    set count 0
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr count
+      }
+    }
+    dict set loads $leaf $count
   }
   set moved 0
   set added 0

@@ -98,8 +98,12 @@ if {[rebalance_gate_subtrees $::env(BALANCE_TOLERANCE)] > 0} {
   read_extraction
 }
 
-# take out clock cells left without loads
+# take out clock cells left without loads, and split overloaded clock nets
 if {[remove_idle_clock_cells] > 0} {
+  read_extraction
+}
+source $::env(CHINOOK_ROOT)/flow/scripts/clock_leaves.tcl
+if {[split_clock_fanout 8] > 0} {
   read_extraction
 }
 

@@ -409,3 +409,62 @@ proc remove_idle_clock_cells {} {
   puts "group_gates: [llength $removed] idle clock cells removed"
   return [llength $removed]
 }
+
+# split clock nets that drive more than the fanout limit
+# The tree builder gave one small tree (the fire band's, 143 flops) a root
+# buffer that drives its 32 leaves directly, and far registers moved onto a
+# gate's own buffer can take it past 8 loads. The loads of such a net are cut,
+# in order of place, into runs that sg13g2_buf_4 buffers drive from the net,
+# few enough that the net itself keeps within the limit.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  if {![info exists ::fanout_split_count]} {
+    set ::fanout_split_count 0
+  }
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [leaf_centre [$iterm getInst]] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    set count [llength $loads]
+    if {$count <= $limit} {
+      continue
+    }
+    set runs [expr {min($limit, int(ceil(double($count) / $limit)))}]
+    set size [expr {int(ceil(double($count) / $runs))}]
+    set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+    for {set first 0} {$first < $count} {incr first $size} {
+      set members [lrange $loads $first [expr {$first + $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach item $members {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
+      }
+      set name clkfan_[incr ::fanout_split_count]
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_out]
+      $output setSigType CLOCK
+      foreach item $members {
+        [lindex $item 2] disconnect
+        [lindex $item 2] connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+    }
+    puts "group_gates: [$net getName] drove $count loads, now $runs buffers"
+    incr split
+  }
+  puts "group_gates: $split clock nets split to the fanout limit of $limit"
+  return $split
+}

@@ -27,6 +27,9 @@ gather_far_sinks 150 100
 source $::env(CHINOOK_ROOT)/flow/scripts/balance_gates.tcl
 lift_group_gates 0.1 400
 
+# keep every clock net within the fanout limit of 8
+split_clock_fanout 8
+
 # bring each gate's early leaves up to its late ones
 # The target is a high quantile of the gate's leaves, so that the subtree's
 # range is set by its few latest leaves.
