@@ -83,3 +83,38 @@ The trials were made on the group-gated netlist's placement (``base``, 8 threads
      - gate and gate-buffer output slew at most 0.246 ns; register clock slew at most 0.129 ns
 
 Trial g6 went on to the global route. With the capacitance scaled by 1.12 its spread was 1.171 ns (4.530 to 5.701 ns), worst register clock slew 0.148 ns, and no overflow. The early part is the lane region's band-B tree (1,622 flops, 4.53 to 4.86 ns); the late parts are three group gates whose own trees spread their registers: ``resid_din[0]`` (32 flops, 5.18 to 5.70 ns), ``fw_data[1]`` (5.29 to 5.53 ns) and the serializer's beat gate (5.15 to 5.44 ns). The final ECO therefore sets the chains again on its extraction and, new in this release, pads each tree's early leaves up to its 90th percentile there (``ECO_LEAF_QUANTILE``).
+
+Routed, final ECO and sign-off
+------------------------------
+
+The record run of the candidate (commit a34aba8, output ``build/signoff/record12``) continued g6 to the end. Each line is ``judge_tree.tcl`` at the slow corner on the extraction named, which already carries sign-off's 1.12 scaling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - extraction
+     - spread over the 7,194 flops (ns)
+     - latest part
+     - balance buffers, leaf pads
+   * - base, detailed route
+     - the base ECO's (``5_4_eco_before_slow.spef``)
+     - 0.908 (3.895 to 4.803)
+     - ``resid_din[0]`` gate, 4.13 to 4.80 ns
+     - 717, 0
+   * - ``eco``, final ECO
+     - the last round's (``5_9_fix_before_slow.spef``)
+     - 1.050 (3.736 to 4.786)
+     - ``resid_din[0]`` gate, 4.22 to 4.79 ns
+     - 576, 359 more
+   * - ``ecofix``, sign-off
+     - sign-off's
+     - 1.071 (3.728 to 4.799)
+     - ``resid_din[0]`` gate, 4.21 to 4.80 ns
+     - 576
+
+The final ECO set 171 chain buffers again on its extraction, sized 24 clock buffers and padded 359 early leaves. At sign-off every tree's own spread is at most 0.33 ns, but for the ``resid_din[0]`` group's (0.59 ns). Four flops behind the ``resid_din[0]`` group gate (``resid_din[17]``, ``[24]``, ``[26]``, ``[29]``) stay 0.49 ns after the rest; without them the flops lie within 3.728 to 4.310 ns (0.58 ns). Sign-off's own check ``clock_arrivals`` also counts the 11 lockup latches of the scan chains, which hang on their band buffer's net with no tree below it and come as early as 2.307 ns, so it reads 2.492 ns. Gate and gate-buffer output slew stayed at most 0.170 ns and register clock slew at most 0.144 ns.
+
+Sign-off's ``electrical`` check found three clock nets over the fanout limit of 8: the fire band's tree, whose root buffer the tree builder made drive its 32 leaves directly (``Path depth 2 - 2`` in its report), and two receiver group gates' ``u_drive`` nets, onto which far registers were moved by a count that left the leaf buffers out (13 and 11 loads). ``split_clock_fanout`` now splits such nets after the tree and in every ECO round; on the candidate's final database it found exactly these three nets. It has not yet been through a flow run.
+
+With the hold repair's setup margin, no delay cell lies on the 100 worst setup paths of any mode (``flow/checks/hold_on_setup.py``: func and mbist +0.938 to +1.261 ns, shift +2.500 to +2.837 ns), where release 1.1 had 112 on 25 of the func paths, five of them on its worst path. The candidate has 1,001 hold cells (1,162 ``sg13g2_dlygate`` cells), against 688 (853) at release 1.1.
