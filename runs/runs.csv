@@ -45,3 +45,5 @@ group_g4,clock_tree_1_2.rst,base,ed250b4,2600,1900,clock tree,,,,0.92,,-0.08,,"o
 group_g5,clock_tree_1_2.rst,base,ed250b4,2600,1900,clock tree,,,,1.04,,-0.01,,"0.15 ns late allowed, trunks for small trees, receiver gates apart: spread 0.49 ns without the receiver, 697 balance, 460 hold"
 group_g6_cts,clock_tree_1_2.rst,base,ec37152,2600,1900,clock tree,,,,1.04,,-0.04,,"far leaves of group gates fed from u_drive: spread 0.536 ns, gate output slew at most 0.246 ns, 717 balance, 408 hold"
 group_g6_grt,clock_tree_1_2.rst,base,ec37152,2600,1900,global route,,,,0.05,0,,0,"spread 1.171 ns with capacitance x1.12 (4.530 to 5.701); grt repair to +0.051 ns; 916 hold cells"
+route_1_2,clock_tree_1_2.rst,base,a34aba8,2600,1900,detailed route,,,,,,,0,"0 DRC markers; spread 0.908 ns on the base ECO's extraction"
+record_1_2,clock_tree_1_2.rst,ecofix,a34aba8,2600,1900,last ECO round + sign-off --record,43807,903232,54.09,0.938,,0.049,0,"SIGNOFF FAIL: electrical (3 clock nets over fanout 8, one SRAM input 4 ps over its slew limit); goals 10 of 10 (standard cells 40.87 mW, clock 15.26 mW); DRC and LVS clean; clock_arrivals 2.492 ns"

@@ -5,19 +5,19 @@ chinook,bench_lanes,6
 chinook,bench_line_cycles,1381
 chinook,bench_print_end_ns,285319
 chinook,bench_print_start_ns,94351.4
-chinook,cell_area_um2,930339
+chinook,cell_area_um2,903232
 chinook,core_area_um2,3.61224e+06
 chinook,die_area_um2,6.76e+06
-chinook,excepted_endpoints,6535
+chinook,excepted_endpoints,6527
 chinook,exceptions,18
-chinook,hold_slack_ns,0.056693
+chinook,hold_slack_ns,0.049209
 chinook,line_cycles_over_lanes,15.6667
 chinook,max_delays_ns,58.51
 chinook,multicycles,3
 chinook,period_ns,8.51
-chinook,power_mw,81.6155
-chinook,setup_slack_ns,0.521372
-chinook,std_cell_power_mw,58.3865
-chinook,synth_cells,53106
-chinook,timed_endpoints,57344
-chinook,wire_length_um,3.50486e+06
+chinook,power_mw,64.0891
+chinook,setup_slack_ns,0.937559
+chinook,std_cell_power_mw,40.8714
+chinook,synth_cells,43807
+chinook,timed_endpoints,57775
+chinook,wire_length_um,3.22525e+06
