@@ -110,12 +110,12 @@ Items open, with their figures, are in `tb/pending`; in short:
   - `u_align_ram1.u_macro/A_DIN[58]` has 0.599 ns of slew against the SRAM's 0.595 ns at the slow corner.
 - The register clock arrivals spread by 1.071 ns over the 7,194 flops, and by 2.492 ns with the 11 lockup latches, against 0.5 ns (own check `clock_arrivals`). Without the four latest flops (`resid_din[17]`, `[24]`, `[26]`, `[29]` behind one group gate, 4.80 ns) the flops lie within 3.728 to 4.310 ns. The latches hang on their band buffer's net without a tree below it, up to 1.6 ns early. Attempts this release: the band split with trunks (`bandtest`: 0.671 ns on the global route of the release 1.1 netlist), the group gates lifted on the tree in six trials, and leaf pads on the final ECO's extraction (359 pads); the records are in `runs/clock_tree_1_2.rst`.
 - Hold cells rose from 688 to 1,001 (1,162 delay cells), against the target of fewer than 688; none is on the 100 worst setup paths of any mode, and where the others lie was not analysed. The path from `rx_data[2]` to its capture flop still carries five delay cells, since the capture flops hang on the `rx_clk` tree; no short `rx_clk` branch was built for them this release.
-- The release run from a clean checkout, the hand-off views of release 1.2, the measured group savings (`flow/scripts/group_list.py --measure`) and the power table of release 1.2 were not made.
+- The release run from a clean checkout and the hand-off views of release 1.2 were not made, and the measured group savings were not written (`flow/scripts/group_list.py --measure` stops on the receiver FIFO's renamed storage bits).
 - The phase cap decides each drop before the line's phase totals are known (design review R2-1).
 - The sign-off's own mutant draw counts survivors 4, 15, 16, 21 and 106 of the group-gated RTL; each is caught by a unit bench, proved or shown equivalent in `runs/mutants.rst`.
 - Known limitations (specification, section Known limitations): the fire FIFO has no overflow flag; the serializer's stall branch is reached by no test.
 - The mode and gain fields are read by every lane from one register each.
-- Sign-off's timing has no fill in its extraction, since OpenRCX passes over fill in the database; the project's `fill_timing` check stands beside it (not run on the release 1.2 candidate).
+- Sign-off's timing has no fill in its extraction, since OpenRCX passes over fill in the database; the project's `fill_timing` check stands beside it.
 
 Release 1.1's figures are from commit 47319ca and the runs it names; release 1.2's from commit a34aba8 and `build/signoff/record12`. The README is updated with each landing.
 
