@@ -58,6 +58,7 @@ proc settle_lockup_latches {table_in table_out} {
   set block [ord::get_db_block]
   set removed {}
   set kept 0
+  set moved 0
   foreach latch [$block getInsts] {
     if {![string match scan_lockup_* [$latch getName]] || [[$latch getMaster] getName] ne "sg13g2_dllrq_1"} {
       continue
@@ -97,9 +98,35 @@ proc settle_lockup_latches {table_in table_out} {
       continue
     }
 
+    # clock a kept latch from its launching flop's own leaf
+    # Before the tree the latch hangs on the launching branch's root net,
+    # and on a band's trunk that net gets no leaves, so the latch was
+    # clocked up to 1.5 ns ahead of every flop (release 1.2 candidate). On
+    # the launching flop's leaf it closes with that flop's edge, which is
+    # all that the lockup needs, and it moves beside that flop, with its
+    # tie cell, for a short leaf wire.
+    set gate [$latch findITerm GATE_N]
+    set leaf [$launch getNet]
+    if {[$gate getNet] ne $leaf} {
+      set kept_mark [$leaf isDoNotTouch]
+      $leaf setDoNotTouch 0
+      $gate disconnect
+      $gate connect $leaf
+      $leaf setDoNotTouch $kept_mark
+      set box [[$launch getInst] getBBox]
+      $latch setLocation [$box xMin] [$box yMin]
+      $latch setPlacementStatus PLACED
+      regsub {^scan_lockup_} [$latch getName] {} index
+      set tie [$block findInst scan_lockup_tie_$index]
+      if {$tie ne "NULL"} {
+        $tie setLocation [$box xMin] [$box yMin]
+        $tie setPlacementStatus PLACED
+      }
+      incr moved
+    }
     incr kept
   }
-  puts "lockup_latches: [llength $removed] taken out, $kept kept"
+  puts "lockup_latches: [llength $removed] taken out, $kept kept, $moved moved onto their launching flops' leaves"
 
   # write the chain table without the removed latches
   set input [open $table_in]

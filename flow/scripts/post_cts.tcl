@@ -68,6 +68,9 @@ detailed_placement
 estimate_parasitics -placement
 source $::env(CHINOOK_ROOT)/flow/scripts/lockup_latches.tcl
 settle_lockup_latches $::env(RESULTS_DIR)/3_6_scan_chains.tsv $::env(RESULTS_DIR)/4_1_scan_chains.tsv
+# a moved latch can take a full leaf over the fanout limit
+split_clock_fanout 8
+detailed_placement
 
 # keep the fire port out of the repair
 # With both corners loaded, tx_clk_pin gets the latency of one corner against
