@@ -214,7 +214,11 @@ ECO_BALANCE_ARGS = BALANCE_STEP=0.11 BALANCE_TOLERANCE=0.06
 # Clock drivers whose loads see more than 0.2 ns of slew on the extraction
 # are sized up first (flow/scripts/eco_edits.tcl), and after the chains each
 # tree's early leaves are padded to its 90th percentile.
-ECO_FINAL_ARGS = $(ECO_BALANCE_ARGS) CLOCK_SLEW_LIMIT=0.2 ECO_LEAF_QUANTILE=0.9 CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
+# Every round routes the SRAM pins' nets again, so a driver whose SRAM input
+# sees more than 0.536 ns of slew (90% of the SRAM's 0.5952 ns limit) is
+# mended with the drivers that break a limit (flow/scripts/eco_drivers.tcl).
+ECO_MACRO_ARGS = ECO_MACRO_PIN_SLEW=0.536
+ECO_FINAL_ARGS = $(ECO_BALANCE_ARGS) $(ECO_MACRO_ARGS) CLOCK_SLEW_LIMIT=0.2 ECO_LEAF_QUANTILE=0.9 CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
   CHINOOK_ECO_OUTPUT=6_1_fill.odb CHINOOK_ECO_EDITS=$(CURDIR)/flow/scripts/eco_edits.tcl CHINOOK_ECO_DRIVERS=1 \
   CHINOOK_ECO_ANTENNA_ROUNDS=3
 ORFS_ECO = $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT)
@@ -262,10 +266,13 @@ FIX_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/chinook/$(FIX_VARIANT)
 FIX_STAMPS = $(WORK_HOME)/stamps/$(FIX_VARIANT)
 FIX_INPUTS = $(ECO_STAMPS)/eco_final $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/long_nets.tcl \
   flow/scripts/balance_gates.tcl flow/scripts/rebalance_gates.tcl flow/scripts/group_gates.tcl flow/scripts/clock_leaves.tcl \
-  flow/scripts/decap.tcl flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl
+  flow/scripts/decap.tcl flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl flow/scripts/eco_drivers.tcl
 FIX_GDS_INPUTS = $(FIX_STAMPS)/eco_fix $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh flow/scripts/fill_tiles.py
-FIX_ARGS = BALANCE_STEP=0.11 BALANCE_TOLERANCE=10 CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc \
-  CHINOOK_ECO_NAME=5_9_fix CHINOOK_ECO_OUTPUT=6_1_fill.odb CHINOOK_ECO_EDITS= CHINOOK_ECO_DRIVERS=0 \
+# Drivers over a limit on the final ECO's extraction, or SRAM pins near
+# theirs, are mended here too: the release 1.2 candidate's final ECO left
+# u_align_ram1 A_DIN[58] at 0.599 ns, which this round then kept.
+FIX_ARGS = BALANCE_STEP=0.11 BALANCE_TOLERANCE=10 $(ECO_MACRO_ARGS) CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc \
+  CHINOOK_ECO_NAME=5_9_fix CHINOOK_ECO_OUTPUT=6_1_fill.odb CHINOOK_ECO_EDITS= CHINOOK_ECO_DRIVERS=1 \
   CHINOOK_ECO_ANTENNA_ROUNDS=3
 ORFS_FIX = $(ORFS_LAYOUT) FLOW_VARIANT=$(FIX_VARIANT)
 

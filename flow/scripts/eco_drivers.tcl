@@ -39,6 +39,52 @@ proc overloaded_drivers {} {
     }
     dict set drivers $name [list $cell $net $driver $kind]
   }
+
+  # add the drivers of SRAM inputs that come near the SRAM's slew limit
+  # Each round routes every net on an SRAM pin again, and the new route can
+  # move a pin's slew by several percent: in the release 1.2 candidate,
+  # u_align_ram1 A_DIN[58] came out of the final ECO's route at 0.599 ns
+  # against the SRAM's 0.5952 ns, behind an sg13g2_buf_2 440 um away. Where
+  # ECO_MACRO_PIN_SLEW is set, a driver whose SRAM pin sees more than that on
+  # the extraction is mended as if it broke the limit.
+  if {[info exists ::env(ECO_MACRO_PIN_SLEW)] && $::env(ECO_MACRO_PIN_SLEW) ne ""} {
+    set near 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} {
+          utl::error FLW 996 "eco_drivers: no timing pin for [$inst getName] [[$iterm getMTerm] getName]"
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $::env(ECO_MACRO_PIN_SLEW)} {
+          continue
+        }
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+          continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {![string match sg13g2_* $master] || [string match sg13g2_dlygate* $master] ||
+            [string match clk* [get_full_name $cell]]} {
+          continue
+        }
+        set name [get_full_name $cell]
+        if {![dict exists $drivers $name]} {
+          dict set drivers $name [list $cell $net $driver slew]
+          incr near
+        }
+      }
+    }
+    puts "eco_drivers: $near SRAM pin drivers over $::env(ECO_MACRO_PIN_SLEW) ns of slew"
+  }
   return $drivers
 }
 
