@@ -210,3 +210,111 @@ proc split_root_bands {} {
   }
   puts "band_split: $split root gates split by band"
 }
+
+# give a group gate one clone in each further band that its registers lie in
+# A group's registers can lie on both sides of an SRAM row, and its tree then
+# crosses the row: in the release 1.2 candidate the resid_din[0] gate stood
+# below the residual SRAM's row with its tree's root 430 um above it, and four
+# of its flops came 0.49 ns after every other flop. The gate (sg13g2_slgcp_1
+# and its sg13g2_buf_8) moves to the centroid of the band that holds most of
+# its registers, and every other band gets a clone of both cells on the same
+# clock, enable and scan enable nets, beside that band's registers, which
+# move to the clone's buffer. This is one gate per cluster on the group's
+# enable (the specification's Register groups). It runs ahead of the root
+# gates' band split, so that each clone's clock pin joins its own band's net.
+proc clone_group_bands {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ::group_sram_rows [sram_rows]
+  set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+  set drive_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set moved 0
+  set clones 0
+  foreach gate [group_gate_list] {
+    set name [$gate getName]
+    if {![regexp {^(.*)\.u_cell$} $name -> prefix]} {
+      utl::error FLW 993 "band_split: group gate $name is not named <gate>.u_cell"
+    }
+    set drive [$block findInst $prefix.u_drive]
+    if {$drive eq "NULL"} {
+      utl::error FLW 994 "band_split: no $prefix.u_drive beside $name"
+    }
+    set gclk [[$drive findITerm X] getNet]
+    set by_band [dict create]
+    foreach iterm [$gclk getITerms] {
+      # A lockup latch leaves for its launching flop's leaf after the tree
+      # (lockup_latches.tcl), so it does not count.
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_dllrq_1"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      dict lappend by_band [band_of [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm
+    }
+    lassign [leaf_centre $gate] gx gy
+    set main ""
+    set most -1
+    dict for {band iterms} $by_band {
+      if {[llength $iterms] > $most} {
+        set main $band
+        set most [llength $iterms]
+      }
+    }
+    if {$main eq "" || ([dict size $by_band] < 2 && $main == [band_of $gy])} {
+      continue
+    }
+    dict for {band iterms} $by_band {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        set box [$iterm getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set cx [expr {$sum_x / [llength $iterms]}]
+      set cy [expr {$sum_y / [llength $iterms]}]
+      if {$band == $main} {
+        if {[band_of $gy] != $main} {
+          foreach inst [list $gate $drive] {
+            $inst setLocation $cx $cy
+            $inst setPlacementStatus PLACED
+          }
+          incr moved
+        }
+        continue
+      }
+      set clone [odb::dbInst_create $block $gate_master ${prefix}_b$band.u_cell]
+      set clone_drive [odb::dbInst_create $block $drive_master ${prefix}_b$band.u_drive]
+      foreach inst [list $clone $clone_drive] {
+        $inst setLocation $cx $cy
+        $inst setPlacementStatus PLACED
+      }
+      foreach term {CLK GATE SCE} {
+        set net [[$gate findITerm $term] getNet]
+        if {$net eq "NULL"} {
+          utl::error FLW 992 "band_split: $name has no net on $term"
+        }
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$clone findITerm $term] connect $net
+        $net setDoNotTouch $kept
+      }
+      set inner [odb::dbNet_create $block ${prefix}_b$band.gated]
+      $inner setSigType CLOCK
+      [$clone findITerm GCLK] connect $inner
+      [$clone_drive findITerm A] connect $inner
+      $inner setDoNotTouch 1
+      set outer [odb::dbNet_create $block ${prefix}_b$band.gclk]
+      $outer setSigType CLOCK
+      [$clone_drive findITerm X] connect $outer
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $outer
+      }
+      puts [format "band_split: %s band %d, %d of %d registers on a clone at (%.0f, %.0f) um" \
+        $prefix $band [llength $iterms] [llength [join [dict values $by_band]]] \
+        [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+      incr clones
+    }
+  }
+  puts "band_split: $clones group gate clones, $moved group gates moved to their main band"
+}

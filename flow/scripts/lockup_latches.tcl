@@ -141,3 +141,33 @@ proc settle_lockup_latches {table_in table_out} {
   close $input
   close $output
 }
+
+# place each lockup latch beside its launching flop ahead of the tree
+# The scan stage puts a latch beside the flop that it feeds, often in
+# another band than the flop whose clock it shares. The tree builder then
+# stretched that flop's tree across an SRAM row to reach the latch: in the
+# release 1.2 candidate the resid_din[0] group's tree had its root 430 um
+# above its gate, and four of its flops came 0.49 ns after every other flop.
+proc place_lockup_latches {} {
+  set block [ord::get_db_block]
+  set placed 0
+  foreach latch [$block getInsts] {
+    if {![string match scan_lockup_* [$latch getName]] || [[$latch getMaster] getName] ne "sg13g2_dllrq_1"} {
+      continue
+    }
+    set launch [lockup_launch_clock $latch]
+    if {$launch eq "NULL"} {
+      utl::error FLW 990 "lockup_latches: cannot trace [$latch getName]"
+    }
+    set box [[$launch getInst] getBBox]
+    regsub {^scan_lockup_} [$latch getName] {} index
+    foreach inst [list $latch [$block findInst scan_lockup_tie_$index]] {
+      if {$inst ne "NULL"} {
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus PLACED
+      }
+    }
+    incr placed
+  }
+  puts "lockup_latches: $placed latches placed beside their launching flops"
+}

@@ -72,6 +72,14 @@ settle_lockup_latches $::env(RESULTS_DIR)/3_6_scan_chains.tsv $::env(RESULTS_DIR
 split_clock_fanout 8
 detailed_placement
 
+# buffer the wires that the latches now drive
+# A latch stands beside its launching flop, so its output runs to the next
+# chain segment, which can lie across the core.
+source $::env(CHINOOK_ROOT)/flow/scripts/long_nets.tcl
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+
 # keep the fire port out of the repair
 # With both corners loaded, tx_clk_pin gets the latency of one corner against
 # data of the other, and the flow shows misses of about 2 ns on fire_data and
