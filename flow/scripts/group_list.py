@@ -597,14 +597,43 @@ if arguments.measure:
             below_cache[cell] = frozenset(found)
         return below_cache[cell]
 
+    # The receiver FIFO's storage is packed since release 1.2 (rtl/async_fifo.sv,
+    # 'logic [DEPTH-1:0][W-1:0] storage'), so synthesis names bit b of entry e
+    # storage[e*W+b] where release 1.1 named it storage[e][b].
+    fifo_rtl = "rtl/async_fifo.sv"
+    need_file(fifo_rtl, "receiver FIFO RTL")
+    packed = re.search(r"logic\s*\[DEPTH-1:0\]\s*\[(\d+):0\]\s*storage\s*;", open(fifo_rtl).read())
+    if not packed:
+        fail(f"{fifo_rtl} declares no packed 'storage' array, so the FIFO's bits cannot be matched")
+    fifo_width = int(packed.group(1)) + 1
+
+    # Two more registers of release 1.1 have other names in release 1.2's
+    # synthesis, read from its netlist: the parser's assembly register takes
+    # the name of the wider wire 'assembled = {in_word, assembly}', and
+    # density1[2] holds gain[7] as density2[3] does, so the two are merged.
+    renamed = {r"u_core\.u_packet_parser\.assembly\[(\d+)\]": r"u_core.u_packet_parser.assembled[\1]",
+               r"u_core\.u_line_engine\.density1\[2\]": "u_core.u_line_engine.density2[3]"}
+
+    def after_names(key):
+        names = by_key.get(key, [])
+        match = re.fullmatch(r"(u_core\.u_async_fifo\.storage)\[(\d+)\]\[(\d+)\]", key)
+        if not names and match:
+            names = by_key.get(f"{match.group(1)}[{int(match.group(2)) * fifo_width + int(match.group(3))}]", [])
+        for pattern, replacement in renamed.items():
+            if not names and re.fullmatch(pattern, key):
+                names = by_key.get(re.sub(pattern, replacement, key), [])
+        return names
+
     for entry in gated:
         flops = []
         for flop, loads in entry["members"]:
-            names = by_key.get(register_key(flop), [])
+            names = after_names(register_key(flop))
             if len(names) != 1:
                 fail(f"{len(names)} flops of {arguments.after_netlist} are named {register_key(flop)} "
                      f"(group {entry['nets'][0]} of {entry['region']})")
-            flops.append(names[0])
+            # a merged register stands for both of its release 1.1 flops once
+            if names[0] not in flops:
+                flops.append(names[0])
         leaf_cells = set()
         gate_cells = set()
         for flop in flops:
