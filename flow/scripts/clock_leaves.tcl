@@ -526,6 +526,70 @@ proc balance_macro_clocks {master early tolerance} {
   }
   set means [lsort -real $means]
   set target [expr {[lindex $means [expr {[llength $means] / 2}]] - $early}]
+  # feed a late SRAM's driver from a net higher up its tree
+  # Three SRAMs hung on leaves that came 0.8 to 1.0 ns after the target in
+  # the release 1.2 candidate, where padding cannot help, and their data and
+  # address inputs then took some 300 of its hold cells against registers
+  # clocked no later. A late driver is fed instead from the first net above
+  # its leaf, below its root gate's or band buffer's output, whose arrival
+  # plus the driver's own delay reaches the target, or from the earliest
+  # such net; a net that would pass the fanout limit is passed over. The
+  # driver moves beside that net's driver, and drives the SRAM's pin from
+  # there.
+  set lifted 0
+  dict for {driver pin} $drivers {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival - $target <= $tolerance} {
+      continue
+    }
+    set input [$driver findITerm A]
+    set own [expr {$arrival - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+    set net [$input getNet]
+    set chosen NULL
+    for {set step 0} {$step < 40} {incr step} {
+      set above [$net getFirstOutput]
+      if {$above eq "NULL"} {
+        break
+      }
+      set above_inst [$above getInst]
+      set above_name [$above_inst getName]
+      if {![string match sg13g2_buf_* [[$above_inst getMaster] getName]] ||
+          [regexp {^clk(band|split|cross)_} $above_name]} {
+        break
+      }
+      set net [[$above_inst findITerm A] getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} {
+        break
+      }
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads >= 8} {
+        continue
+      }
+      set chosen $net
+      if {[get_property [get_pins $above_name/A] arrival_max_rise] + $own <= $target} {
+        break
+      }
+    }
+    if {$chosen eq "NULL"} {
+      puts [format "clock_leaves: SRAM clock %s at %.3f ns finds no earlier net" [get_full_name $pin] $arrival]
+      continue
+    }
+    $input disconnect
+    $input connect $chosen
+    $driver setLocation {*}[[[$chosen getFirstOutput] getInst] getLocation]
+    $driver setPlacementStatus PLACED
+    puts [format "clock_leaves: SRAM clock %s at %.3f ns fed from %s" [get_full_name $pin] $arrival [$chosen getName]]
+    incr lifted
+  }
+  if {$lifted > 0} {
+    leaf_refresh
+  }
+
   set added 0
   dict for {driver pin} $drivers {
     set arrival [get_property $pin arrival_max_rise]
