@@ -111,8 +111,8 @@ dict for {branch flops} $branches {
   puts "scan_chains: branch $branch, [llength $flops] flops"
 }
 
-# order each branch in a serpentine of 40 um bands
-proc serpentine {flops} {
+# order flops in a serpentine of 40 um bands
+proc serpentine_order {flops} {
   set keyed {}
   foreach inst $flops {
     lassign [centre $inst] x y
@@ -123,6 +123,44 @@ proc serpentine {flops} {
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# order each branch by clock net, each net's flops in a serpentine
+# Within a root branch the flops hang on the root's own net or behind one of
+# its group gates, whose trees arrive up to a few tenths of a nanosecond
+# apart. A chain that steps between them at every flop needed about 220 hold
+# cells in shift in the release 1.2 candidate, so the chain takes each clock
+# net's flops together, and the nets in a serpentine of their centroids.
+proc serpentine {flops} {
+  set by_net [dict create]
+  foreach inst $flops {
+    dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {name members} $by_net {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [centre $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    set proxy [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $name]
+    lappend centres $proxy
+  }
+  set keyed {}
+  foreach proxy $centres {
+    lassign $proxy x y name
+    set row [expr {$y / $::band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $name]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[serpentine_order [dict get $by_net [lindex $item 2]]]
   }
   return [pair_synchronizers $ordered]
 }
