@@ -95,7 +95,7 @@ The plan was checked against the requirements before design work started, by wor
    * - DR-17
      - With a clock net for each group gate, the scan stage would order hundreds of branches by name and put a lockup latch at every change.
      - serious
-     - A flop's branch is its root gate, traced through its group gate (``flow/scripts/scan_chains.tcl``); chains are stitched by place within a root branch, with lockup latches only between root branches. Built in release 1.2.
+     - A flop's branch is its root gate, traced through its group gate (``flow/scripts/scan_chains.tcl``); chains are stitched within a root branch, clock net by clock net and by place within each net, with lockup latches only between root branches. Built in release 1.2.
      - ``make scan_shift`` and the lockup latch count
    * - DR-18
      - Opening every gate in ``mbist`` would open the group gates too, so every register would load on every edge and March C- would never end.

@@ -427,7 +427,7 @@ Register groups
 
 Inside an open region, a register that loads only on some cycles is clocked through a group gate of its own. A group is the set of flops on one enable net, so a register whose bits load on different conditions (a queue's entries, the phase cap's credits) is several groups. Release 1.2 gates every group of 16 or more flops that loads in fewer than half of the print cycles, by the power table of release 1.1 (``runs/power_release_1_1.rst``), where 4,415 such flops took 16.4 mW of clock-pin power while their values recirculated through enable muxes. ``runs/group_gates_1_2.rst`` lists each group with its predicted saving. The configuration registers are not gated, because their root gate already passes the clock in 0.2% of cycles, and groups of fewer than 16 flops (the residual write buffer, the fire buffer, the slot tags) keep their muxes.
 
-A group gate (``group_gate``) is an ``sg13g2_slgcp_1`` (``u_cell``) followed by one ``sg13g2_buf_8`` (``u_drive``), which drives the group's leaves. The kit has the gate in one size only, and its output cannot drive a level of leaf buffers within the clock slew limit. Its clock is the register's region clock, so every group gate sits below its root gate and stops with it between sheets. One gate serves at most 32 flops, and at most 16 of an SRAM's read-data register, whose flops lie along 763 um of the macro's pin edge; the gates of one group share its enable.
+A group gate (``group_gate``) is an ``sg13g2_slgcp_1`` (``u_cell``) followed by one ``sg13g2_buf_8`` (``u_drive``), which drives the group's leaves. The kit has the gate in one size only, and its output cannot drive a level of leaf buffers within the clock slew limit. Its clock is the register's region clock, so every group gate sits below its root gate and stops with it between sheets. One gate serves at most 32 flops, and at most 16 of an SRAM's read-data register, whose flops lie along 763 um of the macro's pin edge; the gates of one group share its enable. Where a group's registers lie in more than one band (see Bands and trunks), the gate and its buffer are cloned before the tree is built: the gate moves to the band that holds most of the group's registers, and each other band gets a copy on the same clock, enable and scan enable, beside that band's registers, so that no group's tree crosses an SRAM row. In release 1.2 five groups have such a copy (the two line-word data halves, the fire and beat registers and one line-settings group).
 
 The gate's enable is the register's load condition, formed in the same cycle, and the gated register loads on every edge that the gate passes. The latch in the gate is open while its clock is low, so the enable must settle before the rising edge at the gate, which comes earlier than at the registers by the gate's own insertion (about 0.6 ns). Only the scan enable (``test_mode & scan_en``) forces a group gate open. In ``mbist`` the root gates open, but the group gates keep their enables, so the registers load exactly as when printing.
 
@@ -569,7 +569,7 @@ The delay that balances the regions is placed below each root gate, between the 
 2. Between the trees, a chain of ``sg13g2_buf_2`` behind each early gate brings the middle of its range of arrivals (first to 99th percentile) to the latest one, first on the placement estimate and again after legalization.
 3. After routing, the final ECO sets the count of each gate's chain again on its own extraction. No other clock buffer is added after routing.
 
-The SRAM clocks are then padded to 1.1 ns ahead of the leaves' median. The tree's root nets carry the tree builder's default routing rule; no wider rule is applied to the other clock nets, because their wire capacitance is a small part of the tree's power next to the register clock pins and the buffers.
+The SRAM clocks are then set to 1.1 ns ahead of the leaves' median: an SRAM that comes earlier gets pads, and one that comes more than 0.1 ns later has its driver fed from the first net higher up its tree (below its root gate's or band buffer's output) that is early enough, or the earliest one with a free load. Release 1.2 found three SRAMs 0.8 to 1.0 ns late on their leaves, where their data and address inputs took about 300 hold cells. The tree's root nets carry the tree builder's default routing rule; no wider rule is applied to the other clock nets, because their wire capacitance is a small part of the tree's power next to the register clock pins and the buffers.
 
 Bands and trunks
 ^^^^^^^^^^^^^^^^
@@ -592,6 +592,8 @@ A tree is judged with ``flow/scripts/judge_tree.tcl`` on the global route's para
 
 Timing closure
 ~~~~~~~~~~~~~~
+
+A scan chain's lockup latch is clocked from its launching flop's own leaf and stands beside that flop, so that it shares the flop's arrival; before release 1.2 the latches hung on band trunk nets up to 1.5 ns ahead of every flop. Each root branch's scan flops are stitched clock net by clock net, so that a chain steps between group gates' trees only at the ends of their groups, which keeps shift hold repair short.
 
 Hold repair runs in two passes. The first leaves alone every path whose setup slack would fall below 0.9 ns (``HOLD_SETUP_MARGIN``), since a delay cell that buys 0.3 ns of hold at the fast corner costs about 0.65 ns of setup at the slow corner. The second mends what the first left with the ordinary margin. The hold cells on the 100 worst setup paths of each mode are counted on the sign-off extraction by ``flow/checks/hold_on_setup.py``.
 
