@@ -118,3 +118,49 @@ The final ECO set 171 chain buffers again on its extraction, sized 24 clock buff
 Sign-off's ``electrical`` check found three clock nets over the fanout limit of 8: the fire band's tree, whose root buffer the tree builder made drive its 32 leaves directly (``Path depth 2 - 2`` in its report), and two receiver group gates' ``u_drive`` nets, onto which far registers were moved by a count that left the leaf buffers out (13 and 11 loads). ``split_clock_fanout`` now splits such nets after the tree and in every ECO round; on the candidate's final database it found exactly these three nets. It has not yet been through a flow run.
 
 With the hold repair's setup margin, no delay cell lies on the 100 worst setup paths of any mode (``flow/checks/hold_on_setup.py``: func and mbist +0.938 to +1.261 ns, shift +2.500 to +2.837 ns), where release 1.1 had 112 on 25 of the func paths, five of them on its worst path. The candidate has 1,001 hold cells (1,162 ``sg13g2_dlygate`` cells), against 688 (853) at release 1.1.
+
+Release 1.2: latches, group gate copies, SRAM clocks and chain order
+--------------------------------------------------------------------
+
+The candidate's record showed three causes in the tree, and the release 1.2 record run (``build/signoff/record13``) carries a fix for each, with a fourth change for the hold cells (``runs/hold_cells_1_2.rst``):
+
+1. The lockup latches of the scan chains hung on band trunk nets, which get no tree, up to 1.5 ns ahead of every flop. The scan stage put each latch beside the flop that it feeds, which often lies in another band than the flop whose clock it shares, and the tree builder then stretched that flop's tree across an SRAM row to reach it: the ``resid_din[0]`` group's tree had its root 430 um above its gate, and its four late flops were the latest of the chip. Each latch now moves beside its launching flop before the tree (``place_lockup_latches``) and is clocked from that flop's own leaf after it (``settle_lockup_latches``), with its output wire buffered.
+2. Five groups had registers on both sides of an SRAM row (the two line-word data halves with 12 of 32 flops across, the fire and beat registers with 9 of 24, one line-settings group with 4 of 26). Each gets a copy of its gate and buffer in the other band before the tree (``clone_group_bands`` in ``flow/scripts/band_split.tcl``), which the root gates' band split then hangs on that band's own net. On the tree stage of the same placement the ``resid_din[0]`` group's spread fell from 0.358 to 0.017 ns. Sign-off's ``equiv``, ``rtl`` and ``structure`` checks passed on that tree stage's database (``signoff run ... --only equiv,structure,rtl``, variant ``cgtest``), before the record run.
+3. Three SRAMs (``u_map_ram0``, ``u_map_ram1``, ``u_resid_ram``) hung on leaves 0.8 to 1.0 ns after their clock target, which the SRAM clock pads cannot mend. Their drivers are now fed from a net higher up the tree (``balance_macro_clocks``): the residual SRAM's clock came from 4.065 to 3.326 ns against its 3.251 ns target, the two map SRAMs from about 4.2 to 3.78 ns.
+4. The scan flops of each root branch are stitched clock net by clock net.
+
+.. list-table:: Release 1.2 record run, slow corner (``judge_tree.tcl``)
+   :header-rows: 1
+
+   * - database
+     - parasitics
+     - spread over the 7,194 flops (ns)
+     - latest part
+     - worst register clock slew
+     - hold cells
+   * - tree stage (``4_cts.odb``)
+     - placement
+     - 0.759 (4.049 to 4.809)
+     - the map region's band B tree and its ``u_map_ram3`` read-data gates, 4.60 to 4.81 ns
+     - 0.134 ns
+     - 428
+   * - global route (``5_1_grt.odb``)
+     - global route, capacitance x1.12
+     - 0.730 (4.546 to 5.276)
+     - the ``u_map_ram3`` and ``u_resid_ram`` read-data gates ``g_dout[3]``, 5.18 to 5.28 ns, whose gates drive their buffers with 0.33 ns of slew
+     - 0.152 ns (8 pins over 0.15 ns)
+     - 504
+   * - detailed route (``5_3_fillcell.odb``)
+     - the base ECO's extraction (``5_4_eco_before_slow.spef``)
+     - 0.603 (4.109 to 4.712)
+     - the line-word half copies in band B and ``u_resid_ram``'s ``g_dout[3]``, 4.68 to 4.71 ns
+     - 0.142 ns
+     - 504
+   * - final ECO (``ecofix/5_9_final_in.odb``)
+     - its own extraction (``5_9_fix_before_slow.spef``)
+     - 0.362 (3.778 to 4.140)
+     - the lane region's band A tree, to 4.140 ns
+     - 0.139 ns
+     - 554
+
+The global route had no overflow and no setup violation (worst +0.63 ns on the scaled global-route parasitics, which read about 0.6 ns worse than the extraction), so the run went on to the detailed route. The candidate's tree had spread 1.171 ns on its global route, 0.908 ns routed and 1.050 ns after its final ECO. The final ECO set the chains again (573 balance buffers) and padded 444 early leaves to each tree's 90th percentile; every band then spread by 0.29 to 0.33 ns, and the gate and gate-buffer output slew was at most 0.202 ns.
