@@ -164,3 +164,5 @@ The candidate's record showed three causes in the tree, and the release 1.2 reco
      - 554
 
 The global route had no overflow and no setup violation (worst +0.63 ns on the scaled global-route parasitics, which read about 0.6 ns worse than the extraction), so the run went on to the detailed route. The candidate's tree had spread 1.171 ns on its global route, 0.908 ns routed and 1.050 ns after its final ECO. The final ECO set the chains again (573 balance buffers) and padded 444 early leaves to each tree's 90th percentile; every band then spread by 0.29 to 0.33 ns, and the gate and gate-buffer output slew was at most 0.202 ns.
+
+At sign-off (``build/signoff/record13``, SIGNOFF PASS) the own check ``clock_arrivals`` reads 0.365 ns over the ``sys_clk`` register clock pins at the slow corner, lockup latches included, against the specification's 0.5 ns, and sign-off's ``clocks`` and ``electrical`` checks pass (clock slew, fanout). The SRAM clocks come at most 1.140 ns before the registers' median (limit 1.5 ns) and none after the latest register.

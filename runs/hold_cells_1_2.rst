@@ -68,3 +68,8 @@ Each trial below built the tree on the same placement (the ``base`` variant's ``
      - +1.03
 
 Commit e2827f9 alone, without the SRAM change, inserted 453 cells in the repair after the tree (its fire port and shift stages were not run). Trials A and B are the record run's own tree stage at 8 threads, stopped after it; trial C was first built in a separate work folder at 4 threads (the figures above) and then by the record run. The record run of release 1.2 builds trial C's tree; its final count is below.
+
+Release 1.2 record run
+----------------------
+
+The record run (``build/signoff/record13``, commit 611f803, variant ``ecofix``, SIGNOFF PASS) built trial C's tree and ends with 554 hold cells (552 ``sg13g2_dlygate4sd3_1`` and 2 that the repair sized to ``sg13g2_buf_2``) and 711 ``sg13g2_dlygate`` cells in all, the fire port's 159 included, as ``flow/checks/clock_arrivals.py`` counts them: 428 hold cells after the tree stage, 504 after the global route and 554 after the final ECO and its fix round. The target of fewer than 688 is met. Worst hold at sign-off is +0.064 ns. On the 100 worst setup paths of func and of mbist, 5 paths carry 26 delay cells, all on the receiver's inputs from ``rx_data`` to its capture and FIFO flops (setup slack 1.24 to 1.68 ns; review finding 5, not acted on); none lies on a path within 0.29 ns of the worst (+0.950 ns). The fire port's cells were not reduced: clocking the ``tx_clk`` divider earlier would remove most of them but would move that flop out of the register clock spread, and it was not tried.

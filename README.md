@@ -1,51 +1,54 @@
 # Chinook-NCS
 
-**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2, which puts the register groups behind group clock gates and builds the clock tree by band, is not signed off yet. Its record run (commit a34aba8, variant `ecofix`) ended in `SIGNOFF FAIL chinook: 28 passed; failed: electrical` (every goal met, DRC and LVS clean): standard cells at print take 40.87 mW against release 1.1's 58.39 mW and the 48 mW target, and the worst setup slack is +0.938 ns, but three clock nets drive more than 8 loads and one SRAM input is 4 ps over its slew limit (sign-off `electrical`), and the register clock arrivals spread by 1.071 ns. Both are listed under Open below and in `tb/pending`, with their causes and the fixes that are written but not yet run.
+**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2, which puts the register groups behind group clock gates and builds the clock tree by band, has its record run: `make signoff SIGNOFF_ARGS="--record -j 8" SIGNOFF_OUT=build/signoff/record13` on the files of commit 611f803 (variant `ecofix`) ended in `SIGNOFF PASS chinook: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of `make signoff` passed. Its figures are in `runs/signoff.csv` and every release 1.2 target is met. The release run (`--release`) from a clean checkout of the commit that holds this record, and the hand-off views of its database, have not been made yet, so release 1.2 is not yet released.
 
 Chinook-NCS is the nozzle-compensation and drop-scheduling controller for one module of a page-wide inkjet print bar. It takes image lines and configuration from the bar's FPGA on a 16-bit, 100 MHz link, hides missing and weak nozzles by moving their density to neighbours and to the next line, holds each of 16 fire phases under its programmed count, and streams each line to the drive chips on 24 lanes with eight phase strobes. It is one flat chip in IHP SG13G2 at 117.5 MHz: a 77-pad ring, seven 512x64 SRAMs and about 41,000 logic cells.
 
 ![routed layout](runs/routed_layout.png)
 
-The picture is the release 1.2 candidate (variant `ecofix` of commit a34aba8). The design is documented in `doc/`: the specification (`doc/spec.rst`), the pins, packets, registers and frames (`doc/interface.rst`), the pad list (`doc/pads.rst`, generated from the layout), the integration notes for the print bar (`doc/integration.rst`) and the design review table (`doc/design_review.rst`).
+The picture is release 1.2's record database (variant `ecofix` of commit 611f803). The design is documented in `doc/`: the specification (`doc/spec.rst`), the pins, packets, registers and frames (`doc/interface.rst`), the pad list (`doc/pads.rst`, generated from the layout), the integration notes for the print bar (`doc/integration.rst`) and the design review table (`doc/design_review.rst`).
 
 ## Status
 
-### Release 1.2 candidate
+### Release 1.2
 
-Release 1.2 changes the RTL after freeze on the strength of release 1.1's power table (`runs/power_release_1_1.rst`): 146 group gates (`group_gate`, an `sg13g2_slgcp_1` and its own `sg13g2_buf_8`) now clock 3,496 flip-flops that used to recirculate through enable muxes (specification, Register groups). The groups and their predicted savings are in `runs/group_gates_1_2.rst`. The RTL is compared with release 1.1's on every bench run and on a test-mode bench, at the pins, the SRAM pins, the core's signals and all 807 registers (`make compare`, 19 of 19 runs equal), and the comparison fails on a spoiled or a merged group enable (`make compare_spoils`). The clock tree splits each root gate whose registers lie in more than one band into band buffers fed by trunks through the SRAM channels, hangs each group gate early on its band's tree, and balances band buffers, root gates and group gates in turn (specification, Bands and trunks; `runs/clock_tree_1_2.rst`). Hold repair first keeps 0.9 ns of setup slack on every path it delays, and the flow's constraints limit every net's slew to 1.0 ns.
+Release 1.2 changes the RTL after freeze on the strength of release 1.1's power table (`runs/power_release_1_1.rst`): 146 group gates (`group_gate`, an `sg13g2_slgcp_1` and its own `sg13g2_buf_8`) now clock 3,496 flip-flops that used to recirculate through enable muxes (specification, Register groups). The groups with their predicted savings are in `runs/group_gates_1_2.rst`. The RTL is compared with release 1.1's on every bench run and on a test-mode bench, at the pins, the SRAM pins, the core's signals and all 807 registers (`make compare`, 19 of 19 runs equal), and the comparison fails on a spoiled or a merged group enable (`make compare_spoils`).
 
-The candidate was built by a plain `make signoff SIGNOFF_ARGS="--record -j 8" SIGNOFF_OUT=build/signoff/record12` from the files of commit a34aba8, which wrote `runs/signoff.csv`. It is not a release: the release run from a clean checkout of the commit that holds the record, the hand-off views and the measured group savings are still to be made, and the fixes below change the tree, so the next record run starts again at the clock tree stage.
+The clock tree (specification, Clock tree, Bands and trunks, Group gates in the tree; `runs/clock_tree_1_2.rst`) splits each root gate whose registers lie in more than one band into band buffers fed by trunks through the SRAM channels, gives a group whose registers lie in two bands a copy of its gate in the second (five groups), hangs each group gate early on its band's tree, and balances band buffers, root gates and group gates in turn. Lockup latches stand beside their launching flops and share their leaves, an SRAM whose leaf comes late is fed from higher up its tree, and the scan chains are stitched clock net by clock net. Hold repair first keeps 0.9 ns of setup slack on every path it delays, the flow's constraints limit every net's slew to 1.0 ns, clock nets are split to the fanout limit of 8 after the tree and in every ECO round, and the last two rounds mend any driver whose SRAM input comes within 10% of the SRAM's slew limit.
 
-| figure | release 1.0 (`eco3fix`) | release 1.1 (`ecofix`) | release 1.2 candidate (`ecofix`) | source |
+The record run was `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8" SIGNOFF_OUT=build/signoff/record13`: the flow from the scan stage on, then the sign-off command and the own checks. The sign-off command's first pass on the finished database stopped only at the `chinook:electrical` row of `tb/pending`, since nothing failed under it any more; the row was taken out (commit 611f803) and the sign-off and own checks were run again by the same command on the same database, which is the run whose figures are given here.
+
+| figure | release 1.0 (`eco3fix`) | release 1.1 (`ecofix`) | release 1.2 record (`ecofix`) | source |
 |---|---|---|---|---|
-| standard-cell power at print | 86.45 mW | 58.39 mW | 40.87 mW | sign-off `power_mw` less SRAMs and pads |
-| clock network at print | 47.03 mW | 19.27 mW | 15.26 mW | sign-off `clock_power_mw` |
+| standard-cell power at print | 86.45 mW | 58.39 mW | 40.60 mW | sign-off `std_cell_power_mw` |
+| clock network at print | 47.03 mW | 19.27 mW | 15.05 mW | sign-off `clock_power_mw` |
 | flip-flops at print | 33.14 mW | 32.84 mW | 20.56 mW | sign-off `sequential_power_mw` |
-| whole chip at print | 109.66 mW | 81.62 mW | 64.09 mW | sign-off `power_mw` |
-| standard cells between sheets | 7.70 mW, 8.91% of print | 5.28 mW, 9.03% of print | 3.39 mW, 8.28% of print | `flow/checks/idle_power.py` |
-| register clock spread, slow | 0.731 ns | 0.772 ns | 1.071 ns over the flops, 2.492 ns with the lockup latches | `flow/checks/clock_arrivals.py` |
-| worst setup, worst hold | +1.134 ns, +0.038 ns | +0.521 ns, +0.057 ns | +0.938 ns, +0.049 ns | sign-off |
-| delay cells on the 100 worst setup paths (func) | | 112 on 25 paths | 0 | `flow/checks/hold_on_setup.py` |
-| placed cells, cell area | 56,936, 994,215 um2 | 56,721, 930,339 um2 | 51,403, 903,232 um2 | sign-off `placed_cells`, `cell_area_um2` |
-| hold cells, delay cells | 434 `hold*`, 606 `sg13g2_dlygate*` | 688 `hold*`, 853 `sg13g2_dlygate*` | 1,001 `hold*`, 1,162 `sg13g2_dlygate*` | `flow/scripts/judge_tree.tcl` |
-| static IR drop | 0.69% | 0.60% | 0.33% | sign-off |
-| utilization | 56.61% | 54.84% | 54.09% | sign-off |
+| whole chip at print | 109.66 mW | 81.62 mW | 63.81 mW | sign-off `power_mw` |
+| standard cells between sheets | 7.70 mW, 8.91% of print | 5.28 mW, 9.03% of print | 3.08 mW, 7.58% of print | `flow/checks/idle_power.py` |
+| register clock spread, slow | 0.731 ns | 0.772 ns | 0.365 ns | `flow/checks/clock_arrivals.py` |
+| worst setup, worst hold | +1.134 ns, +0.038 ns | +0.521 ns, +0.057 ns | +0.950 ns, +0.064 ns | sign-off |
+| delay cells on the 100 worst setup paths (func) | | 112 on 25 paths | 26 on 5 paths, all on the receiver's input paths (setup slack 1.24 to 1.68 ns) | `flow/checks/hold_on_setup.py` |
+| placed cells, cell area | 56,936, 994,215 um2 | 56,721, 930,339 um2 | 50,931, 895,731 um2 | sign-off `placed_cells`, `cell_area_um2` |
+| hold cells, delay cells | 434 `hold*`, 606 `sg13g2_dlygate*` | 688 `hold*`, 853 `sg13g2_dlygate*` | 554 `hold*`, 711 `sg13g2_dlygate*` | `flow/checks/clock_arrivals.py` |
+| static IR drop | 0.69% | 0.60% | 0.34% | sign-off |
+| utilization | 56.61% | 54.84% | 53.88% | sign-off |
 
-The release 1.2 targets (specification, Power and Clock skew budget) against the candidate:
+The release 1.2 targets (specification, Power, Clock skew budget and Timing closure) against the record run:
 
-| target | release 1.2 | candidate | state |
+| target | release 1.2 | record run | state |
 |---|---|---|---|
-| standard-cell power at print | at most 48 mW | 40.87 mW | met (sign-off goal) |
-| clock network at print | not above 19.27 mW | 15.26 mW | met (sign-off goal) |
-| idle standard-cell power | at most 15% of print and 5.28 mW | 3.39 mW, 8.28% of print | met (`flow/checks/idle_power.py`) |
-| register clock spread, slow | 0.5 ns | 1.071 ns (flops), 2.492 ns (with lockup latches) | open |
-| worst setup, func and mbist, slow | at least 0.85 ns | +0.938 ns | met (sign-off goals) |
-| hold cells | fewer than 688 | 1,001 | open |
-| cell area | below 930,339 um2 | 903,232 um2 | met (sign-off goal) |
-| slew, capacitance, fanout | Liberty's limits | 3 clock nets over fanout 8, 1 SRAM pin 4 ps over | open (sign-off `electrical`) |
-| every other sign-off check | pass | 28 of 29 groups passed, DRC (69 minutes) and LVS clean, IR 0.33% | met |
+| standard-cell power at print | at most 48 mW | 40.60 mW | met (sign-off goal) |
+| clock network at print | not above 19.27 mW | 15.05 mW | met (sign-off goal) |
+| idle standard-cell power | at most 15% of print and 5.28 mW | 3.08 mW, 7.58% of print | met (`flow/checks/idle_power.py`) |
+| register clock spread, slow | 0.5 ns | 0.365 ns over the sys_clk register clock pins, lockup latches included | met (`flow/checks/clock_arrivals.py`) |
+| worst setup, func and mbist, slow | at least 0.85 ns | +0.950 ns | met (sign-off goals) |
+| hold cells | fewer than 688 | 554 | met (`flow/checks/clock_arrivals.py` counts them) |
+| cell area | below 930,339 um2 | 895,731 um2 | met (sign-off goal) |
+| every mission target of release 1.1 | as at release 1.1 | 29 sign-off checks passed (DRC clean in 70 minutes, LVS clean, slew, capacitance and fanout met, IR 0.34%); the own checks below all pass | met |
 
-The own checks of `make signoff` after the record run: utilization 54.09%, decap gaps at most 4.80 um, spares within 185.6 um, no TopMetal2 spacing fault, idle power 3.39 mW (8.28%), no signal net above Metal5, `clock_arrivals` failing at 2.492 ns, no delay cell on the 100 worst setup paths of any mode, 8 of 8 scan chains shifting with no wrong or unknown bit, the four-state run clean and all seven SRAMs passing March C- on the final netlist at cycle 5,130 of 6,000. With the GDS fill extracted (`fill_timing`) setup is +0.918 ns (func and mbist, slow) and hold +0.057 ns (fast) in every mode and corner, and the pad list agrees with the layout. Of the own checks only `clock_arrivals` failed. The power of each clock region and group gate is in `runs/power_candidate_1_2.rst`; the measured savings by group are not yet written, since `flow/scripts/group_list.py --measure` stops on the receiver FIFO, whose storage bits synthesis now names differently.
+The own checks of `make signoff` after the record run, all passing: utilization 53.88%, decap gaps at most 4.80 um, spares within 185.8 um, no TopMetal2 spacing fault, idle power 3.08 mW (7.58% of print), no signal net above Metal5, `clock_arrivals` 0.365 ns over the sys_clk register clock pins at the slow corner (limit 0.5 ns; SRAM clocks at most 1.140 ns before the registers' median, limit 1.5), `hold_on_setup` with 26 delay cells on 5 of the 100 worst setup paths of func and of mbist, all on the receiver's input paths from `rx_data` (setup slack 1.24 to 1.68 ns, against +0.950 ns for the worst path) and none in shift, 8 of 8 scan chains shifting with no wrong or unknown bit, the four-state run clean, all seven SRAMs passing March C- on the final netlist at cycle 5,130 of 6,000, and the pad list agreeing with the layout. With the GDS fill extracted (`fill_timing`) the worst setup is +0.818 ns (func and mbist, slow, a lockup latch's scan path) and the worst hold +0.057 ns (typical) in every mode and corner. The worst paths of each mode are in `runs/worst_paths_release_1_2.rst`.
+
+The candidate before it (commit a34aba8, `build/signoff/record12`) failed sign-off's `electrical` check and had a spread of 1.071 ns and 1,001 hold cells; the causes found in it and the fix for each are in `runs/clock_tree_1_2.rst` (section Release 1.2: latches, group gate copies, SRAM clocks and chain order) and `runs/hold_cells_1_2.rst`.
 
 ### Release 1.1
 
@@ -94,30 +97,28 @@ The own checks' figures are from the `make signoff` of the record run (output `b
 - Specification, interface, pad list, integration notes and design review table, the reference model and its generated cases.
 - RTL of every unit with nine root clock gates, the padded top with 77 pads, and the testbench with twelve runs, all passing with coverage and mutants above their bars, on RTL and on the synthesized and final netlists. Eight unit benches and three formal proofs, which now catch mutant 105 (`resid_ctrl_tb`), prove mutant 103 (`align_write_tag`), and run the `align_ctrl` half of the early LAST line fix (`sheet_end_tb`).
 - Constraints for `func`, `shift` and `mbist`, the flow on the designed floorplan, and the CI checks of the floorplan, scan, supply and macro targets. Every timing exception is listed with its mode, constraint and reason in `runs/exceptions.rst`.
-- The full flow to a routed, filled GDS with the seal ring, with the clock tree built by the specification's plan, a repair on the extraction at sign-off's RC corners, a final ECO that sizes the clock drivers and sets the gate chains on its extraction, and a last repair round.
-- Power: standard cells at print from 86.45 to 58.39 mW and the clock network from 47.03 to 19.27 mW, both within the release 1.1 targets, which sign-off holds as goals. The split by clock region and class of release 1.0 is in `runs/power_release_1_0.rst`, written by `flow/scripts/power_table.py`.
-- Timing with the metal fill: `runs/fill_timing.rst` for release 1.0, and the own check `fill_timing` in `make signoff`.
-- Worst paths of each mode: `runs/worst_paths_release_1_1.rst` (and `runs/worst_paths_release_1_0.rst`).
-- Hand-off views (`make views`, read back by `make check_views`, `runs/views.rst`), last written for release 1.0.
-- Release 1.2, built and measured but not signed off: the 146 group gates with the comparison of DR-16 and a mutant run (26 of 30, 19 of 20 of control, `runs/mutants.rst`); the band split, the group gates in the tree and the idle clock cells taken out (`runs/clock_tree_1_2.rst`); hold repair kept off the setup-critical paths (0 delay cells on the 100 worst setup paths of each mode, 112 at release 1.1); the flow's 1.0 ns slew limit; the ECO arguments in the stage stamps; the release 1.2 targets in the specification and as sign-off goals; design review rows DR-15 to DR-22 with their tests.
+- The full flow to a routed, filled GDS with the seal ring, with the clock tree built by the specification's plan, a repair on the extraction at sign-off's RC corners, a final ECO that sizes the clock drivers, sets the gate chains and pads early leaves on its extraction, and a last repair round.
+- Release 1.1's power targets, and release 1.2's: standard cells at print from 86.45 (1.0) and 58.39 (1.1) to 40.60 mW, the clock network from 47.03 and 19.27 to 15.05 mW, which sign-off holds as goals. The split by clock region and class is in `runs/power_release_1_0.rst`, `runs/power_release_1_1.rst` and `runs/power_candidate_1_2.rst` (the candidate's), written by `flow/scripts/power_table.py`.
+- Timing with the metal fill: the own check `fill_timing` in `make signoff` (`runs/fill_timing.rst` for release 1.0).
+- Worst paths of each mode: `runs/worst_paths_release_1_1.rst`, `runs/worst_paths_release_1_0.rst` and the candidate's `runs/worst_paths_candidate_1_2.rst`.
+- Release 1.2's record run: the 146 group gates with the comparison of DR-16 and a mutant run (26 of 30, 19 of 20 of control, `runs/mutants.rst`); the band split, the group gate copies, the group gates in the tree, the idle clock cells taken out and the lockup latches on their launching flops' leaves (`runs/clock_tree_1_2.rst`); the SRAM clocks fed from higher up the tree and the chains stitched by clock net (`runs/hold_cells_1_2.rst`); hold repair kept off the setup-critical paths; the flow's 1.0 ns slew limit; the ECO arguments in the stage stamps; the release 1.2 targets in the specification and as sign-off goals, all met; design review rows DR-15 to DR-22 with their tests.
+- Measured group savings: `flow/scripts/group_list.py --measure` now matches release 1.1's registers to release 1.2's names (the packed receiver FIFO storage, the parser's `assembly` register that synthesis names `assembled`, and `density1[2]`, which synthesis merges with `density2[3]`). On the candidate's sign-off power it measured 13.289 mW for the 64 gated groups against 15.095 mW predicted; the list with measured savings is to be written from the release run.
 
 ### Open
 
-Items open, with their figures, are in `tb/pending`; in short:
+No sign-off item is pending (`tb/pending` is empty). Open, in short:
 
-- Release 1.2 is not signed off. Its record run fails sign-off's `electrical` check on two causes, whose fixes are committed but not yet run:
-  - three clock nets drive more than 8 loads: the tree builder gave the fire band's tree (143 flops) a root buffer that drives its 32 leaves directly, and far registers moved onto two receiver group gates' own buffers (13 and 11 loads). `split_clock_fanout` in `flow/scripts/group_gates.tcl` now splits such nets after the tree and in every ECO round, and the far-register move counts every load of a leaf;
-  - `u_align_ram1.u_macro/A_DIN[58]` has 0.599 ns of slew against the SRAM's 0.595 ns at the slow corner.
-- The register clock arrivals spread by 1.071 ns over the 7,194 flops, and by 2.492 ns with the 11 lockup latches, against 0.5 ns (own check `clock_arrivals`). Without the four latest flops (`resid_din[17]`, `[24]`, `[26]`, `[29]` behind one group gate, 4.80 ns) the flops lie within 3.728 to 4.310 ns. The latches hang on their band buffer's net without a tree below it, up to 1.6 ns early. Attempts this release: the band split with trunks (`bandtest`: 0.671 ns on the global route of the release 1.1 netlist), the group gates lifted on the tree in six trials, and leaf pads on the final ECO's extraction (359 pads); the records are in `runs/clock_tree_1_2.rst`.
-- Hold cells rose from 688 to 1,001 (1,162 delay cells), against the target of fewer than 688; none is on the 100 worst setup paths of any mode, and where the others lie was not analysed. The path from `rx_data[2]` to its capture flop still carries five delay cells, since the capture flops hang on the `rx_clk` tree; no short `rx_clk` branch was built for them this release.
-- The release run from a clean checkout and the hand-off views of release 1.2 were not made, and the measured group savings were not written (`flow/scripts/group_list.py --measure` stops on the receiver FIFO's renamed storage bits).
+- Release 1.2 is not released: its release run (`make signoff SIGNOFF_ARGS="--release -j 8"`) from a clean checkout of the commit that holds this record, with nothing copied in, and the hand-off views of its database (`make views`, `make check_views`) are still to be made. The hand-off views in `build/views` were last written for release 1.0; release 1.1 has none of its own.
+- `runs/group_gates_1_2.rst` still has predicted savings only; the measured column is to be written from the release run's power, and the power table, worst-path excerpts and layout picture of `runs/` are the candidate's or the record run's, not yet the release run's.
+- The path from `rx_data[2]` to its capture flop carries delay cells, since the capture flops hang on the `rx_clk` tree while the input's minimum delay is 0; no short `rx_clk` branch was built for them (review finding 5).
+- The fire port's 159 delay cells (four to six ahead of each pad, `flow/scripts/fire_hold.tcl`) remain: the output pads rise about 0.8 ns slower than they fall into 8 pF against the forwarded `tx_clk` and a minimum output delay of 0. Clocking the `tx_clk` divider earlier would take most of them out, but it would move that flop outside the register clock spread; it was not tried.
 - The phase cap decides each drop before the line's phase totals are known (design review R2-1).
 - The sign-off's own mutant draw counts survivors 4, 15, 16, 21 and 106 of the group-gated RTL; each is caught by a unit bench, proved or shown equivalent in `runs/mutants.rst`.
 - Known limitations (specification, section Known limitations): the fire FIFO has no overflow flag; the serializer's stall branch is reached by no test.
 - The mode and gain fields are read by every lane from one register each.
 - Sign-off's timing has no fill in its extraction, since OpenRCX passes over fill in the database; the project's `fill_timing` check stands beside it.
 
-Release 1.1's figures are from commit 47319ca and the runs it names; release 1.2's from commit a34aba8 and `build/signoff/record12`. The README is updated with each landing.
+Release 1.1's figures are from commit 47319ca and the runs it names; release 1.2's from commit 611f803 and `build/signoff/record13`. The README is updated with each landing.
 
 ## Test command
 
