@@ -98,18 +98,18 @@ The own checks' figures are from the `make signoff` of the record run (output `b
 - RTL of every unit with nine root clock gates, the padded top with 77 pads, and the testbench with twelve runs, all passing with coverage and mutants above their bars, on RTL and on the synthesized and final netlists. Eight unit benches and three formal proofs, which now catch mutant 105 (`resid_ctrl_tb`), prove mutant 103 (`align_write_tag`), and run the `align_ctrl` half of the early LAST line fix (`sheet_end_tb`).
 - Constraints for `func`, `shift` and `mbist`, the flow on the designed floorplan, and the CI checks of the floorplan, scan, supply and macro targets. Every timing exception is listed with its mode, constraint and reason in `runs/exceptions.rst`.
 - The full flow to a routed, filled GDS with the seal ring, with the clock tree built by the specification's plan, a repair on the extraction at sign-off's RC corners, a final ECO that sizes the clock drivers, sets the gate chains and pads early leaves on its extraction, and a last repair round.
-- Release 1.1's power targets, and release 1.2's: standard cells at print from 86.45 (1.0) and 58.39 (1.1) to 40.60 mW, the clock network from 47.03 and 19.27 to 15.05 mW, which sign-off holds as goals. The split by clock region and class is in `runs/power_release_1_0.rst`, `runs/power_release_1_1.rst` and `runs/power_candidate_1_2.rst` (the candidate's), written by `flow/scripts/power_table.py`.
+- Release 1.1's power targets, and release 1.2's: standard cells at print from 86.45 (1.0) and 58.39 (1.1) to 40.60 mW, the clock network from 47.03 and 19.27 to 15.05 mW, which sign-off holds as goals. The split by clock region and class is in `runs/power_release_1_0.rst`, `runs/power_release_1_1.rst`, `runs/power_candidate_1_2.rst` and `runs/power_release_1_2.rst`, written by `flow/scripts/power_table.py`.
 - Timing with the metal fill: the own check `fill_timing` in `make signoff` (`runs/fill_timing.rst` for release 1.0).
 - Worst paths of each mode: `runs/worst_paths_release_1_1.rst`, `runs/worst_paths_release_1_0.rst` and the candidate's `runs/worst_paths_candidate_1_2.rst`.
 - Release 1.2's record run: the 146 group gates with the comparison of DR-16 and a mutant run (26 of 30, 19 of 20 of control, `runs/mutants.rst`); the band split, the group gate copies, the group gates in the tree, the idle clock cells taken out and the lockup latches on their launching flops' leaves (`runs/clock_tree_1_2.rst`); the SRAM clocks fed from higher up the tree and the chains stitched by clock net (`runs/hold_cells_1_2.rst`); hold repair kept off the setup-critical paths; the flow's 1.0 ns slew limit; the ECO arguments in the stage stamps; the release 1.2 targets in the specification and as sign-off goals, all met; design review rows DR-15 to DR-22 with their tests.
-- Measured group savings: `flow/scripts/group_list.py --measure` now matches release 1.1's registers to release 1.2's names (the packed receiver FIFO storage, the parser's `assembly` register that synthesis names `assembled`, and `density1[2]`, which synthesis merges with `density2[3]`). On the candidate's sign-off power it measured 13.289 mW for the 64 gated groups against 15.095 mW predicted; the list with measured savings is to be written from the release run.
+- Measured group savings: `flow/scripts/group_list.py --measure` matches release 1.1's registers to release 1.2's names (the packed receiver FIFO storage, the parser's `assembly` register that synthesis names `assembled`, and `density1[2]`, which synthesis merges with `density2[3]`). On the record run's power the 64 gated groups save 13.595 mW against 15.095 mW predicted, with 136 group gates (131 planned and the five copies); the table is `runs/group_savings_1_2.rst`, beside the prediction in `runs/group_gates_1_2.rst`. The power by region and group gate of the record run is `runs/power_release_1_2.rst`.
 
 ### Open
 
 No sign-off item is pending (`tb/pending` is empty). Open, in short:
 
 - Release 1.2 is not released: its release run (`make signoff SIGNOFF_ARGS="--release -j 8"`) from a clean checkout of the commit that holds this record, with nothing copied in, and the hand-off views of its database (`make views`, `make check_views`) are still to be made. The hand-off views in `build/views` were last written for release 1.0; release 1.1 has none of its own.
-- `runs/group_gates_1_2.rst` still has predicted savings only; the measured column is to be written from the release run's power, and the power table, worst-path excerpts and layout picture of `runs/` are the candidate's or the record run's, not yet the release run's.
+- The power table, measured group savings, worst-path excerpts and layout picture in `runs/` are from the record run (`build/signoff/record13`); the release run reads the same database, so they should stand, but that is to be seen when it is made.
 - The path from `rx_data[2]` to its capture flop carries delay cells, since the capture flops hang on the `rx_clk` tree while the input's minimum delay is 0; no short `rx_clk` branch was built for them (review finding 5).
 - The fire port's 159 delay cells (four to six ahead of each pad, `flow/scripts/fire_hold.tcl`) remain: the output pads rise about 0.8 ns slower than they fall into 8 pF against the forwarded `tx_clk` and a minimum output delay of 0. Clocking the `tx_clk` divider earlier would take most of them out, but it would move that flop outside the register clock spread; it was not tried.
 - The phase cap decides each drop before the line's phase totals are known (design review R2-1).
