@@ -303,7 +303,7 @@ module align_ctrl
       tick_count <= 16'd0;
       overrun <= 1'b0;
     end else begin
-      overrun <= tick & tick_armed & pipeline_busy;
+      overrun <= tick & pipeline_busy;
       if (sheet_start) begin
         sheet_active <= 1'b1;
         line0_done <= 1'b0;
@@ -508,8 +508,11 @@ module align_ctrl
     end
   end
 
-  // Invalidate the line's slots once the division has named them, and
-  // validate them with the line's tag when its payload CRC passes.
+  // Invalidate each row's slot at the tick that reads it and the line's
+  // slots once the division has named them, and validate them with the
+  // line's tag when its payload CRC passes. A slot is read once per line, so
+  // a line that never arrives leaves its slot empty rather than holding the
+  // line 16 numbers below, whose tag is the same.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
@@ -517,6 +520,11 @@ module align_ctrl
     end else if (sheet_start) begin
       slot_valid <= '0;
     end else begin
+      if (line_take) begin
+        for (int r = 0; r < ROWS; r++) begin
+          slot_valid[row_slot_q[r]] <= 1'b0;
+        end
+      end
       if (div_finish) begin
         for (int r = 0; r < ROWS; r++) begin
           slot_valid[cfg_base[r] + {1'b0, div_rem_next[r]}] <= 1'b0;

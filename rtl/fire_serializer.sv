@@ -259,7 +259,9 @@ module fire_serializer
 
   assign ser_busy = frame_pending | in_frame;
 
-  // run the strobe train at the first tick after a frame
+  // Run the strobe train at the first tick after a frame. That tick takes
+  // the frame even while fault_n is low, so the frame is dropped rather than
+  // fired at a later tick.
   assign train_start = tick & strobe_pending & fault_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -271,7 +273,7 @@ module fire_serializer
     end else begin
       if (frame_finish) begin
         strobe_pending <= 1'b1;
-      end else if (train_start) begin
+      end else if (tick) begin
         strobe_pending <= 1'b0;
       end
 

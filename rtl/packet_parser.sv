@@ -41,7 +41,7 @@ module packet_parser (
   input  logic        scan_shift = 1'b0
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     HEAD1,
     HEAD2,
@@ -49,6 +49,8 @@ module packet_parser (
     MAP_CRC,
     LINE_DATA,
     LINE_CRC,
+    SKIP_DATA,
+    SKIP_CRC,
     DISCARD
   } state_t;
 
@@ -113,6 +115,7 @@ module packet_parser (
   logic        in_header;
   logic        in_map;
   logic        in_line;
+  logic        in_skip;
   logic        map_range_ok;
   logic        decide_error;
   logic        decide_refused;
@@ -135,6 +138,7 @@ module packet_parser (
   assign in_header = state == HEAD1 || state == HEAD2;
   assign in_map = state == MAP_DATA || state == MAP_CRC;
   assign in_line = state == LINE_DATA || state == LINE_CRC;
+  assign in_skip = state == SKIP_DATA || state == SKIP_CRC;
 
   // Hold a word while line words wait for align_ctrl. The line's end, and an
   // abort by a new packet, wait until both queue entries have gone out, so
@@ -341,7 +345,7 @@ module packet_parser (
 
       if (consume && in_sop) begin
         // abort the packet in progress
-        if (in_header || in_map || in_line) begin
+        if (in_header || in_map || in_line || in_skip) begin
           hdr_error <= 1'b1;
         end
         if (in_map) begin
@@ -367,10 +371,15 @@ module packet_parser (
             hdr_error <= decide_error;
             refused <= decide_refused;
             line_order <= decide_order;
+            // A refused or too-early map or line packet has a known length,
+            // so it is counted out like an accepted one and a cut or long
+            // one is a framing error too.
             if (reg_done) begin
               state <= IDLE;
-            end else begin
+            end else if (decide_error) begin
               state <= DISCARD;
+            end else begin
+              state <= SKIP_DATA;
             end
             if (accept_reg) begin
               reg_wr <= 1'b1;
@@ -428,6 +437,14 @@ module packet_parser (
             line_end <= 1'b1;
             line_crc_ok <= crc_match;
             line_crc_error <= !crc_match;
+            state <= IDLE;
+          end
+          SKIP_DATA: begin
+            if (sub == 2'd3 && group_done) begin
+              state <= SKIP_CRC;
+            end
+          end
+          SKIP_CRC: begin
             state <= IDLE;
           end
           default: begin
@@ -529,7 +546,7 @@ module packet_parser (
           group <= 11'd0;
           group_last <= LINE_LAST_GROUP;
         end
-      end else if (state == MAP_DATA || state == LINE_DATA) begin
+      end else if (state == MAP_DATA || state == LINE_DATA || state == SKIP_DATA) begin
         sub <= sub + 2'd1;
         if (sub == 2'd3 && !group_done) begin
           group <= group + 11'd1;

@@ -64,13 +64,12 @@ module phase_cap
     end
   end
 
-  // Credit is acc after the add of the next visit less 512 times cnt, so
-  // cnt < acc >> 9 is credit >= 512. Open is registered from it, because a
-  // position comes back two windows later at the earliest.
-  // Each position's credit has a gate of its own, since the positions are
-  // visited on different edges.
-  logic [15:0][18:0] credit;
-  logic [15:0]       open;
+  // Credit is the number of drops that a position may still fire in this
+  // line. Open is registered from it, because a position comes back two
+  // windows later at the earliest. Each position's credit has a gate of its
+  // own, since the positions are visited on different edges.
+  logic [15:0][9:0] credit;
+  logic [15:0]      open;
 
   for (genvar j = 0; j < 16; j++) begin : g_credit
     logic gclk;
@@ -86,9 +85,9 @@ module phase_cap
       if (!rst_n) begin
         credit[j] <= '0;
       end else if (restart) begin
-        credit[j] <= 19'(limit[10*j +: 10]);
-      end else begin
-        credit[j] <= credit[j] + 19'(limit[10*j +: 10]) - ((wants[j] && open[j]) ? 19'd512 : 19'd0);
+        credit[j] <= limit[10*j +: 10];
+      end else if (wants[j] && open[j]) begin
+        credit[j] <= credit[j] - 10'd1;
       end
     end
   end
@@ -98,7 +97,7 @@ module phase_cap
       open <= '0;
     end else begin
       for (int j = 0; j < 16; j++) begin
-        open[j] <= credit[j][18:9] != 10'd0;
+        open[j] <= credit[j] != 10'd0;
       end
     end
   end

@@ -39,9 +39,55 @@ def git_show(path):
     return result.stdout
 
 
+def apply_patch(sources, patch_path):
+    """Apply a unified diff to the sources, every hunk where its context stands."""
+    texts = dict(sources)
+    with open(patch_path) as handle:
+        lines = handle.read().splitlines()
+    index = 0
+    patched = set()
+    while index < len(lines):
+        if not lines[index].startswith("+++ "):
+            index += 1
+            continue
+        path = lines[index][4:].split("\t")[0].split("/", 1)[1]
+        if path not in texts:
+            fail(f"{patch_path} changes {path}, which the release does not have")
+        body = texts[path].split("\n")
+        offset = 0
+        index += 1
+        while index < len(lines) and lines[index].startswith("@@ "):
+            start = int(re.match(r"@@ -(\d+)", lines[index]).group(1)) - 1 + offset
+            old, new = [], []
+            index += 1
+            while index < len(lines) and lines[index][:1] in (" ", "-", "+", ""):
+                if lines[index].startswith("--- "):
+                    break
+                line = lines[index]
+                if line[:1] in (" ", ""):
+                    old.append(line[1:])
+                    new.append(line[1:])
+                elif line[:1] == "-":
+                    old.append(line[1:])
+                else:
+                    new.append(line[1:])
+                index += 1
+            if body[start:start + len(old)] != old:
+                fail(f"{patch_path}: a hunk does not apply to {path} at line {start + 1}")
+            body[start:start + len(old)] = new
+            offset += len(new) - len(old)
+        texts[path] = "\n".join(body)
+        patched.add(path)
+    if not patched:
+        fail(f"{patch_path} changes no file")
+    say(f"release fixes applied to {', '.join(sorted(patched))}")
+    return [(path, texts[path]) for path, _ in sources]
+
+
 def release_sources():
     files = json.loads(git_show("design.json"))["files"]
-    return [(path, git_show(path)) for path in files]
+    sources = [(path, git_show(path)) for path in files]
+    return apply_patch(sources, os.path.join(ROOT, "tests", "compare", "release_fixes.patch"))
 
 
 def tree_sources(tree):

@@ -876,7 +876,7 @@ module output_tb;
     plan_stagger = 64'hfedc_ba98_7654_3210;
     run_sheet(1);
 
-    // a fault across the first tick after the sheet keeps its last frame
+    // a fault across the first tick after the sheet drops its last frame
     $display("output_tb: fault across the tick after a sheet");
     fault_n = 1'b0;
     trains_before = trains;
@@ -887,8 +887,12 @@ module output_tb;
     wait_cycles(100);
     check(trains == trains_before, "no train at a tick while fault_n is low");
     fault_n = 1'b1;
-    wait_train();
-    check(trains == trains_before + 1, "the last frame fires at the first tick after release");
+    held_tick = tick_count;
+    while (tick_count < held_tick + 2) begin
+      @(negedge sys_clk);
+    end
+    wait_cycles(100);
+    check(trains == trains_before, "the dropped last frame does not fire at the ticks after release");
 
     // sheet C: line 1 skipped, so stale slots from sheet B must read blank
     $display("output_tb: sheet C, line 1 skipped after sheet B wrote it");
