@@ -92,10 +92,41 @@ def map_reload(rng):
     ]
 
 
+# one full row over light drops elsewhere
+def row_line(rng, row):
+    drops = []
+    for n in range(NOZZLES):
+        if n // ROW_NOZZLES == row:
+            drops.append(3)
+        elif rng.random() < 0.1:
+            drops.append(rng.choice((1, 2, 3)))
+        else:
+            drops.append(0)
+    return drops_to_payload(drops)
+
+
 def phase_cap(rng):
     limits = [384, 300, 200, 100, 0, 511, 256, 450, 50, 1, 128, 333, 480, 64, 10, 500]
     regs = [(REG_MODE, 2), (REG_GAIN, 128)] + limit_writes(limits)
-    return [{"map": entries_to_map(random_map(rng, 0.05, 0.1)), "regs": regs, "lines": [FULL_LINE] * 3}]
+    cap_map = entries_to_map(random_map(rng, 0.05, 0.1))
+
+    # The cap keeps the first drops of a phase, so on full lines a low row loses only the
+    # phases with the lowest limits. Lines with one full row make the cap bind inside each
+    # row. They go from row 3 down, so the residual of a line's removals lies behind the
+    # next line's full row and does not use up its count.
+    lines = [row_line(rng, row) for row in (3, 2, 1, 0)] + [FULL_LINE] * 2
+    return [{"map": cap_map, "regs": regs, "lines": lines}]
+
+
+def phase_fit(rng):
+    regs = [(REG_MODE, 0), (REG_GAIN, 128), (REG_OFFSETS, 0)]
+    regs += stagger_writes(list(range(PHASES))) + limit_writes([300] * PHASES)
+
+    # fill rows 0 and 1 of line A, every row of line B
+    line_a = [rng.choice((1, 2, 3)) if n < 2 * ROW_NOZZLES else 0 for n in range(NOZZLES)]
+    line_b = [rng.choice((1, 2, 3)) for _ in range(NOZZLES)]
+    lines = [drops_to_payload(line_a), drops_to_payload(line_b)]
+    return [{"map": entries_to_map([0] * NOZZLES), "regs": regs, "lines": lines}]
 
 
 def missing_runs_map(rng):
@@ -192,5 +223,6 @@ def all_cases():
         ("first_lines", first_lines, 7),
         ("errors", errors, 8),
         ("basic", basic, 9),
+        ("phase_fit", phase_fit, 10),
     ]
     return [(name, build(random.Random(seed))) for name, build, seed in builders]

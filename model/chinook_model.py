@@ -263,13 +263,11 @@ def compensate_row(drops, resid, entries, mode, gain):
 # phase cap in nozzle order across the line
 def phase_cap(fire, res, stagger, limits):
     limit = [min(value, 512) for value in limits]
-    allowance = [0] * PHASES
     count = [0] * PHASES
     for n in range(len(fire)):
         phase = stagger[n % PHASES]
-        allowance[phase] += limit[phase]
         if fire[n] > 0:
-            if count[phase] < allowance[phase] >> 9:
+            if count[phase] < limit[phase]:
                 count[phase] += 1
             else:
                 res[n] += 4 * fire[n]
@@ -724,10 +722,28 @@ def test_phase_cap():
     limits = [0, 1, 100, 256, 511, 512, 1023] + [384] * 9
     phase_cap(fire, res, IDENTITY, limits)
     for p in range(PHASES):
-        fired = sum(1 for n in range(p, NOZZLES, PHASES) if fire[n])
-        assert fired == (min(limits[p], 512) * 512) >> 9
-    assert fire[16 * 511 + 3] == 3
-    print("  phase cap: full density fires exactly the limit in every phase")
+        limit = min(limits[p], 512)
+        assert [fire[n] for n in range(p, NOZZLES, PHASES)] == [3] * limit + [0] * (512 - limit)
+        assert [res[n] for n in range(p, NOZZLES, PHASES)] == [0] * limit + [12] * (512 - limit)
+    print("  phase cap: full density fires the first LIMIT nozzles of every phase")
+
+
+# line A holds 256 drops a phase in rows 0 and 1, line B 512 in every row
+def test_phase_fit(rng):
+    limits = [300] * PHASES
+    stagger = list(IDENTITY)
+    rng.shuffle(stagger)
+    line_a = [rng.randrange(1, 4) if n < 2 * ROW_NOZZLES else 0 for n in range(NOZZLES)]
+    line_b = [rng.randrange(1, 4) for _ in range(NOZZLES)]
+    for drops, want in ((line_a, 256), (line_b, 300)):
+        fire, res = compensate_line(drops, [0] * NOZZLES, [0] * NOZZLES, 0, 128, stagger, limits)
+        for p in range(PHASES):
+            nozzles = [n for n in range(NOZZLES) if stagger[n % PHASES] == p and drops[n] > 0]
+            kept = nozzles[:want]
+            removed = nozzles[want:]
+            assert all(fire[n] == drops[n] and res[n] == 0 for n in kept)
+            assert all(fire[n] == 0 and res[n] == 4 * drops[n] for n in removed)
+    print("  phase fit: line A fires 256 in every phase, line B fires 300 and loses its last 212")
 
 
 def test_chip(rng):
@@ -827,6 +843,7 @@ def self_test():
     test_locality(rng)
     test_lines(rng)
     test_chip(rng)
+    test_phase_fit(rng)
     print("self-test passed")
 
 
