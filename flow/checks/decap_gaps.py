@@ -3,8 +3,8 @@
 # Usage: openroad -python -no_init -no_splash -exit flow/checks/decap_gaps.py [DB] [LIMIT_UM]
 # DB defaults to build/flow/results/ihp-sg13g2/chinook/base/6_final.odb and
 # LIMIT_UM to 5. A gap is a stretch of a row that holds no cell but filler
-# (sg13g2_fill_*); empty space counts as filler, and placement blockages
-# count as cells, since nothing can be placed there. Exits 1 on a miss.
+# (sg13g2_fill_*); empty space counts as filler, placement blockages are
+# ignored, and only area without rows is out of reach. Exits 1 on a miss.
 
 import bisect
 import os
@@ -83,17 +83,9 @@ for inst in block.getInsts():
         if row_top[edge] > box.yMin():
             occupants[edge].append((box.xMin(), box.xMax()))
 
-# Placement blockages take no cell, so they bound a gap like a cell does.
-blockages = 0
-for blockage in block.getBlockages():
-    box = blockage.getBBox()
-    blockages += 1
-    first = max(0, bisect.bisect_right(row_edges, box.yMin()) - 1)
-    for edge in row_edges[first:]:
-        if edge >= box.yMax():
-            break
-        if row_top[edge] > box.yMin():
-            occupants[edge].append((box.xMin(), box.xMax()))
+# Only area without rows is out of reach. A placement blockage over rows
+# bounds no gap, since decap can stand there.
+blockages = len(list(block.getBlockages()))
 print(f"{NAME}: {len(rows)} rows, {blockages} placement blockages, {counts['filler']} filler, {counts['decap']} decap, "
       f"{counts['other']} other placed instances, {counts['unplaced']} unplaced")
 if counts["unplaced"]:

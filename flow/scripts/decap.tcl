@@ -25,19 +25,25 @@ foreach row [$block getRows] {
 }
 set row_edges [lsort -integer [dict keys $rows_at]]
 
+# drop the placement blockages
+# The channel and pin-edge blockages only steer the placers. The legalizer and
+# the filler step treat any blockage that is not soft as hard, so left in place
+# they would keep their rows empty of decap and filler. The halos have no rows.
+set blockages [llength [$block getBlockages]]
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+if {$blockages > 0} {
+  puts "decap: removed $blockages placement blockages"
+}
+
 # collect what each row already holds
-# Every placed instance counts, macros and earlier fill included, and so does
-# every placement blockage. The legalizer allows no cell in a blockage, even a
-# partial one or one that a row only touches, and the filler step leaves them
-# empty too.
+# Every placed instance counts, macros and earlier fill included.
 set boxes {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {NONE UNPLACED}} {
     lappend boxes [$inst getBBox]
   }
-}
-foreach blockage [$block getBlockages] {
-  lappend boxes [$blockage getBBox]
 }
 set taken [dict create]
 foreach box $boxes {
@@ -83,7 +89,7 @@ foreach edge $row_edges {
         set last [expr {int(floor(double($gap_end - $row_x) / $site_width))}]
         set sites [expr {$last - $first}]
 
-        # A gap that ends off the site grid, as at a blockage, keeps a sliver
+        # A gap that ends off the site grid, as at a macro, keeps a sliver
         # that no cell fills, so its runs must be a site shorter.
         set limit $run_sites
         if {$row_x + $first * $site_width > $position || $row_x + $last * $site_width < $gap_end} {

@@ -10,7 +10,7 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 SLOW_SPEF = "slow_1p08V_125C.spef"
-LAYOUT_SPOILS = ("no_decap", "one_group", "no_flop", "small_core", "topmetal_wire")
+LAYOUT_SPOILS = ("no_decap", "blocked_decap", "one_group", "no_flop", "small_core", "topmetal_wire")
 
 
 def say(text):

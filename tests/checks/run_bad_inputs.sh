@@ -59,6 +59,7 @@ expect utilization_missing_db FAIL $odb_check flow/checks/utilization.py $bad/ab
 # decap gaps
 expect decap_chip ANY $odb_check flow/checks/decap_gaps.py "$results/6_final.odb" 5
 expect decap_removed FAIL $odb_check flow/checks/decap_gaps.py $bad/no_decap.odb 5
+expect decap_blocked FAIL $odb_check flow/checks/decap_gaps.py $bad/blocked_decap.odb 5
 expect decap_missing_db FAIL $odb_check flow/checks/decap_gaps.py $bad/absent.odb 5
 
 # spare distance

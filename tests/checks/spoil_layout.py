@@ -25,6 +25,22 @@ def no_decap(block):
     say(f"removed {count} decap cells")
 
 
+def blocked_decap(block):
+    # block the channel east of the westmost SRAM and take out its decap
+    srams = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    sram = min(srams, key=lambda inst: (inst.getBBox().xMin(), inst.getBBox().yMin()))
+    box = sram.getBBox()
+    dbu = block.getDbUnitsPerMicron()
+    x0, y0, x1, y1 = box.xMax() + 10 * dbu, box.yMin(), box.xMax() + 70 * dbu, box.yMax()
+    odb.dbBlockage_create(block, x0, y0, x1, y1)
+    inside = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_decap_")
+              and inst.getBBox().xMin() >= x0 and inst.getBBox().xMax() <= x1
+              and inst.getBBox().yMin() >= y0 and inst.getBBox().yMax() <= y1]
+    count = remove(inside)
+    say(f"blocked {(x1 - x0) / dbu:.0f} x {(y1 - y0) / dbu:.0f} um east of {sram.getName()} "
+        f"and removed its {count} decap cells")
+
+
 def spare_groups(block):
     return sorted({SPARE.match(inst.getName()).group(1) for inst in block.getInsts() if SPARE.match(inst.getName())})
 
@@ -72,7 +88,7 @@ def topmetal_wire(block):
     say(f"net {net.getName()} has a TopMetal1 segment at ({x / dbu:.2f}, {y / dbu:.2f})")
 
 
-SPOILS = {"no_decap": no_decap, "one_group": one_group, "no_flop": no_flop, "small_core": small_core,
+SPOILS = {"no_decap": no_decap, "blocked_decap": blocked_decap, "one_group": one_group, "no_flop": no_flop, "small_core": small_core,
           "topmetal_wire": topmetal_wire}
 
 if len(sys.argv) != 4 or sys.argv[3] not in SPOILS:
