@@ -1,7 +1,7 @@
 Chinook-NCS design review
 =========================
 
-The plan was checked against the requirements before design work started, by working concrete failing cases through it. A second reading of the plan and the requirements added the cases R2-1 to R2-6. A third reading, of the root clock gate change, added R3-1 to R3-11. Readings of the group gate plan added DR-15 to DR-22. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench. Rows marked open are listed in ``tb/pending`` or in the README's open items.
+The plan was checked against the requirements before design work started, by working concrete failing cases through it. A second reading of the plan and the requirements added the cases R2-1 to R2-6. A third reading, of the root clock gate change, added R3-1 to R3-11. Readings of the group gate plan added DR-15 to DR-22. A reading of the phase cap rule that keeps ``min(drops, limit)`` and of the slot flags that clear at their tick added R4-1 to R4-8. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench. Rows marked open are listed in ``tb/pending`` or in the README's open items.
 
 .. list-table::
    :header-rows: 1
@@ -20,8 +20,8 @@ The plan was checked against the requirements before design work started, by wor
    * - DR-2
      - A first-come phase cap removes the same nozzles on every line: at a limit of 384 and full density all of colour 3 goes.
      - serious
-     - Each phase's allowance grows evenly along the line (``limit x groups / 512``), and removed density goes to the residual.
-     - ``+test=phase_cap``
+     - Open. The cap now keeps ``min(drops, limit)`` in every phase (R2-1), and a cap that decides each drop as the line passes can do that only by keeping every drop while the count is below the limit. The removals of a phase over its limit therefore fall at the end of the line again. Spreading them needs the line's totals first (R2-1's old fix). The specification lists it under Known limitations.
+     - open; model self-test ``test_phase_cap`` shows it
    * - DR-3
      - Two adjacent missing nozzles push density into each other and both fire.
      - serious
@@ -125,8 +125,8 @@ The plan was checked against the requirements before design work started, by wor
    * - R2-1
      - The phase cap decides each drop before the line's phase totals are known. With a limit of 300, a line solid in colours 0 and 1 only (256 drops a phase) loses drops that a line-wide count would keep.
      - moderate
-     - Open. Deciding with the totals needs the resolved line held for one line period (about 310 words of fire buffer), which cuts the row-offset sum from 6 to 3, and a third residual access per nozzle, which the residual port cannot give at 8 lanes. The removed density still reaches the next line through the residual.
-     - open; ``+test=phase_cap`` shows the limits hold
+     - The cap keeps each phase's drops in nozzle order while its count is below its limit, so each phase fires ``min(drops, limit)`` and loses only its excess. Deciding with the totals, which would also spread the removals, needs the resolved line held for one line period (about 310 words of fire buffer), which cuts the row-offset sum from 6 to 3, and a third residual access per nozzle, which the residual port cannot give at 8 lanes. So DR-2 is open again.
+     - ``+test=phase_cap`` (lines A and B of this case), model self-test ``test_phase_fit``
    * - R2-2
      - Density pushed through a run of missing nozzles must reach windows that have already left.
      - serious
@@ -207,3 +207,43 @@ The plan was checked against the requirements before design work started, by wor
      - minor
      - Word the budget as section Clocks does (one period less the insertion delay of ``clk_free``). The gates' setup checks time it.
      - sign-off ``slack`` in ``func`` and ``mbist`` of the eco and eco3 runs: the gate enables meet setup at every corner
+   * - R4-1
+     - Every drop 3 in every row and every ``LIMIT`` at 480: each phase holds 512 drops, rows 0 to 2 use 384 of the count and row 3 keeps only nozzles up to 7,679, so nozzles 7,680 to 8,191 fire nothing on any line while their residuals stay at 15. At 300, row 2 is blank from nozzle 4,800 and row 3 entirely.
+     - serious
+     - None within this design, as DR-2. The removals of a phase over its limit fall in the last colour that holds drops. The Known limitations of the specification state it.
+     - open; model self-test ``test_phase_cap``
+   * - R4-2
+     - A stagger table with one phase at two positions passes an adjacency check, and the two positions' counts then let that phase fire twice its limit.
+     - serious
+     - None needed. A table that is not a permutation is refused at the sheet's start, the last legal table stays and ``STAGGER_ERROR`` is set (R2-6).
+     - ``+test=errors``
+   * - R4-3
+     - A second copy of line L after lines L+1 and L+2 clears and overwrites the slot that L+2 now holds, and a corrupt copy during the lanes' read puts wrong data on the paper.
+     - serious
+     - None needed. A line below the next expected number is refused (``LINE_ORDER``) before its payload reaches the buffer.
+     - ``+test=errors`` (line 1 again, a line after the ``LAST`` line)
+   * - R4-4
+     - The next sheet's line 0 arrives during the previous sheet's last ticks and lands in a slot that a trailing row still reads.
+     - serious
+     - None needed. While a sheet prints, line 0 is below the next expected number and is refused, and a sheet's start clears every slot flag.
+     - ``+test=first_lines``, ``+test=errors``
+   * - R4-5
+     - A sheet's ``LIMIT`` shadow and the cap's first restart fall on one edge, so line 0 is capped with the old limits.
+     - moderate
+     - None needed. The shadows load at line 0's header, more than 1,000 cycles before tick 0 restarts the cap.
+     - ``+test=phase_cap`` (limits written before each sheet)
+   * - R4-6
+     - The stagger changes between the cap's decision and the frame's strobes.
+     - moderate
+     - None needed. The cap and the lanes read the shadow table, which changes only at a sheet's start.
+     - ``+test=stagger``
+   * - R4-7
+     - A line's CRC passes in the cycle in which the tick clears its slot, and the slot stays valid after a blank read.
+     - minor
+     - None needed. The valid flag wins, and the slot is next read for a line one slot count later, whose tag differs, or after a sheet's start, which clears every flag.
+     - not tested
+   * - R4-8
+     - At 6 lanes a line is 1,366 windows, and the sixteen phases share eight strobe pins.
+     - minor
+     - None needed. The goal is 8,192 / 6 + 80 = 1,445 cycles and a line takes 1,381. Phase ``p`` pulses on ``phase_strobe[p mod 8]`` (interface, Phase strobes).
+     - sign-off ``bench_line_cycles``

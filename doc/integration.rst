@@ -84,7 +84,7 @@ The core is fed from a ring on TopMetal1 and TopMetal2 that joins the ``VDD`` an
 Clocks
 ------
 
-You supply ``sys_clk`` and ``rx_clk``. The two are unrelated, and the chip crosses between them through a FIFO with synchronized pointers, so you need no phase relation between them. ``tx_clk`` is an output. It is ``sys_clk`` divided by 2, low between frames, and runs only while a frame is sent.
+You supply ``sys_clk`` and ``rx_clk``. The two are unrelated, and the chip crosses between them through a FIFO with synchronized pointers, so you need no phase relation between them. ``rx_clk`` may stop between packets once it has run one edge after a packet's last word, the edge on which the receiver passes that word on. ``tx_clk`` is an output. It is ``sys_clk`` divided by 2, low between frames, and runs only while a frame is sent.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,7 @@ Reset
      - ``rst_n`` directly, the synchronizers bypassed
      - 50 ns low at the pin
 
-A reset keeps the SRAM contents but marks the nozzle map as not loaded (``MAP_ERROR``), so you must reload the whole map before the first sheet. If ``rx_clk`` is stopped, the receiver stays in reset alone and starts two ``rx_clk`` edges after the clock returns. The rest of the chip runs normally meanwhile.
+A reset keeps the SRAM contents but marks the nozzle map as not loaded (``MAP_ERROR``), so you must reload the whole map before the first sheet. If ``rx_clk`` is stopped, the receiver stays in reset alone and starts two ``rx_clk`` edges after the clock returns, so the first packet word may be sent on the second edge and is sampled on the third. The rest of the chip runs normally meanwhile.
 
 Scan test
 ---------
@@ -368,5 +368,5 @@ These open items of the release matter for integration (the README gives the rel
 
 - The ``sys_clk`` registers' clock arrivals spread by about 0.77 ns at the slow corner, against the specification's 0.5 ns. Setup and hold are met in every mode and corner with it, also with the metal fill in the extraction.
 - Only the chain shift has been run in test mode. No capture patterns exist, and capture (``test_mode`` high, ``scan_en`` low) has no timing constraints.
-- The phase cap decides each drop as it passes, before the line's phase totals are known. A line whose drops lie in its first half can therefore lose drops that a count over the whole line would keep.
+- The phase cap keeps each phase's drops in nozzle order until the phase reaches its ``LIMIT``, so a phase over its limit loses its drops at the end of the line, in the last row that holds drops. Their density is carried to the same nozzles in the next line.
 - No order of ``VDD`` and ``IOVDD`` at power-up is specified.

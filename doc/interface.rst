@@ -112,14 +112,16 @@ Reset
 
 ``rst_n`` asserts every register asynchronously. Its release is synchronized by two flops in the ``sys_clk`` domain, and the ``rx_clk`` domain is released two ``rx_clk`` edges after the ``sys_clk`` domain. Hold ``rst_n`` low for at least 50 ns with both clocks running. The receiver accepts no word until both domains are out of reset. The first packet word may be sent on the fourth ``rx_clk`` edge after ``rst_n`` rises.
 
-If ``rx_clk`` is stopped, the receiver stays in reset alone after ``rst_n`` rises. The rest of the chip runs, sees no packets, and the receiver starts two ``rx_clk`` edges after the clock returns.
+If ``rx_clk`` is stopped, the receiver stays in reset alone after ``rst_n`` rises. The rest of the chip runs, sees no packets, and the receiver starts two ``rx_clk`` edges after the clock returns. The first packet word may then be sent on the second edge after the clock returns, to be sampled on the third.
 
 A reset clears every register, stops any frame and strobe train at once (``tx_clk``, ``fire_data`` and ``phase_strobe`` are low while ``rst_n`` is low), sets the configuration to its reset values and marks the nozzle map as not loaded. SRAM contents are not cleared.
 
 Packets
 -------
 
-A packet is a run of words with ``rx_valid`` high on consecutive ``rx_clk`` edges. ``rx_data`` and ``rx_valid`` are sampled on the rising edge of ``rx_clk``. The first word after a cycle with ``rx_valid`` low starts a packet. Leave ``rx_valid`` low for at least one cycle between packets. A packet that is cut short by a gap is discarded as a framing error, which is flagged when the next packet starts, since the receiver passes on words and not gaps. Words beyond a packet's length are discarded with the same error.
+A packet is a run of words with ``rx_valid`` high on consecutive ``rx_clk`` edges. ``rx_data`` and ``rx_valid`` are sampled on the rising edge of ``rx_clk``. The first word after a cycle with ``rx_valid`` low starts a packet. Leave ``rx_valid`` low for at least one cycle between packets. ``rx_clk`` may stop between packets. The receiver passes a packet's last word on at the next ``rx_clk`` edge, so the packet is taken once the clock has run one edge after that word.
+
+A packet whose header has passed is counted to its length, whether it is accepted, refused or too early. A packet that is cut short by a gap is discarded as a framing error, which is flagged when the next packet starts, since the receiver passes on words and not gaps. Words beyond a packet's length are discarded with the same error.
 
 Every packet starts with a three-word header. The header CRC is checked before any of the packet's effects.
 
@@ -134,7 +136,7 @@ Every packet starts with a three-word header. The header CRC is checked before a
      - type: 1 line, 2 register write, 3 map write; any other value is a header error
    * - H0
      - [11:0]
-     - type field A
+     - type field A; a bit that must be 0 and is set is a header error, and the packet is discarded
    * - H1
      - [15:0]
      - type field B
@@ -152,11 +154,11 @@ Three words. Field A bits [7:0] hold the register address, bits [11:8] must be 0
 Map write
 ~~~~~~~~~
 
-Field A bits [10:0] hold the first map word index ``start`` (bit 11 must be 0) and field B bits [11:0] the word count ``count``. The packet holds ``4 * count`` payload words and one payload CRC word over the payload. ``count`` must lie in 1 to 2048 and ``start + count`` must not exceed 2048, otherwise the header is in error and the packet is discarded.
+Field A bits [10:0] hold the first map word index ``start`` (bit 11 must be 0) and field B bits [11:0] the word count ``count`` (bits [15:12] are ignored). The packet holds ``4 * count`` payload words and one payload CRC word over the payload. ``count`` must lie in 1 to 2048 and ``start + count`` must not exceed 2048, otherwise the header is in error and the packet is discarded.
 
 Map word ``k`` holds the entries of nozzles ``4k`` to ``4k+3``. Its four payload words are sent least significant first, and nozzle ``4k+j`` is bits ``[16j+15:16j]`` of the 64-bit word, so the payload word ``j`` of map word ``k`` is the entry of nozzle ``4k+j``.
 
-Map entries are written to the map as they arrive, before the payload CRC is known. A failed payload CRC therefore leaves the map damaged: it sets ``MAP_CRC_ERROR`` and ``MAP_ERROR``. While ``MAP_ERROR`` is set, line packets are refused and no sheet starts. ``MAP_ERROR`` is set at reset and is cleared only by a complete reload: a sequence of map packets whose first starts at word 0, each of which starts where the previous one ended, all with good CRCs, that ends at word 2048. A packet that breaks the sequence ends the reload, so a new reload must start at word 0 again.
+Map entries are written to the map as they arrive, before the payload CRC is known. A failed payload CRC therefore leaves the map damaged: it sets ``MAP_CRC_ERROR`` and ``MAP_ERROR``. An accepted map packet that is cut short sets ``MAP_ERROR`` and ``HDR_ERROR``, not ``MAP_CRC_ERROR``. While ``MAP_ERROR`` is set, line packets are refused and no sheet starts. ``MAP_ERROR`` is set at reset and is cleared only by a complete reload: a sequence of map packets whose first starts at word 0, each of which starts where the previous one ended, all with good CRCs, that ends at word 2048. Only an accepted map packet can break the sequence, by starting neither at word 0 nor where the previous one ended, by a failed payload CRC or by being cut short. A new reload must then start at word 0 again. Other packets between the map packets, header errors included, leave the sequence open.
 
 While a sheet is printing, map packets are refused, set ``REFUSED`` and their payload is discarded.
 
@@ -188,18 +190,22 @@ A sheet starts with a line packet for line 0, accepted while no sheet is printin
      - accepted; lines skipped on the way print blank; next expected number is ``L + 1``
    * - payload CRC fails on an accepted line
      - the line keeps its place and prints blank in every row (``LINE_CRC_ERROR``)
+   * - an accepted line cut short after its header
+     - the line keeps its place and prints blank in every row (``HDR_ERROR``)
+
+Tick ``L - 2`` counts as processed at most 8,192 / ``LANES`` + 80 ``sys_clk`` cycles after that tick, where ``LANES`` (6) is the number of nozzles that the chip compensates per ``sys_clk`` cycle. A header that arrives before then may or may not be too early.
 
 Line timing
 ~~~~~~~~~~~
 
-The first line tick (tick 0) of a sheet is the first tick after line 0's packet has been received in full. At tick ``t``, row ``r`` prints line ``t - offset_r``. A row prints blank (all drops 0) at a tick where that line number is below 0, above the ``LAST`` line, or was not received with a good CRC. The density that the row's previous line left for it is dropped, so a blank row never fires. Send line ``L`` after tick ``L - 1`` and complete it before tick ``L``. Line 1 may follow line 0 at once.
+The first line tick (tick 0) of a sheet is the first tick after line 0's packet has been received in full. A tick whose encoder edge comes within 40 ``sys_clk`` cycles after line 0's CRC word is sampled at the pins may or may not be tick 0. At tick ``t``, row ``r`` prints line ``t - offset_r``. A row prints blank (all drops 0) at a tick where that line number is below 0, above the ``LAST`` line, or was not received with a good CRC. The density that the row's previous line left for it is dropped, so a blank row never fires. Send line ``L`` after tick ``L - 1`` and complete it before tick ``L``. Line 1 may follow line 0 at once.
 
-The sheet's last tick is tick ``last + max(offset)``, where ``last`` is the number of the line marked ``LAST``. A sheet of ``N`` lines therefore takes ``N + max(offset)`` ticks. The sheet ends, and configuration and map writes are accepted again, once the last tick's line has been processed (about 1,100 ``sys_clk`` cycles after that tick). Ticks outside a sheet print nothing.
+The sheet's last tick is tick ``last + max(offset)``, where ``last`` is the number of the line marked ``LAST``. A sheet of ``N`` lines therefore takes ``N + max(offset)`` ticks. A ``LAST`` line that arrives after that tick makes the next tick the sheet's last tick, with ``LAST`` set in its frame. The sheet ends, and configuration and map writes are accepted again, once the last tick's line has been processed, at most 8,192 / ``LANES`` + 80 ``sys_clk`` cycles after that tick (1,445 at ``LANES`` = 6). Ticks outside a sheet print nothing.
 
 Registers
 ---------
 
-All registers are 16 bits. Addresses not listed ignore writes, and bits not listed are dropped on a write. The values used for printing are the shadow copies taken at the start of each sheet, and the shadows reset to the same values as the registers.
+All registers are 16 bits. Addresses not listed ignore writes, and while a sheet prints such a write is refused too (``REFUSED``). Bits not listed are dropped on a write. The values used for printing are the shadow copies taken at the start of each sheet, and the shadows reset to the same values as the registers.
 
 .. list-table::
    :header-rows: 1
@@ -284,13 +290,13 @@ Status
      - set by
    * - 0
      - ``MAP_ERROR``
-     - reset, or a failed map packet; cleared only by a complete reload
+     - reset, or an accepted map packet that failed its payload CRC or was cut short; cleared only by a complete reload
    * - 1
      - ``HDR_ERROR``
-     - header CRC failure, unknown type, bad map range, framing error
+     - header CRC failure, unknown type, a must-be-0 bit set, bad map range, framing error
    * - 2
      - ``LINE_CRC_ERROR``
-     - a line's payload CRC failed
+     - an accepted line's payload CRC failed (the CRC of a refused or discarded line is not checked)
    * - 3
      - ``MAP_CRC_ERROR``
      - a map packet's payload CRC failed
@@ -317,7 +323,7 @@ Status
      - the receive FIFO was full when a word arrived; the word is lost
    * - 11
      - ``FAULT``
-     - ``fault_n`` was low
+     - ``fault_n`` fell, or was low as a reset ended. Holding it low does not set the bit again after a clear.
    * - 12
      - ``SHEET_ACTIVE``
      - live, not sticky: a sheet is printing
@@ -327,7 +333,7 @@ Between frames ``fire_data`` shows ``{line_cycles[10:0], STATUS[12:0]}``, where 
 Encoder and line ticks
 ----------------------
 
-``enc_a`` and ``enc_b`` are sampled by two-flop synchronizers. The sequence 00, 10, 11, 01 (``enc_a`` first) is forward motion, the reverse order backward. Each forward step adds one to a position count and each backward step subtracts one. When a forward step brings the count to ``LINE_DIV``, a line tick is made and the count returns to 0. A backward step below 0 keeps counting down, so the paper must come forward again before the next tick. A change of both inputs at once sets ``ENC_ERROR`` and moves nothing. The tick follows the encoder edge by 3 to 4 ``sys_clk`` cycles.
+``enc_a`` and ``enc_b`` are sampled by two-flop synchronizers. The sequence 00, 10, 11, 01 (``enc_a`` first) is forward motion, the reverse order backward. Each forward step adds one to a position count and each backward step subtracts one. When a forward step brings the count to ``LINE_DIV`` or above, a line tick is made and the count returns to 0. The count is cleared only by a tick and by reset, not when a sheet starts. A backward step below 0 keeps counting down, so the paper must come forward again before the next tick. A change of both inputs at once sets ``ENC_ERROR`` and moves nothing, and the new state is the reference for the next step. The first sample after a reset is the reference and moves nothing, whatever the state of the pins. The tick follows the encoder edge by 3 to 4 ``sys_clk`` cycles.
 
 Ticks must be at least 1,468 ``sys_clk`` cycles apart (80 kHz). A tick that comes while the previous line is still being processed or its frame is still being sent is ignored and sets ``OVERRUN``.
 
@@ -347,7 +353,7 @@ At each tick of a sheet the chip sends one frame of 686 beats on ``fire_data[23:
      - tick number within the sheet, modulo 256
    * - 0
      - [15:12]
-     - frame status: [15] ``FAULT`` seen since the previous frame, [14] ``BLANK``, [13] ``LAST``, [12] ``FIRST``
+     - frame status: [15] ``FAULT`` (``fault_n`` was low at some time since the previous frame's first beat), [14] ``BLANK``, [13] ``LAST``, [12] ``FIRST``
    * - 0
      - [11:0]
      - ``stagger[0]``, ``stagger[1]``, ``stagger[2]`` from bit 11 down
@@ -366,9 +372,9 @@ At each tick of a sheet the chip sends one frame of 686 beats on ``fire_data[23:
 Phase strobes
 ~~~~~~~~~~~~~
 
-Each frame is fired by 16 phase pulses, one for each phase, at the first tick after the frame's last beat. This is normally the next line's tick, and for a sheet's last frame the first tick after the sheet. Phase ``p`` pulses on ``phase_strobe[p mod 8]``, for 64 ``sys_clk`` cycles, starting ``88 p`` cycles after the tick's first strobe cycle, in the order 0 to 15. Nozzle ``n`` fires in phase ``stagger[n mod 16]``. No phase fires more nozzles than its ``LIMIT``. The strobes change only on the edges on which ``tx_clk`` rises or would rise, so a train can start one cycle later than its tick alone would give, with the same width and pitch.
+Each frame is fired by 16 phase pulses, one for each phase, at the first tick after the frame's last beat. This is normally the next line's tick, and for a sheet's last frame the first tick after the sheet. Phase ``p`` pulses on ``phase_strobe[p mod 8]``, for 64 ``sys_clk`` cycles, starting ``88 p`` cycles after the tick's first strobe cycle, in the order 0 to 15. Nozzle ``n`` fires in phase ``stagger[n mod 16]``. In nozzle order through the line, each phase keeps its drops while its count is below its ``LIMIT`` (clamped to 512), so each phase fires the smaller of its drops and its ``LIMIT`` and loses only the excess, whose density is carried to the same nozzle in the next line. The strobes change only on the edges on which ``tx_clk`` rises or would rise, so a train's first strobe cycle comes 2 or 3 ``sys_clk`` cycles after its tick, with the same width and pitch.
 
-When ``fault_n`` goes low every strobe goes low within 4 ``sys_clk`` cycles of the pin, and the rest of that pulse train is dropped. Strobes stay low until the first tick after ``fault_n`` has returned high. That tick fires a pending frame as usual. Frames are still sent while ``fault_n`` is low.
+When ``fault_n`` goes low every strobe goes low within 5 ``sys_clk`` cycles of the pin (42.6 ns), pad delays included, and the rest of that pulse train is dropped. Strobes stay low until the first tick after ``fault_n`` has returned high. A frame whose tick comes while ``fault_n`` is low is dropped, not fired at a later tick. A tick fires its frame when ``fault_n`` rose before the tick's encoder edge, and may or may not fire it when ``fault_n`` rises within 4 ``sys_clk`` cycles after that edge. Frames are still sent while ``fault_n`` is low.
 
 Memory BIST
 -----------

@@ -133,28 +133,27 @@ Every nozzle's result depends only on nozzles ``n-4`` to ``n+4`` of the same lin
 Phase cap
 ---------
 
-Nozzle ``n`` fires in phase ``stagger[n mod 16]``. The cap goes through the line in nozzle order, 0 to 8,191, across all four rows. It keeps, for each phase ``p``, an allowance ``acc[p]`` and a count ``cnt[p]``, both 0 at the start of each line. With ``limit[p]`` the shadow ``LIMIT`` clamped to 512:
+Nozzle ``n`` fires in phase ``stagger[n mod 16]``. The cap goes through the line in nozzle order, 0 to 8,191, across all four rows. It keeps a count ``cnt[p]`` for each phase ``p``, which is 0 at the start of each line. With ``limit[p]`` the shadow ``LIMIT`` clamped to 512:
 
 .. code-block:: text
 
    for n in 0 .. 8191:
        p = stagger[n mod 16]
-       acc[p] += limit[p]
        if f[n] > 0:
-           if cnt[p] < acc[p] >> 9:  cnt[p] += 1
-           else:                      res[n] += 4 * f[n];  f[n] = 0
+           if cnt[p] < limit[p]:  cnt[p] += 1
+           else:                  res[n] += 4 * f[n];  f[n] = 0
    residual written for the next line: min(res[n], 15)
 
-Since the table is a permutation, each phase has exactly one nozzle in every group of 16, and after ``k`` groups its allowance is ``limit * k / 512``. A phase's allowance therefore grows evenly along the line, so removals are spread over the whole line and fall in every colour, and the end of the line is never cut. A phase can never fire more than ``limit`` nozzles. Each lane deals with nozzle positions, not phases: position ``j = n mod 16`` has the fixed limit ``limit[stagger[j]]``, and no two nozzles of one window share a position for any ``LANES`` up to 16.
+Each phase fires ``min(drops, limit)`` nozzles in every line, where ``drops`` is the number of its nozzles with ``f[n] > 0``, and loses only its excess. For example, at ``LIMIT`` 300 a line with 256 drops in each phase fires all of them, and a line with 512 drops in each phase fires 300 in each. Each lane deals with nozzle positions, not phases. Position ``j = n mod 16`` has the fixed limit ``limit[stagger[j]]``, and because the table is a permutation, no two nozzles of one window share a position for any ``LANES`` up to 16.
 
-The cap decides each drop as it passes, before the line's phase totals are known. A line whose drops sit in its first half can therefore lose drops that a line-wide count would have kept (the removed density still goes to the residual). Deciding with the totals needs the whole resolved line held back for one line period, about 310 words of fire buffer instead of 128, which would cut the row-offset sum from 6 to 3. This is listed in the design review table as an open case.
+The cap decides each drop as it passes, before the line's phase totals are known. A phase that is over its limit therefore keeps its first drops in nozzle order and loses the rest, at the end of the line in the highest rows that hold drops. The removed density goes to the residual. Spreading the removals along the line while still keeping ``min(drops, limit)`` needs the line's totals first. The whole resolved line would then have to be held back for one line period, in about 310 words of fire buffer instead of 128, and that would cut the row-offset sum from 6 to 3. The chip does not do this (see Known limitations).
 
 Sheets and the alignment buffer
 -------------------------------
 
 The nozzle rows of the printhead are staggered along the paper, so row ``r`` prints line ``t - offset_r`` at tick ``t``. Row ``r`` owns ``offset_r + 2`` line slots of 64 words in the align buffer: line ``L`` of row ``r`` goes to slot ``base_r + (L mod (offset_r + 2))``, where ``base_r`` is the sum of ``offset_q + 2`` over the rows ``q < r``. The slot that line ``L`` takes last held line ``L - offset_r - 2``, printed at tick ``L - 2``, which is why a line may be written only after tick ``L - 2`` has been processed. The rows take at most 14 slots (896 words), and the fire FIFO takes words 896 to 1,023.
 
-Each slot has a valid flag and a 4-bit tag, the low bits of the line number that it holds. At a sheet's start every flag is cleared. When a line's payload starts, its four slots are marked not valid; when its CRC passes they become valid with the line's tag. At tick ``t`` a row reads as blank when ``t - offset_r`` is below 0 or above the ``LAST`` line, or when its slot is not valid or has another tag. Because the tag holds 4 bits and a row has at most 8 slots, an old line can never pass for the one wanted. Blank rows are not read from the SRAM. The lanes take a blank row as zero drops with a zero residual (``row_blank``), so it fires nothing, even where the line before it left a residual, and its residual starts again from 0.
+Each slot has a valid flag and a 4-bit tag, the low bits of the line number that it holds. At a sheet's start every flag is cleared. When a line's payload starts, its four slots are marked not valid; when its CRC passes they become valid with the line's tag. At tick ``t`` a row reads as blank when ``t - offset_r`` is below 0 or above the ``LAST`` line, or when its slot is not valid or has another tag, and the tick clears the flag of the slot that it read. A slot is read once for each line that it holds, so a line that never arrives, or is discarded as too early, leaves its slot not valid. Without that clear the slot would still hold the line 16 x k numbers below, whose 4-bit tag is the same. Blank rows are not read from the SRAM. The lanes take a blank row as zero drops with a zero residual (``row_blank``), so it fires nothing, even where the line before it left a residual, and its residual starts again from 0.
 
 A sheet starts at the header of line 0 and ends when tick ``last + max(offset)`` has been processed. At tick 0 the residual reads as 0 for every nozzle, so nothing from an earlier sheet or from power-up reaches the paper.
 
@@ -626,7 +625,7 @@ The SRAMs lie in four rows of two with an 80 um channel between the two macros o
    * - row 4, against the core edge
      - ``u_resid_ram``, pins up, with logic beside it
 
-The map bus is registered at the bank pins and again at the lanes, so it has a cycle to cross the band. The receiver sits at the west edge beside its pads. Soft blockages keep the placer from packing cells into the first rows along each SRAM's pin edge and into the channels.
+The map bus is registered at the bank pins and again at the lanes, so it has a cycle to cross the band. The receiver sits at the west edge beside its pads. Placement blockages keep logic out of the channels and thin it to 40% in a 30 um band along each SRAM's pin edge beyond the halo, so that the SRAM pins and the clock trunks keep their routing room. The global placer takes the band as a density limit, while the detailed placer keeps every cell out of it. The blockages are removed once placement is done, before the detailed route, so that decap and filler fill those rows as they fill every other row gap.
 
 Power grid
 ----------
@@ -710,6 +709,8 @@ The power and throughput figures come from the bench run ``+test=workload``. It 
 
 Known limitations
 -----------------
+
+When a phase is over its limit, its removals fall at the end of the line, in the last row that holds drops. If your lines are full in every row, a phase with a limit of 384 or more loses drops only in colour 3. A removed drop leaves a residual that makes the nozzle fire again on the next line, where the cap removes it again, so the same nozzles lose their drops on every line. With every drop 3, all nozzles good and every ``LIMIT`` at 384, no nozzle of colour 3 fires on any line.
 
 The fire FIFO has no overflow flag. The lanes start a line only when the FIFO is empty and the previous frame has been sent, and at 6 lanes they deliver no faster than the output takes the words, so the FIFO holds only the words in flight. A flag would never be set at any ``LANES`` up to 8, where one line's surplus is at most 64 of the 128 words. The output unit bench fails if the FIFO ever holds more than 128 words or its write queue more than 4.
 
