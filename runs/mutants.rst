@@ -1,6 +1,35 @@
 Mutants and coverage on the RTL
 ===============================
 
+Release 1.2 repairs
+-------------------
+
+The repaired RTL (commit a7ab712) was run with ``signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants --out build/signoff/mut_tb1 -j 4``: bench 12 of 12 runs, lines 99.65%, branches 99.40%, mutants 26 of 30 caught (86.7%, bar 85%), control mutants 18 of 20 (90%, bar 70%). The draw changed with the text of ``packet_parser`` and ``phase_cap``. The first run on the repaired RTL, before the last two tests (``build/signoff/function1``), caught 24 of 30 and failed the bar. Its new survivors were 3 and 16, and each got a test in the ``errors`` run (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - answer
+   * - 3, ``packet_parser.sv:368``, bit 3 of ``state`` read as 0 in ``state == HEAD1``, so ``DISCARD`` acts as ``HEAD1``
+     - Caught by the ``errors`` run: a status clear with a wrong header CRC, followed in the same packet by a word and 16'hFFFF, must leave ``HDR_ERROR`` set (the mutant takes the clear); a map header likewise must not set ``MAP_ERROR``.
+   * - 16, ``rx_frontend.sv:53``, ``rx_overflow`` never rises
+     - Caught by the ``errors`` run: ``sys_clk`` is held low for about 271 ns during a 36-word map packet, and ``RX_OVERFLOW`` must be set. ``input_events_tb`` catches it too.
+   * - 4, ``group_gate.sv:21``, the clock into ``u_drive`` of ``u_resid_ram.g_dout[3]`` inverted
+     - Caught by ``tests/unit/sram_read_tb.sv``, as in the group gate draw below.
+   * - 7, ``phase_cap.sv:59``, ``visit`` of one position stuck at 1
+     - Equivalent at the pins, by reading the RTL. ``visit`` only enables the position's credit gate. The credit changes only on a restart or when ``wants`` and ``open`` are both 1, and ``wants`` comes from a separate chain that is set only on a real visit, so a gate that passes every edge loads the same values. Its proof in the sign-off command was undecided within its time limit, and no unit bench watches the gate's enable.
+   * - 15, ``sync_2ff.sv:14``, a synchronizer's first stage never reset
+     - Proved by ``tests/formal/sync_reset``.
+   * - 21, ``clock_gate.sv:10``, ``SCE`` of ``u_free_gate`` stuck at 1
+     - Equivalent. The free gate's ``GATE`` is tied high.
+   * - 105 (control), ``align_ctrl.sv:496``, ``line_begin`` stuck at 1 in ``write_tag``
+     - Proved by ``tests/formal/align_write_tag``: ``write_tag`` equals the low bits of ``line_num`` whenever a line ends.
+   * - 109 (control), ``resid_ctrl.sv:218``, ``read_issue`` stuck at 1 in ``resid_ren``
+     - Caught by ``resid_ctrl_tb``.
+
+A weakness of the overflow test: if ``sys_clk`` stays stopped until the receiver's loss pulses have ended, ``RX_OVERFLOW`` is never set, since the pulses run on ``rx_clk`` and a stopped ``sys_clk`` cannot sample them. The interface says the flag is set whenever a word is lost. The test restarts ``sys_clk`` during the packet and so does not cover that case. It is listed in the README.
+
 Release 1.2, group gates
 ------------------------
 

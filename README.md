@@ -1,6 +1,6 @@
 # Chinook-NCS
 
-**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2, which puts the register groups behind group clock gates and builds the clock tree by band, has its record run: `make signoff SIGNOFF_ARGS="--record -j 8" SIGNOFF_OUT=build/signoff/record13` on the files of commit 611f803 (variant `ecofix`) ended in `SIGNOFF PASS chinook: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of `make signoff` passed. Its figures are in `runs/signoff.csv` and every release 1.2 target is met. The release run (`--release`) from a clean checkout of the commit that holds this record, and the hand-off views of its database, have not been made yet, so release 1.2 is not yet released.
+**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2 puts the register groups behind group clock gates and builds the clock tree by band. Its record run on commit 611f803 passed sign-off, but six faults were then found, five in the RTL and one in the flow: a skipped line printed an older line's drops, a sheet's last frame could fire at a later tick after a fault, a tick during a sheet's last frame set no `OVERRUN`, refused packets raised no framing error, the phase cap removed drops that fit under the limit, and the rows beside the SRAM pin edges and in the channels held no decap. They are repaired in commits 3b7bf76 to a7ab712 (`runs/repairs_1_2.rst`), and the chip is being laid out again from synthesis with `make signoff`. Until that layout has its record and release runs, release 1.2 is neither recorded nor released on the repaired RTL, and the figures of the record run below are those of commit 611f803, before the repairs.
 
 Chinook-NCS is the nozzle-compensation and drop-scheduling controller for one module of a page-wide inkjet print bar. It takes image lines and configuration from the bar's FPGA on a 16-bit, 100 MHz link, hides missing and weak nozzles by moving their density to neighbours and to the next line, holds each of 16 fire phases under its programmed count, and streams each line to the drive chips on 24 lanes with eight phase strobes. It is one flat chip in IHP SG13G2 at 117.5 MHz: a 77-pad ring, seven 512x64 SRAMs and about 41,000 logic cells.
 
@@ -9,6 +9,23 @@ Chinook-NCS is the nozzle-compensation and drop-scheduling controller for one mo
 The picture is release 1.2's record database (variant `ecofix` of commit 611f803). The design is documented in `doc/`: the specification (`doc/spec.rst`), the pins, packets, registers and frames (`doc/interface.rst`), the pad list (`doc/pads.rst`, generated from the layout), the integration notes for the print bar (`doc/integration.rst`) and the design review table (`doc/design_review.rst`).
 
 ## Status
+
+### Release 1.2 repairs
+
+Each repair has a test in the chip testbench that fails on the RTL of commit 3da5eba and passes after the repair (`runs/repairs_1_2.rst` gives the first failing line of each). The bench keeps its twelve runs, so five runs take a second test after a fresh reset: `offsets` then `skipped_lines`, `fault` then `sheet_end_fault`, `first_lines` then `late_overrun`, `errors` then `framing`, and `phase_cap` then `phase_fit`.
+
+| fault | repair | test |
+|---|---|---|
+| a line that never arrived, or was discarded as too early, printed the line 16 numbers below it (same 4-bit tag) | the tick that reads a row's slot clears its valid flag (`align_ctrl`) | `skipped_lines` |
+| after a fault across the first tick after a sheet, the sheet's last frame fired at a later tick | every tick clears the pending frame, so that frame is dropped (`fire_serializer`) | `sheet_end_fault` |
+| a tick during a sheet's last frame, or during the next sheet's line 0, set no `OVERRUN` | `OVERRUN` follows every tick that comes while the pipeline is busy (`align_ctrl`) | `late_overrun` |
+| refused and too-early line and map packets, cut short or overlong, raised no framing error | such packets are counted to their length like accepted ones (`packet_parser`) | `framing` |
+| the phase cap removed drops that fit under the limit (design review R2-1) | each phase keeps its drops in nozzle order while its count is below its limit, so it fires `min(drops, limit)` (`phase_cap`, the reference model and its cases) | `phase_fit`, model self-test |
+| no decap or filler in the rows of the SRAM pin-edge bands and the channels, and the decap check counted blockages as cells | `decap.tcl` removes the placement blockages before it fills the row gaps, and `decap_gaps.py` ignores blockages | the spoil `blocked_decap` fails the check |
+
+The new phase cap rule is the only one that keeps `min(drops, limit)` while it decides each drop as the line passes, so the removals of a phase over its limit fall at the end of the line, in the last colour that holds drops. With every drop 3 and every `LIMIT` at 384, colour 3 prints nothing. This is design review DR-2 again (and R4-1), open, and in the specification's Known limitations. The design review rows R4-1 to R4-8 record the review of the repairs.
+
+On the repaired RTL the twelve bench runs, the nine unit benches, the three proofs and the comparison with release 1.1 pass. The comparison applies the same repairs to release 1.1's RTL (`tests/compare/release_fixes.patch`) and compares equal in all 19 runs. The mutant draw changed with the new code: 26 of 30 caught and 18 of 20 of control, lines 99.65% and branches 99.40% (`runs/mutants.rst`). Two tests were added for the new survivors (a bad header with words behind it, and words lost to a full receive FIFO).
 
 ### Release 1.2
 
@@ -112,8 +129,9 @@ No sign-off item is pending (`tb/pending` is empty). Open, in short:
 - The power table, measured group savings, worst-path excerpts and layout picture in `runs/` are from the record run (`build/signoff/record13`); the release run reads the same database, so they should stand, but that is to be seen when it is made.
 - The path from `rx_data[2]` to its capture flop carries delay cells, since the capture flops hang on the `rx_clk` tree while the input's minimum delay is 0; no short `rx_clk` branch was built for them (review finding 5).
 - The fire port's 159 delay cells (four to six ahead of each pad, `flow/scripts/fire_hold.tcl`) remain: the output pads rise about 0.8 ns slower than they fall into 8 pF against the forwarded `tx_clk` and a minimum output delay of 0. Clocking the `tx_clk` divider earlier would take most of them out, but it would move that flop outside the register clock spread; it was not tried.
-- The phase cap decides each drop before the line's phase totals are known (design review R2-1).
-- The sign-off's own mutant draw counts survivors 4, 15, 16, 21 and 106 of the group-gated RTL; each is caught by a unit bench, proved or shown equivalent in `runs/mutants.rst`.
+- The phase cap keeps `min(drops, limit)` in every phase, so a phase over its limit loses its drops at the end of the line, in the last colour that holds drops, on every line (design review DR-2 and R4-1, specification section Known limitations). Spreading the removals while keeping `min(drops, limit)` needs the line's phase totals before the cap decides, which needs the resolved line held for one line period (about 310 words of fire buffer, cutting the row-offset sum from 6 to 3). It was not done.
+- `RX_OVERFLOW` is not set when `sys_clk` stays stopped until the receiver's loss pulses on `rx_clk` have ended, although the interface says that every lost word sets it. The overflow test restarts `sys_clk` during the packet and does not cover that case.
+- The sign-off's own mutant draw of the repaired RTL counts survivors 4, 7, 15 and 21, and 105 and 109 of control. Each is caught by a unit bench, proved, or shown equivalent by reading the RTL in `runs/mutants.rst` (7, the phase cap's `visit` stuck at 1, only opens a credit gate).
 - Known limitations (specification, section Known limitations): the fire FIFO has no overflow flag; the serializer's stall branch is reached by no test.
 - The mode and gain fields are read by every lane from one register each.
 - Sign-off's timing has no fill in its extraction, since OpenRCX passes over fill in the database; the project's `fill_timing` check stands beside it.
