@@ -266,13 +266,14 @@ FIX_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/chinook/$(FIX_VARIANT)
 FIX_STAMPS = $(WORK_HOME)/stamps/$(FIX_VARIANT)
 FIX_INPUTS = $(ECO_STAMPS)/eco_final $(LAYOUT_CONFIG) flow/scripts/eco_repair.tcl flow/scripts/long_nets.tcl \
   flow/scripts/balance_gates.tcl flow/scripts/rebalance_gates.tcl flow/scripts/group_gates.tcl flow/scripts/clock_leaves.tcl \
-  flow/scripts/decap.tcl flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl flow/scripts/eco_drivers.tcl
+  flow/scripts/decap.tcl flow/scripts/scale_spef.py flow/scripts/port_skew_proc.tcl flow/scripts/eco_drivers.tcl \
+  flow/scripts/eco_fix_edits.tcl
 FIX_GDS_INPUTS = $(FIX_STAMPS)/eco_fix $(LAYOUT_CONFIG) flow/scripts/seal_fill.sh flow/scripts/fill_tiles.py
 # Drivers over a limit on the final ECO's extraction, or SRAM pins near
 # theirs, are mended here too: the release 1.2 candidate's final ECO left
 # u_align_ram1 A_DIN[58] at 0.599 ns, which this round then kept.
 FIX_ARGS = BALANCE_STEP=0.11 BALANCE_TOLERANCE=10 $(ECO_MACRO_ARGS) CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc \
-  CHINOOK_ECO_NAME=5_9_fix CHINOOK_ECO_OUTPUT=6_1_fill.odb CHINOOK_ECO_EDITS= CHINOOK_ECO_DRIVERS=1 \
+  CHINOOK_ECO_NAME=5_9_fix CHINOOK_ECO_OUTPUT=6_1_fill.odb CHINOOK_ECO_EDITS=$(CURDIR)/flow/scripts/eco_fix_edits.tcl CHINOOK_ECO_DRIVERS=1 \
   CHINOOK_ECO_ANTENNA_ROUNDS=3
 ORFS_FIX = $(ORFS_LAYOUT) FLOW_VARIANT=$(FIX_VARIANT)
 
