@@ -21,3 +21,19 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "eco_fix_edits: $renamed drive buffers of the final ECO renamed"
+
+# continue the clock cell numbers of the earlier stages
+# The fanout split and the leaf buffers count their names from 1 in each
+# session, and the tree stage has already used the first numbers.
+foreach {prefix counter} {clkfan ::fanout_split_count clkleaf ::leaf_count clkram ::leaf_count clkrep ::leaf_repeat_count} {
+  if {![info exists $counter]} {
+    set $counter 0
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${prefix}_(\[0-9\]+)\$" [$inst getName] -> number]} {
+      set $counter [expr {max([set $counter], $number)}]
+    }
+  }
+}
+puts "eco_fix_edits: clock cells numbered from clkfan_[expr {$::fanout_split_count + 1}],\
+  clkleaf_[expr {$::leaf_count + 1}] and clkrep_[expr {$::leaf_repeat_count + 1}]"
