@@ -47,3 +47,37 @@ Decap in the blocked rows
 -------------------------
 
 On the placed database of commit 3da5eba, run by hand with the new ``decap.tcl``, the 17 placement blockages (seven halos, three channels, seven pin-edge bands) were removed and 49,031 ``sg13g2_decap_8`` cells left no filler-only gap over 4.80 um. The halos have no rows, so nothing is placed in them. The same check on the placed database without decap reported 10,657 gaps over 5 um, the widest 979.68 um.
+
+Layout of the repaired RTL
+--------------------------
+
+The repaired RTL was laid out from synthesis with ``make eco_fix_gds NUM_CORES=8`` in a checkout of commit 8701659, whose flow files are those of every later commit up to this record, with ``build`` linked to the shared build folder. Synthesis to the scan stage took 19 minutes, the tree stage 27, the global route 20, the detailed route 62 and the first ECO round 45. Each tree figure below is ``flow/scripts/judge_tree.tcl`` at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - record run of 611f803
+   * - tree stage, placement parasitics
+     - spread 0.527 ns over 7,052 gated registers (3.926 to 4.454 ns), 16 register clock pins over 0.15 ns, worst setup slack 0.67 ns
+     - 0.759 ns
+   * - global route, capacitance x1.12
+     - spread 0.652 ns (4.390 to 5.042 ns), worst setup slack 0.31 ns, no overflow
+     - 0.730 ns
+   * - detailed route
+     - 0 markers, 46,686 decap cells placed before the route, widest filler-only gap 4.80 um (``decap_gaps.py`` on ``base/6_final.odb``)
+     - 0 markers
+
+The scan stage stitched 7,311 flops into eight chains of 913 or 914 with 24 lockup latches (13 kept after the tree), and the fire port took 198 delay cells (159 in the record run of 611f803).
+
+The final ECO round took 95 minutes. The last repair round (``eco_fix``) then stopped after its first mending pass:
+
+.. code-block:: text
+
+   eco_drivers: 1 SRAM pin drivers over 0.536 ns of slew
+   eco_drivers: 2 drivers resized, 0 buffered:
+   eco_drivers: 0 SRAM pin drivers over 0.536 ns of slew
+   Error: eco_repair.tcl, 90 invalid command name "NULL"
+
+The pass was run again by hand on its input database with the error caught, and it failed at ``$buffer setLocation``: ``eco_drivers.tcl`` names its buffers ``eco_drive_N`` from 0 in every round, the final ECO had added ``eco_drive_0``, and the last round had a wire to buffer, so ``dbInst_create`` returned NULL for a name in use. The release 1.2 record run of 611f803 never buffered a wire in its last round, so it did not meet this. The last round now takes ``flow/scripts/eco_fix_edits.tcl`` as its edits, which renames the final ECO's drive buffers to ``eco_final_drive_N`` (commit 0ab11d7). Only the ``eco_fix`` stamp changed, and that round was started again on the same final ECO database. It then mended its drivers (one wire buffered, now ``eco_drive_0``) and stopped at the next step with the same message: ``split_clock_fanout`` names its buffers ``clkfan_N`` from 1 in each session, and the tree stage had made ``clkfan_1`` to ``clkfan_6``. The leaf and repeat buffers (``clkleaf_N``, ``clkram_N``, ``clkrep_N``) are numbered the same way. ``eco_fix_edits.tcl`` now also sets those counters to the highest numbers in the database (commit 643d785), which a session on the input database showed to leave ``clkfan_7`` free, and the round was started a third time. The earlier ECO rounds split no clock net and buffered at most one wire, so they did not meet the clash. The proper repair is in ``eco_drivers.tcl`` and ``group_gates.tcl`` themselves, but a change there would run the final ECO round again (about 95 minutes), so it waits for the next layout.

@@ -47,3 +47,6 @@ group_g6_cts,clock_tree_1_2.rst,base,ec37152,2600,1900,clock tree,,,,1.04,,-0.04
 group_g6_grt,clock_tree_1_2.rst,base,ec37152,2600,1900,global route,,,,0.05,0,,0,"spread 1.171 ns with capacitance x1.12 (4.530 to 5.701); grt repair to +0.051 ns; 916 hold cells"
 route_1_2,clock_tree_1_2.rst,base,a34aba8,2600,1900,detailed route,,,,,,,0,"0 DRC markers; spread 0.908 ns on the base ECO's extraction"
 record_1_2,clock_tree_1_2.rst,ecofix,a34aba8,2600,1900,last ECO round + sign-off --record,43807,903232,54.09,0.938,,0.049,0,"SIGNOFF FAIL: electrical (3 clock nets over fanout 8, one SRAM input 4 ps over its slew limit); goals 10 of 10 (standard cells 40.87 mW, clock 15.26 mW); DRC and LVS clean; clock_arrivals 2.492 ns"
+repairs_cts,repairs_1_2.rst,base,8701659,2600,1900,clock tree,,,,0.67,,-0.09,,"repaired RTL laid out from synthesis; judge_tree slow on placement parasitics: spread 0.527 ns over 7,052 gated registers, 16 register clock pins over 0.15 ns"
+repairs_grt,repairs_1_2.rst,base,8701659,2600,1900,global route,,,,0.31,,,0,"judge_tree slow with capacitance x1.12: spread 0.652 ns (4.390 to 5.042); 43 hold buffers and 677 repair buffers in the global-route repair"
+repairs_route,repairs_1_2.rst,base,8701659,2600,1900,detailed route,,,,,,,0,"0 DRC markers; 46,686 decap cells before the route, 17 placement blockages removed; decap_gaps 4.80 um on base/6_final.odb"
