@@ -1,6 +1,6 @@
 # Chinook-NCS
 
-**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2 puts the register groups behind group clock gates and builds the clock tree by band. Its record run on commit 611f803 passed sign-off, but six faults were then found, five in the RTL and one in the flow: a skipped line printed an older line's drops, a sheet's last frame could fire at a later tick after a fault, a tick during a sheet's last frame set no `OVERRUN`, refused packets raised no framing error, the phase cap removed drops that fit under the limit, and the rows beside the SRAM pin edges and in the channels held no decap. They are repaired in commits 3b7bf76 to a7ab712 (`runs/repairs_1_2.rst`), and the chip is being laid out again from synthesis with `make signoff`. Until that layout has its record and release runs, release 1.2 is neither recorded nor released on the repaired RTL, and the figures of the record run below are those of commit 611f803, before the repairs.
+**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2 puts the register groups behind group clock gates and builds the clock tree by band. Its record run on commit 611f803 passed sign-off, but six faults were then found, five in the RTL and one in the flow: a skipped line printed an older line's drops, a sheet's last frame could fire at a later tick after a fault, a tick during a sheet's last frame set no `OVERRUN`, refused packets raised no framing error, the phase cap removed drops that fit under the limit, and the rows beside the SRAM pin edges and in the channels held no decap. They are repaired in commits 3b7bf76 to a7ab712 (`runs/repairs_1_2.rst`). The repaired chip has been laid out again from synthesis through the final ECO round (`make eco_fix_gds NUM_CORES=8` in a checkout at `/work/flow22`, with no routing marker and no filler-only gap over 4.80 um). The last repair round stopped twice on cell names that earlier stages had used, was mended (`flow/scripts/eco_fix_edits.tcl`, commits 0ab11d7 and 643d785) and started a third time, and it had not finished at this landing. The sign-off record run and the release run of the repaired layout have not been made, so release 1.2 is neither recorded nor released on the repaired RTL, and the record-run figures below are those of commit 611f803, before the repairs.
 
 Chinook-NCS is the nozzle-compensation and drop-scheduling controller for one module of a page-wide inkjet print bar. It takes image lines and configuration from the bar's FPGA on a 16-bit, 100 MHz link, hides missing and weak nozzles by moving their density to neighbours and to the next line, holds each of 16 fire phases under its programmed count, and streams each line to the drive chips on 24 lanes with eight phase strobes. It is one flat chip in IHP SG13G2 at 117.5 MHz: a 77-pad ring, seven 512x64 SRAMs and about 41,000 logic cells.
 
@@ -112,7 +112,7 @@ The own checks' figures are from the `make signoff` of the record run (output `b
 ### Closed
 
 - Specification, interface, pad list, integration notes and design review table, the reference model and its generated cases.
-- RTL of every unit with nine root clock gates, the padded top with 77 pads, and the testbench with twelve runs, all passing with coverage and mutants above their bars, on RTL and on the synthesized and final netlists. Eight unit benches and three formal proofs, which now catch mutant 105 (`resid_ctrl_tb`), prove mutant 103 (`align_write_tag`), and run the `align_ctrl` half of the early LAST line fix (`sheet_end_tb`).
+- RTL of every unit with nine root clock gates, the padded top with 77 pads, and the testbench with twelve runs, all passing with coverage and mutants above their bars on the repaired RTL. The netlist runs passed on the synthesized and final netlists of the record run of 611f803; the repaired RTL's netlists await its record run. Eight unit benches and three formal proofs, which now catch mutant 105 (`resid_ctrl_tb`), prove mutant 103 (`align_write_tag`), and run the `align_ctrl` half of the early LAST line fix (`sheet_end_tb`).
 - Constraints for `func`, `shift` and `mbist`, the flow on the designed floorplan, and the CI checks of the floorplan, scan, supply and macro targets. Every timing exception is listed with its mode, constraint and reason in `runs/exceptions.rst`.
 - The full flow to a routed, filled GDS with the seal ring, with the clock tree built by the specification's plan, a repair on the extraction at sign-off's RC corners, a final ECO that sizes the clock drivers, sets the gate chains and pads early leaves on its extraction, and a last repair round.
 - Release 1.1's power targets, and release 1.2's: standard cells at print from 86.45 (1.0) and 58.39 (1.1) to 40.60 mW, the clock network from 47.03 and 19.27 to 15.05 mW, which sign-off holds as goals. The split by clock region and class is in `runs/power_release_1_0.rst`, `runs/power_release_1_1.rst`, `runs/power_candidate_1_2.rst` and `runs/power_release_1_2.rst`, written by `flow/scripts/power_table.py`.
@@ -125,10 +125,11 @@ The own checks' figures are from the `make signoff` of the record run (output `b
 
 No sign-off item is pending (`tb/pending` is empty). Open, in short:
 
-- Release 1.2 is not released: its release run (`make signoff SIGNOFF_ARGS="--release -j 8"`) from a clean checkout of the commit that holds this record, with nothing copied in, and the hand-off views of its database (`make views`, `make check_views`) are still to be made. The hand-off views in `build/views` were last written for release 1.0; release 1.1 has none of its own.
-- The power table, measured group savings, worst-path excerpts and layout picture in `runs/` are from the record run (`build/signoff/record13`); the release run reads the same database, so they should stand, but that is to be seen when it is made.
+- Release 1.2 on the repaired RTL is neither recorded nor released. The next steps are the record run on the new layout (`make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8" SIGNOFF_OUT=build/signoff/record14`), a commit of its figures, the release run (`--release`) from a clean checkout of that commit with nothing copied in, and the hand-off views of that database (`make views`, `make check_views`). The hand-off views in `build/views` were last written for release 1.0. The new layout's stages are kept in the shared build folder under `/var/cache`. Where the machine has lost it, `make signoff` rebuilds them first, which took about five and a half hours at 8 threads in this run.
+- The stamps of the `eco_final` and `eco_fix` stages hold their arguments, which name the edit scripts by absolute path, so a checkout at another path finds those two stages out of date and runs them again (about two hours). The repaired layout was built in a checkout at `/work/flow22`, so its release checkout must stand there to reuse them (`flow/README.rst`, Traps).
+- The power table, measured group savings, worst-path excerpts and layout picture in `runs/` are from the record run of commit 611f803 (`build/signoff/record13`), before the repairs. The repaired phase cap changes the workload's frames and the repairs change the layout, so they are to be written again from the new record run.
 - The path from `rx_data[2]` to its capture flop carries delay cells, since the capture flops hang on the `rx_clk` tree while the input's minimum delay is 0; no short `rx_clk` branch was built for them (review finding 5).
-- The fire port's 159 delay cells (four to six ahead of each pad, `flow/scripts/fire_hold.tcl`) remain: the output pads rise about 0.8 ns slower than they fall into 8 pF against the forwarded `tx_clk` and a minimum output delay of 0. Clocking the `tx_clk` divider earlier would take most of them out, but it would move that flop outside the register clock spread; it was not tried.
+- The fire port's delay cells (159 in the record run of 611f803, 198 in the repaired layout, four to six ahead of each pad, `flow/scripts/fire_hold.tcl`) remain: the output pads rise about 0.8 ns slower than they fall into 8 pF against the forwarded `tx_clk` and a minimum output delay of 0. Clocking the `tx_clk` divider earlier would take most of them out, but it would move that flop outside the register clock spread; it was not tried.
 - The phase cap keeps `min(drops, limit)` in every phase, so a phase over its limit loses its drops at the end of the line, in the last colour that holds drops, on every line (design review DR-2 and R4-1, specification section Known limitations). Spreading the removals while keeping `min(drops, limit)` needs the line's phase totals before the cap decides, which needs the resolved line held for one line period (about 310 words of fire buffer, cutting the row-offset sum from 6 to 3). It was not done.
 - `RX_OVERFLOW` is not set when `sys_clk` stays stopped until the receiver's loss pulses on `rx_clk` have ended, although the interface says that every lost word sets it. The overflow test restarts `sys_clk` during the packet and does not cover that case.
 - The sign-off's own mutant draw of the repaired RTL counts survivors 4, 7, 15 and 21, and 105 and 109 of control. Each is caught by a unit bench, proved, or shown equivalent by reading the RTL in `runs/mutants.rst` (7, the phase cap's `visit` stuck at 1, only opens a credit gate).
@@ -136,7 +137,7 @@ No sign-off item is pending (`tb/pending` is empty). Open, in short:
 - The mode and gain fields are read by every lane from one register each.
 - Sign-off's timing has no fill in its extraction, since OpenRCX passes over fill in the database; the project's `fill_timing` check stands beside it.
 
-Release 1.1's figures are from commit 47319ca and the runs it names; release 1.2's from commit 611f803 and `build/signoff/record13`. The README is updated with each landing.
+Release 1.1's figures are from commit 47319ca and the runs it names; release 1.2's record-run figures from commit 611f803 and `build/signoff/record13`, before the repairs; the repairs' test figures from commit a7ab712 (`runs/repairs_1_2.rst`, `runs/mutants.rst`). The README is updated with each landing.
 
 ## Test command
 
@@ -144,7 +145,7 @@ Release 1.1's figures are from commit 47319ca and the runs it names; release 1.2
 make ci
 ```
 
-This runs, in order: the reference model's self-test and the check that the committed cases are what it writes, the unit benches (`tests/unit`, nine), the formal proofs (`tests/formal`, three), the comparison of the RTL with release 1.1's (`tests/compare`, 19 runs, which needs the checkout's git history), the sign-off command on the lock, the design description, the testbench, coverage and mutants (`signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants`), synthesis and the flow through global placement with its own checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the floorplan and scan check (`flow/scripts/check_floorplan.tcl`). It needs the tools of this machine image: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with slang, Verilator, Icarus Verilog, SBY, KLayout, Python 3, and the installed `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/chinook.toml` is signed off.
+This runs, in order: the reference model's self-test and the check that the committed cases are what it writes, the unit benches (`tests/unit`, nine), the formal proofs (`tests/formal`, three), the comparison of the RTL with release 1.1's, to which `tests/compare/release_fixes.patch` first applies the same repairs (`tests/compare`, 19 runs, which needs the checkout's git history), the sign-off command on the lock, the design description, the testbench, coverage and mutants (`signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants`), synthesis and the flow through global placement with its own checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the floorplan and scan check (`flow/scripts/check_floorplan.tcl`). It needs the tools of this machine image: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with slang, Verilator, Icarus Verilog, SBY, KLayout, Python 3, and the installed `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/chinook.toml` is signed off.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make eco_final`, `make eco_gds`, `make eco_fix` and `make eco_fix_gds` (the flow stages, each redone when the content of its inputs changes; `ECO_VARIANT` names the final ECO's variant and `FIX_VARIANT`, by default that name with `fix`, the last round's), `make signoff` (the whole flow to the last round's GDS, the sign-off command on it, and the own checks in `flow/checks/`, `flow/scripts/fill_timing.py` and `tests/netlist/`), `make fill_timing` (every mode and corner timed with the GDS fill extracted), `make scan_shift`, `make four_state` and `make mbist_netlist` (the netlist simulations), `make views` and `make check_views` (hand-off views and their read-back), `make formal` (the proofs), `make compare` and `make compare_spoils` (the release comparison, and the same on RTL with a spoiled or merged group enable, which must fail), `make checks_bad_inputs`, `make pad_list_bad_inputs`, `make mbist_bad_inputs`, `make sram_read_bad_inputs` and `make netlist_bad_inputs` (each own check on spoiled copies of the chip's files), `make unit` (unit benches), `make cases` (regenerates `tests/cases/` from the reference model) and `make model-test` (the model's self-test).
 
