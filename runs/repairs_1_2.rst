@@ -80,4 +80,4 @@ The final ECO round took 95 minutes. The last repair round (``eco_fix``) then st
    eco_drivers: 0 SRAM pin drivers over 0.536 ns of slew
    Error: eco_repair.tcl, 90 invalid command name "NULL"
 
-The pass was run again by hand on its input database with the error caught, and it failed at ``$buffer setLocation``: ``eco_drivers.tcl`` names its buffers ``eco_drive_N`` from 0 in every round, the final ECO had added ``eco_drive_0``, and the last round had a wire to buffer, so ``dbInst_create`` returned NULL for a name in use. The release 1.2 record run of 611f803 never buffered a wire in its last round, so it did not meet this. The last round now takes ``flow/scripts/eco_fix_edits.tcl`` as its edits, which renames the final ECO's drive buffers to ``eco_final_drive_N`` (commit 0ab11d7). Only the ``eco_fix`` stamp changed, and that round was started again on the same final ECO database. It then mended its drivers (one wire buffered, now ``eco_drive_0``) and stopped at the next step with the same message: ``split_clock_fanout`` names its buffers ``clkfan_N`` from 1 in each session, and the tree stage had made ``clkfan_1`` to ``clkfan_6``. The leaf and repeat buffers (``clkleaf_N``, ``clkram_N``, ``clkrep_N``) are numbered the same way. ``eco_fix_edits.tcl`` now also sets those counters to the highest numbers in the database (commit 643d785), which a session on the input database showed to leave ``clkfan_7`` free, and the round was started a third time. The earlier ECO rounds split no clock net and buffered at most one wire, so they did not meet the clash. The proper repair is in ``eco_drivers.tcl`` and ``group_gates.tcl`` themselves, but a change there would run the final ECO round again (about 95 minutes), so it waits for the next layout.
+The pass was run again by hand on its input database with the error caught, and it failed at ``$buffer setLocation``: ``eco_drivers.tcl`` names its buffers ``eco_drive_N`` from 0 in every round, the final ECO had added ``eco_drive_0``, and the last round had a wire to buffer, so ``dbInst_create`` returned NULL for a name in use. The release 1.2 record run of 611f803 never buffered a wire in its last round, so it did not meet this. The last round now takes ``flow/scripts/eco_fix_edits.tcl`` as its edits, which renames the final ECO's drive buffers to ``eco_final_drive_N`` (commit 0ab11d7). Only the ``eco_fix`` stamp changed, and that round was started again on the same final ECO database. It then mended its drivers (one wire buffered, now ``eco_drive_0``) and stopped at the next step with the same message: ``split_clock_fanout`` names its buffers ``clkfan_N`` from 1 in each session, and the tree stage had made ``clkfan_1`` to ``clkfan_6``. The leaf and repeat buffers (``clkleaf_N``, ``clkram_N``, ``clkrep_N``) are numbered the same way. ``eco_fix_edits.tcl`` now also sets those counters to the highest numbers in the database (commit 643d785), which a session on the input database showed to leave ``clkfan_7`` free, and the round was started a third time. That run passed both places (one clock net split, one wire buffered) and was in its last detailed route, with no marker after its third pass, when this record was written; it did not finish in this session. The earlier ECO rounds split no clock net and buffered at most one wire, so they did not meet the clash. The proper repair is in ``eco_drivers.tcl`` and ``group_gates.tcl`` themselves, but a change there would run the final ECO round again (about 95 minutes), so it waits for the next layout.
