@@ -37,3 +37,186 @@ foreach {prefix counter} {clkfan ::fanout_split_count clkleaf ::leaf_count clkra
 }
 puts "eco_fix_edits: clock cells numbered from clkfan_[expr {$::fanout_split_count + 1}],\
   clkleaf_[expr {$::leaf_count + 1}] and clkrep_[expr {$::leaf_repeat_count + 1}]"
+
+# straighten the buffer chains of scan crossings that detour
+# A lockup latch drives the first flop of the next clock's part of its chain,
+# often across the die, through wire buffers that were placed for the chain
+# order before the final ECO dropped the latches that the built tree made
+# needless. In the repaired layout, scan_lockup_8's chain of eight buffers ran
+# 2,940 um for a straight distance of 1,929 um and set the worst setup slack
+# (+0.54 ns on its SCD pin in func and mbist, slow). Where a chain runs more than
+# 15% and 100 um longer than the straight distance, its buffers are set evenly
+# along the shortest of these paths that keeps every buffer 20 um clear of the
+# macros and is at least 13% shorter than the chain: the straight line, the two
+# L shapes, and the Z shapes through the middle of each gap between the
+# macros. Smaller buffers become sg13g2_buf_8. The round's legalization then finds them rows, and the nets
+# on moved or resized cells are routed again.
+proc chinook_cell_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc chinook_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+# points at equal steps along a path of corners
+proc chinook_points_along {corners count} {
+  set total 0
+  for {set i 1} {$i < [llength $corners]} {incr i} {
+    set total [expr {$total + [chinook_distance [lindex $corners [expr {$i - 1}]] [lindex $corners $i]]}]
+  }
+  set points {}
+  for {set k 1} {$k <= $count} {incr k} {
+    set want [expr {$total * $k / double($count + 1)}]
+    for {set i 1} {$i < [llength $corners]} {incr i} {
+      set a [lindex $corners [expr {$i - 1}]]
+      set b [lindex $corners $i]
+      set step [chinook_distance $a $b]
+      if {$want <= $step || $i == [llength $corners] - 1} {
+        set f [expr {$step > 0 ? $want / double($step) : 0.0}]
+        lappend points [list [expr {round([lindex $a 0] + $f * ([lindex $b 0] - [lindex $a 0]))}] \
+          [expr {round([lindex $a 1] + $f * ([lindex $b 1] - [lindex $a 1]))}]]
+        break
+      }
+      set want [expr {$want - $step}]
+    }
+  }
+  return $points
+}
+proc chinook_straighten_scan_crossings {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clear [expr {20 * $dbu}]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keepouts [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+        [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+    }
+  }
+  set core [$block getCoreArea]
+  # the middles of the gaps between the macros' keep-outs, across and up
+  foreach axis {x y} low_index {0 1} high_index {2 3} core_low [list [$core xMin] [$core yMin]] core_high [list [$core xMax] [$core yMax]] {
+    set spans [lsort -integer -index 0 [lmap box $keepouts {list [lindex $box $low_index] [lindex $box $high_index]}]]
+    set gaps {}
+    set reach $core_low
+    foreach span $spans {
+      lassign $span low high
+      if {$low > $reach} {
+        lappend gaps [expr {($reach + $low) / 2}]
+      }
+      set reach [expr {max($reach, $high)}]
+    }
+    if {$reach < $core_high} {
+      lappend gaps [expr {($reach + $core_high) / 2}]
+    }
+    set gaps_$axis $gaps
+  }
+  set buffer8 [[ord::get_db] findMaster sg13g2_buf_8]
+  set straightened 0
+  foreach latch [$block getInsts] {
+    if {![string match scan_lockup_* [$latch getName]]} {
+      continue
+    }
+    set q [$latch findITerm Q]
+    if {$q eq "NULL" || [$q getNet] eq "NULL"} {
+      continue
+    }
+    # follow the single-load buffers from the latch to the chain's next flop
+    set net [$q getNet]
+    set chain {}
+    set previous [chinook_cell_center $latch]
+    set length 0
+    set end NULL
+    while 1 {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set load [[lindex $loads 0] getInst]
+      set length [expr {$length + [chinook_distance $previous [chinook_cell_center $load]]}]
+      set previous [chinook_cell_center $load]
+      if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        lappend chain $load
+        set net [[$load findITerm X] getNet]
+        continue
+      }
+      set end $load
+      break
+    }
+    if {$end eq "NULL" || [llength $chain] == 0} {
+      continue
+    }
+    set start [chinook_cell_center $latch]
+    set finish [chinook_cell_center $end]
+    set direct [chinook_distance $start $finish]
+    if {$length <= 1.15 * $direct || $length - $direct <= 100 * $dbu} {
+      continue
+    }
+    # take the shortest path whose points all keep clear of the macros: the
+    # straight line, the two L shapes, or a Z through a gap between macros
+    set paths [list [list $start $finish] \
+      [list $start [list [lindex $finish 0] [lindex $start 1]] $finish] \
+      [list $start [list [lindex $start 0] [lindex $finish 1]] $finish]]
+    foreach x $gaps_x {
+      lappend paths [list $start [list $x [lindex $start 1]] [list $x [lindex $finish 1]] $finish]
+    }
+    foreach y $gaps_y {
+      lappend paths [list $start [list [lindex $start 0] $y] [list [lindex $finish 0] $y] $finish]
+    }
+    set chosen {}
+    set best_length 0
+    foreach corners $paths {
+      set path_length 0
+      for {set i 1} {$i < [llength $corners]} {incr i} {
+        set path_length [expr {$path_length + [chinook_distance [lindex $corners [expr {$i - 1}]] [lindex $corners $i]]}]
+      }
+      if {$path_length > 0.87 * $length || ($chosen ne {} && $path_length >= $best_length)} {
+        continue
+      }
+      set points [chinook_points_along $corners [llength $chain]]
+      set clash 0
+      foreach point $points {
+        lassign $point x y
+        if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+          set clash 1
+        }
+        foreach box $keepouts {
+          lassign $box x0 y0 x1 y1
+          if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set clash 1
+          }
+        }
+      }
+      if {!$clash} {
+        set chosen $points
+        set best_length $path_length
+      }
+    }
+    if {$chosen eq {}} {
+      puts "eco_fix_edits: [$latch getName] chain of [llength $chain] buffers runs\
+        [format %.0f [expr {$length / double($dbu)}]] um for [format %.0f [expr {$direct / double($dbu)}]] um,\
+        but no shorter path keeps clear of the macros; left as it is"
+      continue
+    }
+    foreach buffer $chain point $chosen {
+      if {[[$buffer getMaster] getName] ne "sg13g2_buf_8" && [[$buffer getMaster] getName] ne "sg13g2_buf_16"} {
+        $buffer swapMaster $buffer8
+      }
+      set box [$buffer getBBox]
+      lassign $point x y
+      $buffer setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
+      $buffer setPlacementStatus PLACED
+    }
+    puts "eco_fix_edits: [$latch getName] chain of [llength $chain] buffers ran\
+      [format %.0f [expr {$length / double($dbu)}]] um for [format %.0f [expr {$direct / double($dbu)}]] um; set along a path of [format %.0f [expr {$best_length / double($dbu)}]] um"
+    incr straightened
+  }
+  return $straightened
+}
+puts "eco_fix_edits: [chinook_straighten_scan_crossings] scan crossings straightened"
