@@ -220,3 +220,37 @@ proc chinook_straighten_scan_crossings {} {
   return $straightened
 }
 puts "eco_fix_edits: [chinook_straighten_scan_crossings] scan crossings straightened"
+
+# bring the spare groups within reach of the channel rows
+# Since the decap step fills the rows of the SRAM channels, those rows hold
+# decap and filler, and the requirement's 200 um from every cell to a spare
+# group reaches into them. On the repaired layout, flow/checks/spare_distance.py
+# found 58 cells beyond 200 um: the top of the channel between the align
+# SRAMs (up to 209.6 um from group g29) and the middle of the channel between
+# map_ram2 and map_ram3 (up to 202.0 um). A search over moves of one group at
+# a time in 5 um steps, on the cells of that layout, left no cell beyond
+# 194.6 um with the first three moves below. Legalization spread g25 so that
+# one decap cell in the lower channel stayed 201.2 um from g32, and the fourth
+# move brings g32 25 um towards that channel.
+proc chinook_move_spare_group {group dx_um dy_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match "spare_${group}_*" [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + round($dx_um * $dbu)}] [expr {$y + round($dy_um * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  if {$moved == 0} {
+    utl::error FLW 993 "eco_fix_edits: no cell of spare group $group"
+  }
+  puts "eco_fix_edits: spare group $group, $moved cells moved by ($dx_um, $dy_um) um"
+}
+chinook_move_spare_group g29 0 20
+chinook_move_spare_group g25 0 -25
+chinook_move_spare_group g26 5 15
+chinook_move_spare_group g32 -25 0
