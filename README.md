@@ -1,12 +1,12 @@
 # Chinook-NCS
 
-**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2 puts the register groups behind group clock gates and builds the clock tree by band. Its record run on commit 611f803 passed sign-off, but six faults were then found, five in the RTL and one in the flow: a skipped line printed an older line's drops, a sheet's last frame could fire at a later tick after a fault, a tick during a sheet's last frame set no `OVERRUN`, refused packets raised no framing error, the phase cap removed drops that fit under the limit, and the rows beside the SRAM pin edges and in the channels held no decap. They are repaired in commits 3b7bf76 to a7ab712 (`runs/repairs_1_2.rst`). The repaired chip has been laid out again from synthesis through the final ECO round (`make eco_fix_gds NUM_CORES=8` in a checkout at `/work/flow22`, with no routing marker and no filler-only gap over 4.80 um). The last repair round stopped twice on cell names that earlier stages had used, was mended (`flow/scripts/eco_fix_edits.tcl`, commits 0ab11d7 and 643d785) and started a third time, and it had not finished at this landing. The sign-off record run and the release run of the repaired layout have not been made, so release 1.2 is neither recorded nor released on the repaired RTL, and the record-run figures below are those of commit 611f803, before the repairs.
+**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2 puts the register groups behind group clock gates and builds the clock tree by band. Its record run on commit 611f803 passed sign-off, but six faults were then found, five in the RTL and one in the flow: a skipped line printed an older line's drops, a sheet's last frame could fire at a later tick after a fault, a tick during a sheet's last frame set no `OVERRUN`, refused packets raised no framing error, the phase cap removed drops that fit under the limit, and the rows beside the SRAM pin edges and in the channels held no decap. They are repaired in commits 3b7bf76 to a7ab712 (`runs/repairs_1_2.rst`), and the repaired chip was laid out again from synthesis. **The record run of the repaired layout (variant `ecofix` of commit 0044fcd, `build/signoff/record15`) ended in SIGNOFF PASS, 29 checks passed**, and `runs/signoff.csv` holds its figures. Of the own checks that `make signoff` runs after it, `spare_distance` failed (58 decap and filler cells in the SRAM channels' rows, which the decap repair now fills, up to 209.6 um from a spare group), and the hold cells (843) miss release 1.2's target of fewer than 688. The last repair round now moves four spare groups towards those rows (commit 9274c26); that round, the record run on its result and the release run are still to be made, so release 1.2 is not released.
 
 Chinook-NCS is the nozzle-compensation and drop-scheduling controller for one module of a page-wide inkjet print bar. It takes image lines and configuration from the bar's FPGA on a 16-bit, 100 MHz link, hides missing and weak nozzles by moving their density to neighbours and to the next line, holds each of 16 fire phases under its programmed count, and streams each line to the drive chips on 24 lanes with eight phase strobes. It is one flat chip in IHP SG13G2 at 117.5 MHz: a 77-pad ring, seven 512x64 SRAMs and about 41,000 logic cells.
 
 ![routed layout](runs/routed_layout.png)
 
-The picture is release 1.2's record database (variant `ecofix` of commit 611f803). The design is documented in `doc/`: the specification (`doc/spec.rst`), the pins, packets, registers and frames (`doc/interface.rst`), the pad list (`doc/pads.rst`, generated from the layout), the integration notes for the print bar (`doc/integration.rst`) and the design review table (`doc/design_review.rst`).
+The picture is the repaired layout's record database (variant `ecofix` of commit 0044fcd, `build/signoff/record15`). The design is documented in `doc/`: the specification (`doc/spec.rst`), the pins, packets, registers and frames (`doc/interface.rst`), the pad list (`doc/pads.rst`, generated from the layout), the integration notes for the print bar (`doc/integration.rst`) and the design review table (`doc/design_review.rst`).
 
 ## Status
 
@@ -27,7 +27,28 @@ The new phase cap rule is the only one that keeps `min(drops, limit)` while it d
 
 On the repaired RTL the twelve bench runs, the nine unit benches, the three proofs and the comparison with release 1.1 pass. The comparison applies the same repairs to release 1.1's RTL (`tests/compare/release_fixes.patch`) and compares equal in all 19 runs. The mutant draw changed with the new code: 26 of 30 caught and 18 of 20 of control, lines 99.65% and branches 99.40% (`runs/mutants.rst`). Two tests were added for the new survivors (a bad header with words behind it, and words lost to a full receive FIFO).
 
-### Release 1.2
+### Record run of the repaired layout
+
+The repaired RTL was laid out from synthesis with `make eco_fix_gds NUM_CORES=8` in a checkout at `/work/flow22`. Sign-off's slack check on the first finished database read +0.542 ns of setup, below release 1.2's goal of 0.85 ns, on one endpoint: a lockup latch's scan path whose wire buffers ran 2,940 um for a straight distance of 1,929 um. The last repair round now sets such chains' buffers along a short path clear of the macros (commit 0044fcd), and the round was run again (`runs/repairs_1_2.rst`, section Setup slack at sign-off and the scan crossings). The record run was then `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8" SIGNOFF_OUT=build/signoff/record15` on commit 0044fcd: `SIGNOFF PASS chinook: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with DRC clean (104 minutes), LVS clean and the 10 goals met.
+
+| figure | release 1.2 record, before the repairs (611f803, `record13`) | repaired record (0044fcd, `record15`) | source |
+|---|---|---|---|
+| standard-cell power at print | 40.60 mW | 39.17 mW | sign-off `std_cell_power_mw` |
+| clock network at print | 15.05 mW | 14.57 mW | sign-off `clock_power_mw` |
+| flip-flops at print | 20.56 mW | 19.88 mW | sign-off `sequential_power_mw` |
+| whole chip at print | 63.81 mW | 53.96 mW | sign-off `power_mw` |
+| standard cells between sheets | 3.08 mW, 7.58% of print | 3.03 mW, 7.75% of print | `flow/checks/idle_power.py` |
+| register clock spread, slow | 0.365 ns | 0.418 ns | `flow/checks/clock_arrivals.py` |
+| worst setup, worst hold | +0.950 ns, +0.064 ns | +0.870 ns (func and mbist, slow), +0.066 ns (fast) | sign-off |
+| with the GDS fill extracted | +0.818 ns, +0.057 ns | +0.917 ns, +0.049 ns | `fill_timing` |
+| delay cells on the 100 worst setup paths (func) | 26 on 5 paths | 77 on 16 paths, all on the receiver's input paths from `rx_data` (setup slack 1.40 ns and more) | `flow/checks/hold_on_setup.py` |
+| placed cells, cell area | 50,931, 895,731 um2 | 48,888, 869,419 um2 | sign-off |
+| hold cells, delay cells | 554 `hold*`, 711 `sg13g2_dlygate*` | 843 `hold*`, 1,030 `sg13g2_dlygate*` | `flow/checks/clock_arrivals.py` |
+| static IR drop, utilization | 0.34%, 53.88% | 0.32%, 53.16% | sign-off |
+
+The whole chip draws 9.85 mW less at print, 8.34 mW of it in the pads (15.90 to 7.56 mW, sign-off `pad_power_mw`), whose outputs carry the workload's frames, and the frames changed with the phase cap's new rule; the pads' share was not traced further. The standard-cell and clock figures moved by under 4%. The release 1.2 targets on the repaired record: standard cells at print (at most 48 mW), clock network (not above 19.27 mW), idle power (at most 15% of print and 5.28 mW), register clock spread (0.5 ns), worst setup in func and mbist (at least 0.85 ns, met by 0.020 ns) and cell area (below 930,339 um2) are met; **the hold cells, 843 against fewer than 688, are not** (the cause is not yet found; the fire port alone took 198 delay cells against 159). The own checks after it: utilization 53.16%, decap gaps at most 4.80 um, no TopMetal2 spacing fault, no signal net above Metal5, `clock_arrivals` 0.418 ns (SRAM clocks at most 1.136 ns before the registers' median), `hold_on_setup`, 8 of 8 scan chains shifting, the four-state run, March C- on all seven SRAMs at cycle 5,130 of 6,000, `fill_timing` and the pad list pass; **`spare_distance` fails at 209.6 um** (58 decap and filler cells in the top of the align SRAMs' channel and the middle of the map_ram2/map_ram3 channel). The worst paths of each mode are in `runs/worst_paths_repaired_1_2.rst`; the power table by region (`runs/power_release_1_2.rst`) and the measured group savings are still those of `record13`.
+
+### Release 1.2 before the repairs (record run of 611f803)
 
 Release 1.2 changes the RTL after freeze on the strength of release 1.1's power table (`runs/power_release_1_1.rst`): 146 group gates (`group_gate`, an `sg13g2_slgcp_1` and its own `sg13g2_buf_8`) now clock 3,496 flip-flops that used to recirculate through enable muxes (specification, Register groups). The groups with their predicted savings are in `runs/group_gates_1_2.rst`. The RTL is compared with release 1.1's on every bench run and on a test-mode bench, at the pins, the SRAM pins, the core's signals and all 807 registers (`make compare`, 19 of 19 runs equal), and the comparison fails on a spoiled or a merged group enable (`make compare_spoils`).
 
@@ -112,7 +133,7 @@ The own checks' figures are from the `make signoff` of the record run (output `b
 ### Closed
 
 - Specification, interface, pad list, integration notes and design review table, the reference model and its generated cases.
-- RTL of every unit with nine root clock gates, the padded top with 77 pads, and the testbench with twelve runs, all passing with coverage and mutants above their bars on the repaired RTL. The netlist runs passed on the synthesized and final netlists of the record run of 611f803; the repaired RTL's netlists await its record run. Eight unit benches and three formal proofs, which now catch mutant 105 (`resid_ctrl_tb`), prove mutant 103 (`align_write_tag`), and run the `align_ctrl` half of the early LAST line fix (`sheet_end_tb`).
+- RTL of every unit with nine root clock gates, the padded top with 77 pads, and the testbench with twelve runs, all passing with coverage and mutants above their bars on the repaired RTL. The netlist runs passed on the synthesized and final netlists of the repaired layout's record run (`gatesim`, 24 of 24, `build/signoff/record15`). Eight unit benches and three formal proofs, which now catch mutant 105 (`resid_ctrl_tb`), prove mutant 103 (`align_write_tag`), and run the `align_ctrl` half of the early LAST line fix (`sheet_end_tb`).
 - Constraints for `func`, `shift` and `mbist`, the flow on the designed floorplan, and the CI checks of the floorplan, scan, supply and macro targets. Every timing exception is listed with its mode, constraint and reason in `runs/exceptions.rst`.
 - The full flow to a routed, filled GDS with the seal ring, with the clock tree built by the specification's plan, a repair on the extraction at sign-off's RC corners, a final ECO that sizes the clock drivers, sets the gate chains and pads early leaves on its extraction, and a last repair round.
 - Release 1.1's power targets, and release 1.2's: standard cells at print from 86.45 (1.0) and 58.39 (1.1) to 40.60 mW, the clock network from 47.03 and 19.27 to 15.05 mW, which sign-off holds as goals. The split by clock region and class is in `runs/power_release_1_0.rst`, `runs/power_release_1_1.rst`, `runs/power_candidate_1_2.rst` and `runs/power_release_1_2.rst`, written by `flow/scripts/power_table.py`.
@@ -125,9 +146,12 @@ The own checks' figures are from the `make signoff` of the record run (output `b
 
 No sign-off item is pending (`tb/pending` is empty). Open, in short:
 
-- Release 1.2 on the repaired RTL is neither recorded nor released. The next steps are the record run on the new layout (`make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8" SIGNOFF_OUT=build/signoff/record14`), a commit of its figures, the release run (`--release`) from a clean checkout of that commit with nothing copied in, and the hand-off views of that database (`make views`, `make check_views`). The hand-off views in `build/views` were last written for release 1.0. The new layout's stages are kept in the shared build folder under `/var/cache`. Where the machine has lost it, `make signoff` rebuilds them first, which took about five and a half hours at 8 threads in this run.
+- Release 1.2 on the repaired RTL is recorded (SIGNOFF PASS, `build/signoff/record15`, commit 0044fcd) but not released. The own check `spare_distance` failed on that database; the last repair round now moves spare groups g29, g25, g26 and g32 by 15 to 25 um towards the channel rows (commit 9274c26; 194.3 um on its input database after legalization). The next steps: that round (`make eco_fix_gds NUM_CORES=8` in the checkout at `/work/flow22`, about an hour), a record run on its result, a commit of its figures, the release run (`--release`) from a clean checkout of that commit with nothing copied in, and the hand-off views of that database (`make views`, `make check_views`). The hand-off views in `build/views` were last written for release 1.0. The layout's stages are kept in the shared build folder under `/var/cache`. Where the machine has lost it, `make signoff` rebuilds them first, which took about five and a half hours at 8 threads.
+- Hold cells: 843 `hold*` cells in the repaired record against release 1.2's target of fewer than 688 (554 in the record run of 611f803). Not met, and the cause is not yet found.
+- The setup goal of 0.85 ns is met by 0.020 ns on `scan_lockup_8`'s scan path. Its latch (`sg13g2_dllrq_1`) drives the first 240 um of wire itself since the chain's buffers were spread from the latch; a first buffer beside the latch would gain more (`runs/repairs_1_2.rst`).
+- `eco_drivers.tcl` and `split_clock_fanout` number their cells from the start in each session; `flow/scripts/eco_fix_edits.tcl` renames and continues the numbers in the last round instead, since the proper repair would run the final ECO round again. The last round's extraction is taken before those renames, so the renamed drive buffer's net is timed on its placement estimate in that round (46 SPEF warnings).
 - The stamps of the `eco_final` and `eco_fix` stages hold their arguments, which name the edit scripts by absolute path, so a checkout at another path finds those two stages out of date and runs them again (about two hours). The repaired layout was built in a checkout at `/work/flow22`, so its release checkout must stand there to reuse them (`flow/README.rst`, Traps).
-- The power table, measured group savings, worst-path excerpts and layout picture in `runs/` are from the record run of commit 611f803 (`build/signoff/record13`), before the repairs. The repaired phase cap changes the workload's frames and the repairs change the layout, so they are to be written again from the new record run.
+- The power table by region (`runs/power_release_1_2.rst`) is from the record run of commit 611f803 (`build/signoff/record13`), before the repairs, and is to be written again from the release database's record run. The measured group savings (`runs/group_savings_1_2.rst`) compare release 1.1's record run with `record13`; release 1.1's power run and database are no longer on this machine, so they cannot be measured again on the repaired layout without rebuilding release 1.1. The worst paths and the layout picture are from `record15`.
 - The path from `rx_data[2]` to its capture flop carries delay cells, since the capture flops hang on the `rx_clk` tree while the input's minimum delay is 0; no short `rx_clk` branch was built for them (review finding 5).
 - The fire port's delay cells (159 in the record run of 611f803, 198 in the repaired layout, four to six ahead of each pad, `flow/scripts/fire_hold.tcl`) remain: the output pads rise about 0.8 ns slower than they fall into 8 pF against the forwarded `tx_clk` and a minimum output delay of 0. Clocking the `tx_clk` divider earlier would take most of them out, but it would move that flop outside the register clock spread; it was not tried.
 - The phase cap keeps `min(drops, limit)` in every phase, so a phase over its limit loses its drops at the end of the line, in the last colour that holds drops, on every line (design review DR-2 and R4-1, specification section Known limitations). Spreading the removals while keeping `min(drops, limit)` needs the line's phase totals before the cap decides, which needs the resolved line held for one line period (about 310 words of fire buffer, cutting the row-offset sum from 6 to 3). It was not done.
@@ -137,7 +161,7 @@ No sign-off item is pending (`tb/pending` is empty). Open, in short:
 - The mode and gain fields are read by every lane from one register each.
 - Sign-off's timing has no fill in its extraction, since OpenRCX passes over fill in the database; the project's `fill_timing` check stands beside it.
 
-Release 1.1's figures are from commit 47319ca and the runs it names; release 1.2's record-run figures from commit 611f803 and `build/signoff/record13`, before the repairs; the repairs' test figures from commit a7ab712 (`runs/repairs_1_2.rst`, `runs/mutants.rst`). The README is updated with each landing.
+Release 1.1's figures are from commit 47319ca and the runs it names; release 1.2's record-run figures before the repairs from commit 611f803 and `build/signoff/record13`; the repaired layout's record figures from commit 0044fcd and `build/signoff/record15`; the repairs' test figures from commit a7ab712 (`runs/repairs_1_2.rst`, `runs/mutants.rst`). The README is updated with each landing.
 
 ## Test command
 
