@@ -133,7 +133,7 @@ Record run of the repaired layout
 
 ``fill_timing`` and the pad list passed in a run of the own checks on the same database and sign-off output (``make own_checks SIGNOFF_OUT=build/signoff/record15``, started while the sign-off's DRC was still running; its ``idle_power`` could not run there, since ``report.json`` is written at the end of the sign-off run, and failed as it should). With the GDS fill extracted, the worst setup is +0.917 ns (func and mbist, slow, ``scan_lockup_8``'s path) and the worst hold +0.049 ns (fast).
 
-``clock_arrivals`` counts 843 ``hold*`` cells and 1,030 ``sg13g2_dlygate*`` cells, against 554 and 711 in the record run of 611f803 and release 1.2's target of fewer than 688 hold cells. The target is missed; the fire port's share went from 159 to 198, and the rest was not traced in this session.
+``clock_arrivals`` counts 843 ``hold*`` cells and 1,030 ``sg13g2_dlygate*`` cells, against 554 and 711 in the record run of 611f803 and release 1.2's target of fewer than 688 hold cells. The target is missed. The ``hold*`` cells in each stage's database: 239 after the tree's repair (``4_1_cts.odb``), 411 after the shift-mode hold stage (``4_cts.odb``), 819 after the global route (``5_1_grt.odb``), 843 after the first ECO round (``5_4_eco.odb``) and the same in the final ECO and last rounds. The global route's repair found 394 hold misses, at ``u_map_reader.entries`` and ``line_limit`` registers, and its log's closing 'Inserted 43 hold buffers' under-reports, since its buffer counter restarts within the run. The fire port's delay cells went from 159 to 198. Why the global route found those registers' clocks apart from their launching registers' was not traced in this session.
 
 The ``spare_distance`` check's 58 misses are all decap and filler in channel rows that held nothing before the decap repair:
 

@@ -46,7 +46,7 @@ The repaired RTL was laid out from synthesis with `make eco_fix_gds NUM_CORES=8`
 | hold cells, delay cells | 554 `hold*`, 711 `sg13g2_dlygate*` | 843 `hold*`, 1,030 `sg13g2_dlygate*` | `flow/checks/clock_arrivals.py` |
 | static IR drop, utilization | 0.34%, 53.88% | 0.32%, 53.16% | sign-off |
 
-The whole chip draws 9.85 mW less at print, 8.34 mW of it in the pads (15.90 to 7.56 mW, sign-off `pad_power_mw`), whose outputs carry the workload's frames, and the frames changed with the phase cap's new rule; the pads' share was not traced further. The standard-cell and clock figures moved by under 4%. The release 1.2 targets on the repaired record: standard cells at print (at most 48 mW), clock network (not above 19.27 mW), idle power (at most 15% of print and 5.28 mW), register clock spread (0.5 ns), worst setup in func and mbist (at least 0.85 ns, met by 0.020 ns) and cell area (below 930,339 um2) are met; **the hold cells, 843 against fewer than 688, are not** (the cause is not yet found; the fire port alone took 198 delay cells against 159). The own checks after it: utilization 53.16%, decap gaps at most 4.80 um, no TopMetal2 spacing fault, no signal net above Metal5, `clock_arrivals` 0.418 ns (SRAM clocks at most 1.136 ns before the registers' median), `hold_on_setup`, 8 of 8 scan chains shifting, the four-state run, March C- on all seven SRAMs at cycle 5,130 of 6,000, `fill_timing` and the pad list pass; **`spare_distance` fails at 209.6 um** (58 decap and filler cells in the top of the align SRAMs' channel and the middle of the map_ram2/map_ram3 channel). The worst paths of each mode are in `runs/worst_paths_repaired_1_2.rst`; the power table by region (`runs/power_release_1_2.rst`) and the measured group savings are still those of `record13`.
+The whole chip draws 9.85 mW less at print, 8.34 mW of it in the pads (15.90 to 7.56 mW, sign-off `pad_power_mw`), whose outputs carry the workload's frames, and the frames changed with the phase cap's new rule; the pads' share was not traced further. The standard-cell and clock figures moved by under 4%. The release 1.2 targets on the repaired record: standard cells at print (at most 48 mW), clock network (not above 19.27 mW), idle power (at most 15% of print and 5.28 mW), register clock spread (0.5 ns), worst setup in func and mbist (at least 0.85 ns, met by 0.020 ns) and cell area (below 930,339 um2) are met; **the hold cells, 843 against fewer than 688, are not** (408 of them came in the global route's repair; see Open). The own checks after it: utilization 53.16%, decap gaps at most 4.80 um, no TopMetal2 spacing fault, no signal net above Metal5, `clock_arrivals` 0.418 ns (SRAM clocks at most 1.136 ns before the registers' median), `hold_on_setup`, 8 of 8 scan chains shifting, the four-state run, March C- on all seven SRAMs at cycle 5,130 of 6,000, `fill_timing` and the pad list pass; **`spare_distance` fails at 209.6 um** (58 decap and filler cells in the top of the align SRAMs' channel and the middle of the map_ram2/map_ram3 channel). The worst paths of each mode are in `runs/worst_paths_repaired_1_2.rst`; the power table by region (`runs/power_release_1_2.rst`) and the measured group savings are still those of `record13`.
 
 ### Release 1.2 before the repairs (record run of 611f803)
 
@@ -147,7 +147,7 @@ The own checks' figures are from the `make signoff` of the record run (output `b
 No sign-off item is pending (`tb/pending` is empty). Open, in short:
 
 - Release 1.2 on the repaired RTL is recorded (SIGNOFF PASS, `build/signoff/record15`, commit 0044fcd) but not released. The own check `spare_distance` failed on that database; the last repair round now moves spare groups g29, g25, g26 and g32 by 15 to 25 um towards the channel rows (commit 9274c26; 194.3 um on its input database after legalization). The next steps: that round (`make eco_fix_gds NUM_CORES=8` in the checkout at `/work/flow22`, about an hour), a record run on its result, a commit of its figures, the release run (`--release`) from a clean checkout of that commit with nothing copied in, and the hand-off views of that database (`make views`, `make check_views`). The hand-off views in `build/views` were last written for release 1.0. The layout's stages are kept in the shared build folder under `/var/cache`. Where the machine has lost it, `make signoff` rebuilds them first, which took about five and a half hours at 8 threads.
-- Hold cells: 843 `hold*` cells in the repaired record against release 1.2's target of fewer than 688 (554 in the record run of 611f803). Not met, and the cause is not yet found.
+- Hold cells: 843 `hold*` cells in the repaired record against release 1.2's target of fewer than 688 (554 in the record run of 611f803). Not met. Counted in each stage's database: 239 after the tree's repair, 411 after the shift-mode hold stage, 819 after the global route's repair and 843 after the first ECO round; the later rounds add none. The global route's repair started from 394 hold misses at the `u_map_reader.entries` and `line_limit` registers (its log says 'Inserted 43 hold buffers', but its buffer counter restarts within the run). Why those registers' clocks moved apart from their launching registers' at the global route was not traced.
 - The setup goal of 0.85 ns is met by 0.020 ns on `scan_lockup_8`'s scan path. Its latch (`sg13g2_dllrq_1`) drives the first 240 um of wire itself since the chain's buffers were spread from the latch; a first buffer beside the latch would gain more (`runs/repairs_1_2.rst`).
 - `eco_drivers.tcl` and `split_clock_fanout` number their cells from the start in each session; `flow/scripts/eco_fix_edits.tcl` renames and continues the numbers in the last round instead, since the proper repair would run the final ECO round again. The last round's extraction is taken before those renames, so the renamed drive buffer's net is timed on its placement estimate in that round (46 SPEF warnings).
 - The stamps of the `eco_final` and `eco_fix` stages hold their arguments, which name the edit scripts by absolute path, so a checkout at another path finds those two stages out of date and runs them again (about two hours). The repaired layout was built in a checkout at `/work/flow22`, so its release checkout must stand there to reuse them (`flow/README.rst`, Traps).
