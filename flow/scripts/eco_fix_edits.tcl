@@ -254,3 +254,19 @@ chinook_move_spare_group g29 0 20
 chinook_move_spare_group g25 0 -25
 chinook_move_spare_group g26 5 15
 chinook_move_spare_group g32 -25 0
+
+# read the placement again before the rows are filled
+# filler_placement reuses the placement that the round's detailed_placement
+# read, which holds none of the decap cells that decap.tcl adds by odb
+# after it, so the fillers overlap them unless a later placement step reads
+# the database again. An antenna repair's diodes did so in every earlier
+# round; the round with the spare group moves had no antenna to repair, and
+# check_placement failed on the 38 new decap cells. check_placement reads the
+# database again (on a copy of the round's input with decap added at a
+# 3 um gap, 47,523 overlaps without it and none with it). The proper place is
+# eco_repair.tcl, whose change would run the final ECO round again.
+rename filler_placement chinook_filler_placement
+proc filler_placement {args} {
+  check_placement
+  chinook_filler_placement {*}$args
+}
