@@ -142,4 +142,13 @@ The ``spare_distance`` check's 58 misses are all decap and filler in channel row
    spare_distance: farthest cell FILLER_502_2040 at (1329.4, 2251.0) is 209.6 um from group g29
    spare_distance: 58 cells beyond 200 um
 
-They lie at the top of the channel between ``align_ram0`` and ``align_ram1`` (to 209.6 um from group g29) and in the middle of the channel between ``map_ram2`` and ``map_ram3`` (to 202.0 um). A search over moves of one spare group at a time in 5 um steps, on the cell centres of that database (a throwaway script outside the repository, not kept), found that moving g29 by (0, 20), g25 by (0, -25) and g26 by (5, 15) um leaves no cell beyond 194.6 um. On the last round's input database with those moves and legalization, g25 spread so that one decap cell stayed 201.2 um from g32; moving g32 by (-25, 0) as well gave 194.3 um. ``eco_fix_edits.tcl`` makes the four moves (commit 9274c26). The last round was started again with them (variant name ``ecofix3``, leaving ``ecofix`` to the record run); its result, a record run on it and the release run are the next steps.
+They lie at the top of the channel between ``align_ram0`` and ``align_ram1`` (to 209.6 um from group g29) and in the middle of the channel between ``map_ram2`` and ``map_ram3`` (to 202.0 um). A search over moves of one spare group at a time in 5 um steps, on the cell centres of that database (a throwaway script outside the repository, not kept), found that moving g29 by (0, 20), g25 by (0, -25) and g26 by (5, 15) um leaves no cell beyond 194.6 um. On the last round's input database with those moves and legalization, g25 spread so that one decap cell stayed 201.2 um from g32; moving g32 by (-25, 0) as well gave 194.3 um. ``eco_fix_edits.tcl`` makes the four moves (commit 9274c26). The last round was started again with them (variant name ``ecofix3``, leaving ``ecofix`` to the record run). It moved the four groups, routed with no marker, and then stopped at its closing ``check_placement``:
+
+.. code-block:: text
+
+   decap: 38 sg13g2_decap_8 cells in 33 gaps over 503 row heights
+   [INFO DPL-0001] Placed 132669 filler instances.
+   [WARNING DPL-0005] Overlap check failed (38).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+``filler_placement`` reuses the placement that the round's ``detailed_placement`` read, and ``decap.tcl`` adds its decap cells by odb after that, so the fillers went over all 38 of them. Every earlier ECO round had an antenna to repair, and the diodes' placement read the database again; this one had none. On a copy of the round's input database with decap added at a 3 um gap, filling gave 47,523 overlaps, and none with a ``check_placement`` before it, which reads the database again. ``eco_fix_edits.tcl`` now wraps ``filler_placement`` so (commit 96b9374); the proper place is ``eco_repair.tcl``, whose change would run the final ECO round again. The round was started a second time with it; whether it finished is in the README.
