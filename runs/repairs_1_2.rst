@@ -151,4 +151,12 @@ They lie at the top of the channel between ``align_ram0`` and ``align_ram1`` (to
    [WARNING DPL-0005] Overlap check failed (38).
    [ERROR DPL-0033] detailed placement checks failed.
 
-``filler_placement`` reuses the placement that the round's ``detailed_placement`` read, and ``decap.tcl`` adds its decap cells by odb after that, so the fillers went over all 38 of them. Every earlier ECO round had an antenna to repair, and the diodes' placement read the database again; this one had none. On a copy of the round's input database with decap added at a 3 um gap, filling gave 47,523 overlaps, and none with a ``check_placement`` before it, which reads the database again. ``eco_fix_edits.tcl`` now wraps ``filler_placement`` so (commit 96b9374); the proper place is ``eco_repair.tcl``, whose change would run the final ECO round again. The round was started a second time with it; whether it finished is in the README.
+``filler_placement`` reuses the placement that the round's ``detailed_placement`` read, and ``decap.tcl`` adds its decap cells by odb after that, so the fillers went over all 38 of them. Every earlier ECO round had an antenna to repair, and the diodes' placement read the database again; this one had none. On a copy of the round's input database with decap added at a 3 um gap, filling gave 47,523 overlaps, and none with a ``check_placement`` before it, which reads the database again. ``eco_fix_edits.tcl`` now wraps ``filler_placement`` so (commit 96b9374); the proper place is ``eco_repair.tcl``, whose change would run the final ECO round again. The round was started a second time with it and finished: the four groups moved, the detailed route ended with no marker, 132,663 fillers placed and the placement check passed. Its results, logs, reports and stamp were moved from ``ecofix3`` to ``ecofix`` (the record run's database kept aside under ``/var/cache/ecofix_record15``), and ``make eco_fix NUM_CORES=8`` at commit 2628bc5 found the round up to date. On its database, before the GDS:
+
+.. code-block:: text
+
+   spare_distance: farthest cell FILLER_327_1976 at (1298.6, 1589.5) is 195.4 um from group g26
+   CHECK spare_distance PASS 195.4 200
+   CHECK decap_gaps PASS 4.80 5.00
+
+Its GDS, a record run on it and the release run were not made in this session.

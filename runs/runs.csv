@@ -52,3 +52,4 @@ repairs_grt,repairs_1_2.rst,base,8701659,2600,1900,global route,,,,0.31,,,0,"jud
 repairs_route,repairs_1_2.rst,base,8701659,2600,1900,detailed route,,,,,,,0,"0 DRC markers; 46,686 decap cells before the route, 17 placement blockages removed; decap_gaps 4.80 um on base/6_final.odb"
 repairs_slack,repairs_1_2.rst,ecofix,8701659,2600,1900,last ECO round + sign-off --only slack,,,,0.542,,0.067,0,"third start of the last round finished; one endpoint under 0.95 ns: scan_lockup_8 to resid_din[37] SCD, eight wire buffers 2,940 um for 1,929 um; goal 0.85 ns missed"
 repairs_record,repairs_1_2.rst,ecofix,0044fcd,2600,1900,last ECO round + sign-off --record,41097,869419,53.16,0.870,,0.066,0,"SIGNOFF PASS, 29 passed, goals 10 of 10 (standard cells 39.17 mW, clock 14.57 mW); four scan crossings straightened; own checks: spare_distance FAIL 209.6 um (channel rows), hold cells 843 (target under 688), clock_arrivals 0.418 ns"
+repairs_spares,repairs_1_2.rst,ecofix,96b9374,2600,1900,last ECO round,,,,,,,0,"spare groups g29, g25, g26, g32 moved; first run stopped on fillers over 38 new decap, mended by check_placement before filling; spare_distance 195.4 um, decap_gaps 4.80 um; 0 route markers"

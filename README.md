@@ -1,6 +1,6 @@
 # Chinook-NCS
 
-**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2 puts the register groups behind group clock gates and builds the clock tree by band. Its record run on commit 611f803 passed sign-off, but six faults were then found, five in the RTL and one in the flow: a skipped line printed an older line's drops, a sheet's last frame could fire at a later tick after a fault, a tick during a sheet's last frame set no `OVERRUN`, refused packets raised no framing error, the phase cap removed drops that fit under the limit, and the rows beside the SRAM pin edges and in the channels held no decap. They are repaired in commits 3b7bf76 to a7ab712 (`runs/repairs_1_2.rst`), and the repaired chip was laid out again from synthesis. **The record run of the repaired layout (variant `ecofix` of commit 0044fcd, `build/signoff/record15`) ended in SIGNOFF PASS, 29 checks passed**, and `runs/signoff.csv` holds its figures. Of the own checks that `make signoff` runs after it, `spare_distance` failed (58 decap and filler cells in the SRAM channels' rows, which the decap repair now fills, up to 209.6 um from a spare group), and the hold cells (843) miss release 1.2's target of fewer than 688. The last repair round now moves four spare groups towards those rows (commit 9274c26); its first run stopped on fillers placed over new decap cells, mended in commit 96b9374 (`runs/repairs_1_2.rst`). That round, the record run on its result and the release run are still to be made, so release 1.2 is not released.
+**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2 puts the register groups behind group clock gates and builds the clock tree by band. Its record run on commit 611f803 passed sign-off, but six faults were then found, five in the RTL and one in the flow: a skipped line printed an older line's drops, a sheet's last frame could fire at a later tick after a fault, a tick during a sheet's last frame set no `OVERRUN`, refused packets raised no framing error, the phase cap removed drops that fit under the limit, and the rows beside the SRAM pin edges and in the channels held no decap. They are repaired in commits 3b7bf76 to a7ab712 (`runs/repairs_1_2.rst`), and the repaired chip was laid out again from synthesis. **The record run of the repaired layout (variant `ecofix` of commit 0044fcd, `build/signoff/record15`) ended in SIGNOFF PASS, 29 checks passed**, and `runs/signoff.csv` holds its figures. Of the own checks that `make signoff` runs after it, `spare_distance` failed (58 decap and filler cells in the SRAM channels' rows, which the decap repair now fills, up to 209.6 um from a spare group), and the hold cells (843) miss release 1.2's target of fewer than 688. The last repair round now moves four spare groups towards those rows (commit 9274c26); its first run stopped on fillers placed over new decap cells, mended in commit 96b9374 (`runs/repairs_1_2.rst`). Its second run finished, and on its database `spare_distance` passes at 195.4 um. Its GDS, a record run on it and the release run are still to be made, so release 1.2 is not released.
 
 Chinook-NCS is the nozzle-compensation and drop-scheduling controller for one module of a page-wide inkjet print bar. It takes image lines and configuration from the bar's FPGA on a 16-bit, 100 MHz link, hides missing and weak nozzles by moving their density to neighbours and to the next line, holds each of 16 fire phases under its programmed count, and streams each line to the drive chips on 24 lanes with eight phase strobes. It is one flat chip in IHP SG13G2 at 117.5 MHz: a 77-pad ring, seven 512x64 SRAMs and about 41,000 logic cells.
 
@@ -146,7 +146,7 @@ The own checks' figures are from the `make signoff` of the record run (output `b
 
 No sign-off item is pending (`tb/pending` is empty). Open, in short:
 
-- Release 1.2 on the repaired RTL is recorded (SIGNOFF PASS, `build/signoff/record15`, commit 0044fcd) but not released. The own check `spare_distance` failed on that database; the last repair round now moves spare groups g29, g25, g26 and g32 by 15 to 25 um towards the channel rows (commit 9274c26; 194.3 um on its input database after legalization). Its first run stopped at the closing placement check, since the fillers went over the decap cells that the round added (no antenna repair re-read the placement this time); `eco_fix_edits.tcl` now has `check_placement` read the database again before the rows are filled (commit 96b9374). The next steps: that round (`make eco_fix_gds NUM_CORES=8` in the checkout at `/work/flow22`, about an hour), a record run on its result, a commit of its figures, the release run (`--release`) from a clean checkout of that commit with nothing copied in, and the hand-off views of that database (`make views`, `make check_views`). The hand-off views in `build/views` were last written for release 1.0. The layout's stages are kept in the shared build folder under `/var/cache`. Where the machine has lost it, `make signoff` rebuilds them first, which took about five and a half hours at 8 threads.
+- Release 1.2 on the repaired RTL is recorded (SIGNOFF PASS, `build/signoff/record15`, commit 0044fcd) but not released. The own check `spare_distance` failed on that database; the last repair round now moves spare groups g29, g25, g26 and g32 by 15 to 25 um towards the channel rows (commit 9274c26; 194.3 um on its input database after legalization). Its first run stopped at the closing placement check, since the fillers went over the decap cells that the round added (no antenna repair re-read the placement this time); `eco_fix_edits.tcl` now has `check_placement` read the database again before the rows are filled (commit 96b9374). Its second run finished (`spare_distance` 195.4 um, decap gaps 4.80 um on its database) and stands as variant `ecofix` in the shared build folder. The next steps: its GDS (`make eco_fix_gds NUM_CORES=8` in the checkout at `/work/flow22`, about ten minutes; the whole round again, about an hour, where the build folder was lost), a record run on its result, a commit of its figures, the release run (`--release`) from a clean checkout of that commit with nothing copied in, and the hand-off views of that database (`make views`, `make check_views`). The hand-off views in `build/views` were last written for release 1.0. The layout's stages are kept in the shared build folder under `/var/cache`. Where the machine has lost it, `make signoff` rebuilds them first, which took about five and a half hours at 8 threads.
 - Hold cells: 843 `hold*` cells in the repaired record against release 1.2's target of fewer than 688 (554 in the record run of 611f803). Not met. Counted in each stage's database: 239 after the tree's repair, 411 after the shift-mode hold stage, 819 after the global route's repair and 843 after the first ECO round; the later rounds add none. The global route's repair started from 394 hold misses at the `u_map_reader.entries` and `line_limit` registers (its log says 'Inserted 43 hold buffers', but its buffer counter restarts within the run). Why those registers' clocks moved apart from their launching registers' at the global route was not traced.
 - The setup goal of 0.85 ns is met by 0.020 ns on `scan_lockup_8`'s scan path. Its latch (`sg13g2_dllrq_1`) drives the first 240 um of wire itself since the chain's buffers were spread from the latch; a first buffer beside the latch would gain more (`runs/repairs_1_2.rst`).
 - `eco_drivers.tcl` and `split_clock_fanout` number their cells from the start in each session; `flow/scripts/eco_fix_edits.tcl` renames and continues the numbers in the last round instead, since the proper repair would run the final ECO round again. The last round's extraction is taken before those renames, so the renamed drive buffer's net is timed on its placement estimate in that round (46 SPEF warnings).
