@@ -74,7 +74,7 @@ def workload_map():
 
 
 def workload(rng):
-    regs = [(REG_MODE, 2), (REG_GAIN, 128), (REG_OFFSETS, encode_offsets([0, 1, 2, 3]))]
+    regs = [(REG_MODE, 2), (REG_GAIN, 128), (REG_OFFSETS, encode_offsets([0, 1, 0, 3]))]
     regs += limit_writes([384] * PHASES)
     return [
         {"map": entries_to_map(workload_map()), "regs": regs, "lines": [FULL_LINE] * 4},
@@ -110,10 +110,9 @@ def phase_cap(rng):
     regs = [(REG_MODE, 2), (REG_GAIN, 128)] + limit_writes(limits)
     cap_map = entries_to_map(random_map(rng, 0.05, 0.1))
 
-    # The cap keeps the first drops of a phase, so on full lines a low row loses only the
-    # phases with the lowest limits. Lines with one full row make the cap bind inside each
-    # row. They go from row 3 down, so the residual of a line's removals lies behind the
-    # next line's full row and does not use up its count.
+    # Lines with one full row over light drops make the cap bind in the phases with the
+    # lower limits, and the full lines at the end bind in every phase under 512. The
+    # removals spread along the whole line, so the light rows lose drops as well.
     lines = [row_line(rng, row) for row in (3, 2, 1, 0)] + [FULL_LINE] * 2
     return [{"map": cap_map, "regs": regs, "lines": lines}]
 
@@ -127,6 +126,23 @@ def phase_fit(rng):
     line_b = [rng.choice((1, 2, 3)) for _ in range(NOZZLES)]
     lines = [drops_to_payload(line_a), drops_to_payload(line_b)]
     return [{"map": entries_to_map([0] * NOZZLES), "regs": regs, "lines": lines}]
+
+
+# line A fits every limit, line B holds 212 drops a phase too many
+def phase_spread(rng):
+    regs = [(REG_MODE, 0), (REG_GAIN, 128), (REG_OFFSETS, 0)]
+    regs += stagger_writes(list(range(PHASES))) + limit_writes([300] * PHASES)
+    line_a = drops_to_payload([rng.choice((1, 2, 3)) if n < 2 * ROW_NOZZLES else 0 for n in range(NOZZLES)])
+    line_b = drops_to_payload([rng.choice((1, 2, 3)) for _ in range(NOZZLES)])
+
+    # DR-2 at full density, with the removed density coming back as residual
+    table = [0, 8, 4, 12, 2, 10, 6, 14, 1, 9, 5, 13, 3, 11, 7, 15]
+    regs_full = [(REG_MODE, 2), (REG_GAIN, 128), (REG_OFFSETS, 0)]
+    regs_full += stagger_writes(table) + limit_writes([384] * PHASES)
+    return [
+        {"map": entries_to_map([0] * NOZZLES), "regs": regs, "lines": [line_a, line_b, line_a, line_b]},
+        {"map": None, "regs": regs_full, "lines": [FULL_LINE] * 4},
+    ]
 
 
 def missing_runs_map(rng):
@@ -175,7 +191,7 @@ def stagger(rng):
 
 
 def offsets_case(rng):
-    regs = [(REG_MODE, 2), (REG_GAIN, 128), (REG_OFFSETS, encode_offsets([0, 2, 1, 3]))]
+    regs = [(REG_MODE, 2), (REG_GAIN, 128), (REG_OFFSETS, encode_offsets([0, 0, 1, 3]))]
     regs += limit_writes([rng.choice((300, 400, 512)) for _ in range(PHASES)])
     during = [(REG_OFFSETS, 0), (REG_MODE, 0), (REG_GAIN, 50), (REG_LIMIT + 2, 0)]
     lines = [random_line(rng) for _ in range(5)] + [FULL_LINE]
@@ -189,7 +205,7 @@ def first_lines(rng):
          "regs": [(REG_MODE, 1), (REG_GAIN, 200), (REG_OFFSETS, encode_offsets([0, 0, 0, 0]))],
          "lines": [random_line(rng) for _ in range(3)]},
         {"map": None,
-         "regs": [(REG_MODE, 2), (REG_GAIN, 160), (REG_OFFSETS, encode_offsets([0, 2, 2, 2]))],
+         "regs": [(REG_MODE, 2), (REG_GAIN, 160), (REG_OFFSETS, encode_offsets([0, 2, 1, 1]))],
          "lines": [random_line(rng) for _ in range(3)]},
     ]
 
@@ -224,5 +240,6 @@ def all_cases():
         ("errors", errors, 8),
         ("basic", basic, 9),
         ("phase_fit", phase_fit, 10),
+        ("phase_spread", phase_spread, 11),
     ]
     return [(name, build(random.Random(seed))) for name, build, seed in builders]

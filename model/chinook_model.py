@@ -15,7 +15,7 @@ PHASES = 16
 HEADER_BEATS = 3
 DATA_BEATS = 683
 FRAME_BEATS = 686
-OFFSET_SUM_MAX = 6
+OFFSET_SUM_MAX = 4
 FULL_CAP = 12
 RESIDUAL_MAX = 15
 
@@ -260,22 +260,46 @@ def compensate_row(drops, resid, entries, mode, gain):
     return fire, res
 
 
-# phase cap in nozzle order across the line
-def phase_cap(fire, res, stagger, limits):
+# phase cap from the line's totals per position
+# A position over its limit keeps exactly LIMIT of its drops, chosen by an accumulator
+# that starts at half the total so the removals fall evenly along the whole line. A
+# removed drop's density goes to its nozzle's residual for the next line.
+# start of an over-limit position's accumulator: total / 2, / 4 and / 8,
+# ORed as bits 0, 1 and 2 of the line's tick number are set
+def cap_start(total, tick):
+    start = 0
+    for bit in range(3):
+        if (tick >> bit) & 1:
+            start |= total >> (bit + 1)
+    return start
+
+
+def phase_cap(fire, res, stagger, limits, tick):
     limit = [min(value, 512) for value in limits]
-    count = [0] * PHASES
+    total = [0] * PHASES
     for n in range(len(fire)):
-        phase = stagger[n % PHASES]
         if fire[n] > 0:
-            if count[phase] < limit[phase]:
-                count[phase] += 1
+            total[n % PHASES] += 1
+
+    # thin each position in nozzle order
+    for position in range(PHASES):
+        phase_limit = limit[stagger[position]]
+        if total[position] <= phase_limit:
+            continue
+        acc = cap_start(total[position], tick)
+        for n in range(position, len(fire), PHASES):
+            if fire[n] == 0:
+                continue
+            acc += phase_limit
+            if acc >= total[position]:
+                acc -= total[position]
             else:
                 res[n] += 4 * fire[n]
                 fire[n] = 0
 
 
 # compensate one line, returning res before the clamp
-def compensate_line(drops, resid, entries, mode, gain, stagger, limits):
+def compensate_line(drops, resid, entries, mode, gain, stagger, limits, tick=0):
     fire = []
     res = []
     for r in range(ROWS):
@@ -284,7 +308,7 @@ def compensate_line(drops, resid, entries, mode, gain, stagger, limits):
         row_fire, row_res = compensate_row(drops[low:high], resid[low:high], entries[low:high], mode, gain)
         fire.extend(row_fire)
         res.extend(row_res)
-    phase_cap(fire, res, stagger, limits)
+    phase_cap(fire, res, stagger, limits, tick)
     return fire, res
 
 
@@ -537,7 +561,7 @@ class Chip:
                 low = r * ROW_NOZZLES
                 resid[low:low + ROW_NOZZLES] = [0] * ROW_NOZZLES
             fire, res = compensate_line(drops, resid, entries, self.shadow_mode, self.shadow_gain,
-                                        self.shadow_stagger, self.shadow_limits)
+                                        self.shadow_stagger, self.shadow_limits, tick)
             check_line(drops, resid, entries, self.shadow_mode, self.shadow_gain,
                        self.shadow_stagger, self.shadow_limits, fire, res)
             self.resid = [min(value, RESIDUAL_MAX) for value in res]
@@ -562,6 +586,23 @@ def map_packets(words, size=512):
     return [map_packet(start, words[start:start + size]) for start in range(0, MAP_WORDS, size)]
 
 
+# send one sheet as the bench does, LAST on its final line
+def send_sheet(chip, sheet):
+    if sheet.get("map") is not None:
+        for packet in map_packets(sheet["map"]):
+            chip.receive(packet)
+    for addr, data in sheet["regs"]:
+        chip.receive(register_packet(addr, data))
+    lines = sheet["lines"]
+    corrupt = sheet.get("corrupt")
+    for number, payload in enumerate(lines):
+        last = number == len(lines) - 1
+        chip.receive(line_packet(number, payload, last, number == corrupt))
+        if number == 0 and not last:
+            for addr, data in sheet.get("during", []):
+                chip.receive(register_packet(addr, data))
+
+
 def generate_case(name, sheets, root):
     directory = os.path.join(root, name)
     os.makedirs(directory, exist_ok=True)
@@ -574,27 +615,17 @@ def generate_case(name, sheets, root):
         prefix = os.path.join(directory, "s%d_" % k)
 
         # map, registers, lines, refused writes
-        if sheet.get("map") is not None:
-            for packet in map_packets(sheet["map"]):
-                chip.receive(packet)
         regs = sheet["regs"]
         if not regs:
             raise RuntimeError("%s sheet %d has no register write" % (name, k))
-        for addr, data in regs:
-            chip.receive(register_packet(addr, data))
-        lines = sheet["lines"]
-        corrupt = sheet.get("corrupt")
-        for number, payload in enumerate(lines):
-            last = number == len(lines) - 1
-            chip.receive(line_packet(number, payload, last, number == corrupt))
-            if number == 0 and not last:
-                for addr, data in sheet.get("during", []):
-                    chip.receive(register_packet(addr, data))
+        send_sheet(chip, sheet)
         if len(chip.results) != k + 1:
             raise RuntimeError("%s sheet %d did not print" % (name, k))
         result = chip.results[k]
 
         # write the sheet
+        lines = sheet["lines"]
+        corrupt = sheet.get("corrupt")
         info = [result.lines, result.ticks, 1 if sheet.get("map") is not None else 0, len(regs),
                 0xFFFF if corrupt is None else corrupt, result.max_offset]
         write_hex(prefix + "info.hex", info, 4)
@@ -716,16 +747,88 @@ def test_lines(rng):
     print("  lines: conservation, masking and phase limits hold on 12 random lines")
 
 
-def test_phase_cap():
-    fire = [3] * NOZZLES
-    res = [0] * NOZZLES
-    limits = [0, 1, 100, 256, 511, 512, 1023] + [384] * 9
-    phase_cap(fire, res, IDENTITY, limits)
+# fired and removed drops of each phase, per colour
+def cap_counts(drops, fire, stagger):
+    fired = [[0] * ROWS for _ in range(PHASES)]
+    removed = [[0] * ROWS for _ in range(PHASES)]
+    for n in range(NOZZLES):
+        phase = stagger[n % PHASES]
+        row = n // ROW_NOZZLES
+        if fire[n] > 0:
+            fired[phase][row] += 1
+        elif drops[n] > 0:
+            removed[phase][row] += 1
+    return fired, removed
+
+
+# min(drops, LIMIT) per phase, and the removals shared out by colour
+def check_spread(drops, fire, stagger, limits):
+    fired, removed = cap_counts(drops, fire, stagger)
     for p in range(PHASES):
-        limit = min(limits[p], 512)
-        assert [fire[n] for n in range(p, NOZZLES, PHASES)] == [3] * limit + [0] * (512 - limit)
-        assert [res[n] for n in range(p, NOZZLES, PHASES)] == [0] * limit + [12] * (512 - limit)
-    print("  phase cap: full density fires the first LIMIT nozzles of every phase")
+        total = sum(fired[p]) + sum(removed[p])
+        want = min(total, limits[p], 512)
+        if sum(fired[p]) != want:
+            raise AssertionError("phase %d fires %d of %d drops, expected %d" % (p, sum(fired[p]), total, want))
+        cut = sum(removed[p])
+        for r in range(ROWS):
+            held = fired[p][r] + removed[p][r]
+
+            # compare scaled by the total, so the share cut * held / total stays an integer
+            share = cut * held
+            lost = removed[p][r] * total
+            if share >= total and lost == 0:
+                raise AssertionError("phase %d removes %d drops but none of colour %d's %d" % (p, cut, r, held))
+            if share >= 2 * total and 2 * abs(lost - share) > share:
+                raise AssertionError("phase %d colour %d loses %d of %d, even share %.1f" %
+                                     (p, r, removed[p][r], held, share / total))
+    return fired, removed
+
+
+def test_phase_cap():
+    rng = random.Random(384)
+    stagger = [(5 * i + 3) % PHASES for i in range(PHASES)]
+    limits = [0, 1, 100, 256, 511, 512, 1023] + [384] * 9
+
+    # full density: 512 drops a phase, 128 in each colour
+    times_removed = [0] * NOZZLES
+    for tick in range(8):
+        fire = [3] * NOZZLES
+        res = [0] * NOZZLES
+        phase_cap(fire, res, stagger, limits, tick)
+        fired, removed = check_spread([3] * NOZZLES, fire, stagger, limits)
+        for n in range(NOZZLES):
+            assert res[n] == (12 if fire[n] == 0 else 0), "nozzle %d carries %d" % (n, res[n])
+            times_removed[n] += fire[n] == 0
+        for p in range(7, PHASES):
+            assert fired[p] == [96] * ROWS, "phase %d keeps %s of each colour's 128" % (p, fired[p])
+
+    # over eight ticks each nozzle at LIMIT 384 loses its drop in two
+    for n in range(NOZZLES):
+        if limits[stagger[n % PHASES]] == 384:
+            assert times_removed[n] == 2, "nozzle %d removed in %d of 8 ticks" % (n, times_removed[n])
+
+    # the k-th drop of a position is kept when floor((k * LIMIT + start) / T) steps up
+    for _ in range(6):
+        density = rng.choice((0.05, 0.3, 0.7, 1.0))
+        fire = [rng.randrange(1, 4) if rng.random() < density else 0 for _ in range(NOZZLES)]
+        drops = list(fire)
+        table = list(IDENTITY)
+        rng.shuffle(table)
+        limits = [rng.choice((0, 1, 7, 100, 255, 300, 384, 511, 512, 1023)) for _ in range(PHASES)]
+        tick = rng.randrange(256)
+        phase_cap(fire, [0] * NOZZLES, table, limits, tick)
+        check_spread(drops, fire, table, limits)
+        for position in range(PHASES):
+            nozzles = [n for n in range(position, NOZZLES, PHASES) if drops[n] > 0]
+            total = len(nozzles)
+            limit = min(limits[table[position]], 512)
+            start = cap_start(total, tick)
+            for k, n in enumerate(nozzles):
+                keep = total <= limit or \
+                    ((k + 1) * limit + start) // total > (k * limit + start) // total
+                assert (fire[n] > 0) == keep, "position %d drop %d of %d, limit %d" % (position, k, total, limit)
+    print("  phase cap: full density keeps min(512, LIMIT) a phase, 96 of each colour's 128 at LIMIT 384,"
+          " each nozzle removed in 2 of 8 ticks, and random lines keep the drops that the accumulator picks")
 
 
 # line A holds 256 drops a phase in rows 0 and 1, line B 512 in every row
@@ -735,15 +838,77 @@ def test_phase_fit(rng):
     rng.shuffle(stagger)
     line_a = [rng.randrange(1, 4) if n < 2 * ROW_NOZZLES else 0 for n in range(NOZZLES)]
     line_b = [rng.randrange(1, 4) for _ in range(NOZZLES)]
-    for drops, want in ((line_a, 256), (line_b, 300)):
+    for drops, kept in ((line_a, [128, 128, 0, 0]), (line_b, [75] * ROWS)):
         fire, res = compensate_line(drops, [0] * NOZZLES, [0] * NOZZLES, 0, 128, stagger, limits)
+        fired, removed = check_spread(drops, fire, stagger, limits)
         for p in range(PHASES):
-            nozzles = [n for n in range(NOZZLES) if stagger[n % PHASES] == p and drops[n] > 0]
-            kept = nozzles[:want]
-            removed = nozzles[want:]
-            assert all(fire[n] == drops[n] and res[n] == 0 for n in kept)
-            assert all(fire[n] == 0 and res[n] == 4 * drops[n] for n in removed)
-    print("  phase fit: line A fires 256 in every phase, line B fires 300 and loses its last 212")
+            assert fired[p] == kept, "phase %d keeps %s per colour, expected %s" % (p, fired[p], kept)
+        for n in range(NOZZLES):
+            if fire[n] > 0:
+                assert fire[n] == drops[n] and res[n] == 0, "kept nozzle %d changed" % n
+            else:
+                assert res[n] == 4 * drops[n], "nozzle %d carries %d for drop %d" % (n, res[n], drops[n])
+    print("  phase fit: line A fires 256 in every phase, line B fires 300 with 53 of each colour's 128 removed")
+
+
+# decode a frame's drops
+def frame_fire(frame):
+    fire = []
+    for beat in frame[HEADER_BEATS:]:
+        for m in range(12):
+            fire.append((beat >> (2 * m)) & 3)
+    return fire[:NOZZLES]
+
+
+def spread_figures(fired, removed):
+    kept = sorted(set(value for counts in fired for value in counts))
+    lost = sorted(set(value for counts in removed for value in counts))
+    per_phase = sorted(set(sum(counts) for counts in fired))
+    return "phases fire %s, colours keep %s and lose %s" % (per_phase, kept, lost)
+
+
+def test_phase_spread():
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import cases
+    sheets = dict(cases.all_cases())["phase_spread"]
+    chip = Chip()
+
+    # sheet 0: lines A, B, A, B at LIMIT 300 in MODE 0
+    send_sheet(chip, sheets[0])
+    result = chip.results[0]
+    assert result.ticks == 4, "sheet 0 takes %d ticks" % result.ticks
+    for tick, frame in enumerate(result.frames):
+        drops = payload_to_drops(sheets[0]["lines"][tick])
+        fired, removed = check_spread(drops, frame_fire(frame), chip.shadow_stagger, chip.shadow_limits)
+        kept = [128, 128, 0, 0] if tick % 2 == 0 else [75] * ROWS
+        for p in range(PHASES):
+            assert fired[p] == kept, "sheet 0 line %d phase %d keeps %s" % (tick, p, fired[p])
+        print("  phase spread: sheet 0 line %d (%s): %s" % (tick, "AB"[tick % 2], spread_figures(fired, removed)))
+
+    # sheet 1: full density at LIMIT 384 in MODE 2, the removals coming back as residual
+    send_sheet(chip, sheets[1])
+    result = chip.results[1]
+    stagger = chip.shadow_stagger
+    assert stagger != IDENTITY and chip.shadow_mode == 2 and chip.shadow_limits == [384] * PHASES
+    entries = map_to_entries(chip.map_words)
+    resid = [0] * NOZZLES
+    for tick, frame in enumerate(result.frames):
+        drops = payload_to_drops(sheets[1]["lines"][tick])
+        fire = frame_fire(frame)
+        fired, removed = check_spread(drops, fire, stagger, chip.shadow_limits)
+        for p in range(PHASES):
+            assert sum(fired[p]) == 384 and min(removed[p]) > 0, "sheet 1 line %d phase %d" % (tick, p)
+            if tick == 0:
+                assert removed[p] == [32] * ROWS, "sheet 1 line 0 phase %d loses %s" % (p, removed[p])
+
+        # follow the residual that each line reads
+        carried = sum(1 for value in resid if value > 0)
+        largest = max(resid)
+        line_fire, res = compensate_line(drops, resid, entries, 2, 128, stagger, chip.shadow_limits, tick)
+        assert line_fire == fire, "sheet 1 line %d differs from its own replay" % tick
+        resid = [min(value, RESIDUAL_MAX) for value in res]
+        print("  phase spread: sheet 1 line %d, residual at %d nozzles up to %d: %s" %
+              (tick, carried, largest, spread_figures(fired, removed)))
 
 
 def test_chip(rng):
@@ -773,7 +938,7 @@ def test_chip(rng):
     rng.shuffle(table)
     for q, value in enumerate(encode_stagger(table)):
         chip.receive(register_packet(REG_STAGGER + q, value))
-    chip.receive(register_packet(REG_OFFSETS, encode_offsets([1, 2, 0, 3])))
+    chip.receive(register_packet(REG_OFFSETS, encode_offsets([1, 0, 0, 3])))
     chip.receive(line_packet(0, line))
     assert chip.status & SHEET_ACTIVE
     chip.receive(register_packet(REG_GAIN, 7))
@@ -785,15 +950,15 @@ def test_chip(rng):
     result = chip.results[-1]
     assert result.ticks == 5 and chip.shadow_stagger == table
     flags = [(frame[0] >> 12) & 0xF for frame in result.frames]
-    assert flags == [1, 4, 4, 4, 6]
+    assert flags == [1, 4, 4, 0, 6]
 
     # illegal stagger and offsets keep the previous shadow
     chip.receive(register_packet(REG_STAGGER + 1, table[4] | (table[4] << 4) | (table[6] << 8) | (table[7] << 12)))
-    chip.receive(register_packet(REG_OFFSETS, encode_offsets([2, 2, 2, 1])))
+    chip.receive(register_packet(REG_OFFSETS, encode_offsets([2, 1, 1, 1])))
     chip.receive(register_packet(REG_MODE, 0x0005))
     chip.receive(line_packet(0, line, last=True))
     result = chip.results[-1]
-    assert chip.shadow_stagger == table and chip.shadow_offsets == [1, 2, 0, 3]
+    assert chip.shadow_stagger == table and chip.shadow_offsets == [1, 0, 0, 3]
     assert chip.status & STAGGER_ERROR and chip.status & OFFSET_ERROR
     assert chip.shadow_mode == 1 and result.ticks == 4
     stagger = [(result.frames[0][0] >> 8) & 0xF, (result.frames[0][0] >> 4) & 0xF, result.frames[0][0] & 0xF]
@@ -844,6 +1009,7 @@ def self_test():
     test_lines(rng)
     test_chip(rng)
     test_phase_fit(rng)
+    test_phase_spread()
     print("self-test passed")
 
 
