@@ -17,6 +17,7 @@
     "rtl/map_reader.sv",
     "rtl/comp_lane.sv",
     "rtl/resolver.sv",
+    "rtl/cap_decide.sv",
     "rtl/phase_cap.sv",
     "rtl/resid_ctrl.sv",
     "rtl/line_engine.sv",

@@ -1,4 +1,4 @@
-// Alignment buffer and fire FIFO control
+// Alignment buffer and fire buffer control
 
 module align_ctrl
   import chinook_pkg::*;
@@ -20,12 +20,15 @@ module align_ctrl
   output logic        sheet_active,
   output logic [15:0] lines_done,
   input  logic [15:0] offsets,
+  input  logic [63:0] stagger,
   input  logic        tick,
+  output logic        tick_taken,
   output logic        eng_start,
   output logic        eng_first,
   output logic [3:0]  eng_row_blank,
   output logic        ar_valid,
   output logic [63:0] ar_data,
+  output logic [63:0] ar_ring,
   input  logic        ar_ready,
   input  logic        fw_valid,
   input  logic [63:0] fw_data,
@@ -36,6 +39,8 @@ module align_ctrl
   output logic        frame_first,
   output logic        frame_last,
   output logic        frame_blank,
+  output logic [63:0] frame_stagger,
+  output logic        line_waiting,
   output logic        fr_valid,
   output logic [63:0] fr_data,
   input  logic        fr_ready,
@@ -62,11 +67,13 @@ module align_ctrl
   localparam int QUEUE_DEPTH = 4;
   localparam int LW_DEPTH = 2;
   localparam logic [3:0] DIV_STEPS = 4'd8;
-  localparam logic [2:0] FIRE_PAGE = 3'(FIRE_BASE / 128);
+  localparam logic [1:0] FIRE_PAGE = 2'(FIRE_BASE / 256);
   localparam logic [2:0] QUEUE_FULL = 3'(QUEUE_DEPTH);
+  localparam logic [8:0] START_WAIT = 9'(START_DELAY);
 
   // time slots
-  logic [1:0] phase;
+  logic [2:0] phase;
+  logic       pair_slot;
 
   // configuration derived from the shadow offsets
   logic [ROWS-1:0][3:0] cfg_offset;
@@ -88,6 +95,8 @@ module align_ctrl
   logic        busy_q;
   logic        pipeline_busy;
   logic        start_line;
+  logic        send_frame;
+  logic [8:0]  start_wait;
   logic        fire_pending;
 
   // slot table
@@ -137,22 +146,29 @@ module align_ctrl
   logic [2:0]                    ar_pipe_ram;
   logic [2:0]                    ar_pipe_zero;
   logic [QUEUE_DEPTH-1:0][63:0]  ar_queue;
+  logic [QUEUE_DEPTH-1:0][63:0]  ar_ring_queue;
   logic [1:0]                    ar_wr_ptr;
   logic [1:0]                    ar_rd_ptr;
   logic [2:0]                    ar_fill;
   logic                          ar_pop;
   logic [8:0]                    ar_addr;
+  logic [8:0]                    ar_ring_addr;
 
-  // fire FIFO write stream
+  // fire buffer write stream, even and odd words apart
   logic [QUEUE_DEPTH-1:0][63:0]  fw_queue;
   logic [1:0]                    fw_wr_ptr;
-  logic [1:0]                    fw_rd_ptr;
-  logic [2:0]                    fw_fill;
-  logic                          fw_pop;
+  logic                          fw_even_rd;
+  logic                          fw_odd_rd;
+  logic [1:0]                    fw_even_fill;
+  logic [1:0]                    fw_odd_fill;
+  logic [6:0]                    fw_even_word;
+  logic [6:0]                    fw_odd_word;
+  logic                          fw_even_pop;
+  logic                          fw_odd_pop;
 
-  // fire FIFO read stream
-  logic [7:0]                    ring_wr;
-  logic [7:0]                    ring_rd;
+  // fire buffer read stream
+  logic                          fr_active;
+  logic [7:0]                    fr_index;
   logic [2:0]                    fr_used;
   logic                          fr_issue;
   logic [2:0]                    fr_pipe_valid;
@@ -179,11 +195,13 @@ module align_ctrl
   // place against every other counter while the align clock is stopped.
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
-      phase <= 2'd0;
+      phase <= 3'd0;
     end else begin
-      phase <= phase + 2'd1;
+      phase <= phase + 3'd1;
     end
   end
+
+  assign pair_slot = ~phase[0];
 
   // derive slot bases from the offsets
   always_comb begin
@@ -215,9 +233,10 @@ module align_ctrl
   end
 
   // Accept a tick only when the whole line pipeline is empty. The busy
-  // terms are registered to keep the ring compare off the counter paths,
-  // and eng_start covers the one cycle in which the register still lags.
-  assign fire_pending = (fw_fill != 3'd0) | (ring_wr != ring_rd) | (fr_used != 3'd0);
+  // terms are registered to keep the stream state off the counter paths,
+  // and line_running and frame_start cover the cycle in which the register
+  // still lags.
+  assign fire_pending = (fw_even_fill != 2'd0) | (fw_odd_fill != 2'd0) | fr_active | (fr_used != 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -227,14 +246,16 @@ module align_ctrl
     end
   end
 
-  assign pipeline_busy = busy_q | eng_start;
+  assign pipeline_busy = busy_q | line_running | frame_start;
 
-  // Keep the align clock running through a sheet, the frame after it and
-  // any parser words still queued. busy_q adds the cycle in which it follows
-  // the serializer's last busy cycle.
-  assign align_busy = sheet_active | busy_q | line_running | fire_pending | (lw_fill != 2'd0);
+  // Keep the align clock running through a sheet, a line that waits for its
+  // frame, the frame itself and any parser words still queued. busy_q adds
+  // the cycle in which it follows the serializer's last busy cycle.
+  assign align_busy = sheet_active | busy_q | line_running | fire_pending | line_waiting | (lw_fill != 2'd0);
   assign tick_armed = sheet_active & line0_done;
-  assign start_line = tick & tick_armed & ~pipeline_busy;
+  assign tick_taken = tick & ~pipeline_busy;
+  assign start_line = tick_taken & tick_armed;
+  assign send_frame = tick_taken & line_waiting;
   assign end_tick = last_line + {12'd0, cfg_max_offset};
 
   // The shadow offsets load on the edge after shadow_load and the bases are
@@ -302,6 +323,7 @@ module align_ctrl
       last_known <= 1'b0;
       tick_count <= 16'd0;
       overrun <= 1'b0;
+      line_waiting <= 1'b0;
     end else begin
       overrun <= tick & pipeline_busy;
       if (sheet_start) begin
@@ -329,31 +351,99 @@ module align_ctrl
       end else if (eng_done) begin
         line_running <= 1'b0;
       end
-    end
-  end
-
-  // announce the line to the engine and the serializer
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      eng_start <= 1'b0;
-      eng_first <= 1'b0;
-      frame_tick <= 8'd0;
-      frame_first <= 1'b0;
-      frame_last <= 1'b0;
-      frame_blank <= 1'b0;
-    end else begin
-      eng_start <= start_line;
-      if (start_line) begin
-        eng_first <= tick_count == 16'd0;
-        frame_tick <= tick_count[7:0];
-        frame_first <= tick_count == 16'd0;
-        frame_last <= last_known & (tick_count >= end_tick);
-        frame_blank <= |(row_in_range_q & ~row_avail_q);
+      // A finished line waits for the next accepted tick, also across the
+      // end of its sheet and the start of the next one.
+      if (eng_done & line_running) begin
+        line_waiting <= 1'b1;
+      end else if (send_frame) begin
+        line_waiting <= 1'b0;
       end
     end
   end
 
-  assign frame_start = eng_start;
+  // hold the lanes back by the start delay
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_wait <= 9'd0;
+    end else if (start_line) begin
+      start_wait <= START_WAIT;
+    end else if (start_wait != 9'd0) begin
+      start_wait <= start_wait - 9'd1;
+    end
+  end
+
+  // announce the line to the engine and its frame to the serializer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eng_start <= 1'b0;
+      eng_first <= 1'b0;
+      frame_start <= 1'b0;
+    end else begin
+      eng_start <= (START_WAIT == 9'd0) ? start_line : (start_wait == 9'd1);
+      frame_start <= send_frame;
+      if (start_line) begin
+        eng_first <= tick_count == 16'd0;
+      end
+    end
+  end
+
+  // The header fields and the stagger table belong to the line. They are
+  // taken at its tick and handed to the serializer at the tick that sends
+  // its frame, by then maybe in the next sheet. Three gates a copy.
+  logic [74:0] head_next;
+  logic [74:0] head;
+  logic [74:0] frame_head;
+
+  assign head_next[63:0] = stagger;
+  assign head_next[71:64] = tick_count[7:0];
+  assign head_next[72] = tick_count == 16'd0;
+  assign head_next[73] = last_known & (tick_count >= end_tick);
+  assign head_next[74] = |(row_in_range_q & ~row_avail_q);
+
+  for (genvar c = 0; c < 3; c++) begin : g_head
+    localparam int LOW = 32 * c;
+    localparam int SIZE = (c == 2) ? 11 : 32;
+
+    logic head_clk;
+    logic frame_clk;
+
+    group_gate u_head_gate (
+      .clk         (clk),
+      .enable      (start_line),
+      .test_enable (scan_shift),
+      .gclk        (head_clk)
+    );
+
+    always_ff @(posedge head_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head[LOW +: SIZE] <= '0;
+      end else begin
+        head[LOW +: SIZE] <= head_next[LOW +: SIZE];
+      end
+    end
+
+    group_gate u_frame_gate (
+      .clk         (clk),
+      .enable      (send_frame),
+      .test_enable (scan_shift),
+      .gclk        (frame_clk)
+    );
+
+    always_ff @(posedge frame_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        frame_head[LOW +: SIZE] <= '0;
+      end else begin
+        frame_head[LOW +: SIZE] <= head[LOW +: SIZE];
+      end
+    end
+  end
+
+  assign frame_stagger = frame_head[63:0];
+  assign frame_tick = frame_head[71:64];
+  assign frame_first = frame_head[72];
+  assign frame_last = frame_head[73];
+  assign frame_blank = frame_head[74];
+
   assign eng_row_blank = line_blank;
 
   // look up each row's slot for the coming tick
@@ -543,7 +633,7 @@ module align_ctrl
   assign lw_ready = (lw_fill != 2'(LW_DEPTH)) & write_known;
   assign lw_push = lw_valid & lw_ready;
   assign lw_head_addr = lw_addr_q[lw_rd_ptr];
-  assign lw_pop = (lw_fill != 2'd0) & (((phase == 2'd2) & ~lw_head_addr[0]) | ((phase == 2'd0) & lw_head_addr[0]));
+  assign lw_pop = (lw_fill != 2'd0) & (((phase == 3'd5) & ~lw_head_addr[0]) | ((phase == 3'd1) & lw_head_addr[0]));
 
   // gate each entry as two data halves and the address
   for (genvar e = 0; e < LW_DEPTH; e++) begin : g_lw_entry
@@ -595,10 +685,13 @@ module align_ctrl
     end
   end
 
-  // walk the line's 256 lane words, rows in order
+  // Walk the line's 256 lane words, rows in order. Each read also takes the
+  // fire buffer word of the same nozzles from the other SRAM, which holds
+  // the previous line. A blank row's own word is not read.
   assign ar_zero = line_blank[ar_index[7:6]];
   assign ar_addr = {line_slot[ar_index[7:6]], ar_index[5:1]};
-  assign ar_issue = ar_active & (ar_used != QUEUE_FULL) & (((phase == 2'd3) & ~ar_index[0]) | ((phase == 2'd1) & ar_index[0]));
+  assign ar_ring_addr = {FIRE_PAGE, ar_index[7:1]};
+  assign ar_issue = ar_active & (ar_used != QUEUE_FULL) & pair_slot;
   assign ar_pop = ar_valid & ar_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -633,14 +726,16 @@ module align_ctrl
       ar_pipe_ram <= {ar_pipe_ram[1:0], ar_index[0]};
       ar_pipe_zero <= {ar_pipe_zero[1:0], ar_zero};
       fr_pipe_valid <= {fr_pipe_valid[1:0], fr_issue};
-      fr_pipe_ram <= {fr_pipe_ram[1:0], ring_rd[0]};
+      fr_pipe_ram <= {fr_pipe_ram[1:0], ~fr_index[0]};
     end
   end
 
-  // collect lane words, blank rows as zeros, two gates an entry
+  // collect lane words and their fire buffer words, blank rows as zeros
   logic [63:0] ar_word;
+  logic [63:0] ar_ring_word;
 
   assign ar_word = ar_pipe_zero[2] ? 64'd0 : ar_pipe_ram[2] ? ram1_dout : ram0_dout;
+  assign ar_ring_word = ar_pipe_ram[2] ? ram0_dout : ram1_dout;
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_ar_entry
     logic load;
@@ -649,6 +744,7 @@ module align_ctrl
 
     for (genvar c = 0; c < 2; c++) begin : g_half
       logic gclk;
+      logic ring_clk;
 
       group_gate u_gate (
         .clk         (clk),
@@ -659,6 +755,17 @@ module align_ctrl
 
       always_ff @(posedge gclk) begin
         ar_queue[e][32*c +: 32] <= ar_word[32*c +: 32];
+      end
+
+      group_gate u_ring_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_shift),
+        .gclk        (ring_clk)
+      );
+
+      always_ff @(posedge ring_clk) begin
+        ar_ring_queue[e][32*c +: 32] <= ar_ring_word[32*c +: 32];
       end
     end
   end
@@ -681,10 +788,14 @@ module align_ctrl
 
   assign ar_valid = ar_fill != 3'd0;
   assign ar_data = ar_queue[ar_rd_ptr];
+  assign ar_ring = ar_ring_queue[ar_rd_ptr];
 
-  // The engine cannot be held off, so every fire word is taken at once
-  // and waits here for its time slot.
-  assign fw_pop = (fw_fill != 3'd0) & (((phase == 2'd0) & ~ring_wr[0]) | ((phase == 2'd2) & ring_wr[0]));
+  // The engine cannot be held off, so every fire word is taken at once and
+  // waits here for its time slot. A line has 256 words, so entry e always
+  // holds words of the parity of e, and the even and odd words leave on
+  // slots of their own SRAM.
+  assign fw_even_pop = (fw_even_fill != 2'd0) & ((phase == 3'd3) | (phase == 3'd7));
+  assign fw_odd_pop = (fw_odd_fill != 2'd0) & ((phase == 3'd1) | (phase == 3'd7));
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_fw_entry
     logic load;
@@ -710,38 +821,53 @@ module align_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fw_wr_ptr <= 2'd0;
-      fw_rd_ptr <= 2'd0;
-      fw_fill <= 3'd0;
-      ring_wr <= 8'd0;
+      fw_even_rd <= 1'b0;
+      fw_odd_rd <= 1'b0;
+      fw_even_fill <= 2'd0;
+      fw_odd_fill <= 2'd0;
+      fw_even_word <= 7'd0;
+      fw_odd_word <= 7'd0;
     end else begin
       if (fw_valid) begin
         fw_wr_ptr <= fw_wr_ptr + 2'd1;
       end
-      if (fw_pop) begin
-        fw_rd_ptr <= fw_rd_ptr + 2'd1;
-        ring_wr <= ring_wr + 8'd1;
+      if (fw_even_pop) begin
+        fw_even_rd <= ~fw_even_rd;
+        fw_even_word <= fw_even_word + 7'd1;
       end
-      fw_fill <= fw_fill + {2'd0, fw_valid} - {2'd0, fw_pop};
+      if (fw_odd_pop) begin
+        fw_odd_rd <= ~fw_odd_rd;
+        fw_odd_word <= fw_odd_word + 7'd1;
+      end
+      fw_even_fill <= fw_even_fill + {1'b0, fw_valid & ~fw_wr_ptr[0]} - {1'b0, fw_even_pop};
+      fw_odd_fill <= fw_odd_fill + {1'b0, fw_valid & fw_wr_ptr[0]} - {1'b0, fw_odd_pop};
     end
   end
 
-  // read the ring ahead of the serializer
-  assign fr_issue = (ring_wr != ring_rd) & (fr_used != QUEUE_FULL) & (((phase == 2'd1) & ~ring_rd[0]) | ((phase == 2'd3) & ring_rd[0]));
+  // read the waiting line for the serializer from the tick that sends it
+  assign fr_issue = fr_active & (fr_used != QUEUE_FULL) & (((phase == 3'd3) & fr_index[0]) | ((phase == 3'd5) & ~fr_index[0]));
   assign fr_pop = fr_valid & fr_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_rd <= 8'd0;
+      fr_active <= 1'b0;
+      fr_index <= 8'd0;
       fr_used <= 3'd0;
     end else begin
-      if (fr_issue) begin
-        ring_rd <= ring_rd + 8'd1;
+      if (send_frame) begin
+        fr_active <= 1'b1;
+        fr_index <= 8'd0;
+      end else if (fr_issue) begin
+        fr_index <= fr_index + 8'd1;
+        if (fr_index == 8'(FIRE_WORDS - 1)) begin
+          fr_active <= 1'b0;
+        end
       end
       fr_used <= fr_used + {2'd0, fr_issue} - {2'd0, fr_pop};
     end
   end
 
-  // collect ring words, two gates an entry
+  // collect fire buffer words, two gates an entry
   logic [63:0] fr_word;
 
   assign fr_word = fr_pipe_ram[2] ? ram1_dout : ram0_dout;
@@ -786,7 +912,15 @@ module align_ctrl
   assign fr_valid = fr_fill != 3'd0;
   assign fr_data = fr_queue[fr_rd_ptr];
 
-  // Pick next cycle's access for each SRAM. The issue terms already carry
+  // Pick next cycle's access for each SRAM by the slot phase:
+  //   phase   ram0                 ram1
+  //   even    lane read            lane read
+  //   1       fire buffer write    parser write
+  //   3       serializer read      fire buffer write
+  //   5       parser write         serializer read
+  //   7       fire buffer write    fire buffer write
+  // Fire buffer word k lies in u_align_ram[(k + 1) mod 2], so its odd words
+  // are in ram0 and its even words in ram1. The issue terms already carry
   // the phase, so at most one stream claims a macro in any cycle.
   always_comb begin
     ram0_men_next = 1'b0;
@@ -800,39 +934,45 @@ module align_ctrl
     ram1_addr_next = ram1_addr;
     ram1_din_next = ram1_din;
 
-    if (ar_issue & ~ar_zero & ~ar_index[0]) begin
-      ram0_men_next = 1'b1;
-      ram0_ren_next = 1'b1;
+    if (ar_issue & ~ar_index[0]) begin
+      ram0_men_next = ~ar_zero;
+      ram0_ren_next = ~ar_zero;
       ram0_addr_next = ar_addr;
-    end
-    if (ar_issue & ~ar_zero & ar_index[0]) begin
       ram1_men_next = 1'b1;
       ram1_ren_next = 1'b1;
+      ram1_addr_next = ar_ring_addr;
+    end
+    if (ar_issue & ar_index[0]) begin
+      ram1_men_next = ~ar_zero;
+      ram1_ren_next = ~ar_zero;
       ram1_addr_next = ar_addr;
+      ram0_men_next = 1'b1;
+      ram0_ren_next = 1'b1;
+      ram0_addr_next = ar_ring_addr;
     end
 
-    if (fw_pop & ~ring_wr[0]) begin
+    if (fw_odd_pop) begin
       ram0_men_next = 1'b1;
       ram0_wen_next = 1'b1;
-      ram0_addr_next = {FIRE_PAGE, ring_wr[6:1]};
-      ram0_din_next = fw_queue[fw_rd_ptr];
+      ram0_addr_next = {FIRE_PAGE, fw_odd_word};
+      ram0_din_next = fw_queue[{fw_odd_rd, 1'b1}];
     end
-    if (fw_pop & ring_wr[0]) begin
+    if (fw_even_pop) begin
       ram1_men_next = 1'b1;
       ram1_wen_next = 1'b1;
-      ram1_addr_next = {FIRE_PAGE, ring_wr[6:1]};
-      ram1_din_next = fw_queue[fw_rd_ptr];
+      ram1_addr_next = {FIRE_PAGE, fw_even_word};
+      ram1_din_next = fw_queue[{fw_even_rd, 1'b0}];
     end
 
-    if (fr_issue & ~ring_rd[0]) begin
+    if (fr_issue & fr_index[0]) begin
       ram0_men_next = 1'b1;
       ram0_ren_next = 1'b1;
-      ram0_addr_next = {FIRE_PAGE, ring_rd[6:1]};
+      ram0_addr_next = {FIRE_PAGE, fr_index[7:1]};
     end
-    if (fr_issue & ring_rd[0]) begin
+    if (fr_issue & ~fr_index[0]) begin
       ram1_men_next = 1'b1;
       ram1_ren_next = 1'b1;
-      ram1_addr_next = {FIRE_PAGE, ring_rd[6:1]};
+      ram1_addr_next = {FIRE_PAGE, fr_index[7:1]};
     end
 
     if (lw_pop & ~lw_head_addr[0]) begin
@@ -876,5 +1016,19 @@ module align_ctrl
     ram0_din <= ram0_din_next;
     ram1_din <= ram1_din_next;
   end
+
+`ifndef SYNTHESIS
+  // Stop the run if a fire buffer word is written before the serializer has
+  // read the previous line's word there. The reads go out in word order, so
+  // a word is read once fr_index has passed it.
+  always_ff @(posedge clk) begin
+    if (rst_n & fw_odd_pop) begin
+      ring_read_first_odd: assert (~fr_active | ({fw_odd_word, 1'b1} < fr_index));
+    end
+    if (rst_n & fw_even_pop) begin
+      ring_read_first_even: assert (~fr_active | ({fw_even_word, 1'b0} < fr_index));
+    end
+  end
+`endif
 
 endmodule

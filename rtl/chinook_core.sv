@@ -94,6 +94,7 @@ module chinook_core (
   logic        sheet_active;
   logic [15:0] lines_done;
   logic        tick;
+  logic        tick_taken;
   logic        enc_error;
   logic        overrun;
   logic        eng_start;
@@ -103,6 +104,7 @@ module chinook_core (
   logic        eng_busy;
   logic        ar_valid;
   logic [63:0] ar_data;
+  logic [63:0] ar_ring;
   logic        ar_ready;
   logic        fw_valid;
   logic [63:0] fw_data;
@@ -116,11 +118,18 @@ module chinook_core (
   logic        frame_first;
   logic        frame_last;
   logic        frame_blank;
+  logic [63:0] frame_stagger;
+  logic        line_waiting;
   logic        fr_valid;
   logic [63:0] fr_data;
   logic        fr_ready;
   logic        ser_busy;
   logic        fault_seen;
+
+  // previous line's totals and limits for the cap
+  logic [159:0] cap_limit;
+  logic [175:0] cap_difference;
+  logic [159:0] cap_start;
 
   // align SRAM ports
   logic        align_men [2];
@@ -160,7 +169,9 @@ module chinook_core (
   // Each request is high in the cycle before every edge that its region
   // needs. The parser's header states come at least one cycle ahead of the
   // register write, the shadow copy and the sheet start that they lead to.
-  assign en_lane_req = sheet_active | eng_busy;
+  // A line that waits for its frame keeps the lanes running too, since the
+  // tick that sends the frame hands its totals to the serializer there.
+  assign en_lane_req = sheet_active | eng_busy | line_waiting;
   assign en_map_req = en_lane_req | map_open;
   assign en_resid_req = en_lane_req;
   assign en_align_req = align_busy | header_open | line_open;
@@ -306,7 +317,7 @@ module chinook_core (
     .enc_error (enc_error)
   );
 
-  // sheet sequence, alignment buffer and fire FIFO
+  // sheet sequence, alignment buffer and fire buffer
   align_ctrl u_align_ctrl (
     .clk           (clk_align),
     .clk_free      (clk_free),
@@ -325,12 +336,15 @@ module chinook_core (
     .sheet_active  (sheet_active),
     .lines_done    (lines_done),
     .offsets       (offsets),
+    .stagger       (stagger),
     .tick          (tick),
+    .tick_taken    (tick_taken),
     .eng_start     (eng_start),
     .eng_first     (eng_first),
     .eng_row_blank (eng_row_blank),
     .ar_valid      (ar_valid),
     .ar_data       (ar_data),
+    .ar_ring       (ar_ring),
     .ar_ready      (ar_ready),
     .fw_valid      (fw_valid),
     .fw_data       (fw_data),
@@ -341,6 +355,8 @@ module chinook_core (
     .frame_first   (frame_first),
     .frame_last    (frame_last),
     .frame_blank   (frame_blank),
+    .frame_stagger (frame_stagger),
+    .line_waiting  (line_waiting),
     .fr_valid      (fr_valid),
     .fr_data       (fr_data),
     .fr_ready      (fr_ready),
@@ -367,6 +383,7 @@ module chinook_core (
     .clk            (clk_lane),
     .rst_n          (rst_sys_n),
     .start          (eng_start),
+    .send           (frame_start),
     .first          (eng_first),
     .row_blank      (eng_row_blank),
     .mode           (mode),
@@ -374,12 +391,17 @@ module chinook_core (
     .slot_limit     (slot_limit),
     .ar_valid       (ar_valid),
     .ar_data        (ar_data),
+    .ar_ring        (ar_ring),
     .ar_ready       (ar_ready),
     .fw_valid       (fw_valid),
     .fw_data        (fw_data),
     .done           (eng_done),
     .busy           (eng_busy),
     .line_cycles    (line_cycles),
+    .cap_limit      (cap_limit),
+    .cap_difference (cap_difference),
+    .cap_start      (cap_start),
+    .cap_tick       (frame_tick[2:0]),
     .map_men        (map_men),
     .map_wen        (map_wen),
     .map_ren        (map_ren),
@@ -399,34 +421,38 @@ module chinook_core (
     .scan_shift     (scan_shift)
   );
 
-  // send frames and strobes
+  // send frames and fire them at accepted ticks
   fire_serializer u_fire_serializer (
-    .clk          (clk_fire),
-    .clk_out      (clk_free),
-    .rst_n        (rst_sys_n),
-    .frame_start  (frame_start),
-    .frame_tick   (frame_tick),
-    .frame_first  (frame_first),
-    .frame_last   (frame_last),
-    .frame_blank  (frame_blank),
-    .fr_valid     (fr_valid),
-    .fr_data      (fr_data),
-    .fr_ready     (fr_ready),
-    .ser_busy     (ser_busy),
-    .tick         (tick),
-    .fault_n      (fault_n),
-    .stagger      (stagger),
-    .status       (status),
-    .line_cycles  (line_cycles),
-    .mbist_mode   (mbist_mode),
-    .mbist_status (mbist_status),
-    .tx_run       (tx_run),
-    .tx_rise      (tx_rise),
-    .fire_data    (fire_data),
-    .phase_strobe (phase_strobe),
-    .fault_seen   (fault_seen),
-    .en_fire_req  (en_fire_req),
-    .scan_shift   (scan_shift)
+    .clk           (clk_fire),
+    .clk_out       (clk_free),
+    .rst_n         (rst_sys_n),
+    .frame_start   (frame_start),
+    .frame_tick    (frame_tick),
+    .frame_first   (frame_first),
+    .frame_last    (frame_last),
+    .frame_blank   (frame_blank),
+    .frame_waiting (line_waiting),
+    .fr_valid      (fr_valid),
+    .fr_data       (fr_data),
+    .fr_ready      (fr_ready),
+    .ser_busy      (ser_busy),
+    .tick          (tick_taken),
+    .fault_n       (fault_n),
+    .stagger       (frame_stagger),
+    .cap_limit     (cap_limit),
+    .cap_difference (cap_difference),
+    .cap_start     (cap_start),
+    .status        (status),
+    .line_cycles   (line_cycles),
+    .mbist_mode    (mbist_mode),
+    .mbist_status  (mbist_status),
+    .tx_run        (tx_run),
+    .tx_rise       (tx_rise),
+    .fire_data     (fire_data),
+    .phase_strobe  (phase_strobe),
+    .fault_seen    (fault_seen),
+    .en_fire_req   (en_fire_req),
+    .scan_shift    (scan_shift)
   );
 
   // test every SRAM in parallel

@@ -14,9 +14,15 @@ package chinook_pkg;
   localparam int PHASES = 16;
 
   // align buffer layout
-  localparam int FIRE_BASE = 896;
-  localparam int FIRE_WORDS = 128;
-  localparam int OFFSET_SUM_MAX = 6;
+  localparam int FIRE_BASE = 768;
+  localparam int FIRE_WORDS = 256;
+  localparam int OFFSET_SUM_MAX = 4;
+
+  // The serializer reads the fire buffer at 6 nozzles a cycle while the lanes
+  // overwrite it. More lanes would overtake it within the line, so they start
+  // later by the difference of the two line times.
+  localparam int OUTPUT_RATE = 6;
+  localparam int START_DELAY = (LANES > OUTPUT_RATE) ? NOZZLES / OUTPUT_RATE - NOZZLES / LANES : 0;
 
   // output frame
   localparam int HEADER_BEATS = 3;

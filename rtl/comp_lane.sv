@@ -13,6 +13,7 @@ module comp_lane (
   input  logic        in_last,
   input  logic [1:0]  in_drop,
   input  logic [3:0]  in_resid,
+  input  logic [1:0]  in_removed,
   input  logic [15:0] in_entry,
   output logic        out_live,
   output logic        out_first,
@@ -24,8 +25,9 @@ module comp_lane (
   output logic [3:0]  out_own
 );
 
-  // Register the lane input. The map entry comes one cycle later, straight
-  // from the map bus register, which already sits beside the lanes.
+  // Register the lane input. The map entry and the drop that the phase cap
+  // removed from this nozzle in the previous line come one cycle later, from
+  // registers that already sit beside the lanes.
   logic        s0_live;
   logic        s0_first;
   logic        s0_last;
@@ -49,8 +51,10 @@ module comp_lane (
     s0_resid <= in_resid;
   end
 
-  // scale the drop and add the residual
+  // scale the drop and add the residual with the removed density
   logic [4:0] density;
+  logic [4:0] raised;
+  logic [3:0] carried;
   logic [5:0] total;
   logic [1:0] kind;
   logic [4:0] weight_sum;
@@ -65,7 +69,9 @@ module comp_lane (
     endcase
   end
 
-  assign total = density + s0_resid;
+  assign raised = {1'b0, s0_resid} + {1'b0, in_removed, 2'b00};
+  assign carried = raised[4] ? 4'd15 : raised[3:0];
+  assign total = 6'(density) + 6'(carried);
   assign kind = in_entry[15:14];
 
   // limit the right weight to what the left one leaves

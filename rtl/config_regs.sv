@@ -1,6 +1,8 @@
 // Configuration and status registers
 
-module config_regs (
+module config_regs
+  import chinook_pkg::*;
+(
   input  logic         clk,
   input  logic         clk_free,
   input  logic         rst_n,
@@ -119,7 +121,7 @@ module config_regs (
       offsets_legal <= 1'b1;
     end else begin
       stagger_legal <= value_missing == 16'h0000;
-      offsets_legal <= (offset_sum <= 6'd6);
+      offsets_legal <= (offset_sum <= 6'(OFFSET_SUM_MAX));
     end
   end
 

@@ -3,39 +3,44 @@
 module fire_serializer
   import chinook_pkg::*;
 (
-  input  logic        clk,
-  input  logic        clk_out,
-  input  logic        rst_n,
-  input  logic        frame_start,
-  input  logic [7:0]  frame_tick,
-  input  logic        frame_first,
-  input  logic        frame_last,
-  input  logic        frame_blank,
-  input  logic        fr_valid,
-  input  logic [63:0] fr_data,
-  output logic        fr_ready,
-  output logic        ser_busy,
-  input  logic        tick,
-  input  logic        fault_n,
-  input  logic [63:0] stagger,
-  input  logic [12:0] status,
-  input  logic [10:0] line_cycles,
-  input  logic        mbist_mode,
-  input  logic [8:0]  mbist_status,
-  output logic        tx_run,
-  input  logic        tx_rise,
-  output logic [23:0] fire_data,
-  output logic [7:0]  phase_strobe,
-  output logic        fault_seen,
-  output logic        en_fire_req,
+  input  logic         clk,
+  input  logic         clk_out,
+  input  logic         rst_n,
+  input  logic         frame_start,
+  input  logic [7:0]   frame_tick,
+  input  logic         frame_first,
+  input  logic         frame_last,
+  input  logic         frame_blank,
+  input  logic         frame_waiting,
+  input  logic         fr_valid,
+  input  logic [63:0]  fr_data,
+  output logic         fr_ready,
+  output logic         ser_busy,
+  input  logic         tick,
+  input  logic         fault_n,
+  input  logic [63:0]  stagger,
+  input  logic [159:0] cap_limit,
+  input  logic [175:0] cap_difference,
+  input  logic [159:0] cap_start,
+  input  logic [12:0]  status,
+  input  logic [10:0]  line_cycles,
+  input  logic         mbist_mode,
+  input  logic [8:0]   mbist_status,
+  output logic         tx_run,
+  input  logic         tx_rise,
+  output logic [23:0]  fire_data,
+  output logic [7:0]   phase_strobe,
+  output logic         fault_seen,
+  output logic         en_fire_req,
   // held low where a unit bench leaves it open
-  input  logic        scan_shift = 1'b0
+  input  logic         scan_shift = 1'b0
 );
 
   localparam logic [9:0] LAST_HEADER_BEAT = 10'(HEADER_BEATS - 1);
   localparam logic [9:0] LAST_BEAT = 10'(FRAME_BEATS - 1);
   localparam logic [8:0] LAST_WORD = 9'(LINE_WORDS - 1);
   localparam logic [6:0] BEAT_BITS = 7'd24;
+  localparam int BEAT_NOZZLES = 12;
   localparam logic [6:0] PITCH_LAST = 7'(STROBE_PITCH - 1);
   localparam logic [6:0] WIDTH_LAST = 7'(STROBE_WIDTH - 1);
   localparam logic [3:0] PHASE_LAST = 4'(PHASES - 1);
@@ -75,6 +80,11 @@ module fire_serializer
   logic        frame_begin;
   logic        frame_finish;
   logic [23:0] header_beat;
+
+  // phase cap on the data beats
+  logic [3:0]                beat_position;
+  logic [BEAT_NOZZLES-1:0]   cap_remove;
+  logic [23:0]               data_beat;
 
   // strobe train
   logic        strobe_pending;
@@ -170,6 +180,41 @@ module fire_serializer
     end
   end
 
+  // Cap the data beats as they are formed. The decider starts on the
+  // frame's first word, when the line's totals have been taken, and steps
+  // once a data beat through the line's nozzles in order.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_position <= 4'd0;
+    end else if (frame_begin) begin
+      beat_position <= 4'd0;
+    end else if (consume) begin
+      beat_position <= beat_position + 4'(BEAT_NOZZLES);
+    end
+  end
+
+  cap_decide #(
+    .WIDTH (BEAT_NOZZLES)
+  ) u_cap_decide (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .restart     (frame_begin),
+    .limit       (cap_limit),
+    .difference  (cap_difference),
+    .start       (cap_start),
+    .in_base     (beat_position),
+    .in_valid    ({BEAT_NOZZLES{consume}}),
+    .in_drop     (bits[23:0]),
+    .remove      (cap_remove),
+    .scan_shift  (scan_shift)
+  );
+
+  always_comb begin
+    for (int m = 0; m < BEAT_NOZZLES; m++) begin
+      data_beat[2*m +: 2] = cap_remove[m] ? 2'd0 : bits[2*m +: 2];
+    end
+  end
+
   // load the next beat
   logic beat_clk;
 
@@ -184,7 +229,7 @@ module fire_serializer
     if (!rst_n) begin
       beat_data <= 24'd0;
     end else begin
-      beat_data <= (frame_begin | sending_header) ? header_beat : bits[23:0];
+      beat_data <= (frame_begin | sending_header) ? header_beat : data_beat;
     end
   end
 
@@ -244,7 +289,7 @@ module fire_serializer
             sending_data <= 1'b0;
           end
         end
-        // Pause tx_clk low when the FIFO runs dry inside a frame, so no
+        // Pause tx_clk low when the read queue runs dry inside a frame, so no
         // beat is ever sent with missing data.
         if (stall) begin
           tx_run <= 1'b0;
@@ -259,9 +304,9 @@ module fire_serializer
 
   assign ser_busy = frame_pending | in_frame;
 
-  // Run the strobe train at the first tick after a frame. That tick takes
-  // the frame even while fault_n is low, so the frame is dropped rather than
-  // fired at a later tick.
+  // Run the strobe train at the first accepted tick after a frame. That
+  // tick takes the frame even while fault_n is low, so the frame is dropped
+  // rather than fired at a later tick.
   assign train_start = tick & strobe_pending & fault_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -304,7 +349,10 @@ module fire_serializer
     end
   end
 
-  assign en_fire_req = status[12] | frame_pending | in_frame | strobe_pending | train_active;
+  // A waiting line keeps the clock running for the tick that sends its
+  // frame, and frame_start covers the edge after the frame is taken, which
+  // frame_pending asks for too late.
+  assign en_fire_req = status[12] | frame_waiting | frame_start | frame_pending | in_frame | strobe_pending | train_active;
 
   // toggle the launch parity on the free clock
   // launch_cycle is high in every second cycle, the one that ends on a launch

@@ -6,6 +6,7 @@ module line_engine
   input  logic         clk,
   input  logic         rst_n,
   input  logic         start,
+  input  logic         send,
   input  logic         first,
   input  logic [3:0]   row_blank,
   input  logic [1:0]   mode,
@@ -13,12 +14,17 @@ module line_engine
   input  logic [159:0] slot_limit,
   input  logic         ar_valid,
   input  logic [63:0]  ar_data,
+  input  logic [63:0]  ar_ring,
   output logic         ar_ready,
   output logic         fw_valid,
   output logic [63:0]  fw_data,
   output logic         done,
   output logic         busy,
   output logic [10:0]  line_cycles,
+  output logic [159:0] cap_limit,
+  output logic [175:0] cap_difference,
+  output logic [159:0] cap_start,
+  input  logic [2:0]   cap_tick,
   output logic [3:0]   map_men,
   output logic [3:0]   map_wen,
   output logic [3:0]   map_ren,
@@ -117,8 +123,9 @@ module line_engine
     end
   end
 
-  // prefetch align words
+  // prefetch align words with the previous line's words beside them
   logic [ALIGN_DEPTH-1:0][63:0] fifo_word;
+  logic [ALIGN_DEPTH-1:0][63:0] fifo_ring;
   logic [1:0]       fifo_write;
   logic [1:0]       fifo_read;
   logic [2:0]       fifo_count;
@@ -159,6 +166,7 @@ module line_engine
 
     for (genvar c = 0; c < 2; c++) begin : g_half
       logic gclk;
+      logic ring_clk;
 
       group_gate u_gate (
         .clk         (clk),
@@ -169,6 +177,17 @@ module line_engine
 
       always_ff @(posedge gclk) begin
         fifo_word[e][32*c +: 32] <= ar_data[32*c +: 32];
+      end
+
+      group_gate u_ring_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_shift),
+        .gclk        (ring_clk)
+      );
+
+      always_ff @(posedge ring_clk) begin
+        fifo_ring[e][32*c +: 32] <= ar_ring[32*c +: 32];
       end
     end
   end
@@ -206,6 +225,7 @@ module line_engine
   logic [4:0]  align_ahead;
   logic [8:0]  align_words;
   logic [63:0][1:0] drops;
+  logic [63:0][1:0] prior;
 
   assign align_running = align_launch | align_active;
   assign pop = align_running & (align_ahead < 5'(LANES)) & ~align_words[8];
@@ -228,10 +248,12 @@ module line_engine
     end
   end
 
-  // load the two halves of the gearbox in turn, two gates a half
+  // load the two halves of the gearbox in turn, two gates a half and plane
   logic [63:0] drops_word;
+  logic [63:0] prior_word;
 
   assign drops_word = fifo_word[fifo_read];
+  assign prior_word = fifo_ring[fifo_read];
 
   for (genvar h = 0; h < 2; h++) begin : g_drops
     logic load;
@@ -240,6 +262,7 @@ module line_engine
 
     for (genvar c = 0; c < 2; c++) begin : g_quarter
       logic gclk;
+      logic prior_clk;
 
       group_gate u_gate (
         .clk         (clk),
@@ -250,6 +273,17 @@ module line_engine
 
       always_ff @(posedge gclk) begin
         drops[32*h + 16*c +: 16] <= drops_word[32*c +: 32];
+      end
+
+      group_gate u_prior_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_shift),
+        .gclk        (prior_clk)
+      );
+
+      always_ff @(posedge prior_clk) begin
+        prior[32*h + 16*c +: 16] <= prior_word[32*c +: 32];
       end
     end
   end
@@ -311,6 +345,7 @@ module line_engine
   logic [LANES-1:0]      lane_last;
   logic [LANES-1:0]      lane_blank;
   logic [2*LANES-1:0]    lane_drop;
+  logic [2*LANES-1:0]    lane_prior;
   logic [16*LANES-1:0]   lane_entry;
   logic [4*LANES-1:0]    lane_resid;
   logic [4*LANES-1:0]    stored_resid;
@@ -324,6 +359,7 @@ module line_engine
       lane_last[l] = nozzle[10:0] == 11'(ROW_NOZZLES - 1);
       lane_blank[l] = blank_rows[nozzle[12:11]];
       lane_drop[2*l +: 2] = lane_blank[l] ? 2'd0 : drops[nozzle[5:0]];
+      lane_prior[2*l +: 2] = prior[nozzle[5:0]];
       lane_resid[4*l +: 4] = lane_blank[l] ? 4'd0 : stored_resid[4*l +: 4];
     end
   end
@@ -373,6 +409,39 @@ module line_engine
     .scan_shift (scan_shift)
   );
 
+  // Decide the previous line's cap beside each window. The decider walks
+  // every nozzle, blank rows included, as the serializer's copy does. The
+  // removed drop reaches the lane one cycle after its residual, and only
+  // where the lane reads a residual.
+  logic [LANES-1:0]   prior_remove;
+  logic [2*LANES-1:0] lane_removed;
+
+  cap_decide #(
+    .WIDTH (LANES)
+  ) u_cap_decide (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .restart     (restart),
+    .limit       (cap_limit),
+    .difference  (cap_difference),
+    .start       (cap_start),
+    .in_base     (lane_nozzle[0][3:0]),
+    .in_valid    (lane_live),
+    .in_drop     (lane_prior),
+    .remove      (prior_remove),
+    .scan_shift  (scan_shift)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_removed <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_removed[2*l +: 2] <= (prior_remove[l] & use_resid & ~lane_blank[l]) ? lane_prior[2*l +: 2] : 2'd0;
+      end
+    end
+  end
+
   // run step 1 in one lane per nozzle
   logic [LANES-1:0]   step_live;
   logic [LANES-1:0]   step_first;
@@ -397,6 +466,7 @@ module line_engine
       .in_last        (lane_last[l]),
       .in_drop        (lane_drop[2*l +: 2]),
       .in_resid       (lane_resid[4*l +: 4]),
+      .in_removed     (lane_removed[2*l +: 2]),
       .in_entry       (lane_entry[16*l +: 16]),
       .out_live       (step_live[l]),
       .out_first      (step_first[l]),
@@ -409,7 +479,7 @@ module line_engine
     );
   end
 
-  // resolve the pushes and apply the phase cap
+  // resolve the pushes and count the drops of each position
   logic [LANES-1:0]   settled_live;
   logic [2*LANES-1:0] settled_fire;
   logic [4*LANES-1:0] settled_resid;
@@ -433,17 +503,22 @@ module line_engine
   phase_cap #(
     .OUTPUT_SKEW (RESOLVE_SKEW)
   ) u_phase_cap (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .restart    (restart),
-    .limit      (line_limit),
-    .in_live    (settled_live),
-    .in_fire    (settled_fire),
-    .in_resid   (settled_resid),
-    .out_live   (cap_live),
-    .out_fire   (cap_fire),
-    .out_resid  (cap_resid),
-    .scan_shift (scan_shift)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .restart        (restart),
+    .send           (send),
+    .limit          (line_limit),
+    .in_live        (settled_live),
+    .in_fire        (settled_fire),
+    .in_resid       (settled_resid),
+    .out_live       (cap_live),
+    .out_fire       (cap_fire),
+    .out_resid      (cap_resid),
+    .send_tick      (cap_tick),
+    .previous_limit (cap_limit),
+    .previous_difference (cap_difference),
+    .previous_start (cap_start),
+    .scan_shift     (scan_shift)
   );
 
   // pack the drops into fire words

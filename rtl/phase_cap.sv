@@ -1,4 +1,4 @@
-// Phase cap
+// Phase cap totals
 
 module phase_cap
   import chinook_pkg::*;
@@ -8,6 +8,8 @@ module phase_cap
   input  logic               clk,
   input  logic               rst_n,
   input  logic               restart,
+  input  logic               send,
+  input  logic [2:0]         send_tick,
   input  logic [159:0]       limit,
   input  logic [LANES-1:0]   in_live,
   input  logic [2*LANES-1:0] in_fire,
@@ -15,6 +17,9 @@ module phase_cap
   output logic [LANES-1:0]   out_live,
   output logic [2*LANES-1:0] out_fire,
   output logic [4*LANES-1:0] out_resid,
+  output logic [159:0]       previous_limit,
+  output logic [175:0]       previous_difference,
+  output logic [159:0]       previous_start,
   input  logic               scan_shift
 );
 
@@ -40,10 +45,9 @@ module phase_cap
     end
   end
 
-  // find the positions that the window visits
+  // find the positions that fire in this window
   logic [LANES-1:0][3:0] lane_position;
   logic [15:0]           visit;
-  logic [15:0]           wants;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -54,24 +58,19 @@ module phase_cap
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       visit[j] = 1'b0;
-      wants[j] = 1'b0;
       for (int l = 0; l < LANES; l++) begin
-        if (in_live[l] && lane_position[l] == 4'(j)) begin
+        if (in_live[l] && lane_position[l] == 4'(j) && in_fire[2*l +: 2] != 2'd0) begin
           visit[j] = 1'b1;
-          wants[j] = |in_fire[2*l +: 2];
         end
       end
     end
   end
 
-  // Credit is the number of drops that a position may still fire in this
-  // line. Open is registered from it, because a position comes back two
-  // windows later at the earliest. Each position's credit has a gate of its
-  // own, since the positions are visited on different edges.
-  logic [15:0][9:0] credit;
-  logic [15:0]      open;
+  // Count the line's drops at each position. Each count has a gate of its
+  // own, since the positions fire on different edges.
+  logic [15:0][9:0] count;
 
-  for (genvar j = 0; j < 16; j++) begin : g_credit
+  for (genvar j = 0; j < 16; j++) begin : g_count
     logic gclk;
 
     group_gate u_gate (
@@ -83,43 +82,67 @@ module phase_cap
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
-        credit[j] <= '0;
+        count[j] <= '0;
       end else if (restart) begin
-        credit[j] <= limit[10*j +: 10];
-      end else if (wants[j] && open[j]) begin
-        credit[j] <= credit[j] - 10'd1;
+        count[j] <= '0;
+      end else begin
+        count[j] <= count[j] + 10'd1;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      open <= '0;
-    end else begin
-      for (int j = 0; j < 16; j++) begin
-        open[j] <= credit[j] != 10'd0;
-      end
-    end
-  end
-
-  // keep or remove each drop
-  logic [2*LANES-1:0] capped_fire;
-  logic [4*LANES-1:0] capped_resid;
+  // Work out each position's start for the two deciders. difference is
+  // limit - total, negative where the position is over its limit. The
+  // accumulator starts at total / 2, / 4 and / 8, ORed as bits 0, 1 and 2 of
+  // the line's tick number are set, which stays below total and moves the
+  // removed nozzles from line to line. The first balance is start + limit -
+  // total.
+  logic [15:0][10:0] difference;
+  logic [15:0][9:0]  start;
 
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      logic [4:0] raised;
-      raised = in_resid[4*l +: 4] + {in_fire[2*l +: 2], 2'b00};
-      if (open[lane_position[l]]) begin
-        capped_fire[2*l +: 2] = in_fire[2*l +: 2];
-        capped_resid[4*l +: 4] = in_resid[4*l +: 4];
+    for (int j = 0; j < 16; j++) begin
+      logic [9:0] offset;
+      offset = (send_tick[0] ? {1'b0, count[j][9:1]} : 10'd0) |
+               (send_tick[1] ? {2'b0, count[j][9:2]} : 10'd0) |
+               (send_tick[2] ? {3'b0, count[j][9:3]} : 10'd0);
+      difference[j] = {1'b0, limit[10*j +: 10]} - {1'b0, count[j]};
+      start[j] = difference[j][9:0] + offset;
+    end
+  end
+
+  // Hold the previous line's values for the two deciders. They are taken
+  // when that line's frame starts, before the next line's start loads new
+  // limits and clears the counts.
+  logic [495:0] held_next;
+  logic [495:0] held;
+
+  assign held_next = {start, difference, limit};
+
+  for (genvar c = 0; c < 16; c++) begin : g_held
+    logic gclk;
+
+    group_gate u_gate (
+      .clk         (clk),
+      .enable      (send),
+      .test_enable (scan_shift),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        held[31*c +: 31] <= '0;
       end else begin
-        capped_fire[2*l +: 2] = 2'd0;
-        capped_resid[4*l +: 4] = raised[4] ? 4'd15 : raised[3:0];
+        held[31*c +: 31] <= held_next[31*c +: 31];
       end
     end
   end
 
+  assign previous_limit = held[159:0];
+  assign previous_difference = held[335:160];
+  assign previous_start = held[495:336];
+
+  // pass the resolved drops on unchanged
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_live <= '0;
@@ -127,8 +150,8 @@ module phase_cap
       out_resid <= '0;
     end else begin
       out_live <= in_live;
-      out_fire <= capped_fire;
-      out_resid <= capped_resid;
+      out_fire <= in_fire;
+      out_resid <= in_resid;
     end
   end
 

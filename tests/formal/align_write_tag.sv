@@ -11,6 +11,7 @@ module align_write_tag
   input logic        fifo_empty,
   input logic [16:0] fifo_data,
   input logic [15:0] offsets,
+  input logic [63:0] stagger,
   input logic        tick,
   input logic        ar_ready,
   input logic        fw_valid,
@@ -103,16 +104,20 @@ module align_write_tag
   logic        line_order;
   logic        map_error;
   logic        payload_req;
+  logic        tick_taken;
   logic        eng_start;
   logic        eng_first;
   logic [3:0]  eng_row_blank;
   logic        ar_valid;
   logic [63:0] ar_data;
+  logic [63:0] ar_ring;
   logic        frame_start;
   logic [7:0]  frame_tick;
   logic        frame_first;
   logic        frame_last;
   logic        frame_blank;
+  logic [63:0] frame_stagger;
+  logic        line_waiting;
   logic        fr_valid;
   logic [63:0] fr_data;
   logic        overrun;
@@ -184,12 +189,15 @@ module align_write_tag
     .sheet_active  (sheet_active),
     .lines_done    (lines_done),
     .offsets       (offsets),
+    .stagger       (stagger),
     .tick          (tick),
+    .tick_taken    (tick_taken),
     .eng_start     (eng_start),
     .eng_first     (eng_first),
     .eng_row_blank (eng_row_blank),
     .ar_valid      (ar_valid),
     .ar_data       (ar_data),
+    .ar_ring       (ar_ring),
     .ar_ready      (ar_ready),
     .fw_valid      (fw_valid),
     .fw_data       (fw_data),
@@ -200,6 +208,8 @@ module align_write_tag
     .frame_first   (frame_first),
     .frame_last    (frame_last),
     .frame_blank   (frame_blank),
+    .frame_stagger (frame_stagger),
+    .line_waiting  (line_waiting),
     .fr_valid      (fr_valid),
     .fr_data       (fr_data),
     .fr_ready      (fr_ready),
