@@ -36,10 +36,12 @@ $(VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 
 STAMP = STAMP_SETTINGS="$(DESIGN_FILES) $(FLOW_ARGS)" flow/scripts/stamp.sh
 # The ECO rounds' arguments are part of their stamps, so a changed argument
-# alone runs its round again.
-ECO_STAMP = STAMP_SETTINGS="$(DESIGN_FILES) $(FLOW_ARGS) $(ECO_ROUTE_ARGS)" flow/scripts/stamp.sh
-ECO_FINAL_STAMP = STAMP_SETTINGS="$(DESIGN_FILES) $(FLOW_ARGS) $(ECO_FINAL_ARGS)" flow/scripts/stamp.sh
-FIX_STAMP = STAMP_SETTINGS="$(DESIGN_FILES) $(FLOW_ARGS) $(FIX_ARGS)" flow/scripts/stamp.sh
+# alone runs its round again. The edit scripts are passed by absolute path,
+# which the stamps leave out, so that a checkout at another path finds the
+# rounds up to date.
+ECO_STAMP = STAMP_SETTINGS="$(DESIGN_FILES) $(FLOW_ARGS) $(subst $(CURDIR)/,,$(ECO_ROUTE_ARGS))" flow/scripts/stamp.sh
+ECO_FINAL_STAMP = STAMP_SETTINGS="$(DESIGN_FILES) $(FLOW_ARGS) $(subst $(CURDIR)/,,$(ECO_FINAL_ARGS))" flow/scripts/stamp.sh
+FIX_STAMP = STAMP_SETTINGS="$(DESIGN_FILES) $(FLOW_ARGS) $(subst $(CURDIR)/,,$(FIX_ARGS))" flow/scripts/stamp.sh
 
 # list each stage's inputs, the stamp of the stage before included
 SDC_INPUTS := $(wildcard flow/sdc/*.sdc flow/sdc/*.tcl)

@@ -13,6 +13,25 @@ proc leaf_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# give the next number of a clock cell series
+# Each session starts with its counters unset, while the database holds the
+# cells and output nets that earlier stages and rounds numbered, and
+# dbInst_create returns NULL for a name in use. An unset counter therefore
+# starts from the highest number among the names of its prefixes.
+proc next_cell_number {counter prefixes} {
+  upvar #0 $counter count
+  if {![info exists count]} {
+    set count 0
+    set block [ord::get_db_block]
+    foreach object [concat [$block getInsts] [$block getNets]] {
+      if {[regexp {^([a-z]+)_([0-9]+)(_out)?$} [$object getName] -> prefix number] && $prefix in $prefixes} {
+        set count [expr {max($count, $number)}]
+      }
+    }
+  }
+  return [incr count]
+}
+
 # list the gates and band buffers, and the receiver's clock mux where asked
 # A root gate that was split by band (band_split.tcl) is left out, and its
 # band buffers stand in for it, so that leaves stay within their band.
@@ -245,7 +264,7 @@ proc feed_far_leaf {leaf root x y} {
       set px $x
       set py [expr {$gy + ($y > $gy ? $along - $run : $run - $along)}]
     }
-    set name clkrep_[incr ::leaf_repeat_count]
+    set name clkrep_[next_cell_number ::leaf_repeat_count clkrep]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::leaf_repeat_buffer] $name]
     $buffer setLocation $px $py
     $buffer setPlacementStatus PLACED
@@ -255,7 +274,7 @@ proc feed_far_leaf {leaf root x y} {
     [$buffer findITerm X] connect $net
     set feed $net
   }
-  set name clkleaf_[incr ::leaf_count]
+  set name clkleaf_[next_cell_number ::leaf_count {clkleaf clkram}]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::leaf_buffer] $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -333,7 +352,7 @@ proc lift_branch_sinks {reach group} {
         if {abs($x - $dx) + abs($y - $dy) > $::leaf_reach_dbu} {
           set output [feed_far_leaf $driver [root_net $gate] $x $y]
         } else {
-          set name clkleaf_[incr ::leaf_count]
+          set name clkleaf_[next_cell_number ::leaf_count {clkleaf clkram}]
           set buffer [odb::dbInst_create $block $master $name]
           $buffer setLocation $x $y
           $buffer setPlacementStatus PLACED
@@ -375,7 +394,7 @@ proc leaf_mean {leaf} {
 # put a buffer between a leaf and the net above it
 proc delay_leaf {leaf} {
   set block [ord::get_db_block]
-  set name clkpad_[incr ::leaf_pad_count]
+  set name clkpad_[next_cell_number ::leaf_pad_count clkpad]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::leaf_pad_buffer] $name]
   $buffer setLocation {*}[$leaf getLocation]
   $buffer setPlacementStatus PLACED
@@ -401,6 +420,7 @@ proc balance_leaves {rounds quantile tolerance} {
   set steps [dict create]
   set before [dict create]
   set targets [dict create]
+  set padded 0
   for {set round 0} {$round <= $rounds} {incr round} {
     leaf_refresh
     set means [dict create]
@@ -446,7 +466,7 @@ proc balance_leaves {rounds quantile tolerance} {
     }
     set sorted [lsort -real [dict values $means]]
     puts [format "clock_leaves: round %d, %d leaves %.3f to %.3f ns, %d early, %d buffers so far" \
-      $round [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $early $::leaf_pad_count]
+      $round [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $early $padded]
     if {$round == $rounds || $early == 0} {
       break
     }
@@ -467,8 +487,10 @@ proc balance_leaves {rounds quantile tolerance} {
         delay_leaf $leaf
       }
       dict set added $leaf $count
+      incr padded $count
     }
   }
+  return $padded
 }
 
 proc leaf_refresh {} {
@@ -501,7 +523,7 @@ proc balance_macro_clocks {master early tolerance} {
     if {$feed eq "NULL"} {
       continue
     }
-    set name clkram_[incr ::leaf_count]
+    set name clkram_[next_cell_number ::leaf_count {clkleaf clkram}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set box [[lindex $pins 0] getBBox]
     $buffer setLocation [$box xMin] [expr {[$box yMin] < [[$inst getBBox] yMin] + 1000 ? [$box yMin] - 5000 : [$box yMax] + 5000}]

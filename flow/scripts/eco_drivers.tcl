@@ -90,6 +90,17 @@ proc overloaded_drivers {} {
 
 set ::eco_buffered [dict create]
 
+# continue the drive buffer numbers of the earlier rounds
+# Every round buffers into a database that may hold an earlier round's
+# eco_drive_N cells and their eco_drive_N_out nets, and dbInst_create and
+# dbNet_create return NULL for a name in use.
+set ::eco_drive_count -1
+foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+  if {[regexp {^eco_drive_([0-9]+)(_out)?$} [$object getName] -> number]} {
+    set ::eco_drive_count [expr {max($::eco_drive_count, $number)}]
+  }
+}
+
 # upsize each overloaded driver, or buffer its wire
 # A new master keeps the extracted wires valid, which mends a slew miss. Every
 # buffer size has the same 300 fF limit, so a capacitance miss, or a driver
@@ -143,10 +154,11 @@ proc mend_overloaded_drivers {} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 4 + $sum_x / [llength $loads] / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 4 + $sum_y / [llength $loads] / 2}]
-    set buffer [odb::dbInst_create $block $buffer_master eco_drive_[dict size $::eco_buffered]]
+    set buffer_name eco_drive_[incr ::eco_drive_count]
+    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set driven [odb::dbNet_create $block eco_drive_[dict size $::eco_buffered]_out]
+    set driven [odb::dbNet_create $block ${buffer_name}_out]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $driven

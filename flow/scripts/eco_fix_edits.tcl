@@ -1,48 +1,10 @@
 # Netlist edits of the last repair round
 
-# rename the final ECO's drive buffers
-# eco_drivers.tcl numbers its buffers eco_drive_N from 0 in every round, so a
-# round that buffers a wire after the final ECO did would take a name that is
-# already in use, and dbInst_create returns NULL.
-set renamed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^eco_drive_([0-9]+)$} [$inst getName] -> number]} {
-    if {![$inst rename eco_final_drive_$number]} {
-      utl::error FLW 995 "eco_fix_edits: cannot rename [$inst getName]"
-    }
-    incr renamed
-  }
-}
-foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^eco_drive_([0-9]+)_out$} [$net getName] -> number]} {
-    if {![$net rename eco_final_drive_${number}_out]} {
-      utl::error FLW 994 "eco_fix_edits: cannot rename [$net getName]"
-    }
-  }
-}
-puts "eco_fix_edits: $renamed drive buffers of the final ECO renamed"
-
-# continue the clock cell numbers of the earlier stages
-# The fanout split and the leaf buffers count their names from 1 in each
-# session, and the tree stage has already used the first numbers.
-foreach {prefix counter} {clkfan ::fanout_split_count clkleaf ::leaf_count clkram ::leaf_count clkrep ::leaf_repeat_count} {
-  if {![info exists $counter]} {
-    set $counter 0
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp "^${prefix}_(\[0-9\]+)\$" [$inst getName] -> number]} {
-      set $counter [expr {max([set $counter], $number)}]
-    }
-  }
-}
-puts "eco_fix_edits: clock cells numbered from clkfan_[expr {$::fanout_split_count + 1}],\
-  clkleaf_[expr {$::leaf_count + 1}] and clkrep_[expr {$::leaf_repeat_count + 1}]"
-
 # straighten the buffer chains of scan crossings that detour
 # A lockup latch drives the first flop of the next clock's part of its chain,
 # often across the die, through wire buffers that were placed for the chain
 # order before the final ECO dropped the latches that the built tree made
-# needless. In the repaired layout, scan_lockup_8's chain of eight buffers ran
+# needless. In the release 1.2 layout, scan_lockup_8's chain of eight buffers ran
 # 2,940 um for a straight distance of 1,929 um and set the worst setup slack
 # (+0.54 ns on its SCD pin in func and mbist, slow). Where a chain runs more than
 # 15% and 100 um longer than the straight distance, its buffers are set evenly
@@ -220,53 +182,3 @@ proc chinook_straighten_scan_crossings {} {
   return $straightened
 }
 puts "eco_fix_edits: [chinook_straighten_scan_crossings] scan crossings straightened"
-
-# bring the spare groups within reach of the channel rows
-# Since the decap step fills the rows of the SRAM channels, those rows hold
-# decap and filler, and the requirement's 200 um from every cell to a spare
-# group reaches into them. On the repaired layout, flow/checks/spare_distance.py
-# found 58 cells beyond 200 um: the top of the channel between the align
-# SRAMs (up to 209.6 um from group g29) and the middle of the channel between
-# map_ram2 and map_ram3 (up to 202.0 um). A search over moves of one group at
-# a time in 5 um steps, on the cells of that layout, left no cell beyond
-# 194.6 um with the first three moves below. Legalization spread g25 so that
-# one decap cell in the lower channel stayed 201.2 um from g32, and the fourth
-# move brings g32 25 um towards that channel.
-proc chinook_move_spare_group {group dx_um dy_um} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![string match "spare_${group}_*" [$inst getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + round($dx_um * $dbu)}] [expr {$y + round($dy_um * $dbu)}]
-    $inst setPlacementStatus PLACED
-    incr moved
-  }
-  if {$moved == 0} {
-    utl::error FLW 993 "eco_fix_edits: no cell of spare group $group"
-  }
-  puts "eco_fix_edits: spare group $group, $moved cells moved by ($dx_um, $dy_um) um"
-}
-chinook_move_spare_group g29 0 20
-chinook_move_spare_group g25 0 -25
-chinook_move_spare_group g26 5 15
-chinook_move_spare_group g32 -25 0
-
-# read the placement again before the rows are filled
-# filler_placement reuses the placement that the round's detailed_placement
-# read, which holds none of the decap cells that decap.tcl adds by odb
-# after it, so the fillers overlap them unless a later placement step reads
-# the database again. An antenna repair's diodes did so in every earlier
-# round; the round with the spare group moves had no antenna to repair, and
-# check_placement failed on the 38 new decap cells. check_placement reads the
-# database again (on a copy of the round's input with decap added at a
-# 3 um gap, 47,523 overlaps without it and none with it). The proper place is
-# eco_repair.tcl, whose change would run the final ECO round again.
-rename filler_placement chinook_filler_placement
-proc filler_placement {args} {
-  check_placement
-  chinook_filler_placement {*}$args
-}

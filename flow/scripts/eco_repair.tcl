@@ -117,18 +117,11 @@ if {[info exists ::env(ECO_LEAF_QUANTILE)] && $::env(ECO_LEAF_QUANTILE) ne ""} {
   set ::leaf_pad_buffer sg13g2_buf_1
   set ::leaf_pad_step 0.12
   set ::leaf_group_raise 0.0
-  set ::leaf_pad_count 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^clkpad_([0-9]+)$} [$inst getName] -> index]} {
-      set ::leaf_pad_count [expr {max($::leaf_pad_count, $index)}]
-    }
-  }
-  set pads_before $::leaf_pad_count
   proc leaf_refresh {} {
     read_extraction
   }
-  balance_leaves 1 $::env(ECO_LEAF_QUANTILE) 0.08
-  puts "eco_repair: [expr {$::leaf_pad_count - $pads_before}] leaf pads added on the extraction"
+  set pads [balance_leaves 1 $::env(ECO_LEAF_QUANTILE) 0.08]
+  puts "eco_repair: $pads leaf pads added on the extraction"
   read_extraction
 }
 
@@ -225,6 +218,11 @@ for {set round 0} {$round < $::env(CHINOOK_ECO_ANTENNA_ROUNDS)} {incr round} {
 check_antennas
 
 # fill the rows again
+# filler_placement reuses the placement that detailed_placement read, which
+# lacks the decap that decap.tcl has since added by odb, so the fillers would
+# overlap it. check_placement reads the database again first. An antenna
+# repair that inserts diodes does the same, but a round may have none.
+check_placement
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

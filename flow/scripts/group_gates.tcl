@@ -419,9 +419,6 @@ proc remove_idle_clock_cells {} {
 proc split_clock_fanout {limit} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
-  if {![info exists ::fanout_split_count]} {
-    set ::fanout_split_count 0
-  }
   set split 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
@@ -449,7 +446,7 @@ proc split_clock_fanout {limit} {
         incr sum_x [lindex $item 0]
         incr sum_y [lindex $item 1]
       }
-      set name clkfan_[incr ::fanout_split_count]
+      set name clkfan_[next_cell_number ::fanout_split_count clkfan]
       set buffer [odb::dbInst_create $block $master $name]
       $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
       $buffer setPlacementStatus PLACED

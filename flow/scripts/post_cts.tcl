@@ -15,9 +15,6 @@ release_group_nets
 set ::leaf_buffer sg13g2_buf_4
 set ::leaf_repeat_buffer sg13g2_buf_8
 set ::leaf_repeat_um 300
-set ::leaf_count 0
-set ::leaf_repeat_count 0
-set ::leaf_pad_count 0
 source $::env(CHINOOK_ROOT)/flow/scripts/clock_leaves.tcl
 lift_branch_sinks 150 100
 gather_far_sinks 150 100

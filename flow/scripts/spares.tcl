@@ -70,10 +70,12 @@ proc nearest_clock {x y} {
 # Macros with 10 um around them and every blockage, partial ones included, so
 # that no group lands in a channel or on an SRAM pin edge.
 set keep_out {}
+set macro_boxes {}
 set clearance [expr {round(10.0 * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     lappend keep_out [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
       [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
   }
@@ -83,11 +85,14 @@ foreach blockage [$block getBlockages] {
   lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# sample the free rows
+# sample the rows
 # Every third row and every 10 um along it, so no point of a row is more than
-# about 8 um from a sample.
+# about 8 um from a sample. Groups go only on free samples, but the reach is
+# measured over every row outside the macros, since the decap step later fills
+# the rows under the channel and pin-edge blockages too.
 set step [expr {round(10.0 * $dbu)}]
 set samples {}
+set covered {}
 set core [$block getCoreArea]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -107,12 +112,23 @@ foreach row [$block getRows] {
     if {$free} {
       lappend samples [list $x $y [$box yMin] [$row getOrient]]
     }
+    set in_macro 0
+    foreach area $macro_boxes {
+      lassign $area x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set in_macro 1
+        break
+      }
+    }
+    if {!$in_macro} {
+      lappend covered [list $x $y]
+    }
   }
 }
 if {[llength $samples] == 0} {
   utl::error FLW 932 "spares: no free row to sample"
 }
-puts "spares: [llength $samples] sample points in free rows"
+puts "spares: [llength $samples] sample points in free rows, [llength $covered] in all rows"
 
 # move each grid node to the nearest free sample
 set pitch_dbu [expr {$pitch * $dbu}]
@@ -153,10 +169,12 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 puts "spares: $columns x $rows grid at [format %.1f $pitch] um, [llength $sites] groups kept"
 
-# add groups where a sample is still out of reach
+# add groups where a row point is still out of reach
+# The extra group goes on the free sample nearest to the worst point.
 set target_dbu [expr {$target * $dbu}]
+set unreached 0
 set nearest {}
-foreach sample $samples {
+foreach sample $covered {
   lassign $sample sx sy
   set distance inf
   foreach site $sites {
@@ -179,19 +197,38 @@ while {1} {
   if {$worst_distance <= $target_dbu} {
     break
   }
-  set site [lindex $samples $worst_index]
+  lassign [lindex $covered $worst_index] wx wy
+  set site ""
+  set site_distance inf
+  foreach sample $samples {
+    lassign $sample sx sy
+    set distance [expr {hypot($sx - $wx, $sy - $wy)}]
+    if {$distance < $site_distance} {
+      set site $sample
+      set site_distance $distance
+    }
+  }
+  # Leave a point that no free row brings 5 um nearer, as at the far end of a
+  # channel, to the own check rather than pile groups beside the last one.
+  if {$site_distance > $worst_distance - 5.0 * $dbu} {
+    utl::warn FLW 933 [format "spares: (%.1f, %.1f) um stays %.1f um from a group" \
+      [expr {double($wx) / $dbu}] [expr {double($wy) / $dbu}] [expr {$worst_distance / $dbu}]]
+    lset nearest $worst_index 0.0
+    incr unreached
+    continue
+  }
   lappend sites $site
   lassign $site tx ty
   set updated {}
-  foreach sample $samples distance $nearest {
+  foreach sample $covered distance $nearest {
     lassign $sample sx sy
     lappend updated [expr {min($distance, hypot($sx - $tx, $sy - $ty))}]
   }
   set nearest $updated
   puts [format "spares: extra group at (%.1f, %.1f) um" [expr {double($tx) / $dbu}] [expr {double($ty) / $dbu}]]
 }
-puts [format "spares: %d groups, every sample within %.1f um of one" [llength $sites] \
-  [expr {$worst_distance / $dbu}]]
+puts [format "spares: %d groups, every row point but %d within %.1f um of one" [llength $sites] \
+  $unreached [expr {$worst_distance / $dbu}]]
 
 # build the groups
 # Each group is a row of cells centred on its site. Gate inputs and the flop's
