@@ -257,8 +257,12 @@ module clock_gates_tb;
     .sys_clk (sys_clk), .pulse (gated.eng_start), .clk_region (gated.clk_lane));
   pulse_watch #(.NAME("frame_start into clk_fire")) watch_frame_start (
     .sys_clk (sys_clk), .pulse (gated.frame_start), .clk_region (gated.clk_fire));
+  pulse_watch #(.NAME("frame_start into clk_lane")) watch_frame_totals (
+    .sys_clk (sys_clk), .pulse (gated.frame_start), .clk_region (gated.clk_lane));
   pulse_watch #(.NAME("tick into clk_align")) watch_tick (
-    .sys_clk (sys_clk), .pulse (gated.tick & gated.sheet_active), .clk_region (gated.clk_align));
+    .sys_clk (sys_clk), .pulse (gated.tick & (gated.sheet_active | gated.line_waiting)), .clk_region (gated.clk_align));
+  pulse_watch #(.NAME("tick into clk_fire")) watch_fire_tick (
+    .sys_clk (sys_clk), .pulse (gated.tick_taken & gated.u_fire_serializer.strobe_pending), .clk_region (gated.clk_fire));
 
   // count each branch's edges
   int edges_free = 0;
@@ -280,6 +284,15 @@ module clock_gates_tb;
   always @(posedge gated.clk_config) edges_config++;
   always @(posedge gated.clk_mbist) edges_mbist++;
   always @(posedge gated.clk_payload) edges_payload++;
+
+  // count strobe pulses, sixteen a fired frame
+  int          strobe_pulses = 0;
+  logic [7:0]  strobe_before = 8'd0;
+
+  always @(posedge sys_clk) begin
+    strobe_pulses <= strobe_pulses + $countones(strobe_gated & ~strobe_before);
+    strobe_before <= strobe_gated;
+  end
 
   function automatic int gated_edges();
     return edges_lane + edges_map + edges_resid + edges_fire + edges_align + edges_config + edges_mbist + edges_payload;
@@ -328,9 +341,14 @@ module clock_gates_tb;
       if (gated.mw_valid && {gated.mw_index, gated.mw_data} !== {reference.mw_index, reference.mw_data}) begin
         stop("map word fields differ");
       end
-      if ({gated.sheet_active, gated.lines_done, gated.eng_start, gated.eng_busy, gated.line_cycles}
-          !== {reference.sheet_active, reference.lines_done, reference.eng_start, reference.eng_busy, reference.line_cycles}) begin
+      if ({gated.sheet_active, gated.lines_done, gated.eng_start, gated.eng_busy, gated.line_cycles, gated.line_waiting,
+           gated.frame_start}
+          !== {reference.sheet_active, reference.lines_done, reference.eng_start, reference.eng_busy, reference.line_cycles,
+               reference.line_waiting, reference.frame_start}) begin
         stop("sheet sequence differs");
+      end
+      if ({gated.cap_limit, gated.cap_difference, gated.cap_start} !== {reference.cap_limit, reference.cap_difference, reference.cap_start}) begin
+        stop("previous line's cap settings differ");
       end
     end
   end
@@ -472,6 +490,7 @@ module clock_gates_tb;
 
   initial begin
     int start;
+    int pulses_before;
     int edges_before;
     int map_before;
 
@@ -566,17 +585,23 @@ module clock_gates_tb;
     end
     note("the sheet took the offsets written just before it");
 
-    // print it, through the row offset and the strobe train
+    // Print it through the row offset and the strobe trains. A frame is
+    // sent at the tick after its own and fired at the one after that, so the
+    // sheet's two ticks need two more.
     phase_name = "sheet";
     wait_cycles(40);
-    repeat (3) begin
+    pulses_before = strobe_pulses;
+    repeat (4) begin
       encoder_step();
       wait_cycles(1800);
     end
     if (gated.sheet_active !== 1'b0) begin
       stop("sheet still active after its ticks");
     end
-    note($sformatf("sheet printed, %0d lane edges", edges_lane));
+    if (strobe_pulses - pulses_before != 2 * PHASES) begin
+      stop($sformatf("%0d strobe pulses for the sheet's two frames", strobe_pulses - pulses_before));
+    end
+    note($sformatf("sheet printed, %0d lane edges, %0d strobe pulses", edges_lane, strobe_pulses - pulses_before));
     phase_name = "idle after sheet";
     check_idle(200);
 
@@ -586,6 +611,8 @@ module clock_gates_tb;
     send();
     wait (gated.line_end === 1'b1);
     wait_cycles(40);
+    encoder_step();
+    wait_cycles(1800);
     encoder_step();
     wait (gated.u_fire_serializer.in_frame === 1'b1);
     wait_cycles(200);

@@ -545,7 +545,7 @@ module input_tb;
     snap();
     reg_write(8'h00, 16'h0001);
     reg_write(8'h01, 16'd100);
-    reg_write(8'h02, 16'h3021);
+    reg_write(8'h02, 16'h1021);
     reg_write(8'h03, 16'd3);
     for (int q = 0; q < 4; q++) begin
       reg_write(8'h04 + 8'(q), {perm(4*q+3), perm(4*q+2), perm(4*q+1), perm(4*q)});
@@ -673,7 +673,7 @@ module input_tb;
     if (last_begin_num != 16'd1 || last_begin_start) fail("line 1 header");
     if (n_lw - 512 < 0 || lw_next != 256) fail($sformatf("line 1 delivered %0d words", lw_next));
     if (sheet_active != 1'b1 || status[12] != 1'b1) fail("SHEET_ACTIVE");
-    if (mode != 2'd1 || gain != 8'd100 || offsets != 16'h3021) fail("mode, gain or offsets shadow");
+    if (mode != 2'd1 || gain != 8'd100 || offsets != 16'h1021) fail("mode, gain or offsets shadow");
     for (int j = 0; j < 16; j++) begin
       stagger_want[4*j +: 4] = perm(j);
       limit_want[10*j +: 10] = 10'(limits[perm(j)] > 512 ? 512 : limits[perm(j)]);
@@ -735,7 +735,7 @@ module input_tb;
 
     $display("input_tb: sheet 2 with illegal stagger and offsets");
     reg_write(8'h04, 16'h3211);
-    reg_write(8'h02, 16'h1231);
+    reg_write(8'h02, 16'h1211);
     reg_write(8'h00, 16'h0003);
     reg_write(8'h10, 16'd50);
     limits[0] = 50;
@@ -747,7 +747,7 @@ module input_tb;
     expect_counts("sheet 2 line 0 cut after its header", 1, 1, 0, 1, 1, 0);
     if (line_div != 16'd3) fail("write right after a sheet start took effect");
     if (stagger != stagger_want) fail("illegal stagger was copied");
-    if (offsets != 16'h3021) fail("illegal offsets were copied");
+    if (offsets != 16'h1021) fail("illegal offsets were copied");
     if (mode != 2'd3) fail("mode not copied");
     for (int j = 0; j < 16; j++) begin
       limit_want[10*j +: 10] = 10'(limits[perm(j)] > 512 ? 512 : limits[perm(j)]);

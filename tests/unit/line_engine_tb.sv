@@ -6,8 +6,8 @@ module line_engine_tb;
 
   import chinook_pkg::*;
 
-  localparam int CASES = 12;
-  localparam int CONFIG_WORDS = 21;
+  localparam int CASES = 14;
+  localparam int CONFIG_WORDS = 25;
   localparam int LINES = 2;
   localparam int BUDGET = (NOZZLES + 80 * LANES) / LANES;
 
@@ -19,6 +19,7 @@ module line_engine_tb;
 
   // engine ports
   logic         start = 1'b0;
+  logic         send = 1'b0;
   logic         first = 1'b0;
   logic [3:0]   row_blank = '0;
   logic [1:0]   mode = '0;
@@ -26,12 +27,17 @@ module line_engine_tb;
   logic [159:0] slot_limit = '0;
   logic         ar_valid = 1'b0;
   logic [63:0]  ar_data = '0;
+  logic [63:0]  ar_ring = '0;
   logic         ar_ready;
   logic         fw_valid;
   logic [63:0]  fw_data;
   logic         done;
   logic         busy;
   logic [10:0]  line_cycles;
+  logic [159:0] cap_limit;
+  logic [175:0] cap_difference;
+  logic [159:0] cap_start;
+  logic [2:0]   cap_tick = '0;
   logic [3:0]   map_men;
   logic [3:0]   map_wen;
   logic [3:0]   map_ren;
@@ -60,6 +66,7 @@ module line_engine_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .start          (start),
+    .send           (send),
     .first          (first),
     .row_blank      (row_blank),
     .mode           (mode),
@@ -67,12 +74,17 @@ module line_engine_tb;
     .slot_limit     (slot_limit),
     .ar_valid       (ar_valid),
     .ar_data        (ar_data),
+    .ar_ring        (ar_ring),
     .ar_ready       (ar_ready),
     .fw_valid       (fw_valid),
     .fw_data        (fw_data),
     .done           (done),
     .busy           (busy),
     .line_cycles    (line_cycles),
+    .cap_limit      (cap_limit),
+    .cap_difference (cap_difference),
+    .cap_start      (cap_start),
+    .cap_tick       (cap_tick),
     .map_men        (map_men),
     .map_wen        (map_wen),
     .map_ren        (map_ren),
@@ -132,6 +144,7 @@ module line_engine_tb;
   logic [63:0] align_mem [CASES * LINES * 256];
   logic [63:0] fire_mem [CASES * LINES * 256];
   logic [63:0] resid_mem [CASES * LINES * 512];
+  logic [31:0] case_count [1];
 
   int errors = 0;
   int cycle = 0;
@@ -144,6 +157,11 @@ module line_engine_tb;
   int feed_wait = 0;
   bit took = 1'b0;
   bit checking = 1'b1;
+
+  // The line before, whose fire words the fire buffer holds beside the
+  // input words, and whose totals decide its cap. None after a reset.
+  int prior_index = -1;
+  int prior_tick = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -174,6 +192,7 @@ module line_engine_tb;
       end else begin
         ar_valid = 1'b1;
         ar_data = align_mem[line_index * 256 + feed_word];
+        ar_ring = (prior_index < 0) ? {$urandom, $urandom} : fire_mem[prior_index * 256 + feed_word];
       end
     end
     took = ar_valid && ar_ready;
@@ -243,8 +262,10 @@ module line_engine_tb;
     checking = 1'b0;
     @(negedge clk);
     start = 1'b1;
+    send = 1'b1;
     @(negedge clk);
     start = 1'b0;
+    send = 1'b0;
     feeding = 1'b1;
     repeat (cut) @(negedge clk);
     rst_n = 1'b0;
@@ -252,12 +273,14 @@ module line_engine_tb;
     ar_valid = 1'b0;
     took = 1'b0;
     repeat (3) @(negedge clk);
-    if (busy || fw_valid || resid_men || |map_men || ar_ready || line_cycles != 0) begin
+    if (busy || fw_valid || resid_men || |map_men || ar_ready || line_cycles != 0 || cap_limit != '0 || cap_difference != '0 ||
+        cap_start != '0) begin
       fail("outputs not cleared by reset");
     end
     rst_n = 1'b1;
     checking = 1'b1;
     held_cycles = '0;
+    prior_index = -1;
     $display("line cut by reset after %0d cycles", cut);
     repeat (3) @(negedge clk);
   endtask
@@ -290,9 +313,59 @@ module line_engine_tb;
     bist_wen = 1'b0;
   endtask
 
+  // The previous line's limits, limit - total and first balance, as its
+  // frame leaves them to the deciders. The accumulator starts at total / 2,
+  // / 4 and / 8, ORed as bits 0, 1 and 2 of the line's tick number are set.
+  task automatic check_totals(input int c, input int line);
+    logic [159:0] want_limit;
+    logic [175:0] want_difference;
+    logic [159:0] want_start;
+    int           total [16];
+    int           limit;
+    int           offset;
+    want_limit = '0;
+    want_difference = '0;
+    want_start = '0;
+    if (prior_index >= 0) begin
+      for (int j = 0; j < 16; j++) begin
+        total[j] = 0;
+      end
+      for (int n = 0; n < NOZZLES; n++) begin
+        if (fire_mem[prior_index * 256 + n / 32][2 * (n % 32) +: 2] != 2'd0) begin
+          total[n % 16]++;
+        end
+      end
+      for (int j = 0; j < 16; j++) begin
+        limit = config_mem[(prior_index / LINES) * CONFIG_WORDS + 5 + j][9:0];
+        if (limit > 512) begin
+          limit = 512;
+        end
+        offset = 0;
+        for (int b = 0; b < 3; b++) begin
+          if ((prior_tick >> b) & 1) begin
+            offset = offset | (total[j] >> (b + 1));
+          end
+        end
+        want_limit[10*j +: 10] = 10'(limit);
+        want_difference[11*j +: 11] = 11'(limit - total[j]);
+        want_start[10*j +: 10] = 10'(offset + limit - total[j]);
+      end
+    end
+    if (cap_limit !== want_limit) begin
+      fail($sformatf("case %0d line %0d: previous line's limits %h, expected %h", c, line, cap_limit, want_limit));
+    end
+    if (cap_difference !== want_difference) begin
+      fail($sformatf("case %0d line %0d: previous line's limit - total %h, expected %h", c, line, cap_difference, want_difference));
+    end
+    if (cap_start !== want_start) begin
+      fail($sformatf("case %0d line %0d: previous line's first balance %h, expected %h", c, line, cap_start, want_start));
+    end
+  endtask
+
   task automatic run_line(input int c, input int line);
     int start_cycle;
     int waited;
+    int carried;
     line_index = c * LINES + line;
     fire_count = 0;
     resid_count = 0;
@@ -306,13 +379,27 @@ module line_engine_tb;
     for (int j = 0; j < 16; j++) begin
       slot_limit[10*j +: 10] = config_mem[c * CONFIG_WORDS + 5 + j][9:0];
     end
+    carried = config_mem[c * CONFIG_WORDS + 23 + line];
+    cap_tick = 3'(prior_tick);
+
+    // Send the previous line's frame, which hands its totals to the
+    // deciders, START_DELAY cycles before the start as align_ctrl does.
+    if (START_DELAY > 0) begin
+      @(negedge clk);
+      send = 1'b1;
+      @(negedge clk);
+      send = 1'b0;
+      repeat (START_DELAY - 1) @(negedge clk);
+    end
 
     // pulse start, then feed the align stream
     @(negedge clk);
     start = 1'b1;
+    send = START_DELAY == 0;
     start_cycle = cycle;
     @(negedge clk);
     start = 1'b0;
+    send = 1'b0;
     feeding = 1'b1;
 
     // Change every setting once the start has been taken. The line must
@@ -348,15 +435,20 @@ module line_engine_tb;
     if (cycle - 1 - start_cycle > BUDGET) begin
       fail($sformatf("start to done %0d cycles, budget %0d", cycle - 1 - start_cycle, BUDGET));
     end
-    $display("case %0d line %0d: mode %0d gain %0d first %0b blank %4b rate %0d, start to done %0d cycles, line_cycles %0d, errors %0d",
-             c, line, ~mode, ~gain, ~first, ~row_blank, rate, cycle - 1 - start_cycle, line_cycles, errors);
+    check_totals(c, line);
+    carried_words += carried;
+    $display("case %0d line %0d: mode %0d gain %0d first %0b blank %4b rate %0d, start to done %0d cycles, line_cycles %0d, %0d words carry removed density, errors %0d",
+             c, line, ~mode, ~gain, ~first, ~row_blank, rate, cycle - 1 - start_cycle, line_cycles, carried, errors);
+    prior_index = line_index;
+    prior_tick = config_mem[c * CONFIG_WORDS + 21] + line;
 
     // wait a random gap before the next line
     repeat ($urandom % 20) @(negedge clk);
   endtask
 
   string vectors;
-  string vector_files [6] = '{"cfg", "map", "resid0", "align", "fire", "resid"};
+  string vector_files [7] = '{"cases", "cfg", "map", "resid0", "align", "fire", "resid"};
+  int    carried_words = 0;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin
@@ -379,6 +471,11 @@ module line_engine_tb;
     $readmemh({vectors, "/align.hex"}, align_mem);
     $readmemh({vectors, "/fire.hex"}, fire_mem);
     $readmemh({vectors, "/resid.hex"}, resid_mem);
+    $readmemh({vectors, "/cases.hex"}, case_count);
+    if (case_count[0] != CASES) begin
+      $display("BENCH FAIL: vectors hold %0d cases, the bench runs %0d", case_count[0], CASES);
+      $finish;
+    end
     $display("line engine bench, %0d lanes, %0d cases of %0d lines, budget %0d cycles", LANES, CASES, LINES, BUDGET);
 
     repeat (6) @(negedge clk);
@@ -386,7 +483,7 @@ module line_engine_tb;
     repeat (4) @(negedge clk);
 
     for (int c = 0; c < CASES; c++) begin
-      if (c == 5) begin
+      if (config_mem[c * CONFIG_WORDS + 22][0]) begin
         abort_line();
       end
       load_case(c);
@@ -394,6 +491,12 @@ module line_engine_tb;
         run_line(c, line);
       end
     end
+
+    // the removed density of a capped line must have been checked somewhere
+    if (carried_words == 0) begin
+      fail("no line read removed density");
+    end
+    $display("%0d checked words carry the previous line's removed density", carried_words);
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -25,6 +25,9 @@ def make_map(rng, style):
                 kind, wg = 0, 0
             e.append((kind << 14) | (wg << 8) | (8 << 4) | 8)
             continue
+        if style == 'good':
+            e.append((rng.randrange(64) << 8) | (rng.randrange(16) << 4) | rng.randrange(16))
+            continue
         kind = rng.choices([0, 1, 2, 3], [55, 25, 12, 8])[0]
         wg = rng.randrange(64)
         wl = rng.randrange(16)
@@ -33,7 +36,7 @@ def make_map(rng, style):
         else:
             wr = rng.randrange(16)
         e.append((kind << 14) | (wg << 8) | (wl << 4) | wr)
-    if style == 'workload':
+    if style in ('workload', 'good'):
         return e
     # runs of missing nozzles, some against the row ends
     for length in (1, 2, 3, 24) * 6:
@@ -62,23 +65,31 @@ def make_drops(rng, style):
         return [rng.choice([0, 0, 0, 1, 2, 3]) for _ in range(8192)]
     if style == 'front':
         return [3 if n % 2048 < 1024 else rng.randrange(4) for n in range(8192)]
+    if style == 'rows01':
+        return [rng.randrange(1, 4) if n < 4096 else 0 for n in range(8192)]
     return [rng.randrange(4) for _ in range(8192)]
 
 
+# The last two cases follow the phase cap's check lines at LIMIT 300: a line
+# with drops at every nozzle, whose removed density the next line reads in
+# MODE 2, then a line with drops in rows 0 and 1 only, which keeps them all.
 CASES = [
-    # mode, gain, limit style, first of line 1, drops, map style, rate
+    # mode, gain, limit style, first of line 0, drops of both lines (drops1
+    # for line 1 where it differs), map style, rate, reset before the case
     dict(mode=2, gain=128, limits='full', first=1, drops='random', map='random', rate=0),
     dict(mode=2, gain=255, limits='random', first=0, drops='random', map='random', rate=0),
     dict(mode=3, gain=None, limits='small', first=0, drops='full', map='random', rate=2),
     dict(mode=0, gain=200, limits='random', first=0, drops='random', map='random', rate=0),
     dict(mode=1, gain=128, limits='random', first=0, drops='front', map='random', rate=1),
-    dict(mode=2, gain=0, limits='full', first=0, drops='random', map='random', rate=0),
+    dict(mode=2, gain=0, limits='full', first=0, drops='random', map='random', rate=0, reset=1),
     dict(mode=2, gain=1, limits='over', first=0, drops='full', map='random', rate=2),
     dict(mode=2, gain=128, limits='workload', first=1, drops='full', map='workload', rate=0),
     dict(mode=3, gain=170, limits='random', first=0, drops='sparse', map='random', rate=1),
     dict(mode=2, gain=128, limits='small', first=0, drops='front', map='random', rate=1),
     dict(mode=2, gain=255, limits='random', first=0, drops='full', map='random', rate=2),
     dict(mode=1, gain=None, limits='over', first=1, drops='random', map='random', rate=0),
+    dict(mode=2, gain=128, limits='line', first=0, drops='full', drops1='random', map='good', rate=0),
+    dict(mode=2, gain=128, limits='line', first=1, drops='rows01', drops1='random', map='good', rate=0),
 ]
 
 
@@ -87,6 +98,8 @@ def limits_for(rng, style):
         return [512] * 16
     if style == 'workload':
         return [384] * 16
+    if style == 'line':
+        return [300] * 16
     if style == 'small':
         return [rng.randrange(0, 120) for _ in range(16)]
     if style == 'over':
@@ -104,12 +117,29 @@ def words(values, per, bits):
     return out
 
 
+# drops that the cap removes from a line, decided by the model
+def removed_drops(line):
+    if line is None:
+        return [0] * 8192
+    fire = list(line['fire'])
+    chinook_model.phase_cap(fire, [0] * 8192, line['stagger'], line['limits'], line['tick'])
+    return [line['fire'][n] if fire[n] == 0 else 0 for n in range(8192)]
+
+
+# uncapped fire and residual words of one line, as the lanes write them
+def line_words(drops, resid, entries, case, gain, stagger):
+    fire, res = chinook_model.compensate_line(drops, resid, entries, case['mode'], gain, stagger, [512] * 16)
+    return fire, [min(x, 15) for x in res]
+
+
 def main():
     seed = int(sys.argv[1]) if len(sys.argv) > 1 else 1
     rng = random.Random(seed)
     os.makedirs(OUT, exist_ok=True)
     files = {k: open(os.path.join(OUT, k + '.hex'), 'w') for k in
              ('cfg', 'map', 'resid0', 'align', 'fire', 'resid')}
+    previous = None
+    carried_total = 0
     for c, case in enumerate(CASES):
         gain = case['gain'] if case['gain'] is not None else rng.randrange(256)
         limit_phase = limits_for(rng, case['limits'])
@@ -120,34 +150,70 @@ def main():
         entries = make_map(rng, case['map'])
         resid = [rng.randrange(16) for _ in range(8192)]
         blanks = [[0] * 4, [0] * 4]
-        if c % 4 == 1:
+        if c % 4 == 1 and case['limits'] != 'line':
             blanks = [[int(rng.random() < 0.4) for _ in range(4)] for _ in range(2)]
         blank_bits = sum(blanks[line][r] << (4 * line + r) for line in range(2) for r in range(4))
-        cfg = [case['mode'], gain, case['first'], blank_bits, case['rate']] + slot
-        for v in cfg:
-            files['cfg'].write('%08x\n' % v)
+        tick0 = 0 if case['first'] else rng.randrange(1, 250)
+        if case.get('reset'):
+            previous = None
         for w in words(entries, 4, 16):
             files['map'].write('%016x\n' % w)
         for w in words(resid, 16, 4):
             files['resid0'].write('%016x\n' % w)
+
+        # Each line reads the stored residual plus the density that the cap
+        # removed from the line before it, which may be the previous case's.
         firsts = [case['first'], 0]
+        carried = [0, 0]
+        removed_count = [0, 0]
         for line in range(2):
-            drops = make_drops(rng, case['drops'])
-            model_resid = [0 if (firsts[line] or blanks[line][n >> 11]) else resid[n] for n in range(8192)]
+            style = case.get('drops1', case['drops']) if line == 1 else case['drops']
+            drops = make_drops(rng, style)
+            removed = removed_drops(previous)
+            removed_count[line] = sum(1 for x in removed if x)
+            skip = [firsts[line] or blanks[line][n >> 11] for n in range(8192)]
+            model_resid = [0 if skip[n] else min(resid[n] + 4 * removed[n], 15) for n in range(8192)]
+            plain_resid = [0 if skip[n] else resid[n] for n in range(8192)]
             model_drops = [0 if blanks[line][n >> 11] else drops[n] for n in range(8192)]
-            ref_fire, ref_res = chinook_model.compensate_line(model_drops, model_resid, entries, case['mode'], gain, stagger, limit_phase)
-            f = ref_fire
-            resid = [min(x, 15) for x in ref_res]
-            removed = sum(1 for n in range(8192) if ref_fire[n] == 0 and model_drops[n] > 0)
+            fire, resid_out = line_words(model_drops, model_resid, entries, case, gain, stagger)
+
+            # count the words that the removed density changes
+            plain_fire, plain_out = line_words(model_drops, plain_resid, entries, case, gain, stagger)
+            carried[line] = sum(1 for a, b in zip(words(fire, 32, 2), words(plain_fire, 32, 2)) if a != b)
+            carried[line] += sum(1 for a, b in zip(words(resid_out, 16, 4), words(plain_out, 16, 4)) if a != b)
+            carried_total += carried[line]
+
             for w in words(drops, 32, 2):
                 files['align'].write('%016x\n' % w)
-            for w in words(f, 32, 2):
+            for w in words(fire, 32, 2):
                 files['fire'].write('%016x\n' % w)
-            for w in words(resid, 16, 4):
+            for w in words(resid_out, 16, 4):
                 files['resid'].write('%016x\n' % w)
-        print('case %d: mode %d gain %d limits %s first %d blank %02x' % (c, case['mode'], gain, case['limits'], case['first'], blank_bits))
+            previous = dict(fire=fire, stagger=stagger, limits=limit_phase, tick=tick0 + line)
+            resid = resid_out
+
+        # check that the cap check lines do what they are meant to
+        if case['limits'] == 'line':
+            if case['drops'] == 'full' and removed_count[1] != 16 * (512 - 300):
+                raise SystemExit('case %d: the cap removed %d drops of a full line, not 16 x 212' % (c, removed_count[1]))
+            if case['drops'] == 'full' and (case['mode'] < 2 or carried[1] == 0):
+                raise SystemExit('case %d: the removed density of line 0 changes nothing in line 1' % c)
+            if case['drops'] == 'rows01' and removed_count[1] != 0:
+                raise SystemExit('case %d: the cap removed drops of a line under its limits' % c)
+
+        cfg = [case['mode'], gain, case['first'], blank_bits, case['rate']] + slot
+        cfg += [tick0, case.get('reset', 0), carried[0], carried[1]]
+        for v in cfg:
+            files['cfg'].write('%08x\n' % v)
+        print('case %d: mode %d gain %d limits %s first %d tick %d blank %02x, removed drops before each line %d %d, '
+              'words carrying them %d %d' % (c, case['mode'], gain, case['limits'], case['first'], tick0, blank_bits,
+                                             removed_count[0], removed_count[1], carried[0], carried[1]))
     for fh in files.values():
         fh.close()
+    if carried_total == 0:
+        raise SystemExit('no word carries removed density')
+    with open(os.path.join(OUT, 'cases.hex'), 'w') as fh:
+        fh.write('%08x\n' % len(CASES))
     print('%d cases written to %s' % (len(CASES), OUT))
 
 

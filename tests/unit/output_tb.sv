@@ -65,6 +65,7 @@ module output_tb;
   logic [15:0] lines_done;
   logic [15:0] offsets = 16'd0;
   logic        tick = 1'b0;
+  logic        tick_taken;
   logic        overrun;
 
   // engine side
@@ -73,6 +74,7 @@ module output_tb;
   logic [3:0]  eng_row_blank;
   logic        ar_valid;
   logic [63:0] ar_data;
+  logic [63:0] ar_ring;
   logic        ar_ready;
   logic        fw_valid;
   logic [63:0] fw_data;
@@ -86,12 +88,17 @@ module output_tb;
   logic        frame_first;
   logic        frame_last;
   logic        frame_blank;
+  logic [63:0] frame_stagger;
+  logic        line_waiting;
   logic        fr_valid;
   logic [63:0] fr_data;
   logic        fr_ready;
   logic        ser_busy;
   logic        fault_n = 1'b1;
   logic [63:0] stagger = 64'd0;
+  logic [159:0] cap_limit;
+  logic [175:0] cap_difference;
+  logic [159:0] cap_start;
   logic [12:0] status;
   logic [11:0] status_low = 12'h5a3;
   logic [23:0] fire_data;
@@ -121,7 +128,7 @@ module output_tb;
     .test_mode      (1'b0),
     .scan_en        (1'b0),
     .mbist_mode     (mbist_mode),
-    .en_lane_req    (sheet_active | eng_busy),
+    .en_lane_req    (sheet_active | eng_busy | line_waiting),
     .en_map_req     (1'b0),
     .en_resid_req   (1'b0),
     .en_fire_req    (en_fire_req),
@@ -163,12 +170,15 @@ module output_tb;
     .sheet_active  (sheet_active),
     .lines_done    (lines_done),
     .offsets       (offsets),
+    .stagger       (stagger),
     .tick          (tick),
+    .tick_taken    (tick_taken),
     .eng_start     (eng_start),
     .eng_first     (eng_first),
     .eng_row_blank (eng_row_blank),
     .ar_valid      (ar_valid),
     .ar_data       (ar_data),
+    .ar_ring       (ar_ring),
     .ar_ready      (ar_ready),
     .fw_valid      (fw_valid),
     .fw_data       (fw_data),
@@ -179,6 +189,8 @@ module output_tb;
     .frame_first   (frame_first),
     .frame_last    (frame_last),
     .frame_blank   (frame_blank),
+    .frame_stagger (frame_stagger),
+    .line_waiting  (line_waiting),
     .fr_valid      (fr_valid),
     .fr_data       (fr_data),
     .fr_ready      (fr_ready),
@@ -232,31 +244,35 @@ module output_tb;
   );
 
   fire_serializer u_fire_serializer (
-    .clk          (clk_fire),
-    .clk_out      (clk_free),
-    .rst_n        (rst_sys_n),
-    .frame_start  (frame_start),
-    .frame_tick   (frame_tick),
-    .frame_first  (frame_first),
-    .frame_last   (frame_last),
-    .frame_blank  (frame_blank),
-    .fr_valid     (fr_valid),
-    .fr_data      (fr_data),
-    .fr_ready     (fr_ready),
-    .ser_busy     (ser_busy),
-    .tick         (tick),
-    .fault_n      (fault_n),
-    .stagger      (stagger),
-    .status       (status),
-    .line_cycles  (line_cycles),
-    .mbist_mode   (mbist_mode),
-    .mbist_status (mbist_status),
-    .tx_run       (tx_run),
-    .tx_rise      (tx_rise),
-    .fire_data    (fire_data),
-    .phase_strobe (phase_strobe),
-    .fault_seen   (fault_seen),
-    .en_fire_req  (en_fire_req)
+    .clk           (clk_fire),
+    .clk_out       (clk_free),
+    .rst_n         (rst_sys_n),
+    .frame_start   (frame_start),
+    .frame_tick    (frame_tick),
+    .frame_first   (frame_first),
+    .frame_last    (frame_last),
+    .frame_blank   (frame_blank),
+    .frame_waiting (line_waiting),
+    .fr_valid      (fr_valid),
+    .fr_data       (fr_data),
+    .fr_ready      (fr_ready),
+    .ser_busy      (ser_busy),
+    .tick          (tick_taken),
+    .fault_n       (fault_n),
+    .stagger       (frame_stagger),
+    .cap_limit     (cap_limit),
+    .cap_difference (cap_difference),
+    .cap_start     (cap_start),
+    .status        (status),
+    .line_cycles   (line_cycles),
+    .mbist_mode    (mbist_mode),
+    .mbist_status  (mbist_status),
+    .tx_run        (tx_run),
+    .tx_rise       (tx_rise),
+    .fire_data     (fire_data),
+    .phase_strobe  (phase_strobe),
+    .fault_seen    (fault_seen),
+    .en_fire_req   (en_fire_req)
   );
 
   int errors = 0;
@@ -286,6 +302,7 @@ module output_tb;
   logic        plan_good [MAX_LINES];
   logic        plan_sent [MAX_LINES];
   logic [63:0] plan_stagger = 64'd0;
+  int          plan_limit [PHASES];
 
   // line content, one word per row and word of a line
   function automatic logic [63:0] line_word(input int line, input int row, input int word);
@@ -322,15 +339,53 @@ module output_tb;
     return plan_sent[line] && plan_good[line];
   endfunction
 
-  // engine stand-in: passes each lane word through at LANES nozzles a cycle
-  logic [63:0] engine_words [LINE_WORDS];
-  int          engine_in;
-  int          engine_out;
-  int          engine_credit;
-  int          engine_wait;
-  int          engine_count;
+  // Engine stand-in: passes each lane word through at LANES nozzles a cycle.
+  // It checks the fire buffer word read beside each lane word against the
+  // line before, and counts each position's drops for the cap. When the
+  // line's frame starts it hands on, as phase_cap does, each position's
+  // limit, limit - total and first balance, the accumulator's start plus
+  // limit - total.
+  logic [63:0]      engine_words [LINE_WORDS];
+  logic [63:0]      prior_words [LINE_WORDS];
+  logic             prior_known;
+  logic [15:0][9:0] line_count;
+  logic [15:0][9:0] line_limit;
+  int               engine_in;
+  int               engine_out;
+  int               engine_credit;
+  int               engine_wait;
+  int               engine_count;
+  int               ring_checked = 0;
+  int               ring_wrong = 0;
 
   assign ar_ready = eng_busy && (engine_in < LINE_WORDS) && (engine_in - engine_out < ENGINE_WINDOW);
+
+  function automatic logic [15:0][9:0] add_drops(input logic [15:0][9:0] counts, input logic [63:0] word);
+    for (int i = 0; i < 32; i++) begin
+      if (word[2*i +: 2] != 2'd0) begin
+        counts[i % 16] = counts[i % 16] + 10'd1;
+      end
+    end
+    return counts;
+  endfunction
+
+  // start of an over-limit position's accumulator for the line's tick
+  function automatic int cap_offset(input int total, input int tick_number);
+    int start;
+    start = 0;
+    for (int b = 0; b < 3; b++) begin
+      if ((tick_number >> b) & 1) begin
+        start = start | (total >> (b + 1));
+      end
+    end
+    return start;
+  endfunction
+
+  function automatic int clamped_limit(input int position);
+    int value;
+    value = plan_limit[stagger[4*position +: 4]];
+    return (value > 512) ? 512 : value;
+  endfunction
 
   always @(posedge clk_lane or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
@@ -344,9 +399,22 @@ module output_tb;
       engine_credit <= 0;
       engine_wait <= 0;
       engine_count <= 0;
+      prior_known <= 1'b0;
+      line_count <= '0;
+      line_limit <= '0;
+      cap_limit <= '0;
+      cap_difference <= '0;
+      cap_start <= '0;
     end else begin
       fw_valid <= 1'b0;
       eng_done <= 1'b0;
+      if (frame_start) begin
+        for (int j = 0; j < PHASES; j++) begin
+          cap_limit[10*j +: 10] <= line_limit[j];
+          cap_difference[11*j +: 11] <= 11'(int'(line_limit[j]) - int'(line_count[j]));
+          cap_start[10*j +: 10] <= 10'(cap_offset(line_count[j], frame_tick) + int'(line_limit[j]) - int'(line_count[j]));
+        end
+      end
       if (eng_start) begin
         eng_busy <= 1'b1;
         engine_in <= 0;
@@ -354,11 +422,24 @@ module output_tb;
         engine_credit <= 0;
         engine_wait <= ENGINE_LATENCY;
         engine_count <= 0;
+        line_count <= '0;
+        for (int j = 0; j < PHASES; j++) begin
+          line_limit[j] <= 10'(clamped_limit(j));
+        end
       end else if (eng_busy) begin
         engine_count <= engine_count + 1;
         if (ar_valid && ar_ready) begin
           engine_words[engine_in] <= ar_data;
           engine_in <= engine_in + 1;
+          if (prior_known) begin
+            ring_checked++;
+            if (ar_ring !== prior_words[engine_in]) begin
+              ring_wrong++;
+              if (ring_wrong <= 3) begin
+                $display("  fire buffer word %0d beside the lane word is %h, the line before wrote %h", engine_in, ar_ring, prior_words[engine_in]);
+              end
+            end
+          end
         end
         if (engine_wait > 0) begin
           engine_wait <= engine_wait - 1;
@@ -366,11 +447,14 @@ module output_tb;
           if (engine_credit + lanes >= 32) begin
             fw_valid <= 1'b1;
             fw_data <= engine_words[engine_out];
+            prior_words[engine_out] <= engine_words[engine_out];
+            line_count <= add_drops(line_count, engine_words[engine_out]);
             engine_out <= engine_out + 1;
             engine_credit <= engine_credit + lanes - 32;
             if (engine_out == LINE_WORDS - 1) begin
               eng_done <= 1'b1;
               eng_busy <= 1'b0;
+              prior_known <= 1'b1;
               line_cycles <= 11'(engine_count - ENGINE_LATENCY);
             end
           end else begin
@@ -388,6 +472,35 @@ module output_tb;
   int   tick_count = 0;
   int   last_tick_cycle = 0;
 
+  int   taken_cycle = 0;
+  int   taken_count = 0;
+
+  always @(posedge sys_clk) begin
+    if (tick_taken) begin
+      taken_cycle = cycle;
+      taken_count++;
+    end
+  end
+
+  // Wait a number of cycles after the last accepted tick. At more than six
+  // lanes a line starts START_DELAY cycles after its tick, while its frames
+  // and strobe trains keep to the tick.
+  task automatic wait_after_tick(input int count);
+    while (cycle < taken_cycle + count) begin
+      @(negedge sys_clk);
+    end
+  endtask
+
+  // wait for the next accepted tick, checking that the strobes stay low
+  task automatic strobes_low_until_tick(input string what);
+    int seen;
+    seen = taken_count;
+    while (taken_count == seen) begin
+      check(phase_strobe == 8'd0, what);
+      @(negedge sys_clk);
+    end
+  endtask
+
   initial begin
     forever begin
       @(negedge sys_clk);
@@ -400,47 +513,115 @@ module output_tb;
     end
   end
 
-  // count line starts and overruns
+  // count line starts, frame starts and overruns
   int starts = 0;
+  int sheet_start_base = 0;
   int starts_outside = 0;
+  int frame_starts = 0;
   int overruns = 0;
-  int start_tick_cycle = 0;
   int frames_in_sheet = 0;
 
   always @(negedge sys_clk) begin
     if (eng_start) begin
       for (int r = 0; r < ROWS; r++) begin
-        check(eng_row_blank[r] == !row_available(frame_tick, r), $sformatf("tick %0d row %0d blank flag %b", frame_tick, r, eng_row_blank[r]));
+        check(eng_row_blank[r] == !row_available(starts - sheet_start_base, r),
+              $sformatf("tick %0d row %0d blank flag %b", starts - sheet_start_base, r, eng_row_blank[r]));
       end
-      check(eng_first == (frame_tick == 8'd0 && frame_first), "eng_first marks tick 0");
+      check(eng_first == (starts == sheet_start_base), "eng_first marks tick 0");
       starts++;
-      start_tick_cycle = cycle - 1;
       if (!sheet_active) begin
         starts_outside++;
       end
+    end
+    if (frame_start) begin
+      frame_starts++;
     end
     if (overrun) begin
       overruns++;
     end
   end
 
-  // watch the fire FIFO and its buffers
-  int ring_peak = 0;
-  int fw_peak = 0;
-  int ring_level;
+  // Watch the fire buffer at the SRAM pins. A word that the lanes write
+  // must have been read by the serializer since its last write, each stream
+  // keeps to its time slots, and the word queue holds at most two words of
+  // each parity. The slot phase has moved on by one when the access reaches
+  // the pins.
+  logic ring_unread [FIRE_WORDS];
+  int   ring_level = 0;
+  int   ring_peak = 0;
+  int   ring_writes = 0;
+  int   ring_reads = 0;
+  int   fw_peak = 0;
 
-  always @(negedge sys_clk) begin
-    ring_level = (u_align_ctrl.ring_wr - u_align_ctrl.ring_rd) & 8'hff;
+  initial begin
+    for (int k = 0; k < FIRE_WORDS; k++) begin
+      ring_unread[k] = 1'b0;
+    end
+  end
+
+  task automatic ram_access(input int ram, input logic wen, input logic [8:0] addr, input logic [2:0] slot);
+    int  word;
+    bit  fire_write;
+    bit  parser_write;
+    bit  serial_read;
+    word = 2 * (int'(addr) - FIRE_BASE / 2) + (ram == 0 ? 1 : 0);
+    fire_write = wen && (slot == 3'd0 || slot == (ram == 0 ? 3'd2 : 3'd4));
+    parser_write = wen && slot == (ram == 0 ? 3'd6 : 3'd2);
+    serial_read = !wen && slot == (ram == 0 ? 3'd4 : 3'd6);
+    if (wen && !fire_write && !parser_write) begin
+      check(1'b0, $sformatf("align RAM %0d write at address %0d outside its slots (phase %0d)", ram, addr, slot));
+    end
+    if (!wen && slot[0] == 1'b0 && !serial_read) begin
+      check(1'b0, $sformatf("align RAM %0d read at address %0d outside its slots (phase %0d)", ram, addr, slot));
+    end
+    if (parser_write && addr >= FIRE_BASE / 2) begin
+      check(1'b0, $sformatf("parser write into fire buffer word %0d", word));
+    end
+    if (fire_write) begin
+      if (addr < FIRE_BASE / 2) begin
+        check(1'b0, $sformatf("fire word written below the fire buffer, address %0d", addr));
+      end else begin
+        if (ring_unread[word]) begin
+          check(1'b0, $sformatf("fire buffer word %0d written before the serializer read it", word));
+        end else begin
+          ring_level++;
+        end
+        ring_unread[word] = 1'b1;
+        ring_writes++;
+      end
+    end
+    if (serial_read) begin
+      if (addr < FIRE_BASE / 2) begin
+        check(1'b0, $sformatf("serializer read below the fire buffer, address %0d", addr));
+      end else begin
+        if (!ring_unread[word]) begin
+          check(1'b0, $sformatf("serializer read fire buffer word %0d, which holds no unsent line", word));
+        end else begin
+          ring_level--;
+        end
+        ring_unread[word] = 1'b0;
+        ring_reads++;
+      end
+    end
     if (ring_level > ring_peak) begin
       ring_peak = ring_level;
     end
-    if (u_align_ctrl.fw_fill > fw_peak) begin
-      fw_peak = u_align_ctrl.fw_fill;
+  endtask
+
+  always @(posedge clk_align) begin
+    if (rst_sys_n && ram0_men) begin
+      ram_access(0, ram0_wen, ram0_addr, u_align_ctrl.phase);
     end
-    if (ring_level > FIRE_WORDS) begin
-      check(1'b0, "fire FIFO ring over 128 words");
+    if (rst_sys_n && ram1_men) begin
+      ram_access(1, ram1_wen, ram1_addr, u_align_ctrl.phase);
     end
-    if (u_align_ctrl.fw_fill > 4) begin
+  end
+
+  always @(negedge sys_clk) begin
+    if (u_align_ctrl.fw_even_fill + u_align_ctrl.fw_odd_fill > fw_peak) begin
+      fw_peak = u_align_ctrl.fw_even_fill + u_align_ctrl.fw_odd_fill;
+    end
+    if (u_align_ctrl.fw_even_fill > 2 || u_align_ctrl.fw_odd_fill > 2) begin
       check(1'b0, "fire word queue overflow");
     end
   end
@@ -475,6 +656,8 @@ module output_tb;
   logic        run_was = 1'b0;
   logic        hold_check = 1'b0;
   int          frame_tick_cycle;
+  int          capped_frames = 0;
+  int          capped_drops = 0;
 
   task automatic check_frame();
     logic        any_blank;
@@ -485,6 +668,10 @@ module output_tb;
     int          bad_beats;
     int          start_delay;
     int          end_delay;
+    int          total;
+    int          limit;
+    int          balance;
+    int          removed;
 
     frame = frames_in_sheet;
     frames_in_sheet++;
@@ -514,6 +701,40 @@ module output_tb;
       end
     end
 
+    // Cap each position over its limit with the line's own totals. Drop k
+    // of T is kept when the accumulator, raised by the limit, reaches T.
+    removed = 0;
+    for (int j = 0; j < PHASES; j++) begin
+      total = 0;
+      for (int n = j; n < NOZZLES; n += PHASES) begin
+        if (stream[2*n +: 2] != 2'd0) begin
+          total++;
+        end
+      end
+      limit = plan_limit[plan_stagger[4*j +: 4]];
+      if (limit > 512) begin
+        limit = 512;
+      end
+      if (total > limit) begin
+        balance = cap_offset(total, frame);
+        for (int n = j; n < NOZZLES; n += PHASES) begin
+          if (stream[2*n +: 2] != 2'd0) begin
+            balance += limit;
+            if (balance >= total) begin
+              balance -= total;
+            end else begin
+              stream[2*n +: 2] = 2'd0;
+              removed++;
+            end
+          end
+        end
+      end
+    end
+    if (removed > 0) begin
+      capped_frames++;
+      capped_drops += removed;
+    end
+
     // header
     check(beats[0][23:16] == 8'(frame), $sformatf("frame %0d tick field %0d", frame, beats[0][23:16]));
     check(beats[0][14] == any_blank, $sformatf("frame %0d BLANK %b, expected %b", frame, beats[0][14], any_blank));
@@ -540,12 +761,13 @@ module output_tb;
       end
     end
     check(bad_beats == 0, $sformatf("frame %0d has %0d wrong data beats", frame, bad_beats));
-    $display("  frame %0d: start +%0d, end +%0d cycles, header %h %h %h", frame, start_delay, end_delay, beats[0], beats[1], beats[2]);
+    $display("  frame %0d: start +%0d, end +%0d cycles, header %h %h %h, %0d drops capped", frame, start_delay, end_delay,
+             beats[0], beats[1], beats[2], removed);
   endtask
 
   always @(negedge sys_clk) begin
     if (tx_run && !run_was && rises == 0) begin
-      frame_tick_cycle = start_tick_cycle;
+      frame_tick_cycle = taken_cycle;
     end
     if (!tx_run && run_was) begin
       if (rises >= FRAME_BEATS + 1) begin
@@ -679,13 +901,16 @@ module output_tb;
     line_open = 1'b0;
   endtask
 
-  // run one sheet: lines in order, skipped and failed lines as planned
+  // Run one sheet: lines in order, skipped and failed lines as planned. It
+  // ends once the first tick after the sheet has sent the last frame.
   task automatic run_sheet(input int last);
     int start_count;
+    int waited;
     plan_last = last;
     frames_in_sheet = 0;
     sheet_serial++;
     start_count = starts;
+    sheet_start_base = starts;
     for (int line = 0; line <= last; line++) begin
       if (plan_sent[line]) begin
         while (line >= 2 && lines_done < 16'(line - 1)) begin
@@ -700,9 +925,13 @@ module output_tb;
     $display("  sheet %0d done: %0d lines processed, %0d starts", sheet_serial, lines_done, starts - start_count);
     check(lines_done == 16'(last + max_offset() + 1), "lines_done counts every tick of the sheet");
     check(starts - start_count == last + max_offset() + 1, "one start per tick of the sheet");
-    while (ser_busy || tx_run) begin
+    waited = 0;
+    while (frames_in_sheet < last + max_offset() + 1 && waited < 3 * tick_period) begin
       @(negedge sys_clk);
+      waited++;
     end
+    check(frames_in_sheet == last + max_offset() + 1, "every frame of the sheet sent after it");
+    check(!line_waiting && !ser_busy, "no line waits after the sheet's last frame");
   endtask
 
   // wait for the train of the sheet's last frame
@@ -727,6 +956,7 @@ module output_tb;
   int trains_before;
   int overruns_before;
   int starts_before;
+  int frames_before;
 
   initial begin
     if ($value$plusargs("lanes=%d", lanes)) begin
@@ -756,13 +986,25 @@ module output_tb;
     check(overruns == 0, "no overrun without a sheet");
     check(trains == 0 && rises == 0, "no frame or strobe without a sheet");
 
-    // sheet A: unequal offsets, a skipped line and a failed line
-    $display("output_tb: sheet A, offsets 0 2 1 3, line 3 skipped, line 5 fails its CRC");
+    // Sheet A: unequal offsets, a skipped line and a failed line. About
+    // three of four nozzles fire, 384 a position in a full line, so the
+    // limits below 384 cut, down to all drops at limit 0.
+    $display("output_tb: sheet A, offsets 0 3 1 0, line 3 skipped, line 5 fails its CRC, phase limits 0 to 1023");
     plan_offset[0] = 0;
-    plan_offset[1] = 2;
+    plan_offset[1] = 3;
     plan_offset[2] = 1;
-    plan_offset[3] = 3;
+    plan_offset[3] = 0;
     plan_stagger = 64'h7f3b_1d95_e8c6_a420;
+    for (int p = 0; p < PHASES; p++) begin
+      plan_limit[p] = 512;
+    end
+    plan_limit[1] = 300;
+    plan_limit[4] = 0;
+    plan_limit[6] = 383;
+    plan_limit[9] = 384;
+    plan_limit[11] = 1023;
+    plan_limit[13] = 150;
+    plan_limit[14] = 1;
     for (int i = 0; i < MAX_LINES; i++) begin
       plan_sent[i] = 1'b1;
       plan_good[i] = 1'b1;
@@ -770,9 +1012,9 @@ module output_tb;
     plan_sent[3] = 1'b0;
     plan_good[5] = 1'b0;
     check_faults = 1'b1;
-    expect_fault[4] = 1'b1;
+    expect_fault[3] = 1'b1;
+    expect_fault[6] = 1'b1;
     expect_fault[7] = 1'b1;
-    expect_fault[8] = 1'b1;
     fork
       run_sheet(7);
       begin
@@ -795,24 +1037,13 @@ module output_tb;
         check(overruns == overruns_before + 1, "tick during a line sets overrun");
         check(starts == starts_before, "tick during a line starts nothing");
 
-        // a tick while only the serializer is busy is an overrun
-        while (eng_busy) begin
-          @(negedge sys_clk);
-        end
-        wait_cycles(2);
-        check(ser_busy, "serializer still busy after the engine");
-        overruns_before = overruns;
-        inject_tick = 1'b1;
-        wait_cycles(4);
-        check(overruns == overruns_before + 1, "tick while the frame is sent sets overrun");
-        check(starts == starts_before, "tick while the frame is sent starts nothing");
-
-        // cut a train mid-pulse, before frame 4 is sent
+        // Cut a train mid-pulse. Tick 3 fires frame 1 and sends frame 2,
+        // whose next frame then reports the fault.
         while (starts < 4) begin
           @(negedge sys_clk);
         end
         $display("output_tb: fault during a strobe train");
-        wait_cycles(400);
+        wait_after_tick(400);
         check(phase_strobe != 8'd0, "a strobe is high before the fault");
         #1.3;
         fault_n = 1'b0;
@@ -830,10 +1061,7 @@ module output_tb;
         fault_n = 1'b1;
         trains_before = trains;
         train_on = 1'b0;
-        while (starts < 5) begin
-          check(phase_strobe == 8'd0, "strobes held low until the next tick");
-          @(negedge sys_clk);
-        end
+        strobes_low_until_tick("strobes held low until the next tick");
         strobe_check = 1'b1;
         wait_cycles(4);
         check(phase_strobe != 8'd0, "the tick after release fires the pending frame");
@@ -843,44 +1071,70 @@ module output_tb;
         while (starts < 7) begin
           @(negedge sys_clk);
         end
-        wait_cycles(tick_period - 200);
+        wait_after_tick(tick_period - 200);
         strobe_check = 1'b0;
         fault_n = 1'b0;
-        held_tick = starts;
-        while (starts == held_tick) begin
+        held_tick = taken_count;
+        while (taken_count == held_tick) begin
           @(negedge sys_clk);
         end
         wait_cycles(200);
         check(trains == trains_before + 3, "no train while fault_n is low");
         fault_n = 1'b1;
         train_on = 1'b0;
-        while (starts < 9) begin
-          check(phase_strobe == 8'd0, "strobes low after release until the next tick");
-          @(negedge sys_clk);
-        end
+        strobes_low_until_tick("strobes low after release until the next tick");
         strobe_check = 1'b1;
         wait_cycles(4);
         check(phase_strobe != 8'd0, "train resumes at the first tick after release");
+
+        // A tick while only the serializer is busy is an overrun. The first
+        // tick after the sheet sends its last frame and starts no line.
+        while (sheet_active) begin
+          @(negedge sys_clk);
+        end
+        frames_before = frame_starts;
+        while (frame_starts == frames_before) begin
+          @(negedge sys_clk);
+        end
+        wait_cycles(200);
+        check(ser_busy && !eng_busy, "only the serializer busy after the sheet");
+        overruns_before = overruns;
+        starts_before = starts;
+        frames_before = frame_starts;
+        inject_tick = 1'b1;
+        wait_cycles(4);
+        check(overruns == overruns_before + 1, "tick while the frame is sent sets overrun");
+        check(starts == starts_before, "tick while the frame is sent starts nothing");
+        check(frame_starts == frames_before, "tick while the frame is sent sends nothing");
       end
     join
     wait_train();
     check(fault_pulses == 2, $sformatf("fault_seen pulsed %0d times for two faults", fault_pulses));
     check_faults = 1'b0;
 
-    // sheet B: short sheet that fills slot 1 of every row
-    $display("output_tb: sheet B, two lines");
+    // sheet B: short sheet that fills slot 1 of every row, limits over 512
+    $display("output_tb: sheet B, two lines, no phase over its limit");
     for (int i = 0; i < MAX_LINES; i++) begin
       plan_sent[i] = 1'b1;
       plan_good[i] = 1'b1;
     end
+    for (int p = 0; p < PHASES; p++) begin
+      plan_limit[p] = 1023;
+    end
     plan_stagger = 64'hfedc_ba98_7654_3210;
     run_sheet(1);
 
-    // a fault across the first tick after the sheet drops its last frame
-    $display("output_tb: fault across the tick after a sheet");
+    // A fault across the tick that would fire the sheet's last frame, the
+    // second after the sheet, drops that frame. The train that the first
+    // tick started ends just after the frame, so let it finish.
+    $display("output_tb: fault across the tick that fires a sheet's last frame");
+    held_tick = tick_count;
+    while (train_on) begin
+      @(negedge sys_clk);
+    end
+    check(tick_count == held_tick, "fault set before the tick that fires the last frame");
     fault_n = 1'b0;
     trains_before = trains;
-    held_tick = tick_count;
     while (tick_count == held_tick) begin
       @(negedge sys_clk);
     end
@@ -895,8 +1149,11 @@ module output_tb;
     check(trains == trains_before, "the dropped last frame does not fire at the ticks after release");
 
     // sheet C: line 1 skipped, so stale slots from sheet B must read blank
-    $display("output_tb: sheet C, line 1 skipped after sheet B wrote it");
+    $display("output_tb: sheet C, line 1 skipped after sheet B wrote it, every limit 200");
     plan_sent[1] = 1'b0;
+    for (int p = 0; p < PHASES; p++) begin
+      plan_limit[p] = 200;
+    end
     run_sheet(2);
     wait_train();
     align_before = align_edges;
@@ -917,9 +1174,17 @@ module output_tb;
     check(fire_data == {line_cycles, status}, "fire_data returns to status after mbist");
 
     $display("output_tb: %0d frames, %0d trains, %0d idle checks, %0d overruns", frames_checked, trains, idle_checks, overruns);
-    $display("output_tb: worst frame start +%0d, worst end +%0d cycles, fire FIFO peak %0d words, fire queue peak %0d", worst_start, worst_end, ring_peak, fw_peak);
+    $display("output_tb: worst frame start +%0d, worst end +%0d cycles, fire buffer peak %0d unread words, fire queue peak %0d",
+             worst_start, worst_end, ring_peak, fw_peak);
+    $display("output_tb: %0d fire buffer words written, %0d read by the serializer, %0d lane reads of the line before checked",
+             ring_writes, ring_reads, ring_checked);
+    $display("output_tb: %0d frames capped, %0d drops removed", capped_frames, capped_drops);
     $display("output_tb: train starts %0d cycles after its tick", train_delay);
     check(starts_outside == 0, "no starts outside a sheet");
+    check(ring_wrong == 0, $sformatf("%0d fire buffer words beside the lane words differ from the line before", ring_wrong));
+    check(ring_checked > 0, "fire buffer words beside the lane words checked");
+    check(ring_writes == ring_reads && ring_level == 0, "every fire buffer word written was sent");
+    check(capped_frames > 0, "some frame capped");
     check(pauses == 0, $sformatf("%0d frames paused for data", pauses));
     check(train_errors == 0, $sformatf("%0d strobe cycles wrong", train_errors));
     check(frames_checked == 11 + 5 + 6, "every frame checked");

@@ -6,7 +6,7 @@ module sheet_end_tb;
 
   import chinook_pkg::*;
 
-  localparam logic [15:0] OFFSETS = 16'h3210;
+  localparam logic [15:0] OFFSETS = 16'h3010;
   localparam int MAX_OFFSET = 3;
 
   // clock and reset
@@ -65,11 +65,14 @@ module sheet_end_tb;
   logic         payload_req;
   logic         align_busy;
   logic         tick = 1'b0;
+  logic         tick_taken;
+  logic [63:0]  stagger = '0;
   logic         eng_start;
   logic         eng_first;
   logic [3:0]   eng_row_blank;
   logic         ar_valid;
   logic [63:0]  ar_data;
+  logic [63:0]  ar_ring;
   logic         ar_ready = 1'b0;
   logic         fw_valid = 1'b0;
   logic [63:0]  fw_data = '0;
@@ -80,6 +83,8 @@ module sheet_end_tb;
   logic         frame_first;
   logic         frame_last;
   logic         frame_blank;
+  logic [63:0]  frame_stagger;
+  logic         line_waiting;
   logic         fr_valid;
   logic [63:0]  fr_data;
   logic         overrun;
@@ -182,12 +187,15 @@ module sheet_end_tb;
     .sheet_active  (sheet_active),
     .lines_done    (lines_done),
     .offsets       (OFFSETS),
+    .stagger       (stagger),
     .tick          (tick),
+    .tick_taken    (tick_taken),
     .eng_start     (eng_start),
     .eng_first     (eng_first),
     .eng_row_blank (eng_row_blank),
     .ar_valid      (ar_valid),
     .ar_data       (ar_data),
+    .ar_ring       (ar_ring),
     .ar_ready      (ar_ready),
     .fw_valid      (fw_valid),
     .fw_data       (fw_data),
@@ -198,6 +206,8 @@ module sheet_end_tb;
     .frame_first   (frame_first),
     .frame_last    (frame_last),
     .frame_blank   (frame_blank),
+    .frame_stagger (frame_stagger),
+    .line_waiting  (line_waiting),
     .fr_valid      (fr_valid),
     .fr_data       (fr_data),
     .fr_ready      (1'b1),
@@ -256,6 +266,14 @@ module sheet_end_tb;
   int          tick_now = 0;
   bit          have [8];
   logic [63:0] sheet_data [8][256];
+  logic [63:0] sheet_stagger = '0;
+
+  // take the sheet's stagger table at its start, as the shadow registers do
+  always @(posedge sys_clk) begin
+    if (sheet_start) begin
+      stagger <= sheet_stagger;
+    end
+  end
 
   task automatic fail(input string what);
     errors++;
@@ -275,13 +293,26 @@ module sheet_end_tb;
   int fr_count = 0;
   logic [63:0] fire_sent [$];
 
-  // frame flags as align_ctrl announced them
-  logic       seen_first;
+  // line flags as align_ctrl announced them
   logic       seen_eng_first;
-  logic       seen_last;
-  logic       seen_blank;
-  logic [7:0] seen_tick;
   logic [3:0] seen_row_blank;
+
+  // Header fields of each started line, checked when its frame starts at
+  // the next accepted tick, maybe in the next sheet.
+  typedef struct packed {
+    logic [7:0]  tick;
+    logic        first;
+    logic        last;
+    logic        blank;
+    logic [63:0] stagger_table;
+  } frame_head_t;
+
+  frame_head_t head_want [$];
+  int          n_frame_start = 0;
+
+  // the previous line's fire words, which the lanes read beside their own
+  logic [63:0] ring_want [256];
+  bit          ring_known = 1'b0;
 
   function automatic int wanted_line(input int t, input int row);
     return t - int'(OFFSETS[4*row +: 4]);
@@ -304,12 +335,26 @@ module sheet_end_tb;
     if (line_end && line_crc_ok) n_good_end++;
     if (eng_start) begin
       n_eng_start++;
-      seen_first = frame_first;
       seen_eng_first = eng_first;
-      seen_last = frame_last;
-      seen_blank = frame_blank;
-      seen_tick = frame_tick;
       seen_row_blank = eng_row_blank;
+    end
+
+    // compare each frame's header fields with those of its line
+    if (frame_start) begin
+      n_frame_start++;
+      if (head_want.size() == 0) begin
+        fail("frame started with no line waiting");
+      end else begin
+        frame_head_t want;
+        want = head_want.pop_front();
+        if (frame_tick !== want.tick) fail($sformatf("frame of tick %0d: frame_tick %0d", want.tick, frame_tick));
+        if (frame_first !== want.first) fail($sformatf("frame of tick %0d: frame_first %b", want.tick, frame_first));
+        if (frame_last !== want.last) fail($sformatf("frame of tick %0d: frame_last %b", want.tick, frame_last));
+        if (frame_blank !== want.blank) fail($sformatf("frame of tick %0d: frame_blank %b, expected %b", want.tick, frame_blank, want.blank));
+        if (frame_stagger !== want.stagger_table) begin
+          fail($sformatf("frame of tick %0d: frame_stagger %h, its sheet's table %h", want.tick, frame_stagger, want.stagger_table));
+        end
+      end
     end
 
     // compare each lane word with the line that its row prints
@@ -321,10 +366,14 @@ module sheet_end_tb;
       if (ar_data !== want) begin
         fail($sformatf("tick %0d lane word %0d is %h, expected %h", tick_now, ar_taken, ar_data, want));
       end
+      if (ring_known && ar_ring !== ring_want[ar_taken]) begin
+        fail($sformatf("tick %0d fire buffer word %0d beside the lane word is %h, previous line wrote %h",
+                       tick_now, ar_taken, ar_ring, ring_want[ar_taken]));
+      end
       ar_taken++;
     end
 
-    // the fire FIFO hands the words back in order
+    // the fire buffer hands the words back in order, a line at the tick after its own
     if (fw_valid) begin
       fire_sent.push_back(fw_data);
       fw_count++;
@@ -346,7 +395,8 @@ module sheet_end_tb;
   end
 
   task automatic run_engine();
-    int waited;
+    int          waited;
+    logic [63:0] line_fire [256];
     ar_taken = 0;
     @(negedge sys_clk);
     eng_busy = 1'b1;
@@ -362,12 +412,15 @@ module sheet_end_tb;
       repeat (3) @(negedge sys_clk);
       fw_valid = 1'b1;
       fw_data = {$urandom, $urandom};
+      line_fire[k] = fw_data;
       eng_done = k == LINE_WORDS - 1;
       @(negedge sys_clk);
       fw_valid = 1'b0;
       eng_done = 1'b0;
     end
     eng_busy = 1'b0;
+    ring_want = line_fire;
+    ring_known = 1'b1;
   endtask
 
   // packet building
@@ -457,62 +510,92 @@ module sheet_end_tb;
              (n_begin != begins) ? "accepted" : "refused", lines_done);
   endtask
 
-  // pulse a tick, and check the line it starts against the expected sheet
+  // Pulse a tick, check the frame that it sends and the line that it
+  // starts. The frame is that of the line started at the tick before.
   task automatic run_tick(input int t, input bit starts);
     int started;
+    int frames;
+    int written;
     int waited;
+    bit waiting;
     started = n_eng_start;
+    frames = n_frame_start;
+    written = fw_count;
+    waiting = fr_count < fw_count;
     tick_now = t;
     @(negedge sys_clk);
     tick = 1'b1;
     @(negedge sys_clk);
     tick = 1'b0;
     repeat (2) @(negedge sys_clk);
-    if (n_eng_start == started) begin
-      if (starts) begin
-        fail($sformatf("tick %0d started no line", t));
-      end
-      return;
+    if (waiting && n_frame_start == frames) begin
+      fail($sformatf("tick %0d sent no frame while a line waited", t));
     end
-    if (!starts) begin
-      fail($sformatf("tick %0d started a line after the sheet's end", t));
+    if (!waiting && n_frame_start != frames) begin
+      fail($sformatf("tick %0d sent a frame with no line waiting", t));
     end
 
-    // check the frame flags
-    begin
-      logic [3:0] want_blank;
-      bit         want_frame_blank;
-      want_frame_blank = 1'b0;
+    // above six lanes the line starts START_DELAY cycles after its tick
+    repeat (START_DELAY) @(negedge sys_clk);
+
+    if (n_eng_start != started && !starts) begin
+      fail($sformatf("tick %0d started a line after the sheet's end", t));
+    end
+    if (n_eng_start == started && starts) begin
+      fail($sformatf("tick %0d started no line", t));
+    end
+
+    // check the line flags and keep the frame's for the next tick
+    if (n_eng_start != started) begin
+      logic [3:0]  want_blank;
+      frame_head_t want;
+      want.tick = 8'(t);
+      want.first = t == 0;
+      want.last = t == sheet_last + MAX_OFFSET;
+      want.blank = 1'b0;
+      want.stagger_table = sheet_stagger;
       for (int r = 0; r < ROWS; r++) begin
         want_blank[r] = !row_present(t, r);
         if (row_in_range(t, r) && !row_present(t, r)) begin
-          want_frame_blank = 1'b1;
+          want.blank = 1'b1;
         end
       end
-      if (seen_tick !== 8'(t)) fail($sformatf("tick %0d: frame_tick %0d", t, seen_tick));
-      if (seen_first !== (t == 0) || seen_eng_first !== (t == 0)) fail($sformatf("tick %0d: frame_first %b, eng_first %b", t, seen_first, seen_eng_first));
-      if (seen_last !== (t == sheet_last + MAX_OFFSET)) fail($sformatf("tick %0d: frame_last %b", t, seen_last));
-      if (seen_blank !== want_frame_blank) fail($sformatf("tick %0d: frame_blank %b, expected %b", t, seen_blank, want_frame_blank));
+      head_want.push_back(want);
+      if (seen_eng_first !== (t == 0)) fail($sformatf("tick %0d: eng_first %b", t, seen_eng_first));
       if (seen_row_blank !== want_blank) fail($sformatf("tick %0d: eng_row_blank %b, expected %b", t, seen_row_blank, want_blank));
+
+      // run the line
+      run_engine();
     end
 
-    // run the line and wait until its frame has been read
-    run_engine();
+    // wait until the previous line's frame has been read
     waited = 0;
-    while (fr_count < fw_count && waited < 2000) begin
+    while (fr_count < written && waited < 2000) begin
       @(negedge sys_clk);
       waited++;
     end
-    if (fr_count < fw_count) begin
-      fail($sformatf("tick %0d: %0d fire words never read", t, fw_count - fr_count));
+    if (fr_count < written) begin
+      fail($sformatf("tick %0d: %0d fire words of the previous line never read", t, written - fr_count));
     end
     repeat (6) @(negedge sys_clk);
-    $display("sheet_end_tb: tick %0d, row blanks %4b, first %b, last %b, blank %b, lines_done %0d",
-             t, seen_row_blank, seen_first, seen_last, seen_blank, lines_done);
+    if (fr_count != written) begin
+      fail($sformatf("tick %0d: %0d words of its own line read before the next tick", t, fr_count - written));
+    end
+    if (line_waiting !== (n_eng_start != started)) begin
+      fail($sformatf("tick %0d: line_waiting %b after the line", t, line_waiting));
+    end
+    if (n_eng_start != started) begin
+      $display("sheet_end_tb: tick %0d, row blanks %4b, eng_first %b, %0d frames sent, lines_done %0d",
+               t, seen_row_blank, seen_eng_first, n_frame_start, lines_done);
+    end else begin
+      $display("sheet_end_tb: tick %0d, no line, %0d frames sent, lines_done %0d", t, n_frame_start, lines_done);
+    end
   endtask
 
-  // run the ticks of a sheet, then check that it has ended
-  task automatic finish_sheet(input int from);
+  // Run the ticks of a sheet, then check that it has ended. The first tick
+  // after the sheet sends its last frame, unless the next sheet's tick 0
+  // is left to do so.
+  task automatic finish_sheet(input int from, input bit send_last);
     for (int t = from; t <= sheet_last + MAX_OFFSET; t++) begin
       run_tick(t, 1'b1);
     end
@@ -523,11 +606,18 @@ module sheet_end_tb;
     if (lines_done !== 16'(sheet_last + MAX_OFFSET + 1)) begin
       fail($sformatf("lines_done %0d at the sheet's end, expected %0d", lines_done, sheet_last + MAX_OFFSET + 1));
     end
-    run_tick(sheet_last + MAX_OFFSET + 1, 1'b0);
+    if (send_last) begin
+      run_tick(sheet_last + MAX_OFFSET + 1, 1'b0);
+      if (fr_count != fw_count || head_want.size() != 0 || line_waiting) begin
+        fail($sformatf("%0d fire words and %0d frames left after the tick that follows the sheet",
+                       fw_count - fr_count, head_want.size()));
+      end
+    end
   endtask
 
-  task automatic new_sheet(input int last);
+  task automatic new_sheet(input int last, input logic [63:0] table_value);
     sheet_last = last;
+    sheet_stagger = table_value;
     for (int l = 0; l < 8; l++) begin
       have[l] = 1'b0;
     end
@@ -535,7 +625,7 @@ module sheet_end_tb;
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
-    $display("sheet_end_tb: offsets 0, 1, 2, 3");
+    $display("sheet_end_tb: offsets 0, 1, 0, 3");
     repeat (4) @(negedge sys_clk);
     rst_n = 1'b1;
     repeat (4) @(negedge sys_clk);
@@ -543,30 +633,37 @@ module sheet_end_tb;
 
     // run a sheet whose LAST line arrives in time
     $display("sheet_end_tb: sheet 1, LAST line 1 in time");
-    new_sheet(1);
+    new_sheet(1, 64'h0123_4567_89ab_cdef);
     send_line(0, 1'b0, 1'b1);
     send_line(1, 1'b1, 1'b1);
-    finish_sheet(0);
+    finish_sheet(0, 1'b1);
 
     // Send LAST line 4 after tick 0, while only line 2 may come. The parser
     // drops it, and align_ctrl must still end the sheet at tick 4 + 3.
     $display("sheet_end_tb: sheet 2, LAST line 4 too early");
-    new_sheet(4);
+    new_sheet(4, 64'h7f3b_1d95_e8c6_a420);
     send_line(0, 1'b0, 1'b1);
     send_line(1, 1'b0, 1'b1);
     run_tick(0, 1'b1);
     send_line(4, 1'b1, 1'b0);
     send_line(2, 1'b0, 1'b0);
-    finish_sheet(1);
+    finish_sheet(1, 1'b0);
 
-    // start the next sheet from line 0
-    $display("sheet_end_tb: sheet 3, LAST line 0");
-    new_sheet(0);
+    // Start the next sheet from line 0 while sheet 2's last line waits. Its
+    // tick 0 sends that frame, with sheet 2's fields and table.
+    $display("sheet_end_tb: sheet 3, LAST line 0, its tick 0 sends sheet 2's last frame");
+    new_sheet(0, 64'hfedc_ba98_7654_3210);
     send_line(0, 1'b1, 1'b1);
-    finish_sheet(0);
+    if (!line_waiting) begin
+      fail("sheet 2's last line not waiting at sheet 3's start");
+    end
+    finish_sheet(0, 1'b1);
 
     if (n_start != 3) begin
       fail($sformatf("%0d sheet starts, expected 3", n_start));
+    end
+    if (n_frame_start != n_eng_start) begin
+      fail($sformatf("%0d frames for %0d lines", n_frame_start, n_eng_start));
     end
     if (errors == 0) begin
       $display("BENCH PASS");
