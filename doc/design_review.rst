@@ -1,7 +1,7 @@
 Chinook-NCS design review
 =========================
 
-The plan was checked against the requirements before design work started, by working concrete failing cases through it. A second reading of the plan and the requirements added the cases R2-1 to R2-6. A third reading, of the root clock gate change, added R3-1 to R3-11. Readings of the group gate plan added DR-15 to DR-22. A reading of the phase cap rule that keeps ``min(drops, limit)`` and of the slot flags that clear at their tick added R4-1 to R4-8. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench. Rows marked open are listed in ``tb/pending`` or in the README's open items.
+The plan was checked against the requirements before design work started, by working concrete failing cases through it. A second reading of the plan and the requirements added the cases R2-1 to R2-6. A third reading, of the root clock gate change, added R3-1 to R3-11. Readings of the group gate plan added DR-15 to DR-22. A reading of the phase cap rule that keeps ``min(drops, limit)`` and of the slot flags that clear at their tick added R4-1 to R4-8. A reading of the change that holds each resolved line for a tick, so that the cap decides with the line's totals, added R5-1 to R5-12. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench. Rows marked open are listed in ``tb/pending`` or in the README's open items.
 
 .. list-table::
    :header-rows: 1
@@ -20,8 +20,8 @@ The plan was checked against the requirements before design work started, by wor
    * - DR-2
      - A first-come phase cap removes the same nozzles on every line: at a limit of 384 and full density all of colour 3 goes.
      - serious
-     - Open. The cap now keeps ``min(drops, limit)`` in every phase (R2-1), and a cap that decides each drop as the line passes can do that only by keeping every drop while the count is below the limit. The removals of a phase over its limit therefore fall at the end of the line again. Spreading them needs the line's totals first (R2-1's old fix). The specification lists it under Known limitations.
-     - open; model self-test ``test_phase_cap`` shows it
+     - The cap decides with the line's phase totals, when the line is read out one tick later, and spreads the removals of a phase over its limit evenly along the line (specification, Phase cap). At full density and a limit of 384 each colour keeps 96 of its 128 drops in every phase. Removed density goes to the residual. Built in release 1.2 (R5-1 to R5-12).
+     - ``+test=phase_spread`` (second sheet), model self-test ``test_phase_cap``
    * - DR-3
      - Two adjacent missing nozzles push density into each other and both fire.
      - serious
@@ -65,7 +65,7 @@ The plan was checked against the requirements before design work started, by wor
    * - DR-11
      - A 4 kbit fire buffer in flops does not fit band A or the 52% core.
      - serious
-     - The fire FIFO is a 128-word region of the align SRAMs, and the sum of row offsets is at most 6.
+     - The fire buffer is a region of the align SRAMs: 128 words at first, with a row-offset sum of at most 6, and 256 words since the phase cap holds a whole line (R5-2), with a sum of at most 4.
      - trial synthesis (runs/lanes.rst) and placement (runs/placement_lanes6.rst: band A 35%, core 51.3%); ``+test=workload`` ``line_cycles`` 1,381 at 6 lanes
    * - DR-12
      - Hold on ``rx_data`` at the pins misses by the ``rx_clk`` insertion delay at the fast corner.
@@ -125,8 +125,8 @@ The plan was checked against the requirements before design work started, by wor
    * - R2-1
      - The phase cap decides each drop before the line's phase totals are known. With a limit of 300, a line solid in colours 0 and 1 only (256 drops a phase) loses drops that a line-wide count would keep.
      - moderate
-     - The cap keeps each phase's drops in nozzle order while its count is below its limit, so each phase fires ``min(drops, limit)`` and loses only its excess. Deciding with the totals, which would also spread the removals, needs the resolved line held for one line period (about 310 words of fire buffer), which cuts the row-offset sum from 6 to 3, and a third residual access per nozzle, which the residual port cannot give at 8 lanes. So DR-2 is open again.
-     - ``+test=phase_cap`` (lines A and B of this case), model self-test ``test_phase_fit``
+     - The cap decides with the line's totals, so each phase fires ``min(drops, limit)`` and loses only its excess, spread along the line. The resolved line is held for one tick in a 256-word fire buffer (R5-2), and the removed density reaches the residual through a second decider in the lanes rather than a third residual access (R5-4).
+     - ``+test=phase_fit``, ``+test=phase_spread`` (lines A and B of this case), model self-test ``test_phase_fit``
    * - R2-2
      - Density pushed through a run of missing nozzles must reach windows that have already left.
      - serious
@@ -210,8 +210,8 @@ The plan was checked against the requirements before design work started, by wor
    * - R4-1
      - Every drop 3 in every row and every ``LIMIT`` at 480: each phase holds 512 drops, rows 0 to 2 use 384 of the count and row 3 keeps only nozzles up to 7,679, so nozzles 7,680 to 8,191 fire nothing on any line while their residuals stay at 15. At 300, row 2 is blank from nozzle 4,800 and row 3 entirely.
      - serious
-     - None within this design, as DR-2. The removals of a phase over its limit fall in the last colour that holds drops. The Known limitations of the specification state it.
-     - open; model self-test ``test_phase_cap``
+     - The cap decides with the line's totals and spreads the removals along the line (DR-2), so no nozzle range is emptied. At 480 every colour keeps 120 of its 128 drops in every phase.
+     - ``+test=phase_spread``, model self-test ``test_phase_cap``
    * - R4-2
      - A stagger table with one phase at two positions passes an adjacency check, and the two positions' counts then let that phase fire twice its limit.
      - serious
@@ -247,3 +247,63 @@ The plan was checked against the requirements before design work started, by wor
      - minor
      - None needed. The goal is 8,192 / 6 + 80 = 1,445 cycles and a line takes 1,381. Phase ``p`` pulses on ``phase_strobe[p mod 8]`` (interface, Phase strobes).
      - sign-off ``bench_line_cycles``
+   * - R5-1
+     - Line B of R2-1 (drops at every nozzle, ``LIMIT`` 300) under a cap that keeps ``min(drops, limit)`` while it decides as the line passes: rows 0 and 1 fire all 128 drops of each phase, row 2 fires 44 and row 3 none.
+     - serious
+     - The lanes write the uncapped line into the fire buffer and count each position's drops. The serializer applies the cap with the totals as it reads the line out at the next tick (specification, Phase cap).
+     - ``+test=phase_spread``, model self-tests ``test_phase_fit`` and ``test_phase_spread``
+   * - R5-2
+     - Holding a resolved line takes 256 words, and the align buffer has 128 words beside 14 row slots.
+     - serious
+     - The fire buffer takes 256 words and the rows at most 12 slots, so the four offsets may add up to at most 4, not 6. Offsets over the sum are refused at a sheet's start with ``OFFSET_ERROR``. The cases that used a sum of 6 now use 4.
+     - ``+test=offsets``, ``+test=errors``, model self-test ``test_chip``
+   * - R5-3
+     - During a tick the lanes write the new line into the words from which the serializer reads the previous one. At 8 lanes they write 8 nozzles a cycle against the serializer's 6 and would overwrite an unread word after about 45 words.
+     - serious
+     - At more than 6 lanes the lanes start a line ``START_DELAY`` cycles after its tick. A simulation assertion in ``align_ctrl`` stops the run on any word written before it was read.
+     - every bench run, at 6 lanes in CI and at 8 lanes by hand (runs/phase_cap_1_2.rst)
+   * - R5-4
+     - The removed density must reach the next line's residual, but at 8 lanes the next line's lanes read a nozzle's residual before the serializer has decided that nozzle, and the residual port has no third access a nozzle (R2-1).
+     - serious
+     - A second copy of the decider in the lanes decides the previous line again from its fire buffer word, read with each input word, and adds the removed density to the residual that the lane reads.
+     - ``+test=phase_spread`` (second sheet, ``MODE`` 2), ``+test=phase_cap``, ``+test=workload``
+   * - R5-5
+     - The two deciders part if they start from different totals, limits or accumulators, for example when ``LIMIT`` is written between sheets while a sheet's last frame still waits, or when the next sheet's tick 0 sends it.
+     - serious
+     - ``phase_cap`` holds the previous line's totals, limits and tick number from the tick that starts a line until the next accepted tick, and both deciders take their start from them. The frame's header fields and stagger table travel with the line.
+     - ``+test=phase_spread`` (two sheets with different limits and tables)
+   * - R5-6
+     - The lanes read an input word and a fire buffer word for the same nozzles. In one SRAM that halves the lanes' read rate.
+     - moderate
+     - Fire buffer word ``k`` lies in the other SRAM from buffer word ``k``, so both are read in one cycle, and the align SRAMs follow an eight-cycle schedule (specification, Memories).
+     - sign-off ``bench_line_cycles``
+   * - R5-7
+     - The parser's share of the align SRAMs falls from 0.5 to 0.25 words a cycle.
+     - minor
+     - None needed. The link delivers at most 0.21 words a cycle (64 bits every four ``rx_clk`` cycles at 100 MHz against 117.5 MHz), and line 1 may still follow line 0 at once.
+     - ``+test=first_lines``, ``+test=workload``
+   * - R5-8
+     - A frame is fired two ticks after its line's tick instead of one, so a line lands one line pitch later, and a sheet's last frame needs two ticks after the sheet.
+     - moderate
+     - None in the chip. The interface and the integration notes (Print timing) state the latency, and a tick outside a sheet sends and fires the waiting frames.
+     - every bench run (frames matched to ticks); ``+test=phase_spread``
+   * - R5-9
+     - The align clock stops between sheets, so a sheet's last frame waiting in the fire buffer would miss the tick that sends it.
+     - moderate
+     - A waiting line keeps the align and fire clocks' requests up until its frame has been sent.
+     - ``+test=phase_spread``, ``+test=stagger`` (frames after each sheet)
+   * - R5-10
+     - The clocks now run for two ticks after a sheet, and the idle limit is 15% of print power.
+     - minor
+     - None needed. Two ticks are 25 us of the gap between sheets.
+     - idle power check in ``make signoff`` (to run on the new layout)
+   * - R5-11
+     - Two deciders, the previous line's plane beside each input word and the held totals add logic and flip-flops.
+     - minor
+     - None needed within the cell ceiling of 64,000. The registers that load once a line or once a word are behind group gates.
+     - synthesis cell count (runs/phase_cap_1_2.rst)
+   * - R5-12
+     - The lanes' decider puts an add and a compare before each lane's residual input.
+     - moderate
+     - The lanes decide the previous line's drops a cycle ahead of the window that uses them.
+     - sign-off timing on the new layout (to run)

@@ -292,6 +292,11 @@ The memory BIST runs a March C- test of all seven SRAMs in parallel at speed and
 
 A good chip shows ``fire_data[8:0]`` = 0x001 and holds it while ``mbist_en`` stays high. In the testbench of the last sign-off run the test was done after 5,130 cycles. ``tx_clk`` and ``phase_strobe`` stay low throughout. The test overwrites every SRAM.
 
+Print timing
+------------
+
+A line is fired two ticks after its own tick, since the phase cap needs the line's phase totals before the first drop of its frame leaves (Chinook-NCS specification, Phase cap). Row ``r`` of line ``L`` therefore lands on the paper at tick ``L + offset_r + 2``. The FPGA must allow for the two ticks when it places a sheet, and the encoder must give two more ticks after a sheet's last tick before the last frame has fired. The four row offsets may add up to at most 4.
+
 Power
 -----
 
@@ -368,5 +373,4 @@ These open items of the release matter for integration (the README gives the rel
 
 - The ``sys_clk`` registers' clock arrivals spread by about 0.77 ns at the slow corner, against the specification's 0.5 ns. Setup and hold are met in every mode and corner with it, also with the metal fill in the extraction.
 - Only the chain shift has been run in test mode. No capture patterns exist, and capture (``test_mode`` high, ``scan_en`` low) has no timing constraints.
-- The phase cap keeps each phase's drops in nozzle order until the phase reaches its ``LIMIT``, so a phase over its limit loses its drops at the end of the line, in the last row that holds drops. Their density is carried to the same nozzles in the next line.
 - No order of ``VDD`` and ``IOVDD`` at power-up is specified.

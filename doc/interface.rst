@@ -193,14 +193,14 @@ A sheet starts with a line packet for line 0, accepted while no sheet is printin
    * - an accepted line cut short after its header
      - the line keeps its place and prints blank in every row (``HDR_ERROR``)
 
-Tick ``L - 2`` counts as processed at most 8,192 / ``LANES`` + 80 ``sys_clk`` cycles after that tick, where ``LANES`` (6) is the number of nozzles that the chip compensates per ``sys_clk`` cycle. A header that arrives before then may or may not be too early.
+Tick ``L - 2`` counts as processed at most 8,192 / ``LANES`` + 80 + ``START_DELAY`` ``sys_clk`` cycles after that tick, where ``LANES`` (6) is the number of nozzles that the chip compensates per ``sys_clk`` cycle and ``START_DELAY`` is 0 at 6 lanes. A header that arrives before then may or may not be too early.
 
 Line timing
 ~~~~~~~~~~~
 
 The first line tick (tick 0) of a sheet is the first tick after line 0's packet has been received in full. A tick whose encoder edge comes within 40 ``sys_clk`` cycles after line 0's CRC word is sampled at the pins may or may not be tick 0. At tick ``t``, row ``r`` prints line ``t - offset_r``. A row prints blank (all drops 0) at a tick where that line number is below 0, above the ``LAST`` line, or was not received with a good CRC. The density that the row's previous line left for it is dropped, so a blank row never fires. Send line ``L`` after tick ``L - 1`` and complete it before tick ``L``. Line 1 may follow line 0 at once.
 
-The sheet's last tick is tick ``last + max(offset)``, where ``last`` is the number of the line marked ``LAST``. A sheet of ``N`` lines therefore takes ``N + max(offset)`` ticks. A ``LAST`` line that arrives after that tick makes the next tick the sheet's last tick, with ``LAST`` set in its frame. The sheet ends, and configuration and map writes are accepted again, once the last tick's line has been processed, at most 8,192 / ``LANES`` + 80 ``sys_clk`` cycles after that tick (1,445 at ``LANES`` = 6). Ticks outside a sheet print nothing.
+The sheet's last tick is tick ``last + max(offset)``, where ``last`` is the number of the line marked ``LAST``. A sheet of ``N`` lines therefore takes ``N + max(offset)`` ticks. A ``LAST`` line that arrives after that tick makes the next tick the sheet's last tick, with ``LAST`` set in its frame. The sheet ends, and configuration and map writes are accepted again, once the last tick's line has been processed, at most 8,192 / ``LANES`` + 80 + ``START_DELAY`` ``sys_clk`` cycles after that tick (1,445 at ``LANES`` = 6). A tick outside a sheet compensates no line. It sends the sheet's last frame if that frame is still waiting, and fires a frame that has been sent, so every frame of a sheet has been fired at the second tick after the sheet's last tick. The next sheet's tick 0 may be one of these ticks.
 
 Registers
 ---------
@@ -229,7 +229,7 @@ All registers are 16 bits. Addresses not listed ignore writes, and while a sheet
      - ``OFFSETS``
      - [15:0]
      - 0
-     - line offset of row ``r`` in bits ``[4r+3:4r]``; the sum of the four must not exceed 6
+     - line offset of row ``r`` in bits ``[4r+3:4r]``; the sum of the four must not exceed 4
    * - 0x03
      - ``LINE_DIV``
      - [15:0]
@@ -251,7 +251,7 @@ All registers are 16 bits. Addresses not listed ignore writes, and while a sheet
      - n/a
      - each 1 clears that status bit (``MAP_ERROR`` and ``SHEET_ACTIVE`` excepted)
 
-The identity stagger table is ``stagger[i] = i``. A stagger table is legal when it is a permutation of 0 to 15. Every entry then differs from its neighbours, ``stagger[15]`` and ``stagger[0]`` included, so that no two adjacent nozzles share a phase. At a sheet's start an illegal table is not copied: the shadow keeps the last legal table and ``STAGGER_ERROR`` is set. Likewise offsets whose sum exceeds 6 are not copied and set ``OFFSET_ERROR``. ``LINE_DIV`` acts at once and is refused while a sheet prints, like the others.
+The identity stagger table is ``stagger[i] = i``. A stagger table is legal when it is a permutation of 0 to 15. Every entry then differs from its neighbours, ``stagger[15]`` and ``stagger[0]`` included, so that no two adjacent nozzles share a phase. At a sheet's start an illegal table is not copied: the shadow keeps the last legal table and ``STAGGER_ERROR`` is set. Likewise offsets whose sum exceeds 4 are not copied and set ``OFFSET_ERROR``. ``LINE_DIV`` acts at once and is refused while a sheet prints, like the others.
 
 Nozzle map entry
 ~~~~~~~~~~~~~~~~
@@ -328,19 +328,19 @@ Status
      - ``SHEET_ACTIVE``
      - live, not sticky: a sheet is printing
 
-Between frames ``fire_data`` shows ``{line_cycles[10:0], STATUS[12:0]}``, where ``line_cycles`` is the processing time of the last line in ``sys_clk`` cycles, from its first lane window to its last result entering the fire FIFO (0 after reset). It changes only between frames, on the edges on which ``tx_clk`` would rise, so it follows ``STATUS`` by one or two ``sys_clk`` cycles.
+Between frames ``fire_data`` shows ``{line_cycles[10:0], STATUS[12:0]}``, where ``line_cycles`` is the processing time of the last line in ``sys_clk`` cycles, from its first lane window to its last result entering the fire buffer (0 after reset). It changes only between frames, on the edges on which ``tx_clk`` would rise, so it follows ``STATUS`` by one or two ``sys_clk`` cycles.
 
 Encoder and line ticks
 ----------------------
 
 ``enc_a`` and ``enc_b`` are sampled by two-flop synchronizers. The sequence 00, 10, 11, 01 (``enc_a`` first) is forward motion, the reverse order backward. Each forward step adds one to a position count and each backward step subtracts one. When a forward step brings the count to ``LINE_DIV`` or above, a line tick is made and the count returns to 0. The count is cleared only by a tick and by reset, not when a sheet starts. A backward step below 0 keeps counting down, so the paper must come forward again before the next tick. A change of both inputs at once sets ``ENC_ERROR`` and moves nothing, and the new state is the reference for the next step. The first sample after a reset is the reference and moves nothing, whatever the state of the pins. The tick follows the encoder edge by 3 to 4 ``sys_clk`` cycles.
 
-Ticks must be at least 1,468 ``sys_clk`` cycles apart (80 kHz). A tick that comes while the previous line is still being processed or its frame is still being sent is ignored and sets ``OVERRUN``.
+Ticks must be at least 1,468 ``sys_clk`` cycles apart (80 kHz). A tick that comes while a line is still being processed or a frame is still being sent is ignored and sets ``OVERRUN``. An ignored tick starts no line and sends or fires no frame.
 
 Output frame
 ------------
 
-At each tick of a sheet the chip sends one frame of 686 beats on ``fire_data[23:0]``: three header beats and 683 data beats. ``tx_clk`` is low between frames and runs at ``sys_clk / 2`` during a frame. Each beat is launched on the ``sys_clk`` edge on which ``tx_clk`` rises, and is to be captured on the next rising edge of ``tx_clk``. A frame therefore has 687 rising edges of ``tx_clk``: the first launches beat 0 and the last captures beat 685. Every change of ``fire_data`` and ``phase_strobe``, between frames and in ``mbist`` too, is made on a ``sys_clk`` edge on which ``tx_clk`` rises or, while it is stopped, would rise. These are every second ``sys_clk`` edge, so the outputs can be timed over the whole ``tx_clk`` period. The frame starts within 60 ``sys_clk`` cycles of its tick, and ends within 1,440 cycles of it.
+Each tick of a sheet gives one frame of 686 beats on ``fire_data[23:0]``: three header beats and 683 data beats. The frame is sent at the next tick that the chip accepts, after the tick's line has been compensated and its phase totals are known. ``tx_clk`` is low between frames and runs at ``sys_clk / 2`` during a frame. Each beat is launched on the ``sys_clk`` edge on which ``tx_clk`` rises, and is to be captured on the next rising edge of ``tx_clk``. A frame therefore has 687 rising edges of ``tx_clk``: the first launches beat 0 and the last captures beat 685. Every change of ``fire_data`` and ``phase_strobe``, between frames and in ``mbist`` too, is made on a ``sys_clk`` edge on which ``tx_clk`` rises or, while it is stopped, would rise. These are every second ``sys_clk`` edge, so the outputs can be timed over the whole ``tx_clk`` period. The frame starts within 60 ``sys_clk`` cycles of the tick that sends it, and ends within 1,440 cycles of that tick.
 
 .. list-table::
    :header-rows: 1
@@ -367,12 +367,12 @@ At each tick of a sheet the chip sends one frame of 686 beats on ``fire_data[23:
      - [2m+1:2m]
      - drop of nozzle ``12k + m``, for ``k`` = 0 to 682 and ``m`` = 0 to 11; bits beyond nozzle 8191 are 0
 
-``stagger[15]`` is not sent: it is the one value that the other 15 entries leave out, since the table is a permutation. ``FIRST`` marks tick 0 and ``LAST`` the sheet's last tick. ``BLANK`` is set when some row of this tick printed blank because its line was missing, too early or failed its CRC. Rows that print blank only because their line lies before line 0 or after the ``LAST`` line do not set it. The table is the sheet's shadow table.
+``stagger[15]`` is not sent: it is the one value that the other 15 entries leave out, since the table is a permutation. ``FIRST`` marks tick 0 and ``LAST`` the sheet's last tick. ``BLANK`` is set when some row of this tick printed blank because its line was missing, too early or failed its CRC. Rows that print blank only because their line lies before line 0 or after the ``LAST`` line do not set it. The table is the shadow table of the frame's sheet, also when the frame is sent at the next sheet's tick 0.
 
 Phase strobes
 ~~~~~~~~~~~~~
 
-Each frame is fired by 16 phase pulses, one for each phase, at the first tick after the frame's last beat. This is normally the next line's tick, and for a sheet's last frame the first tick after the sheet. Phase ``p`` pulses on ``phase_strobe[p mod 8]``, for 64 ``sys_clk`` cycles, starting ``88 p`` cycles after the tick's first strobe cycle, in the order 0 to 15. Nozzle ``n`` fires in phase ``stagger[n mod 16]``. In nozzle order through the line, each phase keeps its drops while its count is below its ``LIMIT`` (clamped to 512), so each phase fires the smaller of its drops and its ``LIMIT`` and loses only the excess, whose density is carried to the same nozzle in the next line. The strobes change only on the edges on which ``tx_clk`` rises or would rise, so a train's first strobe cycle comes 2 or 3 ``sys_clk`` cycles after its tick, with the same width and pitch.
+Each frame is fired by 16 phase pulses, one for each phase, at the first tick after the frame's last beat. This is normally the tick after the one that sent it, two ticks after the frame's own tick, and for a sheet's last frame the second tick after the sheet. Phase ``p`` pulses on ``phase_strobe[p mod 8]``, for 64 ``sys_clk`` cycles, starting ``88 p`` cycles after the tick's first strobe cycle, in the order 0 to 15. Nozzle ``n`` fires in phase ``stagger[n mod 16]``. Each phase fires the smaller of its drops and its ``LIMIT`` (clamped to 512). A phase with more drops loses only the excess, and the removed drops are spread evenly along the whole line by the rule of the specification (Phase cap), so every colour that holds the phase's drops gives up its share. Their density is carried to the same nozzle in the next line. The strobes change only on the edges on which ``tx_clk`` rises or would rise, so a train's first strobe cycle comes 2 or 3 ``sys_clk`` cycles after its tick, with the same width and pitch.
 
 When ``fault_n`` goes low every strobe goes low within 5 ``sys_clk`` cycles of the pin (42.6 ns), pad delays included, and the rest of that pulse train is dropped. Strobes stay low until the first tick after ``fault_n`` has returned high. A frame whose tick comes while ``fault_n`` is low is dropped, not fired at a later tick. A tick fires its frame when ``fault_n`` rose before the tick's encoder edge, and may or may not fire it when ``fault_n`` rises within 4 ``sys_clk`` cycles after that edge. Frames are still sent while ``fault_n`` is low.
 

@@ -11,10 +11,10 @@ Data flow
    rx pads -> rx_frontend (rx_clk) -> async_fifo -> packet_parser (sys_clk)
    packet_parser -> config_regs, map banks (map writes), align_ctrl (line data)
    align_ctrl -> line_engine [map_reader, comp_lane x LANES, resolver, phase_cap, resid_ctrl]
-   line_engine -> align_ctrl (fire FIFO region) -> fire_serializer -> fire pads
-   encoder -> line tick -> align_ctrl (starts a line), fire_serializer (phase strobes)
+   line_engine -> align_ctrl (fire buffer region) -> fire_serializer (cap) -> fire pads
+   encoder -> line tick -> align_ctrl (starts a line and a frame), fire_serializer (phase strobes)
 
-A line moves through the chip in three steps. The parser writes it into the row-alignment buffer as it arrives. At each line tick the lanes read the four rows, each from the line that its offset selects, compensate ``LANES`` nozzles a cycle, and write the result into the fire FIFO, a region of the same SRAMs. The serializer reads the FIFO and sends the frame while the lanes are still working, and the next tick fires it.
+A line moves through the chip in four steps. The parser writes it into the row-alignment buffer as it arrives. At a line tick the lanes read the four rows, each from the line that its offset selects, compensate ``LANES`` nozzles a cycle, and write the resolved drops into the fire buffer, a region of the same SRAMs, counting each phase's drops as they go. At the next tick the serializer reads the line back, applies the phase cap with the line's totals, and sends the frame, and the tick after that fires it. A line is therefore fired two ticks after its own tick.
 
 .. list-table:: Throughput
    :header-rows: 1
@@ -42,7 +42,7 @@ A line moves through the chip in three steps. The parser writes it into the row-
 
 ``LANES`` is 6. The trial synthesis counted 38,714, 45,460 and 38,772 cells without buffers at 6, 7 and 8 lanes (50,649, 94,237 and 50,314 with them), and 6 lanes come nearest the first plan's 32,000 by the count that sign-off uses, which leaves buffers out. No lane count reaches that figure, so the planned size is the measured one. At 6 lanes a line takes 1,381 cycles in the lanes, within both the 8,192 / 6 + 80 = 1,445 of the throughput goal and the 1,468 of the line period.
 
-The output moves 6 nozzles a ``sys_clk`` cycle. With more than 6 lanes the lanes outrun it, so the fire FIFO holds the surplus of one line: (1 - 6 / ``LANES``) x 256 words, 64 words at 8 lanes, plus the words in flight. Its 128-word region holds that with room to spare. The lanes start a line only when the fire FIFO is empty and the previous frame has been sent, so they never stall inside a line.
+The fire buffer holds one resolved line of 256 words. During a tick the serializer reads the previous line out of it while the lanes write the new line into the same words, so each word must be read before it is written again. The serializer starts at the tick and reads 6 nozzles a cycle. At 6 lanes the lanes write 6 nozzles a cycle too and trail it by their pipeline latency. With more lanes they would catch up within the line, so they start a line ``START_DELAY`` cycles after its tick (``chinook_pkg``: 8,192 / 6 - 8,192 / ``LANES`` above 6 lanes, 341 at 8, and 0 at 6), so their last word still trails the serializer's last read by their pipeline latency. A line then ends about 1,400 cycles after its tick at 6, 7 and 8 lanes, within the line period. A simulation assertion in ``align_ctrl`` stops any run in which a word is written before it was read.
 
 Compensation
 ------------
@@ -133,25 +133,30 @@ Every nozzle's result depends only on nozzles ``n-4`` to ``n+4`` of the same lin
 Phase cap
 ---------
 
-Nozzle ``n`` fires in phase ``stagger[n mod 16]``. The cap goes through the line in nozzle order, 0 to 8,191, across all four rows. It keeps a count ``cnt[p]`` for each phase ``p``, which is 0 at the start of each line. With ``limit[p]`` the shadow ``LIMIT`` clamped to 512:
+Nozzle ``n`` fires in phase ``stagger[n mod 16]``. The cap holds each phase to its programmed count and spreads the removals of a phase over its limit evenly along the whole line, so every colour that holds the phase's drops gives up its share. It needs the line's totals before its first decision, so it is applied when the resolved line is read out of the fire buffer, one tick after the lanes computed it (section Data flow).
+
+Because the table is a permutation, each position ``j = n mod 16`` belongs to exactly one phase, and the hardware works per position. With ``lim[j]`` the shadow ``LIMIT`` of phase ``stagger[j]`` clamped to 512, and ``T[j]`` the number of nozzles of position ``j`` in the line with ``f[n] > 0`` (0 to 512):
 
 .. code-block:: text
 
-   for n in 0 .. 8191:
-       p = stagger[n mod 16]
-       if f[n] > 0:
-           if cnt[p] < limit[p]:  cnt[p] += 1
-           else:                  res[n] += 4 * f[n];  f[n] = 0
-   residual written for the next line: min(res[n], 15)
+   for j in 0 .. 15:
+       if T[j] <= lim[j]:  every drop of position j fires
+       else:
+           acc = (T[j] * R[t mod 8]) >> 3           R = 0, 4, 2, 6, 1, 5, 3, 7
+           for n in j, j + 16, .. 8176 + j  with f[n] > 0:
+               acc += lim[j]
+               if acc >= T[j]:  acc -= T[j]                      kept
+               else:            removed[n] = f[n];  f[n] = 0
+   residual read by the next line: min(res[n] + 4 * removed[n], 15)
 
-Each phase fires ``min(drops, limit)`` nozzles in every line, where ``drops`` is the number of its nozzles with ``f[n] > 0``, and loses only its excess. For example, at ``LIMIT`` 300 a line with 256 drops in each phase fires all of them, and a line with 512 drops in each phase fires 300 in each. Each lane deals with nozzle positions, not phases. Position ``j = n mod 16`` has the fixed limit ``limit[stagger[j]]``, and because the table is a permutation, no two nozzles of one window share a position for any ``LANES`` up to 16.
+Each phase therefore fires exactly ``min(T, lim)`` nozzles, and drop ``k`` of an over-limit phase (counted from 0 in nozzle order) is kept when ``floor(((k + 1) * lim + a) / T)`` exceeds ``floor((k * lim + a) / T)``, with ``a`` the accumulator's start. The start depends on the line's tick number ``t`` within its sheet, so the removed nozzles move from line to line and repeat every eight lines. At full density and ``LIMIT`` 384 every nozzle loses its drop in two of each eight lines. At ``LIMIT`` 300, a line with drops at every nozzle of rows 0 and 1 only (256 a phase) fires all of them, and a line with drops at every nozzle (512 a phase) fires 300 in each phase, 75 of each colour's 128. The removed density returns to the same nozzle in the next line, where the next line reads a residual (``MODE`` 2 or 3, not at a sheet's tick 0, not in a blank row); elsewhere it is dropped.
 
-The cap decides each drop as it passes, before the line's phase totals are known. A phase that is over its limit therefore keeps its first drops in nozzle order and loses the rest, at the end of the line in the highest rows that hold drops. The removed density goes to the residual. Spreading the removals along the line while still keeping ``min(drops, limit)`` needs the line's totals first. The whole resolved line would then have to be held back for one line period, in about 310 words of fire buffer instead of 128, and that would cut the row-offset sum from 6 to 3. The chip does not do this (see Known limitations).
+Two copies of the same decider (``cap_decide``) walk the line in the same order from the same state. The one in the serializer zeroes the removed drops of the frame it sends. The one in the lanes reads the previous line from the fire buffer beside each input word and adds the removed density to the residual that each lane reads, so the residual SRAM keeps its access pattern. ``phase_cap`` counts ``T`` for the line in the lanes and holds the previous line's totals and limits for both deciders from the tick that starts a line until the next one.
 
 Sheets and the alignment buffer
 -------------------------------
 
-The nozzle rows of the printhead are staggered along the paper, so row ``r`` prints line ``t - offset_r`` at tick ``t``. Row ``r`` owns ``offset_r + 2`` line slots of 64 words in the align buffer: line ``L`` of row ``r`` goes to slot ``base_r + (L mod (offset_r + 2))``, where ``base_r`` is the sum of ``offset_q + 2`` over the rows ``q < r``. The slot that line ``L`` takes last held line ``L - offset_r - 2``, printed at tick ``L - 2``, which is why a line may be written only after tick ``L - 2`` has been processed. The rows take at most 14 slots (896 words), and the fire FIFO takes words 896 to 1,023.
+The nozzle rows of the printhead are staggered along the paper, so row ``r`` prints line ``t - offset_r`` at tick ``t``. Row ``r`` owns ``offset_r + 2`` line slots of 64 words in the align buffer: line ``L`` of row ``r`` goes to slot ``base_r + (L mod (offset_r + 2))``, where ``base_r`` is the sum of ``offset_q + 2`` over the rows ``q < r``. The slot that line ``L`` takes last held line ``L - offset_r - 2``, printed at tick ``L - 2``, which is why a line may be written only after tick ``L - 2`` has been processed. The rows take at most 12 slots (768 words), so the four offsets may add up to at most 4, and the fire buffer takes words 768 to 1,023. Holding a whole resolved line for the phase cap took the two slots that allowed a sum of 6 before.
 
 Each slot has a valid flag and a 4-bit tag, the low bits of the line number that it holds. At a sheet's start every flag is cleared. When a line's payload starts, its four slots are marked not valid; when its CRC passes they become valid with the line's tag. At tick ``t`` a row reads as blank when ``t - offset_r`` is below 0 or above the ``LAST`` line, or when its slot is not valid or has another tag, and the tick clears the flag of the slot that it read. A slot is read once for each line that it holds, so a line that never arrives, or is discarded as too early, leaves its slot not valid. Without that clear the slot would still hold the line 16 x k numbers below, whose 4-bit tag is the same. Blank rows are not read from the SRAM. The lanes take a blank row as zero drops with a zero residual (``row_blank``), so it fires nothing, even where the line before it left a residual, and its residual starts again from 0.
 
@@ -170,9 +175,9 @@ All seven memories are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.5 x 191.3 um, pi
      - word layout
      - traffic at 8 lanes
    * - ``u_align_ram0``, ``u_align_ram1``
-     - align buffer (words 0 to 895) and fire FIFO (896 to 1,023); buffer word ``a`` is in ``u_align_ram[a mod 2]`` at address ``a >> 1``
-     - 32 nozzles, nozzle ``32w + k`` of the slot's row (or of the line, in the FIFO) in bits ``[2k+1:2k]``
-     - about 0.9 accesses a cycle over both
+     - align buffer (words 0 to 767) and fire buffer (256 words); buffer word ``a`` is in ``u_align_ram[a mod 2]`` at address ``a >> 1``, and fire buffer word ``k`` is in the other SRAM, ``u_align_ram[(k + 1) mod 2]``, at address ``384 + (k >> 1)``
+     - 32 nozzles, nozzle ``32w + k`` of the slot's row (or of the line, in the fire buffer) in bits ``[2k+1:2k]``
+     - about 1.2 accesses a cycle over both
    * - ``u_map_ram0`` to ``u_map_ram3``
      - nozzle map; map word ``k`` is in ``u_map_ram[k mod 4]`` at address ``k >> 2``
      - 4 entries, nozzle ``4k + j`` in bits ``[16j+15:16j]``
@@ -182,7 +187,31 @@ All seven memories are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.5 x 191.3 um, pi
      - nozzle ``16a + j`` in bits ``[4j+3:4j]``
      - a read and a write every two cycles
 
-The align SRAMs serve four streams through a fixed time-slot arbiter. In cycle ``c``, ``u_align_ram0`` serves stream ``c mod 4`` and ``u_align_ram1`` serves stream ``(c + 2) mod 4``, the streams being 0 lane reads, 1 fire FIFO writes, 2 fire FIFO reads and 3 parser writes. Every stream walks consecutive words, which alternate between the two SRAMs, so each stream gets two words every four cycles, twice what the lanes need at 8 lanes. The arbiter never needs a priority, and no stream can starve another.
+The align SRAMs serve four streams through a fixed schedule of eight cycles. The lanes read each input word together with the fire buffer word of the same nozzles, which lies in the other SRAM, so a lane read takes both SRAMs for one cycle. A blank row's input word is not read, but its fire buffer word is.
+
+.. list-table:: Align SRAM schedule
+   :header-rows: 1
+
+   * - cycle mod 8
+     - ``u_align_ram0``
+     - ``u_align_ram1``
+   * - 0, 2, 4, 6
+     - lane read
+     - lane read
+   * - 1
+     - fire buffer write
+     - parser write
+   * - 3
+     - serializer read
+     - fire buffer write
+   * - 5
+     - parser write
+     - serializer read
+   * - 7
+     - fire buffer write
+     - fire buffer write
+
+Every stream walks consecutive words, which alternate between the two SRAMs. The lanes get 0.5 word pairs a cycle and the fire buffer writes 0.5 words, twice what 8 lanes need. The serializer gets 0.25 words a cycle against the 0.19 it takes, and the parser 0.25 against the 0.21 that the link delivers at most (64 bits every four ``rx_clk`` cycles). The schedule needs no priority, and no stream can starve another.
 
 The residual SRAM reads on even cycles and writes on odd cycles of the line. The map reader reads banks 0 and 1 in one cycle and banks 2 and 3 in the next.
 
@@ -211,7 +240,7 @@ Every unit is one module in ``rtl/``. Stream ports transfer a word on a rising e
      - live and shadow registers, the stagger and offset checks at sheet start, ``STATUS``
    * - ``align_ctrl``
      - ``clk_align``, slot phase on ``clk_free``
-     - the sheet sequence (ticks, slots, blanking, sheet end), the slot arbiter, the four streams and the fire FIFO
+     - the sheet sequence (ticks, slots, blanking, sheet end), the line waiting in the fire buffer, the slot schedule and its four streams
    * - ``line_engine``
      - ``clk_lane``
      - holds ``map_reader``, ``comp_lane`` x ``LANES``, ``resolver``, ``phase_cap`` and ``resid_ctrl``; one line per start pulse
@@ -226,13 +255,16 @@ Every unit is one module in ``rtl/``. Stream ports transfer a word on a rising e
      - step 2 for a window of ``LANES`` nozzles, with the neighbouring windows held in registers
    * - ``phase_cap``
      - ``clk_lane``
-     - the phase cap and the residual sum
+     - counts each position's drops, and holds the previous line's limits, limit less total and accumulator starts for the two deciders
+   * - ``cap_decide``
+     - ``clk_lane`` in ``line_engine``, ``clk_fire`` in ``fire_serializer``
+     - the phase cap's decision for up to 16 consecutive nozzles a cycle, one accumulator a position
    * - ``resid_ctrl``
      - ``clk_lane``
      - residual reads ahead of the lanes and write-back behind them
    * - ``fire_serializer``
      - ``clk_fire``, output stage on ``clk_free``
-     - reads the FIFO, sends header and data beats, the phase strobes and the fault cut
+     - reads the waiting line out of the fire buffer, applies the cap, sends header and data beats, the phase strobes and the fault cut
    * - ``encoder``
      - ``clk_free``
      - synchronizers, quadrature decoder and line-tick divider
@@ -291,8 +323,8 @@ The connections between units are fixed here so that units can be written apart.
      - ``line_engine``
      - shadow ``mode[1:0]``, ``gain[7:0]``, ``slot_limit[159:0]`` (position ``j`` in bits ``[10j+9:10j]``, the limit of phase ``stagger[j]``, clamped to 512)
    * - ``config_regs``
-     - ``fire_serializer``
-     - shadow ``stagger[63:0]`` (entry ``i`` in bits ``[4i+3:4i]``), ``status[12:0]``
+     - ``align_ctrl``, ``fire_serializer``
+     - shadow ``stagger[63:0]`` (entry ``i`` in bits ``[4i+3:4i]``) to ``align_ctrl``, which carries it with each line; ``status[12:0]`` to ``fire_serializer``
    * - ``config_regs``
      - ``encoder``
      - live ``line_div[15:0]``
@@ -301,13 +333,13 @@ The connections between units are fixed here so that units can be written apart.
      - ``tick`` (one-cycle pulse); ``enc_error`` pulse to ``config_regs``
    * - ``align_ctrl``
      - ``line_engine``
-     - ``eng_start`` (pulse), ``eng_first`` (with it: tick 0), ``eng_row_blank[3:0]`` (with it: row ``r`` is blank), ``ar_valid``, ``ar_data[63:0]``, back ``ar_ready`` (256 words a line, blank rows as zeros)
+     - ``eng_start`` (pulse, ``START_DELAY`` after the tick), ``eng_first`` (with it: tick 0), ``eng_row_blank[3:0]`` (with it: row ``r`` is blank), ``ar_valid``, ``ar_data[63:0]`` and ``ar_ring[63:0]`` (the previous line's fire buffer word of the same nozzles), back ``ar_ready`` (256 words a line, blank rows as zeros); ``frame_start`` as ``send``, ``frame_tick[2:0]`` as ``cap_tick``
    * - ``line_engine``
      - ``align_ctrl``
-     - ``fw_valid``, ``fw_data[63:0]`` (256 words a line, always accepted), ``eng_done`` (pulse with the last word), ``eng_busy``; ``line_cycles[10:0]`` to ``fire_serializer``
+     - ``fw_valid``, ``fw_data[63:0]`` (256 uncapped words a line, always accepted), ``eng_done`` (pulse with the last word), ``eng_busy``; ``line_cycles[10:0]``, ``cap_limit[159:0]``, ``cap_difference[175:0]`` and ``cap_start[159:0]`` (position ``j`` in bits ``[10j+9:10j]``, ``[11j+10:11j]`` and ``[10j+9:10j]``) to ``fire_serializer``
    * - ``align_ctrl``
      - ``fire_serializer``
-     - ``frame_start`` (pulse at ``eng_start``), ``frame_tick[7:0]``, ``frame_first``, ``frame_last``, ``frame_blank``; ``fr_valid``, ``fr_data[63:0]``, back ``fr_ready``; back ``ser_busy``
+     - ``frame_start`` (pulse at the tick that sends the waiting line), ``frame_tick[7:0]``, ``frame_first``, ``frame_last``, ``frame_blank``, ``frame_stagger[63:0]`` (the line's own header and table), ``frame_waiting``, ``tick_taken`` (the accepted tick, which the serializer takes as its tick); ``fr_valid``, ``fr_data[63:0]``, back ``fr_ready``; back ``ser_busy``
    * - ``align_ctrl``
      - ``config_regs``
      - ``overrun`` pulse
@@ -371,7 +403,7 @@ The ``sys_clk`` root feeds nothing but nine ``sg13g2_slgcp_1`` gates in ``clock_
    * - ``clk_lane``
      - ``u_lane_gate``
      - ``line_engine``
-     - ``sheet_active | eng_busy``
+     - ``sheet_active | eng_busy | line_waiting`` (a line waits in the fire buffer, so ``phase_cap`` takes its values when the frame starts)
    * - ``clk_map``
      - ``u_map_gate``
      - map SRAMs and their collars
@@ -383,7 +415,7 @@ The ``sys_clk`` root feeds nothing but nine ``sg13g2_slgcp_1`` gates in ``clock_
    * - ``clk_fire``
      - ``u_fire_gate``
      - serializer frame logic and strobe train
-     - ``STATUS[12]``, a frame pending or in progress, a train pending or running
+     - ``STATUS[12]``, a line waiting in the fire buffer, a frame starting, pending or in progress, a train pending or running
    * - ``clk_align``
      - ``u_align_gate``
      - ``align_ctrl``, align SRAMs and their collars
@@ -408,7 +440,7 @@ Enable timing
 
 The lane, map, residual and fire requests are those of the earlier root gates. The others are derived as follows, with ``w`` the cycle in which a parser pulse is high.
 
-- Align. The parser's header states (``header_open``) hold in the cycle in which the header's last word is taken, which is the cycle before ``sheet_start`` and ``line_begin``. ``line_open`` then holds from that pulse until the line's CRC word is taken, which covers the line words and ``line_end``. ``align_busy`` is ``sheet_active``, the line in progress, the fire FIFO and its reads, ``busy_q`` (one cycle behind the serializer's ``ser_busy``) and the words in the parser queue. The slot phase counts on ``clk_free``, so the time slots keep their place against the other counters while the clock is stopped. The registers derived from the shadow offsets (``cfg_*``) and ``busy_q`` can be stale while the clock is stopped, including after reset. Both are read only within a sheet, and they take their value on the edges that follow the next line header.
+- Align. The parser's header states (``header_open``) hold in the cycle in which the header's last word is taken, which is the cycle before ``sheet_start`` and ``line_begin``. ``line_open`` then holds from that pulse until the line's CRC word is taken, which covers the line words and ``line_end``. ``align_busy`` is ``sheet_active``, the line in progress, a line waiting in the fire buffer, the fire buffer's writes and reads, ``busy_q`` (one cycle behind the serializer's ``ser_busy``) and the words in the parser queue. The slot phase counts on ``clk_free``, so the time slots keep their place against the other counters while the clock is stopped. The registers derived from the shadow offsets (``cfg_*``) and ``busy_q`` can be stale while the clock is stopped, including after reset. Both are read only within a sheet, and they take their value on the edges that follow the next line header.
 - Configuration. ``header_open`` holds in every cycle of a header, so the gate is open from at least two edges before the earliest ``reg_wr`` or ``shadow_load``. The write and the shadow copy land on the edge that ends cycle ``w``, as without the gate. ``reg_wr`` and ``shadow_load`` keep the gate open for the next edge, on which the stagger and offset checks follow the new values, and ``fill_busy`` covers the 17 cycles of the slot limit fill. No register write moves by a cycle. ``STATUS`` and the overflow synchronizer are on ``clk_free``, because they capture events and follow ``map_error`` and ``sheet_active`` between sheets.
 - Payload. ``payload_req`` is a word waiting in the FIFO, a word in the parser's input register, a header, map or line state, or a word in the line queue. Every payload register changes only with a consumed word or a word taken by ``align_ctrl``, and a consumed word was already in the input register, or was being read from the FIFO, one cycle earlier. ``lines_done_next`` is refreshed on every edge of the payload clock, and the header states keep that clock running from the first header word, so it is current when a line number is checked.
 - MBIST. The enable is ``mbist_mode`` alone, so the edge right after ``mbist_mode`` rises is always blocked. The controller issues its first access from ``IDLE``, with its counters cleared on the edge after ``mbist_mode`` fell (which the gate still passes), so the command bus changes on the same edges as it would on a free clock after one idle cycle. The result register is on ``clk_free`` and follows the collars' fail flags.
@@ -438,9 +470,13 @@ The gate's enable is the register's load condition, formed in the same cycle, an
      - enable
      - gates
    * - ``align_ctrl``
-     - ``ar_queue``, ``fw_queue``, ``fr_queue`` entries
+     - ``ar_queue``, ``ar_ring_queue``, ``fw_queue`` (a queue for each word parity) and ``fr_queue`` entries
      - the entry's write
-     - 24
+     - 32
+   * - ``align_ctrl``
+     - a line's header fields and stagger table, at its tick and at the tick that sends its frame
+     - the line's start, the frame's send
+     - 6
    * - ``align_ctrl``
      - ``lw_data_q`` and ``lw_addr_q`` entries
      - the entry's push
@@ -462,17 +498,21 @@ The gate's enable is the register's load condition, formed in the same cycle, an
      - ``accept_start``
      - 6
    * - ``line_engine``
-     - ``drops`` halves, ``fifo_word`` entries, ``fw_data``
+     - ``drops`` and ``prior`` halves, ``fifo_word`` and ``fifo_ring`` entries, ``fw_data``
      - the half's pop, the entry's push, the fire wait
-     - 14
+     - 26
    * - ``map_reader``, ``resid_ctrl``
      - ``entries``, ``read_buffer`` halves, ``resid_din``
      - the half's arrival, the write issue
      - 14
    * - ``phase_cap``
-     - ``credit`` of each position
-     - the restart or the position's visit
-     - 16
+     - ``count`` of each position, the values held for the deciders
+     - the restart or the position's drop, the frame's send
+     - 32
+   * - ``cap_decide`` in ``line_engine`` and in ``fire_serializer``
+     - ``balance`` of each position
+     - the restart or the position's drop while it is over
+     - 32
    * - ``packet_parser``
      - spare word, head word, assembly, header fields, register write, CRC, ``head0``
      - the word taken in each state
@@ -710,10 +750,8 @@ The power and throughput figures come from the bench run ``+test=workload``. It 
 Known limitations
 -----------------
 
-When a phase is over its limit, its removals fall at the end of the line, in the last row that holds drops. If your lines are full in every row, a phase with a limit of 384 or more loses drops only in colour 3. A removed drop leaves a residual that makes the nozzle fire again on the next line, where the cap removes it again, so the same nozzles lose their drops on every line. With every drop 3, all nozzles good and every ``LIMIT`` at 384, no nozzle of colour 3 fires on any line.
-
-The fire FIFO has no overflow flag. The lanes start a line only when the FIFO is empty and the previous frame has been sent, and at 6 lanes they deliver no faster than the output takes the words, so the FIFO holds only the words in flight. A flag would never be set at any ``LANES`` up to 8, where one line's surplus is at most 64 of the 128 words. The output unit bench fails if the FIFO ever holds more than 128 words or its write queue more than 4.
+The fire buffer has no flag for a word written before the serializer read it. The lanes' start delay rules it out at every ``LANES`` from 6 to 8 (section Data flow), and the assertion in ``align_ctrl`` checks it in every simulation. The chip bench runs at 6 lanes in CI and was run at 8 lanes for this release (``runs/phase_cap_1_2.rst``).
 
 Two faults of the first gated RTL have been corrected. The unit bench ``input_events_tb`` shows both, and it fails when either change is taken back. A second receiver overflow after a status clear was not reported, because ``rx_overflow`` stayed high until reset. It is now a train of pulses (section Clocks, Crossings). A ``LAST`` line that came too early was dropped together with its flag, so the sheet never ended and later lines were accepted. The parser now loads ``line_num`` and ``line_last`` for such a line and refuses the lines after it, and ``align_ctrl`` takes the sheet's last line from them whenever it has none yet.
 
-The serializer pauses ``tx_clk`` low when the fire FIFO runs dry inside a frame. At 6 lanes the FIFO never runs dry, so the chip bench does not reach this branch and coverage lists it (``fire_serializer``, ``if (stall)``). The branch has been run only by hand, in the output unit bench with a 5-lane engine stand-in (``+lanes=5 +tick_period=2000``). There the 22 frames paused 2,222 times and every data beat was correct, and the run failed only on the frame end limit and the check that no frame pauses.
+The serializer pauses ``tx_clk`` low when its reads of the fire buffer fall behind inside a frame. The whole line is in the buffer before its frame starts, and the serializer's reads get 0.25 words a cycle against the 0.19 that it sends, so the chip bench does not reach this branch and coverage lists it (``fire_serializer``, ``if (stall)``).

@@ -1,6 +1,25 @@
 Mutants and coverage on the RTL
 ===============================
 
+Phase cap by the line's totals
+------------------------------
+
+The RTL of the phase cap change (commit eed623f) was run with ``signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants --out /var/cache/trial27f``: bench 16 of 16 items, lines 99.56%, branches 99.29%, mutants 27 of 30 caught (90%, bar 85%), control mutants 19 of 20 (95%, bar 70%). The draw changed with the new code. Its survivors are the kinds answered below for the repaired RTL, under new numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - answer
+   * - 4, ``group_gate.sv:21``, the clock into ``u_drive`` of ``u_resid_ram.g_dout[3]`` inverted
+     - Caught by ``tests/unit/sram_read_tb.sv``, as in the group gate draw below.
+   * - 16, ``sync_2ff.sv:14``, the first stage of a write pointer synchronizer in ``async_fifo`` never reset
+     - Proved by ``tests/formal/sync_reset``.
+   * - 22, ``clock_gate.sv:10``, ``SCE`` of ``u_free_gate`` stuck at 1
+     - Equivalent. The free gate's ``GATE`` is tied high.
+   * - 108 (control), ``resid_ctrl.sv:218``, ``read_issue`` stuck at 1 in ``resid_ren``
+     - Caught by ``resid_ctrl_tb``.
+
 Release 1.2 repairs
 -------------------
 

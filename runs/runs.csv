@@ -53,3 +53,5 @@ repairs_route,repairs_1_2.rst,base,8701659,2600,1900,detailed route,,,,,,,0,"0 D
 repairs_slack,repairs_1_2.rst,ecofix,8701659,2600,1900,last ECO round + sign-off --only slack,,,,0.542,,0.067,0,"third start of the last round finished; one endpoint under 0.95 ns: scan_lockup_8 to resid_din[37] SCD, eight wire buffers 2,940 um for 1,929 um; goal 0.85 ns missed"
 repairs_record,repairs_1_2.rst,ecofix,0044fcd,2600,1900,last ECO round + sign-off --record,41097,869419,53.16,0.870,,0.066,0,"SIGNOFF PASS, 29 passed, goals 10 of 10 (standard cells 39.17 mW, clock 14.57 mW); four scan crossings straightened; own checks: spare_distance FAIL 209.6 um (channel rows), hold cells 843 (target under 688), clock_arrivals 0.418 ns"
 repairs_spares,repairs_1_2.rst,ecofix,96b9374,2600,1900,last ECO round,,,,,,,0,"spare groups g29, g25, g26, g32 moved; first run stopped on fillers over 38 new decap, mended by check_placement before filling; spare_distance 195.4 um, decap_gaps 4.80 um; 0 route markers"
+phase_cap_synth,phase_cap_1_2.rst,trial,06ce921,2600,1900,synthesis,50927,811953,,,,,,"phase cap by the line's totals: 8,899 flops, 220 group gates (3da6e38: 41,038 cells, 654,358 um2, 7,311 flops)"
+phase_cap_place,phase_cap_1_2.rst,trial,06ce921,2600,1900,detailed placement,50956,,54.8,0.00,,,,"band A 43.3%, lane band 47.7%, band B 29.9% (3da6e38: 39.4%, 36.7%, 28.2%); check_floorplan 12 passed"

@@ -1,0 +1,79 @@
+Phase cap by the line's totals
+==============================
+
+The repaired phase cap of release 1.2 (commit 3da6e38) kept ``min(drops, LIMIT)`` in every phase, but it decided each drop as the line passed. A phase over its limit therefore fired its first ``LIMIT`` drops in nozzle order and lost the rest at the end of the line. At ``LIMIT`` 300 and drops at every nozzle, rows 0 and 1 fired all 128 drops of each phase, row 2 fired 44 and row 3 none. Any rule that decides before the line's totals are known fails one of the two lines of design review case R2-1, since they are equal up to row 2.
+
+The cap now decides with the totals (specification, Phase cap). The lanes write the uncapped line into a 256-word fire buffer and count each position's drops. At the next tick the serializer reads the line back, and a decider (``cap_decide``) keeps exactly ``min(T, LIMIT)`` drops of each position, spread evenly along the line by an accumulator whose start moves with the tick number. A second copy of the decider in the lanes walks the previous line again beside each input word, so that the removed density reaches the next line's residual without a third residual access. The frame of a line is sent one tick later and fired two ticks after its own tick, and the sum of the row offsets falls from 6 to 4. The review of the change is design review R5-1 to R5-12.
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - on 3da6e38
+     - on the new RTL
+   * - ``phase_spread`` (run ``phase_cap``): line A at ``LIMIT`` 300, line B, the DR-2 sheet
+     - first failing line ``sheet 0 tick 0: the frame starts 57 cycles after its own tick, before a later tick has sent it``; by content ``colour 3 fires nothing in 16 of the 16 phases, so the cap cuts the line's end`` (colours keep 128, 128, 44 and 0)
+     - pass: line A 256 a phase, line B 300 a phase and 75 of each colour's 128, DR-2 384 a phase and 32 of each colour's 128 removed
+   * - model self-test ``test_phase_fit``
+     - ``phase 0 removes 212 drops but none of colour 0's 128``
+     - pass
+   * - model self-test ``test_phase_cap`` (full density, eight ticks)
+     - ``phase 2 colour 0 loses 28 of 128, even share 103.0``
+     - pass: at ``LIMIT`` 384 every nozzle loses its drop in two of eight lines
+
+The chip bench (``signoff run signoff/chinook.toml --only bench``) passed 16 of 16 items at ``LANES`` = 6 (``bench_line_cycles`` 1,381) and, from a copy of the tree with ``LANES`` = 8, 16 of 16 (1,040). The unit benches pass 9 of 9 at 6 lanes, and at 8 lanes all but ``resid_ctrl_tb``, which fails there on the RTL of 3da6e38 too. While the RTL was written, a smoke bench kept outside the repository drove ``chinook_core`` through 22 frames at 6, 7 and 8 lanes. The smallest margin between the serializer's read of a fire buffer word and the lanes' write of the same word was 34 cycles at 6 lanes (``START_DELAY`` 0), 42 at 7 (195) and 44 at 8 (341). With ``START_DELAY`` forced to 0 at 8 lanes, the assertion in ``align_ctrl`` and the output unit bench both stop at word 34.
+
+Size
+----
+
+The flow's synthesis (``make synth``) of the new RTL, in a trial work folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3da6e38
+     - new RTL
+   * - standard cells
+     - 41,038
+     - 50,927
+   * - standard-cell area
+     - 654,358 um2
+     - 811,953 um2
+   * - flip-flops
+     - 7,311
+     - 8,899
+   * - group gates
+     - 146
+     - 220
+
+The flip-flops are the second plane of lane words beside the input words (640 in its queues and gearbox), the values held for the deciders (496), the deciders' accumulators (320) and the line's header carried to its frame (150). A first version computed each decider's start in the decider and found the positions by comparing every slot with every position; holding the start values once in ``phase_cap`` and reaching the positions by a rotation took 12,279 um2 off.
+
+The placement of that synthesis (``make place`` in the trial folder, ``flow/scripts/band_utilization.tcl`` and ``flow/scripts/check_floorplan.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3da6e38 (``base``)
+     - new RTL (trial)
+   * - utilization after detailed placement
+     - 50.1%
+     - 54.8% (range 47 to 57%)
+   * - band A
+     - 39.4%
+     - 43.3%
+   * - lane band
+     - 36.7%
+     - 47.7%
+   * - band B
+     - 28.2%
+     - 29.9%
+   * - worst setup slack, placement estimate
+     - 
+     - 0.00 ns (no negative path)
+
+The lane band takes most of the new logic. The repaired layout's utilization rose by 3.1 points from placement to its final database, so the new layout may end near 58%, above the floorplan check's range, and the cell area above release 1.2's aim of 930,339 um2. The layout from synthesis was started at commit eed623f (``make eco_fix_gds NUM_CORES=8``). Its figures are not in this record yet.

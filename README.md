@@ -1,18 +1,28 @@
 # Chinook-NCS
 
-**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2 puts the register groups behind group clock gates and builds the clock tree by band. Its record run on commit 611f803 passed sign-off, but six faults were then found, five in the RTL and one in the flow: a skipped line printed an older line's drops, a sheet's last frame could fire at a later tick after a fault, a tick during a sheet's last frame set no `OVERRUN`, refused packets raised no framing error, the phase cap removed drops that fit under the limit, and the rows beside the SRAM pin edges and in the channels held no decap. They are repaired in commits 3b7bf76 to a7ab712 (`runs/repairs_1_2.rst`), and the repaired chip was laid out again from synthesis. **The record run of the repaired layout (variant `ecofix` of commit 0044fcd, `build/signoff/record15`) ended in SIGNOFF PASS, 29 checks passed**, and `runs/signoff.csv` holds its figures. Of the own checks that `make signoff` runs after it, `spare_distance` failed (58 decap and filler cells in the SRAM channels' rows, which the decap repair now fills, up to 209.6 um from a spare group), and the hold cells (843) miss release 1.2's target of fewer than 688. The last repair round now moves four spare groups towards those rows (commit 9274c26); its first run stopped on fillers placed over new decap cells, mended in commit 96b9374 (`runs/repairs_1_2.rst`). Its second run finished, and on its database `spare_distance` passes at 195.4 um. Its GDS, a record run on it and the release run are still to be made, so release 1.2 is not released.
+**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2 puts the register groups behind group clock gates and builds the clock tree by band. After its record run on commit 611f803, six faults were repaired (commits 3b7bf76 to a7ab712, `runs/repairs_1_2.rst`), and the repaired layout's record run passed sign-off (variant `ecofix` of commit 0044fcd, `build/signoff/record15`). Its phase cap still cut the end of the line where a phase was over its limit (design review DR-2). Release 1.2 now holds each resolved line for one tick, so that the cap decides with the line's phase totals and spreads its removals along the whole line (commits be9e1c6 to eed623f, `runs/phase_cap_1_2.rst`). Two things change at the pins: a line is fired two ticks after its own tick, and the four row offsets may add up to 4, not 6. **The new RTL passes every bench, unit bench and proof, and its layout from synthesis has been started but is not finished, so release 1.2 has no layout, record run or release run of its final RTL.** `runs/signoff.csv` and the layout figures below are of the repaired layout of 0044fcd, whose RTL this change supersedes.
 
 Chinook-NCS is the nozzle-compensation and drop-scheduling controller for one module of a page-wide inkjet print bar. It takes image lines and configuration from the bar's FPGA on a 16-bit, 100 MHz link, hides missing and weak nozzles by moving their density to neighbours and to the next line, holds each of 16 fire phases under its programmed count, and streams each line to the drive chips on 24 lanes with eight phase strobes. It is one flat chip in IHP SG13G2 at 117.5 MHz: a 77-pad ring, seven 512x64 SRAMs and about 41,000 logic cells.
 
 ![routed layout](runs/routed_layout.png)
 
-The picture is the repaired layout's record database (variant `ecofix` of commit 0044fcd, `build/signoff/record15`). The design is documented in `doc/`: the specification (`doc/spec.rst`), the pins, packets, registers and frames (`doc/interface.rst`), the pad list (`doc/pads.rst`, generated from the layout), the integration notes for the print bar (`doc/integration.rst`) and the design review table (`doc/design_review.rst`).
+The picture is the repaired layout's record database (variant `ecofix` of commit 0044fcd, `build/signoff/record15`), from before the phase cap change. The design is documented in `doc/`: the specification (`doc/spec.rst`), the pins, packets, registers and frames (`doc/interface.rst`), the pad list (`doc/pads.rst`, generated from the layout), the integration notes for the print bar (`doc/integration.rst`) and the design review table (`doc/design_review.rst`).
 
 ## Status
 
+### Phase cap by the line's totals
+
+| fault | repair | test |
+|---|---|---|
+| a phase over its limit kept its first drops in nozzle order and lost the rest at the end of the line; at full density and `LIMIT` 384 colour 3 printed nothing, on every line (design review DR-2, R2-1, R4-1) | the lanes write the uncapped line into a 256-word fire buffer and count each position's drops; at the next tick the serializer applies the cap with the totals, keeping `min(drops, LIMIT)` spread evenly by an accumulator whose start moves with the tick number, and a second decider in the lanes returns the removed density to the next line's residual (`cap_decide`, `phase_cap`, `align_ctrl`, `line_engine`, `fire_serializer`, the reference model and its cases) | `phase_spread` (run `phase_cap`), `sheet_seam` (run `stagger`), model self-tests `test_phase_cap`, `test_phase_fit`, `test_phase_spread` |
+
+`phase_spread` fails on the RTL of commit 3da6e38 (by content: `colour 3 fires nothing in 16 of the 16 phases, so the cap cuts the line's end`) and passes on the new RTL: line A fires 256 drops in every phase, line B 300 with 75 of each colour's 128, and the DR-2 sheet 384 with 32 of each colour's 128 removed. The frame of a line is now sent at the next accepted tick and fired at the one after, ticks outside a sheet send and fire the waiting frames, and the offsets may add up to 4 (interface, Line timing, Output frame and Phase strobes; integration notes, Print timing). Design review R5-1 to R5-12 record the review of the change.
+
+On commit eed623f the chip bench passes 16 of 16 items (`bench_line_cycles` 1,381 at 6 lanes; 1,040 at 8 lanes from a copy of the tree), coverage 3 of 3, the unit benches 9 of 9, the three proofs and the model's self-test. The flow's synthesis gives 50,927 standard cells and 811,953 um2 (41,038 and 654,358 um2 before), and a trial placement 54.8% utilization with the lane band at 47.7% (`runs/phase_cap_1_2.rst`). The repaired layout gained 3.1 points of utilization after placement, so the new one may end above the floorplan check's 57% and above release 1.2's cell area aim of 930,339 um2.
+
 ### Release 1.2 repairs
 
-Each repair has a test in the chip testbench that fails on the RTL of commit 3da5eba and passes after the repair (`runs/repairs_1_2.rst` gives the first failing line of each). The bench keeps its twelve runs, so five runs take a second test after a fresh reset: `offsets` then `skipped_lines`, `fault` then `sheet_end_fault`, `first_lines` then `late_overrun`, `errors` then `framing`, and `phase_cap` then `phase_fit`.
+Each repair has a test in the chip testbench that fails on the RTL of commit 3da5eba and passes after the repair (`runs/repairs_1_2.rst` gives the first failing line of each). The bench keeps its twelve runs, so five runs take a second test after a fresh reset: `offsets` then `skipped_lines`, `fault` then `sheet_end_fault`, `first_lines` then `late_overrun`, `errors` then `framing`, and `phase_cap` then `phase_fit`. Since the phase cap change `phase_cap` also takes `phase_spread`, and `stagger` takes `sheet_seam`.
 
 | fault | repair | test |
 |---|---|---|
@@ -20,10 +30,10 @@ Each repair has a test in the chip testbench that fails on the RTL of commit 3da
 | after a fault across the first tick after a sheet, the sheet's last frame fired at a later tick | every tick clears the pending frame, so that frame is dropped (`fire_serializer`) | `sheet_end_fault` |
 | a tick during a sheet's last frame, or during the next sheet's line 0, set no `OVERRUN` | `OVERRUN` follows every tick that comes while the pipeline is busy (`align_ctrl`) | `late_overrun` |
 | refused and too-early line and map packets, cut short or overlong, raised no framing error | such packets are counted to their length like accepted ones (`packet_parser`) | `framing` |
-| the phase cap removed drops that fit under the limit (design review R2-1) | each phase keeps its drops in nozzle order while its count is below its limit, so it fires `min(drops, limit)` (`phase_cap`, the reference model and its cases) | `phase_fit`, model self-test |
+| the phase cap removed drops that fit under the limit (design review R2-1) | each phase fires `min(drops, limit)`; this repair kept the drops in nozzle order and is replaced by the cap above | `phase_fit`, model self-test |
 | no decap or filler in the rows of the SRAM pin-edge bands and the channels, and the decap check counted blockages as cells | `decap.tcl` removes the placement blockages before it fills the row gaps, and `decap_gaps.py` ignores blockages | the spoil `blocked_decap` fails the check |
 
-The new phase cap rule is the only one that keeps `min(drops, limit)` while it decides each drop as the line passes, so the removals of a phase over its limit fall at the end of the line, in the last colour that holds drops. With every drop 3 and every `LIMIT` at 384, colour 3 prints nothing. This is design review DR-2 again (and R4-1), open, and in the specification's Known limitations. The design review rows R4-1 to R4-8 record the review of the repairs.
+The repair of the cap in this list kept `min(drops, limit)` by keeping each phase's drops in nozzle order, which cut the end of the line; the section above replaces it. The design review rows R4-1 to R4-8 record the review of the repairs.
 
 On the repaired RTL the twelve bench runs, the nine unit benches, the three proofs and the comparison with release 1.1 pass. The comparison applies the same repairs to release 1.1's RTL (`tests/compare/release_fixes.patch`) and compares equal in all 19 runs. The mutant draw changed with the new code: 26 of 30 caught and 18 of 20 of control, lines 99.65% and branches 99.40% (`runs/mutants.rst`). Two tests were added for the new survivors (a bad header with words behind it, and words lost to a full receive FIFO).
 
@@ -133,7 +143,7 @@ The own checks' figures are from the `make signoff` of the record run (output `b
 ### Closed
 
 - Specification, interface, pad list, integration notes and design review table, the reference model and its generated cases.
-- RTL of every unit with nine root clock gates, the padded top with 77 pads, and the testbench with twelve runs, all passing with coverage and mutants above their bars on the repaired RTL. The netlist runs passed on the synthesized and final netlists of the repaired layout's record run (`gatesim`, 24 of 24, `build/signoff/record15`). Eight unit benches and three formal proofs, which now catch mutant 105 (`resid_ctrl_tb`), prove mutant 103 (`align_write_tag`), and run the `align_ctrl` half of the early LAST line fix (`sheet_end_tb`).
+- RTL of every unit with nine root clock gates, the padded top with 77 pads, and the testbench with twelve runs, all passing with coverage and mutants above their bars on the RTL of the phase cap change (commit eed623f). The netlist runs passed on the synthesized and final netlists of the repaired layout's record run (`gatesim`, 24 of 24, `build/signoff/record15`). Eight unit benches and three formal proofs, which now catch mutant 105 (`resid_ctrl_tb`), prove mutant 103 (`align_write_tag`), and run the `align_ctrl` half of the early LAST line fix (`sheet_end_tb`).
 - Constraints for `func`, `shift` and `mbist`, the flow on the designed floorplan, and the CI checks of the floorplan, scan, supply and macro targets. Every timing exception is listed with its mode, constraint and reason in `runs/exceptions.rst`.
 - The full flow to a routed, filled GDS with the seal ring, with the clock tree built by the specification's plan, a repair on the extraction at sign-off's RC corners, a final ECO that sizes the clock drivers, sets the gate chains and pads early leaves on its extraction, and a last repair round.
 - Release 1.1's power targets, and release 1.2's: standard cells at print from 86.45 (1.0) and 58.39 (1.1) to 40.60 mW, the clock network from 47.03 and 19.27 to 15.05 mW, which sign-off holds as goals. The split by clock region and class is in `runs/power_release_1_0.rst`, `runs/power_release_1_1.rst`, `runs/power_candidate_1_2.rst` and `runs/power_release_1_2.rst`, written by `flow/scripts/power_table.py`.
@@ -146,22 +156,22 @@ The own checks' figures are from the `make signoff` of the record run (output `b
 
 No sign-off item is pending (`tb/pending` is empty). Open, in short:
 
-- Release 1.2 on the repaired RTL is recorded (SIGNOFF PASS, `build/signoff/record15`, commit 0044fcd) but not released. The own check `spare_distance` failed on that database; the last repair round now moves spare groups g29, g25, g26 and g32 by 15 to 25 um towards the channel rows (commit 9274c26; 194.3 um on its input database after legalization). Its first run stopped at the closing placement check, since the fillers went over the decap cells that the round added (no antenna repair re-read the placement this time); `eco_fix_edits.tcl` now has `check_placement` read the database again before the rows are filled (commit 96b9374). Its second run finished (`spare_distance` 195.4 um, decap gaps 4.80 um on its database) and stands as variant `ecofix` in the shared build folder. The next steps: its GDS (`make eco_fix_gds NUM_CORES=8` in the checkout at `/work/flow22`, about ten minutes; the whole round again, about an hour, where the build folder was lost), a record run on its result, a commit of its figures, the release run (`--release`) from a clean checkout of that commit with nothing copied in, and the hand-off views of that database (`make views`, `make check_views`). The hand-off views in `build/views` were last written for release 1.0. The layout's stages are kept in the shared build folder under `/var/cache`. Where the machine has lost it, `make signoff` rebuilds them first, which took about five and a half hours at 8 threads.
-- Hold cells: 843 `hold*` cells in the repaired record against release 1.2's target of fewer than 688 (554 in the record run of 611f803). Not met. Counted in each stage's database: 239 after the tree's repair, 411 after the shift-mode hold stage, 819 after the global route's repair and 843 after the first ECO round; the later rounds add none. The global route's repair started from 394 hold misses at the `u_map_reader.entries` and `line_limit` registers (its log says 'Inserted 43 hold buffers', but its buffer counter restarts within the run). Why those registers' clocks moved apart from their launching registers' at the global route was not traced.
-- The setup goal of 0.85 ns is met by 0.020 ns on `scan_lockup_8`'s scan path. Its latch (`sg13g2_dllrq_1`) drives the first 240 um of wire itself since the chain's buffers were spread from the latch; a first buffer beside the latch would gain more (`runs/repairs_1_2.rst`).
-- `eco_drivers.tcl` and `split_clock_fanout` number their cells from the start in each session; `flow/scripts/eco_fix_edits.tcl` renames and continues the numbers in the last round instead, since the proper repair would run the final ECO round again. The last round's extraction is taken before those renames, so the renamed drive buffer's net is timed on its placement estimate in that round (46 SPEF warnings).
-- The stamps of the `eco_final` and `eco_fix` stages hold their arguments, which name the edit scripts by absolute path, so a checkout at another path finds those two stages out of date and runs them again (about two hours). The repaired layout was built in a checkout at `/work/flow22`, so its release checkout must stand there to reuse them (`flow/README.rst`, Traps).
-- The power table by region (`runs/power_release_1_2.rst`) is from the record run of commit 611f803 (`build/signoff/record13`), before the repairs, and is to be written again from the release database's record run. The measured group savings (`runs/group_savings_1_2.rst`) compare release 1.1's record run with `record13`; release 1.1's power run and database are no longer on this machine, so they cannot be measured again on the repaired layout without rebuilding release 1.1. The worst paths and the layout picture are from `record15`.
+- The layout of the phase cap change. `make eco_fix_gds NUM_CORES=8` from synthesis was started on commit eed623f in a checkout whose `build/` links to the shared build folder under `/var/cache`, and its stages are kept there as they finish; where the machine has lost them, `make signoff` builds them again (about five and a half hours at 8 threads). Then come the record run (`make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"`), a commit of its figures (`runs/signoff.csv`, the power table by region, the worst paths, the layout picture), the release run (`--release`) from a clean checkout of that commit, and the hand-off views (`make views`, `make check_views`; those in `build/views` were last written for release 1.0). Until then `runs/signoff.csv`, the layout picture and the layout figures in this README are of the repaired layout of commit 0044fcd, whose RTL is superseded.
+- Utilization and cell area of the new layout: 54.8% after placement in a trial, against the floorplan check's range of 47% to 57% and a rise of 3.1 points to the final database in the repaired layout. Release 1.2's aim of a cell area below 930,339 um2 is likely missed, since synthesis alone grew by 157,595 um2. Taking out the second queue of lane words in `align_ctrl` (512 flip-flops for both planes) would be the first saving; it was not tried.
+- Hold cells: 843 `hold*` cells in the repaired record against release 1.2's target of fewer than 688 (554 in the record run of 611f803). Not met there; 408 came in the global route's repair at the `u_map_reader.entries` and `line_limit` registers, whose clocks moved apart from their launching registers' at the global route for a reason not traced. The new layout will be counted again.
+- The spare groups now cover every row outside the macros (`flow/scripts/spares.tcl`), since the decap step fills the channel and pin-edge rows; on the repaired layout's placement six points at the top of the align SRAMs' channel stay 193 um from a group, close to the 200 um of the requirements. The own check `spare_distance` will judge the new layout.
+- The setup goal of 0.85 ns was met by 0.020 ns on the repaired layout, on `scan_lockup_8`'s scan path, whose latch drives the first 240 um of wire itself (`runs/repairs_1_2.rst`).
+- The power table by region (`runs/power_release_1_2.rst`) is from `build/signoff/record13` and the measured group savings (`runs/group_savings_1_2.rst`) compare release 1.1's record run with it; release 1.1's power run and database are no longer on this machine, so the savings cannot be measured again without rebuilding release 1.1.
 - The path from `rx_data[2]` to its capture flop carries delay cells, since the capture flops hang on the `rx_clk` tree while the input's minimum delay is 0; no short `rx_clk` branch was built for them (review finding 5).
-- The fire port's delay cells (159 in the record run of 611f803, 198 in the repaired layout, four to six ahead of each pad, `flow/scripts/fire_hold.tcl`) remain: the output pads rise about 0.8 ns slower than they fall into 8 pF against the forwarded `tx_clk` and a minimum output delay of 0. Clocking the `tx_clk` divider earlier would take most of them out, but it would move that flop outside the register clock spread; it was not tried.
-- The phase cap keeps `min(drops, limit)` in every phase, so a phase over its limit loses its drops at the end of the line, in the last colour that holds drops, on every line (design review DR-2 and R4-1, specification section Known limitations). Spreading the removals while keeping `min(drops, limit)` needs the line's phase totals before the cap decides, which needs the resolved line held for one line period (about 310 words of fire buffer, cutting the row-offset sum from 6 to 3). It was not done.
+- The fire port's delay cells (198 in the repaired layout, four to six ahead of each pad, `flow/scripts/fire_hold.tcl`) remain: the output pads rise about 0.8 ns slower than they fall into 8 pF against the forwarded `tx_clk` and a minimum output delay of 0. Clocking the `tx_clk` divider earlier would take most of them out, but it would move that flop outside the register clock spread; it was not tried.
 - `RX_OVERFLOW` is not set when `sys_clk` stays stopped until the receiver's loss pulses on `rx_clk` have ended, although the interface says that every lost word sets it. The overflow test restarts `sys_clk` during the packet and does not cover that case.
-- The sign-off's own mutant draw of the repaired RTL counts survivors 4, 7, 15 and 21, and 105 and 109 of control. Each is caught by a unit bench, proved, or shown equivalent by reading the RTL in `runs/mutants.rst` (7, the phase cap's `visit` stuck at 1, only opens a credit gate).
-- Known limitations (specification, section Known limitations): the fire FIFO has no overflow flag; the serializer's stall branch is reached by no test.
+- The sign-off's own mutant draw of the phase cap change's RTL (commit eed623f) caught 27 of 30 and 19 of 20 of control, with lines at 99.56% and branches at 99.29%. Survivors 4, 16 and 22 and control survivor 108 are caught by a unit bench, proved, or shown equivalent by reading the RTL in `runs/mutants.rst` (22, the free gate's `SCE` stuck at 1, changes nothing since its `GATE` is tied high).
+- Known limitations (specification, section Known limitations): the fire buffer has no flag for a word written before it was read (the lanes' start delay rules it out, and a simulation assertion checks it); the serializer's stall branch is reached by no test.
 - The mode and gain fields are read by every lane from one register each.
 - Sign-off's timing has no fill in its extraction, since OpenRCX passes over fill in the database; the project's `fill_timing` check stands beside it.
+- The chip bench runs at 6 lanes only in CI; the 8-lane runs of the bench and the unit benches were made by hand from copies of the tree (`runs/phase_cap_1_2.rst`), and `resid_ctrl_tb` fails at 8 lanes, as it did before the change.
 
-Release 1.1's figures are from commit 47319ca and the runs it names; release 1.2's record-run figures before the repairs from commit 611f803 and `build/signoff/record13`; the repaired layout's record figures from commit 0044fcd and `build/signoff/record15`; the repairs' test figures from commit a7ab712 (`runs/repairs_1_2.rst`, `runs/mutants.rst`). The README is updated with each landing.
+Release 1.1's figures are from commit 47319ca and the runs it names; release 1.2's record-run figures before the repairs from commit 611f803 and `build/signoff/record13`; the repaired layout's record figures from commit 0044fcd and `build/signoff/record15`; the repairs' test figures from commit a7ab712 (`runs/repairs_1_2.rst`); the phase cap change's test, synthesis and placement figures from commits 06ce921 to eed623f (`runs/phase_cap_1_2.rst`). The README is updated with each landing.
 
 ## Test command
 
