@@ -11,6 +11,11 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 RELEASE = "47319ca"
+
+# The first patch carries the later repairs, the second the phase cap by
+# line totals, both in the release's own style (enable muxes, no group gates).
+RELEASE_PATCHES = ["release_fixes.patch", "release_phase_cap.patch"]
+
 KIT_CELL = re.compile(r"^(sg13g2_|RM_IHPSG13_)")
 DECLARATION = re.compile(r"^\s*(?:module|package|interface)\s+(?:automatic\s+|static\s+)?([A-Za-z_]\w*)", re.M)
 KEYWORDS = {"else", "begin", "end", "if", "for", "case", "return", "assign", "always", "initial", "generate",
@@ -39,25 +44,32 @@ def git_show(path):
     return result.stdout
 
 
-def apply_patch(sources, patch_path):
-    """Apply a unified diff to the sources, every hunk where its context stands."""
-    texts = dict(sources)
+def apply_patch(texts, patch_path):
+    """Apply a unified diff to the texts by path, every hunk where its context stands."""
     with open(patch_path) as handle:
         lines = handle.read().splitlines()
+    name = os.path.basename(patch_path)
     index = 0
     patched = set()
+    created = set()
     while index < len(lines):
         if not lines[index].startswith("+++ "):
             index += 1
             continue
+        new_file = index > 0 and lines[index - 1].split("\t")[0] == "--- /dev/null"
         path = lines[index][4:].split("\t")[0].split("/", 1)[1]
-        if path not in texts:
-            fail(f"{patch_path} changes {path}, which the release does not have")
-        body = texts[path].split("\n")
+        if new_file:
+            if path in texts:
+                fail(f"{name} creates {path}, which the release already has")
+            texts[path] = ""
+            created.add(path)
+        elif path not in texts:
+            fail(f"{name} changes {path}, which the release does not have")
+        body = texts[path].split("\n") if texts[path] else []
         offset = 0
         index += 1
         while index < len(lines) and lines[index].startswith("@@ "):
-            start = int(re.match(r"@@ -(\d+)", lines[index]).group(1)) - 1 + offset
+            start = max(0, int(re.match(r"@@ -(\d+)", lines[index]).group(1)) - 1) + offset
             old, new = [], []
             index += 1
             while index < len(lines) and lines[index][:1] in (" ", "-", "+", ""):
@@ -73,21 +85,43 @@ def apply_patch(sources, patch_path):
                     new.append(line[1:])
                 index += 1
             if body[start:start + len(old)] != old:
-                fail(f"{patch_path}: a hunk does not apply to {path} at line {start + 1}")
+                fail(f"{name}: a hunk does not apply to {path} at line {start + 1}")
             body[start:start + len(old)] = new
             offset += len(new) - len(old)
+        if new_file:
+            body.append("")
         texts[path] = "\n".join(body)
         patched.add(path)
     if not patched:
-        fail(f"{patch_path} changes no file")
-    say(f"release fixes applied to {', '.join(sorted(patched))}")
-    return [(path, texts[path]) for path, _ in sources]
+        fail(f"{name} changes no file")
+    summary = []
+    if patched - created:
+        summary.append(f"changes {', '.join(sorted(patched - created))}")
+    if created:
+        summary.append(f"adds {', '.join(sorted(created))}")
+    say(f"{name}: {'; '.join(summary)}")
+
+
+def release_texts():
+    """Read the release's design.json and sources by path, brought to the current function."""
+    texts = {"design.json": git_show("design.json")}
+    for path in json.loads(texts["design.json"])["files"]:
+        texts[path] = git_show(path)
+    for patch in RELEASE_PATCHES:
+        apply_patch(texts, os.path.join(ROOT, "tests", "compare", patch))
+    return texts
 
 
 def release_sources():
-    files = json.loads(git_show("design.json"))["files"]
-    sources = [(path, git_show(path)) for path in files]
-    return apply_patch(sources, os.path.join(ROOT, "tests", "compare", "release_fixes.patch"))
+    texts = release_texts()
+    files = json.loads(texts["design.json"])["files"]
+    missing = [path for path in files if path not in texts]
+    if missing:
+        fail(f"the patched design.json lists {', '.join(missing)}, which neither the release nor a patch gives")
+    unlisted = sorted(set(texts) - set(files) - {"design.json"})
+    if unlisted:
+        fail(f"the patches give {', '.join(unlisted)}, which the patched design.json does not list")
+    return [(path, texts[path]) for path in files]
 
 
 def tree_sources(tree):
@@ -211,6 +245,21 @@ def main():
         for name, text in ports.items():
             say(f"{name} ports: {text}")
         fail("the port lists of chinook differ")
+
+    # name the units whose group gates meet the release's enable muxes
+    gate = re.compile(r"^\s*group_gate\b", re.M)
+    release_by_path = dict(reference)
+    gated = [path for path, text in current if gate.search(code_only(text)) and not path.endswith("group_gate.sv")]
+    judged = [path for path in gated
+              if path in release_by_path and not gate.search(code_only(release_by_path[path]))]
+    unjudged = [path for path in gated if path not in judged]
+    say(f"group gates in {len(gated)} units of the current RTL, {len(judged)} of them judged against the "
+        f"release's enable muxes: {', '.join(os.path.basename(path) for path in judged)}")
+    if unjudged:
+        say(f"NOT judged for their group gates, as the release copy gates them too or lacks them: "
+            f"{', '.join(os.path.basename(path) for path in unjudged)}")
+    else:
+        say("every unit with group gates is judged, none is compared against itself")
 
     write_copy(reference, os.path.join(arguments.out, "ref"), "ref_")
     write_copy(current, os.path.join(arguments.out, "dut"), "dut_")

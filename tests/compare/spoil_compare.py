@@ -16,8 +16,9 @@ HERE = os.path.join(ROOT, "tests", "compare")
 RELEASE = "47319ca"
 
 # Each spoil edits exactly one place of one file, and names the runs that
-# exercise the register it spoils. The first one fits the release RTL, which
-# has no group gates, and runs with --base release.
+# exercise the register it spoils. The first one fits the release copy (the
+# release RTL with the comparison's patches), which has no group gates, and
+# runs with --base release.
 SPOILS = {
     "align_enable": {
         "file": "rtl/align_ctrl.sv",
@@ -36,10 +37,11 @@ SPOILS = {
     },
     "group_high": {
         "file": "rtl/phase_cap.sv",
-        "find": r"(group_gate u_gate \(\s*\.clk\s*\(clk\),\s*\.enable\s*\()(restart \| visit\[j\])(\),)",
+        "find": r"(begin : g_count\s*logic gclk;\s*group_gate u_gate \(\s*\.clk\s*\(clk\),\s*\.enable\s*\()"
+                r"(restart \| visit\[j\])(\),)",
         "replace": r"\1\2 | (j == 5)\3",
         "runs": ["test=phase_cap", "test=workload"],
-        "what": "the credit of phase position 5 adds its limit on every edge, a group enable tied high",
+        "what": "the drop count of phase position 5 counts on every edge, a group enable tied high",
     },
     "merged_queue": {
         "file": "rtl/async_fifo.sv",
@@ -51,10 +53,12 @@ SPOILS = {
     },
     "merged_enable": {
         "file": "rtl/phase_cap.sv",
-        "find": r"(group_gate u_gate \(\s*\.clk\s*\(clk\),\s*\.enable\s*\()(restart \| visit\[j\])(\),)",
+        "find": r"(begin : g_count\s*logic gclk;\s*group_gate u_gate \(\s*\.clk\s*\(clk\),\s*\.enable\s*\()"
+                r"(restart \| visit\[j\])(\),)",
         "replace": r"\1\2 | (j == 5 && visit[11])\3",
         "runs": ["test=phase_cap", "test=workload"],
-        "what": "the credit gate of phase position 5 also opens for position 11, two groups' enables merged",
+        "what": "the drop count gate of phase position 5 also opens for position 11's drops, two groups' enables "
+                "merged",
     },
     "tied_high": {
         "file": "rtl/packet_parser.sv",
@@ -105,17 +109,17 @@ def make_tree(base, tree, spoil):
 
 
 def release_tree(out):
-    """Write design.json and the RTL of the release into a tree of their own."""
+    """Write the release's design.json and RTL, patched as the comparison's release copy, into a tree."""
     tree = os.path.join(out, "release_tree")
     shutil.rmtree(tree, ignore_errors=True)
-    os.makedirs(tree)
-    archive = subprocess.run(["git", "-C", ROOT, "archive", RELEASE, "design.json", "rtl"], capture_output=True)
-    if archive.returncode != 0:
-        fail(f"git archive {RELEASE} failed: {archive.stderr.decode().strip()}")
-    unpack = subprocess.run(["tar", "-x", "-C", tree], input=archive.stdout, capture_output=True)
-    if unpack.returncode != 0:
-        fail(f"cannot unpack the release into {tree}")
-    say(f"release {RELEASE} written to {tree}")
+    sys.path.insert(0, HERE)
+    import make_copies
+    for path, text in make_copies.release_texts().items():
+        target = os.path.join(tree, path)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        with open(target, "w") as handle:
+            handle.write(text)
+    say(f"release {RELEASE} with {', '.join(make_copies.RELEASE_PATCHES)} written to {tree}")
     return tree
 
 
@@ -173,7 +177,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check that the comparison fails on spoiled enables.")
     parser.add_argument("spoils", nargs="*", help=f"spoils to run (default: {', '.join(list(SPOILS)[1:])})")
     parser.add_argument("--base", default=ROOT,
-                        help="tree whose design.json and RTL are spoiled, or release for commit " + RELEASE)
+                        help=f"tree whose design.json and RTL are spoiled, or release for commit {RELEASE} "
+                             "with the comparison's patches")
     parser.add_argument("--out", default="build/compare_spoils", help="build folder")
     parser.add_argument("--full", action="store_true", help="run every comparison run, not only the spoil's")
     parser.add_argument("--jobs", type=int, default=4)
