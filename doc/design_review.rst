@@ -111,7 +111,7 @@ The plan was checked against the requirements before design work started, by wor
      - Joining flops by register name counts 4,149 candidates, but five registers (``credit``, ``write_buffer``, ``fire_buffer``, ``slot_tag``, ``limit_live``) load on 2 to 57 enables each. One gate on the OR of ``credit``'s enables, muxes removed, adds a skipped position's limit again on every line.
      - moderate
      - A group is the flops on one enable net, and groups under 16 flops keep their muxes. ``credit`` takes one gate per position on that position's own enable.
-     - ``runs/group_gates_1_2.rst`` by ``flow/scripts/group_list.py``; the DR-16 comparison seen to fail on a merged ``credit`` enable; ``+test=phase_cap``
+     - ``runs/group_gates_1_2.rst`` by ``flow/scripts/group_list.py``; the DR-16 comparison seen to fail on a merged ``credit`` enable, and since the phase cap change on a merged enable of ``phase_cap``'s counts; ``+test=phase_cap``
    * - DR-21
      - A balance chain between a root gate and its split moves both parts alike. ``clk_free`` clocks registers in band B and band A, and the band-A part sits behind about 1.1 mm of trunk through two channels, so band B stays about 0.7 ns early; ``clk_lane`` has the same across row 3.
      - moderate

@@ -18,7 +18,7 @@ The picture is the repaired layout's record database (variant `ecofix` of commit
 
 `phase_spread` fails on the RTL of commit 3da6e38 (by content: `colour 3 fires nothing in 16 of the 16 phases, so the cap cuts the line's end`) and passes on the new RTL: line A fires 256 drops in every phase, line B 300 with 75 of each colour's 128, and the DR-2 sheet 384 with 32 of each colour's 128 removed. The frame of a line is now sent at the next accepted tick and fired at the one after, ticks outside a sheet send and fire the waiting frames, and the offsets may add up to 4 (interface, Line timing, Output frame and Phase strobes; integration notes, Print timing). Design review R5-1 to R5-12 record the review of the change.
 
-On commit eed623f the chip bench passes 16 of 16 items (`bench_line_cycles` 1,381 at 6 lanes; 1,040 at 8 lanes from a copy of the tree), coverage 3 of 3, the unit benches 9 of 9, the three proofs and the model's self-test. The flow's synthesis gives 50,927 standard cells and 811,953 um2 (41,038 and 654,358 um2 before), and a trial placement 54.8% utilization with the lane band at 47.7% (`runs/phase_cap_1_2.rst`). The repaired layout gained 3.1 points of utilization after placement, so the new one may end above the floorplan check's 57% and above release 1.2's cell area aim of 930,339 um2.
+On commit eed623f the chip bench passes 16 of 16 items (`bench_line_cycles` 1,381 at 6 lanes; 1,040 at 8 lanes from a copy of the tree), coverage 3 of 3, the unit benches 9 of 9, the three proofs and the model's self-test. The comparison with release 1.1 applies the change to the release copy in release 1.1's style (`tests/compare/release_phase_cap.patch`, enable muxes where release 1.2 has group gates) and finds 849 registers and 142 core signals equal in 19 of 19 runs; each of its five spoils fails it (commit 2ccde69). The flow's synthesis gives 50,927 standard cells and 811,953 um2 (41,038 and 654,358 um2 before), and a trial placement 54.8% utilization with the lane band at 47.7% (`runs/phase_cap_1_2.rst`). The repaired layout gained 3.1 points of utilization after placement, so the new one may end above the floorplan check's 57% and above release 1.2's cell area aim of 930,339 um2.
 
 ### Release 1.2 repairs
 
@@ -157,7 +157,7 @@ The own checks' figures are from the `make signoff` of the record run (output `b
 No sign-off item is pending (`tb/pending` is empty). Open, in short:
 
 - The layout of the phase cap change. `make eco_fix_gds NUM_CORES=8` from synthesis was started on commit eed623f in a checkout whose `build/` links to the shared build folder under `/var/cache`, and its stages are kept there as they finish; where the machine has lost them, `make signoff` builds them again (about five and a half hours at 8 threads). Then come the record run (`make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"`), a commit of its figures (`runs/signoff.csv`, the power table by region, the worst paths, the layout picture), the release run (`--release`) from a clean checkout of that commit, and the hand-off views (`make views`, `make check_views`; those in `build/views` were last written for release 1.0). Until then `runs/signoff.csv`, the layout picture and the layout figures in this README are of the repaired layout of commit 0044fcd, whose RTL is superseded.
-- Utilization and cell area of the new layout: 54.8% after placement in a trial, against the floorplan check's range of 47% to 57% and a rise of 3.1 points to the final database in the repaired layout. Release 1.2's aim of a cell area below 930,339 um2 is likely missed, since synthesis alone grew by 157,595 um2. Taking out the second queue of lane words in `align_ctrl` (512 flip-flops for both planes) would be the first saving; it was not tried.
+- Utilization and cell area of the new layout: 54.8% after placement in a trial, against the floorplan check's range of 47% to 57% and a rise of 3.1 points to the final database in the repaired layout. Release 1.2's aim of a cell area below 930,339 um2, one of sign-off's goals in `signoff/chinook.toml`, will be missed: synthesis alone grew by 157,595 um2, and the new layout's standard cells took 928,046 um2 already after detailed placement (the repaired layout gained 110,163 um2 from there to its final database). The record run will therefore fail sign-off's goals check unless that aim is restated for the change, which has not been decided, and the worst setup goal of 0.85 ns is at risk too (+0.124 ns at the end of the global route's repair, `5_1_grt.log` of the new layout, on a group gate enable of the serializer's decider, before the ECO rounds). Taking out the second queue of lane words in `align_ctrl` (512 flip-flops for both planes) would be the first saving; it was not tried.
 - Hold cells: 843 `hold*` cells in the repaired record against release 1.2's target of fewer than 688 (554 in the record run of 611f803). Not met there; 408 came in the global route's repair at the `u_map_reader.entries` and `line_limit` registers, whose clocks moved apart from their launching registers' at the global route for a reason not traced. The new layout will be counted again.
 - The spare groups now cover every row outside the macros (`flow/scripts/spares.tcl`), since the decap step fills the channel and pin-edge rows; on the repaired layout's placement six points at the top of the align SRAMs' channel stay 193 um from a group, close to the 200 um of the requirements. The own check `spare_distance` will judge the new layout.
 - The setup goal of 0.85 ns was met by 0.020 ns on the repaired layout, on `scan_lockup_8`'s scan path, whose latch drives the first 240 um of wire itself (`runs/repairs_1_2.rst`).
