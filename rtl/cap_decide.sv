@@ -38,6 +38,22 @@ module cap_decide #(
     assign to_position[b + 1] = in_base[b] ? {to_position[b][15-SHIFT:0], to_position[b][15:16-SHIFT]} : to_position[b];
   end
 
+  // Step the balances a cycle after their drops. A position comes back two
+  // cycles later at the earliest (16 positions, at most 8 slots a cycle, or a
+  // beat every second cycle), so the balance is current again by then, and the
+  // gate enables start at a register.
+  logic [15:0] visited;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      visited <= '0;
+    end else if (restart) begin
+      visited <= '0;
+    end else begin
+      visited <= to_position[4];
+    end
+  end
+
   // Position j keeps limit[j] of its drops when it is over. The rule's
   // accumulator acc is held as balance = acc + limit - total, so the next
   // drop is kept while balance is not negative, and each drop adds limit,
@@ -59,7 +75,7 @@ module cap_decide #(
     // step the balance, one gate a position
     group_gate u_gate (
       .clk         (clk),
-      .enable      (restart | (to_position[4][j] & over)),
+      .enable      (restart | (visited[j] & over)),
       .test_enable (scan_shift),
       .gclk        (gclk)
     );
@@ -94,5 +110,14 @@ module cap_decide #(
       remove[i] = occupied[i] & to_slot[4][i];
     end
   end
+
+`ifndef SYNTHESIS
+  // Stop the run if a position is hit again before its balance has stepped.
+  always_ff @(posedge clk) begin
+    if (rst_n & ~restart) begin
+      position_spacing: assert ((to_position[4] & visited) == 16'd0);
+    end
+  end
+`endif
 
 endmodule
