@@ -4,7 +4,7 @@ Mutants and coverage on the RTL
 Phase cap by the line's totals
 ------------------------------
 
-The RTL of the phase cap change (commit eed623f) was run with ``signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants --out /var/cache/trial27f``: bench 16 of 16 items, lines 99.56%, branches 99.29%, mutants 27 of 30 caught (90%, bar 85%), control mutants 19 of 20 (95%, bar 70%). The draw changed with the new code. Its survivors are the kinds answered below for the repaired RTL, under new numbers.
+The RTL of the phase cap change was run with ``signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants``, first on commit eed623f (``--out /var/cache/trial27f``: bench 16 of 16 items, lines 99.56%, branches 99.29%, mutants 27 of 30 caught, control mutants 19 of 20) and again on commit ec4087a, whose deciders step their balances a cycle later (``--out /var/cache/trial27f2``): bench 16 of 16 items, lines 99.56%, branches 99.30%, mutants 27 of 30 caught (90%, bar 85%), control mutants 18 of 20 (90%, bar 70%). The draw changed with the new code. The survivors of the second run are the kinds answered below for the repaired RTL, under new numbers; the first run's were 4, 16 and 22 and control 108, the same kinds.
 
 .. list-table::
    :header-rows: 1
@@ -13,10 +13,12 @@ The RTL of the phase cap change (commit eed623f) was run with ``signoff run sign
      - answer
    * - 4, ``group_gate.sv:21``, the clock into ``u_drive`` of ``u_resid_ram.g_dout[3]`` inverted
      - Caught by ``tests/unit/sram_read_tb.sv``, as in the group gate draw below.
-   * - 16, ``sync_2ff.sv:14``, the first stage of a write pointer synchronizer in ``async_fifo`` never reset
+   * - 15, ``sync_2ff.sv:14``, the first stage of a write pointer synchronizer in ``async_fifo`` never reset
      - Proved by ``tests/formal/sync_reset``.
    * - 22, ``clock_gate.sv:10``, ``SCE`` of ``u_free_gate`` stuck at 1
      - Equivalent. The free gate's ``GATE`` is tied high.
+   * - 105 (control), ``align_ctrl.sv:586``, ``line_begin`` stuck at 1 in ``write_tag``
+     - Proved by ``tests/formal/align_write_tag``: ``write_tag`` equals the low bits of ``line_num`` whenever a line ends.
    * - 108 (control), ``resid_ctrl.sv:218``, ``read_issue`` stuck at 1 in ``resid_ren``
      - Caught by ``resid_ctrl_tb``.
 

@@ -76,4 +76,44 @@ The placement of that synthesis (``make place`` in the trial folder, ``flow/scri
      - 
      - 0.00 ns (no negative path)
 
-The lane band takes most of the new logic. The repaired layout's utilization rose by 3.1 points from placement to its final database, so the new layout may end near 58%, above the floorplan check's range, and the cell area above release 1.2's aim of 930,339 um2. The layout from synthesis was started at commit eed623f (``make eco_fix_gds NUM_CORES=8``). Its figures are not in this record yet.
+The lane band takes most of the new logic. The repaired layout's utilization rose by 3.1 points from placement to its final database, so the new layout may end near 58%, above the floorplan check's range, and the cell area above release 1.2's aim of 930,339 um2.
+
+First layout
+------------
+
+The layout from synthesis was started at commit eed623f (``make eco_fix_gds NUM_CORES=8``) and stopped in its first ECO stage, after the detailed route, when its timing showed the cause below. Its standard cells took 928,046 um2 after detailed placement (759,256 um2 in the repaired layout). The global route had no overflow (18.6% of the routing resource used), and the detailed route ended with no violation after 63 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - hold buffers added
+     - hold cells in the database
+   * - clock tree repair
+     - 523
+     - 
+   * - shift-mode hold
+     - 276
+     - 799
+   * - global route repair
+     - 262
+     - 1,123
+   * - first ECO, on the extraction
+     - 127
+     - 
+
+Of the 1,123 hold cells after the global route, 254 feed ``align_ctrl``'s fire buffer write queue: its group gates carry balance chains of up to eight ``sg13g2_buf_2`` that put the queue's clock about 0.3 ns behind ``line_engine``'s ``fw_data`` at the fast corner. The repaired layout had 819 at the same point. Neither was changed in this round.
+
+The timing at the slow corner on the extraction of the first ECO stage, before its repair (an STA session reading ``5_route.odb`` and ``5_4_eco_before_slow.spef``, paths below 0.9 ns):
+
+.. code-block:: text
+
+   0.039 u_fire_serializer.bit_count[3]/Q -> u_fire_serializer.u_cap_decide.g_balance[14].u_gate.u_cell/GATE
+   0.211 u_config_regs.line_div[1]/Q     -> u_encoder.div_less_one[6]/D
+   0.270 u_fire_serializer.launch_cycle/Q -> u_fire_serializer.u_cap_decide.g_balance[0].u_gate.u_cell/GATE
+   0.394 u_fire_serializer.launch_cycle/Q -> u_fire_serializer.u_beat_gate.u_cell/GATE
+   0.436 u_align_ctrl.busy_q/Q           -> u_align_ctrl.u_line_slot_gate.u_cell/GATE
+   0.468 u_packet_parser.in_word[5]/Q    -> u_packet_parser.u_reg_gate.u_cell/GATE
+   0.505 u_line_engine.lane_nozzle[42]/Q -> u_line_engine.u_cap_decide.g_balance[5].u_gate.u_cell/GATE
+
+Both deciders put the hit of a position, formed from the slot data and a rotation in the same cycle, on a group gate's enable, whose latch closes a gate insertion before the registers' edge. Commit ec4087a registers the hits and steps each balance a cycle later; a position returns two cycles later at the earliest, so the decisions are unchanged (chip bench 16 of 16 at 6 and at 8 lanes, unit benches 9 of 9, comparison 19 of 19). The other paths met the 0.85 ns goal in the repaired layout after its repair rounds and are left to them. The layout was started again from synthesis at commit ec4087a.
