@@ -117,3 +117,18 @@ The timing at the slow corner on the extraction of the first ECO stage, before i
    0.505 u_line_engine.lane_nozzle[42]/Q -> u_line_engine.u_cap_decide.g_balance[5].u_gate.u_cell/GATE
 
 Both deciders put the hit of a position, formed from the slot data and a rotation in the same cycle, on a group gate's enable, whose latch closes a gate insertion before the registers' edge. Commit ec4087a registers the hits and steps each balance a cycle later; a position returns two cycles later at the earliest, so the decisions are unchanged (chip bench 16 of 16 at 6 and at 8 lanes, unit benches 9 of 9, comparison 19 of 19). The other paths met the 0.85 ns goal in the repaired layout after its repair rounds and are left to them. The layout was started again from synthesis at commit ec4087a.
+
+Second layout
+-------------
+
+The layout of commit ec4087a (``make eco_fix_gds NUM_CORES=8``) came through placement at 54.9% utilization (``check_floorplan.tcl``: 12 passed; band A 44.1%, lane band 47.6%, band B 30.2%). Its clock tree put far fewer hold cells in than the first layout's: 309 in the tree's repair, 294 in the shift-mode stage and 53 in the global route's repair, 656 hold cells after the global route against 1,123 (27 at the fire buffer's write queue against 254). The global route had no overflow (18.5% of the routing resource used). The global route's repair ended with +0.053 ns at its 0.05 ns margin, and on the placement estimate of that database no path through a decider is below 0.9 ns any more. The worst ones run from the receive FIFO's read pointer to the parser's input word:
+
+.. code-block:: text
+
+   0.356 u_async_fifo.rd_bin[0]/Q  -> u_packet_parser.in_word[4]/D
+   0.395 u_async_fifo.rd_bin[0]/Q  -> u_packet_parser.in_word[2]/D
+   0.534 u_async_fifo.rd_bin[2]/Q  -> u_packet_parser.in_word[11]/D
+   0.794 scan_lockup_3/Q            -> u_config_regs.limit_live[20]/SCD
+
+The later stages were still running when this record was written.
+

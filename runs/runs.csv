@@ -57,3 +57,4 @@ phase_cap_synth,phase_cap_1_2.rst,trial,06ce921,2600,1900,synthesis,50927,811953
 phase_cap_place,phase_cap_1_2.rst,trial,06ce921,2600,1900,detailed placement,50956,,54.8,0.00,,,,"band A 43.3%, lane band 47.7%, band B 29.9% (3da6e38: 39.4%, 36.7%, 28.2%); check_floorplan 12 passed"
 phase_cap_grt,phase_cap_1_2.rst,base,eed623f,2600,1900,global route,,928046,54.8,0.124,,,0,"18.6% of routing used; hold buffers 523 (tree), 276 (shift), 262 (global route), 1,123 hold cells, 254 of them at align_ctrl's fire buffer write queue"
 phase_cap_route,phase_cap_1_2.rst,base,eed623f,2600,1900,detailed route + first ECO extraction,,,,0.039,,-0.47,0,"0 route violations; worst setup on the serializer decider's gate enables (0.039 to 0.270 ns) and the lanes' (0.505 ns); stopped for ec4087a"
+phase_cap_grt2,phase_cap_1_2.rst,base,ec4087a,2600,1900,global route,,,54.9,0.053,,,0,"18.5% of routing used; hold buffers 309 (tree), 294 (shift), 53 (global route), 656 hold cells; worst on the placement estimate rd_bin to in_word 0.356 ns"
