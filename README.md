@@ -179,7 +179,7 @@ Release 1.1's figures are from commit 47319ca and the runs it names; release 1.2
 make ci
 ```
 
-This runs, in order: the reference model's self-test and the check that the committed cases are what it writes, the unit benches (`tests/unit`, nine), the formal proofs (`tests/formal`, three), the comparison of the RTL with release 1.1's, to which `tests/compare/release_fixes.patch` first applies the same repairs (`tests/compare`, 19 runs, which needs the checkout's git history), the sign-off command on the lock, the design description, the testbench, coverage and mutants (`signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants`), synthesis and the flow through global placement with its own checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the floorplan and scan check (`flow/scripts/check_floorplan.tcl`). It needs the tools of this machine image: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with slang, Verilator, Icarus Verilog, SBY, KLayout, Python 3, and the installed `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/chinook.toml` is signed off.
+This runs, in order: the reference model's self-test and the check that the committed cases are what it writes, the unit benches (`tests/unit`, nine), the formal proofs (`tests/formal`, three), the comparison of the RTL with release 1.1's, to which `tests/compare/release_fixes.patch` and `tests/compare/release_phase_cap.patch` first apply the same repairs and the phase cap change in release 1.1's style (`tests/compare`, 19 runs, which needs the checkout's git history), the sign-off command on the lock, the design description, the testbench, coverage and mutants (`signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants`), synthesis and the flow through global placement with its own checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the floorplan and scan check (`flow/scripts/check_floorplan.tcl`). It needs the tools of this machine image: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with slang, Verilator, Icarus Verilog, SBY, KLayout, Python 3, and the installed `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/chinook.toml` is signed off.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make eco_final`, `make eco_gds`, `make eco_fix` and `make eco_fix_gds` (the flow stages, each redone when the content of its inputs changes; `ECO_VARIANT` names the final ECO's variant and `FIX_VARIANT`, by default that name with `fix`, the last round's), `make signoff` (the whole flow to the last round's GDS, the sign-off command on it, and the own checks in `flow/checks/`, `flow/scripts/fill_timing.py` and `tests/netlist/`), `make fill_timing` (every mode and corner timed with the GDS fill extracted), `make scan_shift`, `make four_state` and `make mbist_netlist` (the netlist simulations), `make views` and `make check_views` (hand-off views and their read-back), `make formal` (the proofs), `make compare` and `make compare_spoils` (the release comparison, and the same on RTL with a spoiled or merged group enable, which must fail), `make checks_bad_inputs`, `make pad_list_bad_inputs`, `make mbist_bad_inputs`, `make sram_read_bad_inputs` and `make netlist_bad_inputs` (each own check on spoiled copies of the chip's files), `make unit` (unit benches), `make cases` (regenerates `tests/cases/` from the reference model) and `make model-test` (the model's self-test).
 
