@@ -130,5 +130,16 @@ The layout of commit ec4087a (``make eco_fix_gds NUM_CORES=8``) came through pla
    0.534 u_async_fifo.rd_bin[2]/Q  -> u_packet_parser.in_word[11]/D
    0.794 scan_lockup_3/Q            -> u_config_regs.limit_live[20]/SCD
 
-The later stages were still running when this record was written.
+The detailed route ended with no violation. On the extraction of the first ECO stage, before its repair (the same STA session on ``5_route.odb`` and ``5_4_eco_before_slow.spef``), the worst setup paths at the slow corner are:
+
+.. code-block:: text
+
+   0.256 u_async_fifo.rd_bin[0]/Q   -> u_packet_parser.in_word[4]/D
+   0.266 u_async_fifo.rd_bin[0]/Q   -> u_packet_parser.in_word[2]/D
+   0.320 u_async_fifo.rd_bin[0]/Q   -> u_packet_parser.in_word[3]/D
+   0.455 u_async_fifo.rd_bin[2]/Q   -> u_packet_parser.in_word[11]/D
+   0.622 u_async_fifo.rd_bin[2]/Q   -> u_packet_parser.in_word[15]/D
+   0.872 u_fire_serializer.bit_count[6]/Q -> u_fire_serializer.u_cap_decide.g_balance[0].u_gate.u_cell/GATE
+
+The first ECO stage found 49 hold endpoints and added 48 hold buffers. The stages from its end on (``final``, ``gds``, ``eco_final``, ``eco_gds``, ``eco_fix``, ``eco_fix_gds``) had not run when this record was written; the receive FIFO's read paths are the ones for the repair rounds to lift to the 0.85 ns goal.
 

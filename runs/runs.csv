@@ -58,3 +58,4 @@ phase_cap_place,phase_cap_1_2.rst,trial,06ce921,2600,1900,detailed placement,509
 phase_cap_grt,phase_cap_1_2.rst,base,eed623f,2600,1900,global route,,928046,54.8,0.124,,,0,"18.6% of routing used; hold buffers 523 (tree), 276 (shift), 262 (global route), 1,123 hold cells, 254 of them at align_ctrl's fire buffer write queue"
 phase_cap_route,phase_cap_1_2.rst,base,eed623f,2600,1900,detailed route + first ECO extraction,,,,0.039,,-0.47,0,"0 route violations; worst setup on the serializer decider's gate enables (0.039 to 0.270 ns) and the lanes' (0.505 ns); stopped for ec4087a"
 phase_cap_grt2,phase_cap_1_2.rst,base,ec4087a,2600,1900,global route,,,54.9,0.053,,,0,"18.5% of routing used; hold buffers 309 (tree), 294 (shift), 53 (global route), 656 hold cells; worst on the placement estimate rd_bin to in_word 0.356 ns"
+phase_cap_route2,phase_cap_1_2.rst,base,ec4087a,2600,1900,detailed route + first ECO extraction,,,,0.256,,-0.04,0,"0 route violations; worst setup rd_bin to in_word (receive FIFO read), deciders 0.872 ns and above; 48 hold buffers in the first ECO"
