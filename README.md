@@ -156,8 +156,8 @@ The own checks' figures are from the `make signoff` of the record run (output `b
 
 No sign-off item is pending (`tb/pending` is empty). Open, in short:
 
-- The layout of the phase cap change. A first layout from synthesis (commit eed623f) was stopped after its detailed route, since both phase cap deciders put a same-cycle hit on group gate enables and the worst setup slack was +0.039 ns (`runs/phase_cap_1_2.rst`, First layout). `make eco_fix_gds NUM_CORES=8` from synthesis was started again on commit ec4087a, which registers those hits, in a checkout whose `build/` links to the shared build folder under `/var/cache`, and its stages are kept there as they finish; where the machine has lost them, `make signoff` builds them again (about five and a half hours at 8 threads). Then come the record run (`make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"`), a commit of its figures (`runs/signoff.csv`, the power table by region, the worst paths, the layout picture), the release run (`--release`) from a clean checkout of that commit, and the hand-off views (`make views`, `make check_views`; those in `build/views` were last written for release 1.0). Until then `runs/signoff.csv`, the layout picture and the layout figures in this README are of the repaired layout of commit 0044fcd, whose RTL is superseded.
-- Utilization and cell area of the new layout: 54.9% after placement in the second layout, against the floorplan check's range of 47% to 57% and a rise of 3.1 points to the final database in the repaired layout. Release 1.2's aim of a cell area below 930,339 um2, one of sign-off's goals in `signoff/chinook.toml`, will be missed: synthesis alone grew by 157,595 um2, and the first layout's standard cells took 928,046 um2 already after detailed placement (the repaired layout gained 110,163 um2 from there to its final database). The record run will therefore fail sign-off's goals check unless that aim is restated for the change, which has not been decided, and the worst setup goal of 0.85 ns is open too: on the second layout's global route the worst paths, from the receive FIFO's read pointer to the parser's input word, have 0.356 ns on the placement estimate before the ECO rounds (`runs/phase_cap_1_2.rst`). Taking out the second queue of lane words in `align_ctrl` (512 flip-flops for both planes) would be the first saving; it was not tried.
+- The layout of the phase cap change. A first layout from synthesis (commit eed623f) was stopped after its detailed route, since both phase cap deciders put a same-cycle hit on group gate enables and the worst setup slack was +0.039 ns (`runs/phase_cap_1_2.rst`, First layout). `make eco_fix_gds NUM_CORES=8` from synthesis was started again on commit ec4087a, which registers those hits, in a checkout whose `build/` links to the shared build folder under `/var/cache`; it finished the detailed route (no violation) and was in its first ECO stage at this landing, and its finished stages are kept there; where the machine has lost them, `make signoff` builds them again (about five and a half hours at 8 threads). Then come the record run (`make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"`), a commit of its figures (`runs/signoff.csv`, the power table by region, the worst paths, the layout picture), the release run (`--release`) from a clean checkout of that commit, and the hand-off views (`make views`, `make check_views`; those in `build/views` were last written for release 1.0). Until then `runs/signoff.csv`, the layout picture and the layout figures in this README are of the repaired layout of commit 0044fcd, whose RTL is superseded.
+- Utilization and cell area of the new layout: 54.9% after placement in the second layout, against the floorplan check's range of 47% to 57% and a rise of 3.1 points to the final database in the repaired layout. Release 1.2's aim of a cell area below 930,339 um2, one of sign-off's goals in `signoff/chinook.toml`, will be missed: synthesis alone grew by 157,595 um2, and the first layout's standard cells took 928,046 um2 already after detailed placement (the repaired layout gained 110,163 um2 from there to its final database). The record run will therefore fail sign-off's goals check unless that aim is restated for the change, which has not been decided, and the worst setup goal of 0.85 ns is open too: on the extraction after the second layout's detailed route the worst paths, from the receive FIFO's read pointer to the parser's input word, have +0.256 ns at the slow corner before the repair rounds (`runs/phase_cap_1_2.rst`). Taking out the second queue of lane words in `align_ctrl` (512 flip-flops for both planes) would be the first saving; it was not tried.
 - Hold cells: 843 `hold*` cells in the repaired record against release 1.2's target of fewer than 688 (554 in the record run of 611f803). Not met there. The first layout of the phase cap change had 1,123 after its global route, 254 of them at the fire buffer's write queue, whose group gates carried balance chains that put its clock about 0.3 ns behind the launching `fw_data`; the second (commit ec4087a) has 656 at the same point, 27 of them there. The ECO rounds still add some, so the count is open until the record run.
 - The spare groups now cover every row outside the macros (`flow/scripts/spares.tcl`), since the decap step fills the channel and pin-edge rows; on the repaired layout's placement six points at the top of the align SRAMs' channel stay 193 um from a group, close to the 200 um of the requirements. The own check `spare_distance` will judge the new layout.
 - The setup goal of 0.85 ns was met by 0.020 ns on the repaired layout, on `scan_lockup_8`'s scan path, whose latch drives the first 240 um of wire itself (`runs/repairs_1_2.rst`).
