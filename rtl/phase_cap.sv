@@ -93,19 +93,23 @@ module phase_cap
 
   // Work out each position's start for the two deciders. difference is
   // limit - total, negative where the position is over its limit. The
-  // accumulator starts at total / 2, / 4 and / 8, ORed as bits 0, 1 and 2 of
-  // the line's tick number are set, which stays below total and moves the
-  // removed nozzles from line to line. The first balance is start + limit -
-  // total.
+  // accumulator starts at (total * R) >> 3, with R = 4, 2 and 1 added as bits
+  // 0, 1 and 2 of the line's tick number are set (R = 0, 4, 2, 6, 1, 5, 3, 7
+  // for tick numbers 0 to 7 mod 8). The sum is taken before the shift, the
+  // start stays below total, and the removed nozzles move from line to line.
+  // The first balance is start + limit - total.
   logic [15:0][10:0] difference;
   logic [15:0][9:0]  start;
+  logic [2:0]        start_ratio;
+
+  assign start_ratio = {send_tick[0], send_tick[1], send_tick[2]};
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      logic [9:0] offset;
-      offset = (send_tick[0] ? {1'b0, count[j][9:1]} : 10'd0) |
-               (send_tick[1] ? {2'b0, count[j][9:2]} : 10'd0) |
-               (send_tick[2] ? {3'b0, count[j][9:3]} : 10'd0);
+      logic [12:0] product;
+      logic [9:0]  offset;
+      product = 13'(count[j]) * 13'(start_ratio);
+      offset = product[12:3];
       difference[j] = {1'b0, limit[10*j +: 10]} - {1'b0, count[j]};
       start[j] = difference[j][9:0] + offset;
     end
