@@ -745,7 +745,7 @@ The synthesized netlist puts its 7,450 flops and seven SRAMs on the branches bel
 Workload
 ~~~~~~~~
 
-The power and throughput figures come from the bench run ``+test=workload``. It loads the worst-case nozzle map that the printer's rebuild can produce for one module: every fourth nozzle missing (positions ``n mod 4 = 0``, the densest pattern that still leaves every missing nozzle two working neighbours) and every nozzle at ``n mod 4 = 2`` weak, with ``weak_gain`` from 32 to 47 and both weights 8. It then prints two sheets of full-density lines (every drop 3), with ``MODE`` 2, ``GAIN`` 128, offsets 0, 1, 2, 3 and limits of 384, and ends with an idle gap of at least 40 us with the clock running and no packets. The bench prints the windows ``print_start_ns`` and ``print_end_ns`` (from the first tick of the first sheet to the end of the last frame) and ``idle_start_ns`` and ``idle_end_ns`` (the idle gap, starting 2 us after the last strobe).
+The power and throughput figures come from the bench run ``+test=workload``. It loads the worst-case nozzle map that the printer's rebuild can produce for one module: every fourth nozzle missing (positions ``n mod 4 = 0``, the densest pattern that still leaves every missing nozzle two working neighbours) and every nozzle at ``n mod 4 = 2`` weak, with ``weak_gain`` from 32 to 47 and both weights 8. It then prints two sheets of full-density lines (every drop 3), with ``MODE`` 2, ``GAIN`` 128, offsets 0, 1, 0, 3 (a sum of 4) and limits of 384, and ends with an idle gap of at least 40 us with the clock running and no packets. The bench prints the windows ``print_start_ns`` and ``print_end_ns`` (from the first tick of the first sheet to the end of the last frame) and ``idle_start_ns`` and ``idle_end_ns`` (the idle gap, starting 2 us after the last strobe).
 
 Known limitations
 -----------------
