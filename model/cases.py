@@ -145,6 +145,14 @@ def phase_spread(rng):
     ]
 
 
+# nine equal lines, rows 0 to 2 full: T = 384 a position against LIMIT 300 at ticks 0 to 8
+def phase_start(rng):
+    regs = [(REG_MODE, 0), (REG_GAIN, 128), (REG_OFFSETS, 0)]
+    regs += stagger_writes(list(range(PHASES))) + limit_writes([300] * PHASES)
+    line = drops_to_payload([3 if n < 3 * ROW_NOZZLES else 0 for n in range(NOZZLES)])
+    return [{"map": entries_to_map([0] * NOZZLES), "regs": regs, "lines": [line] * 9}]
+
+
 def missing_runs_map(rng):
     entries = [rng.randrange(1 << 14) for _ in range(NOZZLES)]
     runs = [
@@ -241,5 +249,6 @@ def all_cases():
         ("basic", basic, 9),
         ("phase_fit", phase_fit, 10),
         ("phase_spread", phase_spread, 11),
+        ("phase_start", phase_start, 12),
     ]
     return [(name, build(random.Random(seed))) for name, build, seed in builders]

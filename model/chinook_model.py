@@ -262,16 +262,17 @@ def compensate_row(drops, resid, entries, mode, gain):
 
 # phase cap from the line's totals per position
 # A position over its limit keeps exactly LIMIT of its drops, chosen by an accumulator
-# that starts at half the total so the removals fall evenly along the whole line. A
-# removed drop's density goes to its nozzle's residual for the next line.
-# start of an over-limit position's accumulator: total / 2, / 4 and / 8,
-# ORed as bits 0, 1 and 2 of the line's tick number are set
+# whose start moves with the line's tick number, so the removals fall evenly along the
+# whole line and move from line to line. A removed drop's density goes to its nozzle's
+# residual for the next line.
+START_RATIO = [0, 4, 2, 6, 1, 5, 3, 7]
+
+
+# start an over-limit position's accumulator at (total * R[tick mod 8]) >> 3
+# Take the product before the shift: ORing total / 2, / 4 and / 8 loses the bits where
+# the terms overlap, so T = 384 at tick 3 would start at 224 instead of 288.
 def cap_start(total, tick):
-    start = 0
-    for bit in range(3):
-        if (tick >> bit) & 1:
-            start |= total >> (bit + 1)
-    return start
+    return (total * START_RATIO[tick % 8]) >> 3
 
 
 def phase_cap(fire, res, stagger, limits, tick):
@@ -830,6 +831,32 @@ def test_phase_cap():
     print("  phase cap: full density keeps min(512, LIMIT) a phase, 96 of each colour's 128 at LIMIT 384,"
           " each nozzle removed in 2 of 8 ticks, and random lines keep the drops that the accumulator picks")
 
+    # check the starts by value, where ORed shifts would lose bits or carries
+    starts = [0, 192, 96, 288, 48, 240, 144, 336]
+    for tick, start in enumerate(starts):
+        for later in (tick, tick + 8, tick + 248):
+            assert cap_start(384, later) == start, \
+                "T = 384 at tick %d starts at %d, expected %d" % (later, cap_start(384, later), start)
+    assert cap_start(7, 3) == 5, "T = 7 at tick 3 starts at %d, expected 5" % cap_start(7, 3)
+
+    # rows 0 to 2 full: T = 384 a position against LIMIT 300, kept as the stated start picks
+    drops = [3 if n < 3 * ROW_NOZZLES else 0 for n in range(NOZZLES)]
+    for tick, start in enumerate(starts):
+        fire = list(drops)
+        phase_cap(fire, [0] * NOZZLES, IDENTITY, [300] * PHASES, tick)
+        for position in range(PHASES):
+            nozzles = list(range(position, 3 * ROW_NOZZLES, PHASES))
+            kept = 0
+            for k, n in enumerate(nozzles):
+                keep = ((k + 1) * 300 + start) // 384 > (k * 300 + start) // 384
+                assert (fire[n] > 0) == keep, \
+                    "tick %d position %d drop %d (nozzle %d) %s, start %d" % \
+                    (tick, position, k, n, "fires" if fire[n] else "removed", start)
+                kept += keep
+            assert kept == 300, "tick %d position %d keeps %d of 384" % (tick, position, kept)
+    print("  phase cap start: T = 384 starts at %s for ticks 0 to 7, and rows 0 to 2 at LIMIT 300"
+          " keep 300 of 384 a position as those starts pick" % ", ".join(str(start) for start in starts))
+
 
 # line A holds 256 drops a phase in rows 0 and 1, line B 512 in every row
 def test_phase_fit(rng):
@@ -909,6 +936,35 @@ def test_phase_spread():
         resid = [min(value, RESIDUAL_MAX) for value in res]
         print("  phase spread: sheet 1 line %d, residual at %d nozzles up to %d: %s" %
               (tick, carried, largest, spread_figures(fired, removed)))
+
+
+def test_phase_start():
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import cases
+    sheets = dict(cases.all_cases())["phase_start"]
+    chip = Chip()
+
+    # nine lines of T = 384 a position at LIMIT 300 in MODE 0, one sheet
+    send_sheet(chip, sheets[0])
+    result = chip.results[0]
+    assert result.ticks == 9, "phase_start takes %d ticks" % result.ticks
+    assert chip.shadow_stagger == IDENTITY and chip.shadow_limits == [300] * PHASES and chip.shadow_mode == 0
+    starts = [0, 192, 96, 288, 48, 240, 144, 336]
+    drops = [3 if n < 3 * ROW_NOZZLES else 0 for n in range(NOZZLES)]
+    for number, payload in enumerate(sheets[0]["lines"]):
+        assert payload_to_drops(payload) == drops, "phase_start line %d is not rows 0 to 2 full" % number
+    for tick, frame in enumerate(result.frames):
+        fire = frame_fire(frame)
+        fired, removed = check_spread(drops, fire, IDENTITY, chip.shadow_limits)
+
+        # compare each frame with the kept pattern of its stated start
+        start = starts[tick % 8]
+        for position in range(PHASES):
+            assert sum(fired[position]) == 300, "tick %d phase %d fires %d" % (tick, position, sum(fired[position]))
+            for k, n in enumerate(range(position, 3 * ROW_NOZZLES, PHASES)):
+                keep = ((k + 1) * 300 + start) // 384 > (k * 300 + start) // 384
+                assert fire[n] == (3 if keep else 0), "tick %d nozzle %d fires %d, start %d" % (tick, n, fire[n], start)
+        print("  phase start: tick %d, start %d: %s" % (tick, start, spread_figures(fired, removed)))
 
 
 def test_chip(rng):
@@ -1010,6 +1066,7 @@ def self_test():
     test_chip(rng)
     test_phase_fit(rng)
     test_phase_spread()
+    test_phase_start()
     print("self-test passed")
 
 

@@ -11,6 +11,9 @@ module line_engine_tb;
   localparam int LINES = 2;
   localparam int BUDGET = (NOZZLES + 80 * LANES) / LANES;
 
+  // cap start ratio R for tick numbers 7 down to 0
+  localparam logic [23:0] START_RATIO = {3'd7, 3'd3, 3'd5, 3'd1, 3'd6, 3'd2, 3'd4, 3'd0};
+
   // clock and reset
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -314,8 +317,9 @@ module line_engine_tb;
   endtask
 
   // The previous line's limits, limit - total and first balance, as its
-  // frame leaves them to the deciders. The accumulator starts at total / 2,
-  // / 4 and / 8, ORed as bits 0, 1 and 2 of the line's tick number are set.
+  // frame leaves them to the deciders. The accumulator starts at
+  // (total * R) >> 3, with R = 0, 4, 2, 6, 1, 5, 3, 7 by the line's tick
+  // number mod 8; the product is taken before the shift.
   task automatic check_totals(input int c, input int line);
     logic [159:0] want_limit;
     logic [175:0] want_difference;
@@ -340,12 +344,7 @@ module line_engine_tb;
         if (limit > 512) begin
           limit = 512;
         end
-        offset = 0;
-        for (int b = 0; b < 3; b++) begin
-          if ((prior_tick >> b) & 1) begin
-            offset = offset | (total[j] >> (b + 1));
-          end
-        end
+        offset = (total[j] * int'(START_RATIO[3 * (prior_tick % 8) +: 3])) >> 3;
         want_limit[10*j +: 10] = 10'(limit);
         want_difference[11*j +: 11] = 11'(limit - total[j]);
         want_start[10*j +: 10] = 10'(offset + limit - total[j]);

@@ -16,6 +16,9 @@ module output_tb;
   localparam int  TRAIN_CYCLES = STROBE_PITCH * (PHASES - 1) + STROBE_WIDTH;
   localparam int  MAX_LINES = 16;
 
+  // cap start ratio R for tick numbers 7 down to 0
+  localparam logic [23:0] START_RATIO = {3'd7, 3'd3, 3'd5, 3'd1, 3'd6, 3'd2, 3'd4, 3'd0};
+
   // bench settings, overridden by plusargs
   int lanes = 8;
   int tick_period = 1468;
@@ -370,15 +373,9 @@ module output_tb;
   endfunction
 
   // start of an over-limit position's accumulator for the line's tick
+  // The product is taken before the shift by three, so no bit of it is lost.
   function automatic int cap_offset(input int total, input int tick_number);
-    int start;
-    start = 0;
-    for (int b = 0; b < 3; b++) begin
-      if ((tick_number >> b) & 1) begin
-        start = start | (total >> (b + 1));
-      end
-    end
-    return start;
+    return (total * int'(START_RATIO[3 * (tick_number % 8) +: 3])) >> 3;
   endfunction
 
   function automatic int clamped_limit(input int position);
