@@ -699,7 +699,7 @@ The workload's print window (typical corner, from the sign-off power run) sets t
      - 7.70 mW, 8.91%
      - 5.28 mW, 9.03%
 
-Release 1.2 also aims at a worst setup slack of at least 0.85 ns (a tenth of the period) at the slow corner in ``func`` and ``mbist``, fewer hold cells than release 1.1's 688, and a cell area below release 1.1's 930,339 um2.
+Release 1.2 also aims at a worst setup slack of at least 0.85 ns (a tenth of the period) at the slow corner in ``func`` and ``mbist``, fewer hold cells than release 1.1's 688, and a cell area below 1,087,934 um2. The area aim is release 1.1's 930,339 um2 plus the 157,595 um2 that the phase cap by the line's totals added to the synthesized netlist (the fire buffer's control, the position counts, the held starts and the two deciders). Before that change, which design review cases R2-1 and DR-2 called for, the aim was release 1.1's area itself.
 
 Between sheets only ``clk_free`` and ``rx_clk`` run, and every other gate closes once its request falls. The idle standard-cell power must stay under 15% of the power while printing, measured on the workload's two windows. Synthesis adds no clock gates of its own. An enabled register inside a region is a flop with its output fed back through a mux, unless its group is behind a group gate (Register groups), and it costs clock power only while its region's gate, and its group's, is open.
 

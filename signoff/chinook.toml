@@ -102,6 +102,8 @@ min = 0.85
 figure = "setup_slack_mbist_slow_1p08V_125C_ns"
 min = 0.85
 
+# release 1.1's cell area plus the synthesized growth of the phase cap by
+# the line's totals (specification, Power)
 [[goal]]
 figure = "cell_area_um2"
-max = 930339
+max = 1087934
