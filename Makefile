@@ -220,7 +220,11 @@ ECO_BALANCE_ARGS = BALANCE_STEP=0.11 BALANCE_TOLERANCE=0.06
 # sees more than 0.536 ns of slew (90% of the SRAM's 0.5952 ns limit) is
 # mended with the drivers that break a limit (flow/scripts/eco_drivers.tcl).
 ECO_MACRO_ARGS = ECO_MACRO_PIN_SLEW=0.536
-ECO_FINAL_ARGS = $(ECO_BALANCE_ARGS) $(ECO_MACRO_ARGS) CLOCK_SLEW_LIMIT=0.2 ECO_LEAF_QUANTILE=0.9 CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
+# The final ECO repairs setup to 0.9 ns, the specification's 0.85 ns goal
+# (Timing closure) with a little to spare, and its hold repair keeps that much
+# too. The first ECO and the last round keep 0.1 ns, so that hold repair there
+# may still spend setup slack.
+ECO_FINAL_ARGS = ECO_SETUP_MARGIN=0.9 $(ECO_BALANCE_ARGS) $(ECO_MACRO_ARGS) CLOCK_SLEW_LIMIT=0.2 ECO_LEAF_QUANTILE=0.9 CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
   CHINOOK_ECO_OUTPUT=6_1_fill.odb CHINOOK_ECO_EDITS=$(CURDIR)/flow/scripts/eco_edits.tcl CHINOOK_ECO_DRIVERS=1 \
   CHINOOK_ECO_ANTENNA_ROUNDS=3
 ORFS_ECO = $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT)
