@@ -4,7 +4,7 @@ Mutants and coverage on the RTL
 Phase cap by the line's totals
 ------------------------------
 
-The RTL of the phase cap change was run with ``signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants``, first on commit eed623f (``--out /var/cache/trial27f``: bench 16 of 16 items, lines 99.56%, branches 99.29%, mutants 27 of 30 caught, control mutants 19 of 20) and again on commit ec4087a, whose deciders step their balances a cycle later (``--out /var/cache/trial27f2``): bench 16 of 16 items, lines 99.56%, branches 99.30%, mutants 27 of 30 caught (90%, bar 85%), control mutants 18 of 20 (90%, bar 70%). The draw changed with the new code. The survivors of the second run are the kinds answered below for the repaired RTL, under new numbers; the first run's were 4, 16 and 22 and control 108, the same kinds.
+The RTL of the phase cap change was run with ``signoff run signoff/chinook.toml --only lock,design,bench,coverage,mutants``, first on commit eed623f (``--out /var/cache/trial27f``: bench 16 of 16 items, lines 99.56%, branches 99.29%, mutants 27 of 30 caught, control mutants 19 of 20) and again on commit ec4087a, whose deciders step their balances a cycle later (``--out /var/cache/trial27f2``): bench 16 of 16 items, lines 99.56%, branches 99.30%, mutants 27 of 30 caught (90%, bar 85%), control mutants 18 of 20 (90%, bar 70%). The draw changed with the new code. The survivors of the second run are the kinds answered below for the repaired RTL, under new numbers; the first run's were 4, 16 and 22 and control 108, the same kinds. On commit 2f6dd1e, whose deciders start at ``(T x R[t mod 8]) >> 3``, ``make function_ci`` (``--out build/signoff-function``) gave the same figures and the same survivors: 4, 15 and 22, and control 105 and 108.
 
 .. list-table::
    :header-rows: 1

@@ -143,3 +143,64 @@ The detailed route ended with no violation. On the extraction of the first ECO s
 
 The first ECO stage found 49 hold endpoints and added 48 hold buffers. The stages from its end on (``final``, ``gds``, ``eco_final``, ``eco_gds``, ``eco_fix``, ``eco_fix_gds``) had not run when this record was written; the receive FIFO's read paths are the ones for the repair rounds to lift to the 0.85 ns goal.
 
+
+Accumulator start
+-----------------
+
+The specification gives the deciders' start as ``(T * R[t mod 8]) >> 3`` with ``R`` = 0, 4, 2, 6, 1, 5, 3, 7. ``phase_cap`` ORed ``T >> 1``, ``T >> 2`` and ``T >> 3`` as bits 0, 1 and 2 of the tick number were set, and the model's ``cap_start`` did the same, so the generated cases agreed with the RTL. Where the terms' bits overlap the OR falls short (``T`` = 384 starts at 224, 112 and 240 at ticks 3, 6 and 7, against 288, 144 and 336), and shifting each term before the sum can lose a carry (``T`` = 7 at tick 3: 4 against 5). The odd ticks' starts bunch together, so the same nozzles lose their drops on more of the eight lines. The totals of the R2-1 and DR-2 cases (256 and 512) are powers of two, where OR and sum agree.
+
+Commit 821c4dd forms the offset as the product of the count and ``R = 4 t[0] + 2 t[1] + t[2]``, shifted after the sum. Both deciders read the start that ``phase_cap`` holds. Commit 2f6dd1e mends the model and its cases (``phase_cap`` at ticks 3 and 5 and ``offsets`` at ticks 3 to 8 changed) and adds the bench test ``phase_start`` with its case: nine lines with a drop of 3 at every nozzle of rows 0 to 2, so that each position holds 384 drops against ``LIMIT`` 300, compared nozzle by nozzle with the model's frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - on 87b96da
+     - on 2f6dd1e
+   * - ``phase_start`` (run ``phase_cap``)
+     - ``phase_start tick 3 (start 288): nozzle 32 fires 0, expected 3; 2304 nozzles differ from the model's frame``, and at ticks 6 (1,152 nozzles) and 7 (2,688)
+     - pass
+   * - model self-test ``test_phase_cap``
+     - ``T = 384 at tick 3 starts at 224, expected 288``
+     - pass
+   * - unit bench ``line_engine_tb``
+     - 42 errors (first balances and residual words)
+     - pass
+
+On commit 2f6dd1e, ``make function_ci`` passed: model self-test, cases check, unit benches 9 of 9, the three proofs, the comparison with release 1.1 19 of 19 (its port of the phase cap change takes the same start), and the sign-off command's lock, design, bench (16 of 16, ``rtl_simulation_s`` 22.6), coverage (99.56% of lines, 99.30% of branches) and mutants (27 of 30, control 18 of 20, the survivors 4, 15, 22, 105 and 108 as before, ``runs/mutants.rst``). The twelve bench runs also passed at ``LANES`` = 8 from a copy of the package. The output unit bench builds no ``phase_cap`` and takes its start from the same function as its checker, so it cannot fail on the old RTL; a copy whose stand-in handed over the ORed start failed it in frames 3, 6 and 7.
+
+Third layout
+------------
+
+The second layout was stopped at the start of its detailed route for the RTL of commit 821c4dd, and the stages from synthesis were run again (``make eco_fix_gds NUM_CORES=8``). Its placement has 52,434 standard cells and 946,133 um2 after detailed placement (55% utilization).
+
+The second layout's worst path, from the receive FIFO's read pointer to the parser's input word, carried six delay cells of about 0.65 ns each:
+
+.. code-block:: text
+
+   4.469 ^ u_core.u_async_fifo.rd_bin[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+   ...   seven placement buffers in a chain, to the 288 inputs of the word mux
+   7.710 v hold19636/X (sg13g2_dlygate4sd3_1)
+   8.440 ^ hold19637/X (sg13g2_dlygate4sd3_1)
+   9.212 v hold19638/X (sg13g2_dlygate4sd3_1)
+  10.168 ^ hold19639/X (sg13g2_dlygate4sd3_1)
+  11.105 ^ hold19640/X (sg13g2_dlygate4sd3_1)
+  11.709 ^ hold19463/X (sg13g2_dlygate4sd3_1)
+          0.256   slack (MET)
+
+All six came from the shift-mode hold stage (``flow/scripts/shift_hold.tcl``), which found them on its own database and not on the clock tree's. In shift the FIFO's words are clocked through the test mux, about 1.7 ns ahead of the parser's registers at the slow corner (hold slack -0.90 ns at the slow corner and -0.60 ns at the fast one on 16 parser inputs), and the Liberty hold check on ``D`` holds with ``SCE`` high too. ``repair_timing`` put the delay into the word mux, which the read pointer's func setup paths share, since the shift constraints give those paths 50 ns. The stage now puts delay cells at each of the 17 parser inputs until both corners have the hold margin, then repairs the rest (commit 8624471). On the second layout's clock tree database this took 51 and 101 cells, against 294.
+
+In the third layout the shift stage added 56 cells at the parser's inputs and 127 elsewhere (183, against 294 in the second), but the tree's repair added 347 (309) and the global route's 133 (53), so the count after the global route is 663 (656). The global route had no overflow (19.3% of the routing resource used), and on its placement estimate the read pointer's path to ``in_word[4]`` has +1.69 ns (+0.36 ns in the second layout). The detailed route ended with no violation.
+
+On the first ECO's extraction, before its repair, the worst setup paths at the slow corner are:
+
+.. code-block:: text
+
+  -0.227 u_fire_serializer.frame_pending/Q -> u_fire_serializer.u_cap_decide.g_balance[2].u_gate.u_cell/GATE
+   0.015 u_fire_serializer.frame_pending/Q -> u_fire_serializer.u_cap_decide.g_balance[3].u_gate.u_cell/GATE
+   0.411 u_packet_parser.lw_valid/Q        -> u_packet_parser.in_word[5]/D
+   0.481 u_packet_parser.lw_valid/Q        -> u_packet_parser.in_word[11]/D
+
+The parser's inputs now pay their three or four delay cells (about 1.9 ns) on every path, and the path from ``lw_valid`` also meets a clock skew of 0.93 ns (launch 4.364 ns, capture 3.438 ns), since the parser's input registers hang on ``clkband_u_free_gate_1``, whose middle arrival was 3.862 ns against the target of 4.337 ns. The first ECO repaired setup to its 0.1 ns margin (+0.411 ns worst after its repair) and added 26 hold buffers.
+
+The repair rounds on the extraction kept 0.1 ns of setup margin, so release 1.2's goal of 0.85 ns was met only where no path fell between the two. The final ECO now repairs setup to 0.9 ns and keeps that much in its hold repair (commit b1632c8); the first ECO and the last round keep 0.1 ns, so that hold repair there may still spend setup slack. On the final ECO's extraction, before its repair, setup was +0.26 ns and hold -0.00 ns at worst; its setup repair ended at +0.957 ns on six endpoints and its hold repair added 12 buffers. The rest of the final ECO (routing its changes), ``eco_gds``, the last round and its GDS had not finished when this record was written.

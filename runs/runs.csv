@@ -59,3 +59,5 @@ phase_cap_grt,phase_cap_1_2.rst,base,eed623f,2600,1900,global route,,928046,54.8
 phase_cap_route,phase_cap_1_2.rst,base,eed623f,2600,1900,detailed route + first ECO extraction,,,,0.039,,-0.47,0,"0 route violations; worst setup on the serializer decider's gate enables (0.039 to 0.270 ns) and the lanes' (0.505 ns); stopped for ec4087a"
 phase_cap_grt2,phase_cap_1_2.rst,base,ec4087a,2600,1900,global route,,,54.9,0.053,,,0,"18.5% of routing used; hold buffers 309 (tree), 294 (shift), 53 (global route), 656 hold cells; worst on the placement estimate rd_bin to in_word 0.356 ns"
 phase_cap_route2,phase_cap_1_2.rst,base,ec4087a,2600,1900,detailed route + first ECO extraction,,,,0.256,,-0.04,0,"0 route violations; worst setup rd_bin to in_word (receive FIFO read), deciders 0.872 ns and above; 48 hold buffers in the first ECO"
+phase_cap_grt3,phase_cap_1_2.rst,base,821c4dd,2600,1900,global route,52434,946133,55.0,0.192,,,0,"flow 8624471; 19.3% of routing used; hold buffers 347 (tree), 56 + 127 (shift, parser inputs first), 133 (global route), 663 hold cells; rd_bin to in_word 1.69 ns on the placement estimate"
+phase_cap_route3,phase_cap_1_2.rst,base,821c4dd,2600,1900,detailed route + first ECO,,,,-0.227,,-0.10,0,"0 route violations; before the first ECO's repair worst setup frame_pending to the serializer decider's gate enables, lw_valid to in_word 0.411 ns; 26 hold buffers in the first ECO"

@@ -1,6 +1,6 @@
 # Chinook-NCS
 
-**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2 puts the register groups behind group clock gates and builds the clock tree by band. After its record run on commit 611f803, six faults were repaired (commits 3b7bf76 to a7ab712, `runs/repairs_1_2.rst`), and the repaired layout's record run passed sign-off (variant `ecofix` of commit 0044fcd, `build/signoff/record15`). Its phase cap still cut the end of the line where a phase was over its limit (design review DR-2). Release 1.2 now holds each resolved line for one tick, so that the cap decides with the line's phase totals and spreads its removals along the whole line (commits be9e1c6 to ec4087a, `runs/phase_cap_1_2.rst`). Two things change at the pins: a line is fired two ticks after its own tick, and the four row offsets may add up to 4, not 6. **The new RTL passes every bench, unit bench and proof, and its layout from synthesis has been started but is not finished, so release 1.2 has no layout, record run or release run of its final RTL.** `runs/signoff.csv` and the layout figures below are of the repaired layout of 0044fcd, whose RTL this change supersedes.
+**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2 puts the register groups behind group clock gates and builds the clock tree by band. After its record run on commit 611f803, six faults were repaired (commits 3b7bf76 to a7ab712, `runs/repairs_1_2.rst`), and the repaired layout's record run passed sign-off (variant `ecofix` of commit 0044fcd, `build/signoff/record15`). Its phase cap still cut the end of the line where a phase was over its limit (design review DR-2). Release 1.2 now holds each resolved line for one tick, so that the cap decides with the line's phase totals and spreads its removals along the whole line (commits be9e1c6 to ec4087a, `runs/phase_cap_1_2.rst`), and its deciders start at `(T x R[t mod 8]) >> 3` as the specification says (commits 821c4dd and 2f6dd1e; the start had ORed the shifted terms). Two things change at the pins: a line is fired two ticks after its own tick, and the four row offsets may add up to 4, not 6. **The RTL of commit 2f6dd1e passes every bench, unit bench and proof. Its layout from synthesis (flow of commit b1632c8) is under way and not finished, so release 1.2 has no layout, record run or release run of its final RTL.** `runs/signoff.csv` and the layout figures below are of the repaired layout of 0044fcd, whose RTL this change supersedes.
 
 Chinook-NCS is the nozzle-compensation and drop-scheduling controller for one module of a page-wide inkjet print bar. It takes image lines and configuration from the bar's FPGA on a 16-bit, 100 MHz link, hides missing and weak nozzles by moving their density to neighbours and to the next line, holds each of 16 fire phases under its programmed count, and streams each line to the drive chips on 24 lanes with eight phase strobes. It is one flat chip in IHP SG13G2 at 117.5 MHz: a 77-pad ring, seven 512x64 SRAMs and about 41,000 logic cells.
 
@@ -15,14 +15,17 @@ The picture is the repaired layout's record database (variant `ecofix` of commit
 | fault | repair | test |
 |---|---|---|
 | a phase over its limit kept its first drops in nozzle order and lost the rest at the end of the line; at full density and `LIMIT` 384 colour 3 printed nothing, on every line (design review DR-2, R2-1, R4-1) | the lanes write the uncapped line into a 256-word fire buffer and count each position's drops; at the next tick the serializer applies the cap with the totals, keeping `min(drops, LIMIT)` spread evenly by an accumulator whose start moves with the tick number, and a second decider in the lanes returns the removed density to the next line's residual (`cap_decide`, `phase_cap`, `align_ctrl`, `line_engine`, `fire_serializer`, the reference model and its cases) | `phase_spread` (run `phase_cap`), `sheet_seam` (run `stagger`), model self-tests `test_phase_cap`, `test_phase_fit`, `test_phase_spread` |
+| the deciders' start ORed `T >> 1`, `T >> 2` and `T >> 3` by the tick number's bits, so at tick numbers 3, 5, 6 and 7 mod 8 it fell short of `(T x R[t mod 8]) >> 3` wherever a total is not a power of two (`T` = 384 started at 224, 112 and 240 at ticks 3, 6 and 7, against 288, 144 and 336); the model did the same | `phase_cap` forms the start as the count times `R = 4 t[0] + 2 t[1] + t[2]`, shifted after the sum (commit 821c4dd); the model's `cap_start` and its cases follow (commit 2f6dd1e) | `phase_start` (run `phase_cap`), model self-test `test_phase_cap` |
 
 `phase_spread` fails on the RTL of commit 3da6e38 (by content: `colour 3 fires nothing in 16 of the 16 phases, so the cap cuts the line's end`) and passes on the new RTL: line A fires 256 drops in every phase, line B 300 with 75 of each colour's 128, and the DR-2 sheet 384 with 32 of each colour's 128 removed. The frame of a line is now sent at the next accepted tick and fired at the one after, ticks outside a sheet send and fire the waiting frames, and the offsets may add up to 4 (interface, Line timing, Output frame and Phase strobes; integration notes, Print timing). Design review R5-1 to R5-12 record the review of the change.
+
+`phase_start` (nine lines with 384 drops a position against `LIMIT` 300) fails on the RTL of commit 87b96da (`phase_start tick 3 (start 288): nozzle 32 fires 0, expected 3; 2304 nozzles differ from the model's frame`, and at ticks 6 and 7) and passes on 2f6dd1e. On commit 2f6dd1e `make function_ci` passed: the chip bench 16 of 16 items (`rtl_simulation_s` 22.6), coverage 99.56% of lines and 99.30% of branches, mutants 27 of 30 and 18 of 20 of control with the same survivors as before, the unit benches 9 of 9, the three proofs, the model's self-test and the comparison with release 1.1, 19 of 19 runs. The twelve bench runs also pass at 8 lanes from a copy of the package.
 
 On commit ec4087a the chip bench passes 16 of 16 items (`bench_line_cycles` 1,381 at 6 lanes; 1,040 at 8 lanes from a copy of the tree), coverage 3 of 3, the unit benches 9 of 9, the three proofs and the model's self-test. The comparison with release 1.1 applies the change to the release copy in release 1.1's style (`tests/compare/release_phase_cap.patch`, enable muxes where release 1.2 has group gates) and finds 849 registers and 142 core signals equal in 19 of 19 runs (again on commit ec4087a); each of its five spoils fails it (commit 2ccde69). The flow's synthesis gives 50,927 standard cells and 811,953 um2 (41,038 and 654,358 um2 before), and a trial placement 54.8% utilization with the lane band at 47.7% (`runs/phase_cap_1_2.rst`). The repaired layout gained 3.1 points of utilization after placement, so the new one may end above the floorplan check's 57% and above release 1.2's cell area aim of 930,339 um2.
 
 ### Release 1.2 repairs
 
-Each repair has a test in the chip testbench that fails on the RTL of commit 3da5eba and passes after the repair (`runs/repairs_1_2.rst` gives the first failing line of each). The bench keeps its twelve runs, so five runs take a second test after a fresh reset: `offsets` then `skipped_lines`, `fault` then `sheet_end_fault`, `first_lines` then `late_overrun`, `errors` then `framing`, and `phase_cap` then `phase_fit`. Since the phase cap change `phase_cap` also takes `phase_spread`, and `stagger` takes `sheet_seam`.
+Each repair has a test in the chip testbench that fails on the RTL of commit 3da5eba and passes after the repair (`runs/repairs_1_2.rst` gives the first failing line of each). The bench keeps its twelve runs, so five runs take a second test after a fresh reset: `offsets` then `skipped_lines`, `fault` then `sheet_end_fault`, `first_lines` then `late_overrun`, `errors` then `framing`, and `phase_cap` then `phase_fit`. Since the phase cap change `phase_cap` also takes `phase_spread` and `phase_start`, and `stagger` takes `sheet_seam`.
 
 | fault | repair | test |
 |---|---|---|
@@ -143,7 +146,7 @@ The own checks' figures are from the `make signoff` of the record run (output `b
 ### Closed
 
 - Specification, interface, pad list, integration notes and design review table, the reference model and its generated cases.
-- RTL of every unit with nine root clock gates, the padded top with 77 pads, and the testbench with twelve runs, all passing with coverage and mutants above their bars on the RTL of the phase cap change (commit ec4087a). The netlist runs passed on the synthesized and final netlists of the repaired layout's record run (`gatesim`, 24 of 24, `build/signoff/record15`). Eight unit benches and three formal proofs, which now catch mutant 105 (`resid_ctrl_tb`), prove mutant 103 (`align_write_tag`), and run the `align_ctrl` half of the early LAST line fix (`sheet_end_tb`).
+- RTL of every unit with nine root clock gates, the padded top with 77 pads, and the testbench with twelve runs, all passing with coverage and mutants above their bars on the RTL of the phase cap change with its decider start (commit 2f6dd1e). The netlist runs passed on the synthesized and final netlists of the repaired layout's record run (`gatesim`, 24 of 24, `build/signoff/record15`). Eight unit benches and three formal proofs, which now catch mutant 105 (`resid_ctrl_tb`), prove mutant 103 (`align_write_tag`), and run the `align_ctrl` half of the early LAST line fix (`sheet_end_tb`).
 - Constraints for `func`, `shift` and `mbist`, the flow on the designed floorplan, and the CI checks of the floorplan, scan, supply and macro targets. Every timing exception is listed with its mode, constraint and reason in `runs/exceptions.rst`.
 - The full flow to a routed, filled GDS with the seal ring, with the clock tree built by the specification's plan, a repair on the extraction at sign-off's RC corners, a final ECO that sizes the clock drivers, sets the gate chains and pads early leaves on its extraction, and a last repair round.
 - Release 1.1's power targets, and release 1.2's: standard cells at print from 86.45 (1.0) and 58.39 (1.1) to 40.60 mW, the clock network from 47.03 and 19.27 to 15.05 mW, which sign-off holds as goals. The split by clock region and class is in `runs/power_release_1_0.rst`, `runs/power_release_1_1.rst`, `runs/power_candidate_1_2.rst` and `runs/power_release_1_2.rst`, written by `flow/scripts/power_table.py`.
@@ -156,22 +159,23 @@ The own checks' figures are from the `make signoff` of the record run (output `b
 
 No sign-off item is pending (`tb/pending` is empty). Open, in short:
 
-- The layout of the phase cap change. A first layout from synthesis (commit eed623f) was stopped after its detailed route, since both phase cap deciders put a same-cycle hit on group gate enables and the worst setup slack was +0.039 ns (`runs/phase_cap_1_2.rst`, First layout). `make eco_fix_gds NUM_CORES=8` from synthesis was started again on commit ec4087a, which registers those hits, in a checkout whose `build/` links to the shared build folder under `/var/cache`; it finished the detailed route (no violation) and was in its first ECO stage at this landing, and its finished stages are kept there; where the machine has lost them, `make signoff` builds them again (about five and a half hours at 8 threads). Then come the record run (`make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"`), a commit of its figures (`runs/signoff.csv`, the power table by region, the worst paths, the layout picture), the release run (`--release`) from a clean checkout of that commit, and the hand-off views (`make views`, `make check_views`; those in `build/views` were last written for release 1.0). Until then `runs/signoff.csv`, the layout picture and the layout figures in this README are of the repaired layout of commit 0044fcd, whose RTL is superseded.
-- Utilization and cell area of the new layout: 54.9% after placement in the second layout, against the floorplan check's range of 47% to 57% and a rise of 3.1 points to the final database in the repaired layout. Release 1.2's aim of a cell area below 930,339 um2, one of sign-off's goals in `signoff/chinook.toml`, will be missed: synthesis alone grew by 157,595 um2, and the first layout's standard cells took 928,046 um2 already after detailed placement (the repaired layout gained 110,163 um2 from there to its final database). The record run will therefore fail sign-off's goals check unless that aim is restated for the change, which has not been decided, and the worst setup goal of 0.85 ns is open too: on the extraction after the second layout's detailed route the worst paths, from the receive FIFO's read pointer to the parser's input word, have +0.256 ns at the slow corner before the repair rounds (`runs/phase_cap_1_2.rst`). Taking out the second queue of lane words in `align_ctrl` (512 flip-flops for both planes) would be the first saving; it was not tried.
-- Hold cells: 843 `hold*` cells in the repaired record against release 1.2's target of fewer than 688 (554 in the record run of 611f803). Not met there. The first layout of the phase cap change had 1,123 after its global route, 254 of them at the fire buffer's write queue, whose group gates carried balance chains that put its clock about 0.3 ns behind the launching `fw_data`; the second (commit ec4087a) has 656 at the same point, 27 of them there. The ECO rounds still add some, so the count is open until the record run.
+- The layout of the phase cap change. A first layout from synthesis (commit eed623f) was stopped after its detailed route, since both phase cap deciders put a same-cycle hit on group gate enables, and a second (commit ec4087a) at the start of its detailed route for the decider start's repair (`runs/phase_cap_1_2.rst`). The third, `make eco_fix_gds NUM_CORES=8` from synthesis on the RTL of 821c4dd with the flow of commit b1632c8, in a checkout whose `build/` links to the shared build folder under `/var/cache`, has finished its detailed route (no violation), its first ECO and the start of its final ECO; its finished stages are kept there, and where the machine has lost them, `make signoff` builds them again (about six hours at 8 threads). Then come the record run (`make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"`), a commit of its figures (`runs/signoff.csv`, the power table by region, the worst paths, the layout picture), the release run (`--release`) from a clean checkout of that commit, and the hand-off views (`make views`, `make check_views`; those in `build/views` were last written for release 1.0). Until then `runs/signoff.csv`, the layout picture and the layout figures in this README are of the repaired layout of commit 0044fcd, whose RTL is superseded.
+- Cell area: release 1.2's aim was restated from release 1.1's 930,339 um2 to 1,087,934 um2, release 1.1's area plus the 157,595 um2 that the phase cap change added to the synthesized netlist (specification, Power; sign-off goal `cell_area_um2`; commit 1dd9433). The third layout has 946,133 um2 of standard cells after detailed placement, and the repaired layout gained 110,163 um2 from there to its final database, so the restated aim is close. Taking out the second queue of lane words in `align_ctrl` (512 flip-flops for both planes) would be the first saving; it was not tried.
+- Setup goal of 0.85 ns: the repair rounds kept only 0.1 ns of setup margin, and on the third layout's first ECO extraction the serializer decider's gate enables (-0.227 ns before repair) and the parser's input word from `lw_valid` (+0.411 ns) lay below the goal. The final ECO now repairs setup to 0.9 ns (commit b1632c8; +0.957 ns after its setup repair on its own extraction). The goal is open until sign-off reads the finished database.
+- Hold cells: 843 `hold*` cells in the repaired record against release 1.2's target of fewer than 688 (554 in the record run of 611f803). The third layout had 663 after its global route and 701 after the first ECO and the final ECO's hold repair, with the last round still to come, so the target will likely be missed. The shift stage's delay cells at the parser's inputs took that stage from 294 to 183, but the tree's repair (347) and the global route's (133) added more than in the second layout; where the others go is spread over many registers (the parser's input word 53, the fire buffer's write queue 47, the receiver's input registers 36, the FIFO's storage 25 and its write pointer's synchronizers 22 are the largest groups).
 - The spare groups now cover every row outside the macros (`flow/scripts/spares.tcl`), since the decap step fills the channel and pin-edge rows; on the repaired layout's placement six points at the top of the align SRAMs' channel stay 193 um from a group, close to the 200 um of the requirements. The own check `spare_distance` will judge the new layout.
 - The setup goal of 0.85 ns was met by 0.020 ns on the repaired layout, on `scan_lockup_8`'s scan path, whose latch drives the first 240 um of wire itself (`runs/repairs_1_2.rst`).
 - The power table by region (`runs/power_release_1_2.rst`) is from `build/signoff/record13` and the measured group savings (`runs/group_savings_1_2.rst`) compare release 1.1's record run with it; release 1.1's power run and database are no longer on this machine, so the savings cannot be measured again without rebuilding release 1.1.
 - The path from `rx_data[2]` to its capture flop carries delay cells, since the capture flops hang on the `rx_clk` tree while the input's minimum delay is 0; no short `rx_clk` branch was built for them (review finding 5).
 - The fire port's delay cells (198 in the repaired layout, four to six ahead of each pad, `flow/scripts/fire_hold.tcl`) remain: the output pads rise about 0.8 ns slower than they fall into 8 pF against the forwarded `tx_clk` and a minimum output delay of 0. Clocking the `tx_clk` divider earlier would take most of them out, but it would move that flop outside the register clock spread; it was not tried.
 - `RX_OVERFLOW` is not set when `sys_clk` stays stopped until the receiver's loss pulses on `rx_clk` have ended, although the interface says that every lost word sets it. The overflow test restarts `sys_clk` during the packet and does not cover that case.
-- The sign-off's own mutant draw of the phase cap change's RTL (commit ec4087a) caught 27 of 30 and 18 of 20 of control, with lines at 99.56% and branches at 99.30%. Survivors 4, 15 and 22 and control survivors 105 and 108 are caught by a unit bench, proved, or shown equivalent by reading the RTL in `runs/mutants.rst` (22, the free gate's `SCE` stuck at 1, changes nothing since its `GATE` is tied high).
+- The sign-off's own mutant draw of the phase cap change's RTL (commits ec4087a and 2f6dd1e) caught 27 of 30 and 18 of 20 of control, with lines at 99.56% and branches at 99.30%. Survivors 4, 15 and 22 and control survivors 105 and 108 are caught by a unit bench, proved, or shown equivalent by reading the RTL in `runs/mutants.rst` (22, the free gate's `SCE` stuck at 1, changes nothing since its `GATE` is tied high).
 - Known limitations (specification, section Known limitations): the fire buffer has no flag for a word written before it was read (the lanes' start delay rules it out, and a simulation assertion checks it); the serializer's stall branch is reached by no test.
 - The mode and gain fields are read by every lane from one register each.
 - Sign-off's timing has no fill in its extraction, since OpenRCX passes over fill in the database; the project's `fill_timing` check stands beside it.
 - The chip bench runs at 6 lanes only in CI; the 8-lane runs of the bench and the unit benches were made by hand from copies of the tree (`runs/phase_cap_1_2.rst`), and `resid_ctrl_tb` fails at 8 lanes, as it did before the change.
 
-Release 1.1's figures are from commit 47319ca and the runs it names; release 1.2's record-run figures before the repairs from commit 611f803 and `build/signoff/record13`; the repaired layout's record figures from commit 0044fcd and `build/signoff/record15`; the repairs' test figures from commit a7ab712 (`runs/repairs_1_2.rst`); the phase cap change's test, synthesis, placement and first layout figures from commits 06ce921 to ec4087a (`runs/phase_cap_1_2.rst`). The README is updated with each landing.
+Release 1.1's figures are from commit 47319ca and the runs it names; release 1.2's record-run figures before the repairs from commit 611f803 and `build/signoff/record13`; the repaired layout's record figures from commit 0044fcd and `build/signoff/record15`; the repairs' test figures from commit a7ab712 (`runs/repairs_1_2.rst`); the phase cap change's test, synthesis, placement and first layout figures from commits 06ce921 to ec4087a, and the decider start's test and the third layout's figures from commits 2f6dd1e and b1632c8 (`runs/phase_cap_1_2.rst`). The README is updated with each landing.
 
 ## Test command
 
