@@ -220,11 +220,12 @@ ECO_BALANCE_ARGS = BALANCE_STEP=0.11 BALANCE_TOLERANCE=0.06
 # sees more than 0.536 ns of slew (90% of the SRAM's 0.5952 ns limit) is
 # mended with the drivers that break a limit (flow/scripts/eco_drivers.tcl).
 ECO_MACRO_ARGS = ECO_MACRO_PIN_SLEW=0.536
-# The final ECO repairs setup to 0.9 ns, the specification's 0.85 ns goal
-# (Timing closure) with a little to spare, and its hold repair keeps that much
-# too. The first ECO and the last round keep 0.1 ns, so that hold repair there
-# may still spend setup slack.
-ECO_FINAL_ARGS = ECO_SETUP_MARGIN=0.9 $(ECO_BALANCE_ARGS) $(ECO_MACRO_ARGS) CLOCK_SLEW_LIMIT=0.2 ECO_LEAF_QUANTILE=0.9 CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
+# The final ECO and the last round repair setup to 0.9 ns, the
+# specification's 0.85 ns goal (Timing closure) with a little to spare, and
+# their hold repair keeps that much too. The first ECO keeps 0.1 ns, so that
+# hold repair there may still spend setup slack.
+ECO_GOAL_ARGS = ECO_SETUP_MARGIN=0.9
+ECO_FINAL_ARGS = $(ECO_GOAL_ARGS) $(ECO_BALANCE_ARGS) $(ECO_MACRO_ARGS) CLOCK_SLEW_LIMIT=0.2 ECO_LEAF_QUANTILE=0.9 CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc CHINOOK_ECO_NAME=5_9_eco \
   CHINOOK_ECO_OUTPUT=6_1_fill.odb CHINOOK_ECO_EDITS=$(CURDIR)/flow/scripts/eco_edits.tcl CHINOOK_ECO_DRIVERS=1 \
   CHINOOK_ECO_ANTENNA_ROUNDS=3
 ORFS_ECO = $(ORFS_LAYOUT) FLOW_VARIANT=$(ECO_VARIANT)
@@ -278,7 +279,9 @@ FIX_GDS_INPUTS = $(FIX_STAMPS)/eco_fix $(LAYOUT_CONFIG) flow/scripts/seal_fill.s
 # Drivers over a limit on the final ECO's extraction, or SRAM pins near
 # theirs, are mended here too: the release 1.2 candidate's final ECO left
 # u_align_ram1 A_DIN[58] at 0.599 ns, which this round then kept.
-FIX_ARGS = BALANCE_STEP=0.11 BALANCE_TOLERANCE=10 $(ECO_MACRO_ARGS) CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc \
+# The final ECO's own routing took 0.17 ns off the decider gate enable that
+# its repair had left at 0.957 ns, so the last round repairs to the same 0.9 ns.
+FIX_ARGS = $(ECO_GOAL_ARGS) BALANCE_STEP=0.11 BALANCE_TOLERANCE=10 $(ECO_MACRO_ARGS) CHINOOK_ECO_INPUT=5_9_final_in.odb CHINOOK_ECO_SDC=5_9_final_in.sdc \
   CHINOOK_ECO_NAME=5_9_fix CHINOOK_ECO_OUTPUT=6_1_fill.odb CHINOOK_ECO_EDITS=$(CURDIR)/flow/scripts/eco_fix_edits.tcl CHINOOK_ECO_DRIVERS=1 \
   CHINOOK_ECO_ANTENNA_ROUNDS=3
 ORFS_FIX = $(ORFS_LAYOUT) FLOW_VARIANT=$(FIX_VARIANT)
