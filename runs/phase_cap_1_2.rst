@@ -203,4 +203,4 @@ On the first ECO's extraction, before its repair, the worst setup paths at the s
 
 The parser's inputs now pay their three or four delay cells (about 1.9 ns) on every path, and the path from ``lw_valid`` also meets a clock skew of 0.93 ns (launch 4.364 ns, capture 3.438 ns), since the parser's input registers hang on ``clkband_u_free_gate_1``, whose middle arrival was 3.862 ns against the target of 4.337 ns. The first ECO repaired setup to its 0.1 ns margin (+0.411 ns worst after its repair) and added 26 hold buffers.
 
-The repair rounds on the extraction kept 0.1 ns of setup margin, so release 1.2's goal of 0.85 ns was met only where no path fell between the two. The final ECO now repairs setup to 0.9 ns and keeps that much in its hold repair (commit b1632c8); the first ECO and the last round keep 0.1 ns, so that hold repair there may still spend setup slack. On the final ECO's extraction, before its repair, setup was +0.26 ns and hold -0.00 ns at worst; its setup repair ended at +0.957 ns on six endpoints and its hold repair added 12 buffers. The rest of the final ECO (routing its changes), ``eco_gds``, the last round and its GDS had not finished when this record was written.
+The repair rounds on the extraction kept 0.1 ns of setup margin, so release 1.2's goal of 0.85 ns was met only where no path fell between the two. The final ECO now repairs setup to 0.9 ns and keeps that much in its hold repair (commit b1632c8); the first ECO and the last round keep 0.1 ns, so that hold repair there may still spend setup slack. On the final ECO's extraction, before its repair, setup was +0.26 ns and hold -0.00 ns at worst; its setup repair ended at +0.957 ns on six endpoints and its hold repair added 12 buffers. The final ECO routed its changes with no violation and no antenna violation. On its own extraction, read by the last round, one path stayed below the goal: the serializer decider's gate enable from ``frame_pending`` at +0.786 ns (routing took 0.17 ns off the +0.957 ns that the repair had left). The last round now repairs to the same 0.9 ns (commit c778216); it lifted that path to +0.970 ns on its extraction, found no hold violation, routed with no violation and no antenna violation, and its GDS was written with every fill density limit met. The record run on this database (``make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"``) has not been run, so no sign-off figure of the third layout exists yet.

@@ -1,6 +1,6 @@
 # Chinook-NCS
 
-**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2 puts the register groups behind group clock gates and builds the clock tree by band. After its record run on commit 611f803, six faults were repaired (commits 3b7bf76 to a7ab712, `runs/repairs_1_2.rst`), and the repaired layout's record run passed sign-off (variant `ecofix` of commit 0044fcd, `build/signoff/record15`). Its phase cap still cut the end of the line where a phase was over its limit (design review DR-2). Release 1.2 now holds each resolved line for one tick, so that the cap decides with the line's phase totals and spreads its removals along the whole line (commits be9e1c6 to ec4087a, `runs/phase_cap_1_2.rst`), and its deciders start at `(T x R[t mod 8]) >> 3` as the specification says (commits 821c4dd and 2f6dd1e; the start had ORed the shifted terms). Two things change at the pins: a line is fired two ticks after its own tick, and the four row offsets may add up to 4, not 6. **The RTL of commit 2f6dd1e passes every bench, unit bench and proof. Its layout from synthesis (flow of commit b1632c8) is under way and not finished, so release 1.2 has no layout, record run or release run of its final RTL.** `runs/signoff.csv` and the layout figures below are of the repaired layout of 0044fcd, whose RTL this change supersedes.
+**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2 puts the register groups behind group clock gates and builds the clock tree by band. After its record run on commit 611f803, six faults were repaired (commits 3b7bf76 to a7ab712, `runs/repairs_1_2.rst`), and the repaired layout's record run passed sign-off (variant `ecofix` of commit 0044fcd, `build/signoff/record15`). Its phase cap still cut the end of the line where a phase was over its limit (design review DR-2). Release 1.2 now holds each resolved line for one tick, so that the cap decides with the line's phase totals and spreads its removals along the whole line (commits be9e1c6 to ec4087a, `runs/phase_cap_1_2.rst`), and its deciders start at `(T x R[t mod 8]) >> 3` as the specification says (commits 821c4dd and 2f6dd1e; the start had ORed the shifted terms). Two things change at the pins: a line is fired two ticks after its own tick, and the four row offsets may add up to 4, not 6. **The RTL of commit 2f6dd1e passes every bench, unit bench and proof. Its layout from synthesis (flow of commit c778216) has reached the filled GDS, but its record run and release run have not been made, so release 1.2 is not signed off on its final RTL.** `runs/signoff.csv` and the layout figures below are of the repaired layout of 0044fcd, whose RTL this change supersedes.
 
 Chinook-NCS is the nozzle-compensation and drop-scheduling controller for one module of a page-wide inkjet print bar. It takes image lines and configuration from the bar's FPGA on a 16-bit, 100 MHz link, hides missing and weak nozzles by moving their density to neighbours and to the next line, holds each of 16 fire phases under its programmed count, and streams each line to the drive chips on 24 lanes with eight phase strobes. It is one flat chip in IHP SG13G2 at 117.5 MHz: a 77-pad ring, seven 512x64 SRAMs and about 41,000 logic cells.
 
@@ -159,9 +159,9 @@ The own checks' figures are from the `make signoff` of the record run (output `b
 
 No sign-off item is pending (`tb/pending` is empty). Open, in short:
 
-- The layout of the phase cap change. A first layout from synthesis (commit eed623f) was stopped after its detailed route, since both phase cap deciders put a same-cycle hit on group gate enables, and a second (commit ec4087a) at the start of its detailed route for the decider start's repair (`runs/phase_cap_1_2.rst`). The third, `make eco_fix_gds NUM_CORES=8` from synthesis on the RTL of 821c4dd with the flow of commit b1632c8, in a checkout whose `build/` links to the shared build folder under `/var/cache`, has finished its detailed route (no violation), its first ECO and the start of its final ECO; its finished stages are kept there, and where the machine has lost them, `make signoff` builds them again (about six hours at 8 threads). Then come the record run (`make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"`), a commit of its figures (`runs/signoff.csv`, the power table by region, the worst paths, the layout picture), the release run (`--release`) from a clean checkout of that commit, and the hand-off views (`make views`, `make check_views`; those in `build/views` were last written for release 1.0). Until then `runs/signoff.csv`, the layout picture and the layout figures in this README are of the repaired layout of commit 0044fcd, whose RTL is superseded.
+- The layout of the phase cap change. A first layout from synthesis (commit eed623f) was stopped after its detailed route, since both phase cap deciders put a same-cycle hit on group gate enables, and a second (commit ec4087a) at the start of its detailed route for the decider start's repair (`runs/phase_cap_1_2.rst`). The third, `make eco_fix_gds NUM_CORES=8` from synthesis on the RTL of 821c4dd with the flow of commit b1632c8, in a checkout whose `build/` links to the shared build folder under `/var/cache`, has finished every stage to the last round's filled GDS (variant `ecofix`, flow of commit c778216, whose last round also repairs setup to 0.9 ns), with no route or antenna violation in any round; its stages are kept there, and where the machine has lost them, `make signoff` builds them again (about six hours at 8 threads). Then come the record run (`make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"`), a commit of its figures (`runs/signoff.csv`, the power table by region, the worst paths, the layout picture), the release run (`--release`) from a clean checkout of that commit, and the hand-off views (`make views`, `make check_views`; those in `build/views` were last written for release 1.0). Until then `runs/signoff.csv`, the layout picture and the layout figures in this README are of the repaired layout of commit 0044fcd, whose RTL is superseded.
 - Cell area: release 1.2's aim was restated from release 1.1's 930,339 um2 to 1,087,934 um2, release 1.1's area plus the 157,595 um2 that the phase cap change added to the synthesized netlist (specification, Power; sign-off goal `cell_area_um2`; commit 1dd9433). The third layout has 946,133 um2 of standard cells after detailed placement, and the repaired layout gained 110,163 um2 from there to its final database, so the restated aim is close. Taking out the second queue of lane words in `align_ctrl` (512 flip-flops for both planes) would be the first saving; it was not tried.
-- Setup goal of 0.85 ns: the repair rounds kept only 0.1 ns of setup margin, and on the third layout's first ECO extraction the serializer decider's gate enables (-0.227 ns before repair) and the parser's input word from `lw_valid` (+0.411 ns) lay below the goal. The final ECO now repairs setup to 0.9 ns (commit b1632c8; +0.957 ns after its setup repair on its own extraction). The goal is open until sign-off reads the finished database.
+- Setup goal of 0.85 ns: the repair rounds kept only 0.1 ns of setup margin, and on the third layout's first ECO extraction the serializer decider's gate enables (-0.227 ns before repair) and the parser's input word from `lw_valid` (+0.411 ns) lay below the goal. The final ECO and the last round now repair setup to 0.9 ns (commits b1632c8 and c778216; the decider's enable read +0.786 ns on the final ECO's extraction and +0.970 ns after the last round's repair). The goal is open until sign-off reads the finished database.
 - Hold cells: 843 `hold*` cells in the repaired record against release 1.2's target of fewer than 688 (554 in the record run of 611f803). The third layout had 663 after its global route and 701 after the first ECO and the final ECO's hold repair, with the last round still to come, so the target will likely be missed. The shift stage's delay cells at the parser's inputs took that stage from 294 to 183, but the tree's repair (347) and the global route's (133) added more than in the second layout; where the others go is spread over many registers (the parser's input word 53, the fire buffer's write queue 47, the receiver's input registers 36, the FIFO's storage 25 and its write pointer's synchronizers 22 are the largest groups).
 - The spare groups now cover every row outside the macros (`flow/scripts/spares.tcl`), since the decap step fills the channel and pin-edge rows; on the repaired layout's placement six points at the top of the align SRAMs' channel stay 193 um from a group, close to the 200 um of the requirements. The own check `spare_distance` will judge the new layout.
 - The setup goal of 0.85 ns was met by 0.020 ns on the repaired layout, on `scan_lockup_8`'s scan path, whose latch drives the first 240 um of wire itself (`runs/repairs_1_2.rst`).
