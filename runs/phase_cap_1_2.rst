@@ -203,4 +203,95 @@ On the first ECO's extraction, before its repair, the worst setup paths at the s
 
 The parser's inputs now pay their three or four delay cells (about 1.9 ns) on every path, and the path from ``lw_valid`` also meets a clock skew of 0.93 ns (launch 4.364 ns, capture 3.438 ns), since the parser's input registers hang on ``clkband_u_free_gate_1``, whose middle arrival was 3.862 ns against the target of 4.337 ns. The first ECO repaired setup to its 0.1 ns margin (+0.411 ns worst after its repair) and added 26 hold buffers.
 
-The repair rounds on the extraction kept 0.1 ns of setup margin, so release 1.2's goal of 0.85 ns was met only where no path fell between the two. The final ECO now repairs setup to 0.9 ns and keeps that much in its hold repair (commit b1632c8); the first ECO and the last round keep 0.1 ns, so that hold repair there may still spend setup slack. On the final ECO's extraction, before its repair, setup was +0.26 ns and hold -0.00 ns at worst; its setup repair ended at +0.957 ns on six endpoints and its hold repair added 12 buffers. The final ECO routed its changes with no violation and no antenna violation. On its own extraction, read by the last round, one path stayed below the goal: the serializer decider's gate enable from ``frame_pending`` at +0.786 ns (routing took 0.17 ns off the +0.957 ns that the repair had left). The last round now repairs to the same 0.9 ns (commit c778216); it lifted that path to +0.970 ns on its extraction, found no hold violation, routed with no violation and no antenna violation, and its GDS was written with every fill density limit met. The record run on this database (``make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"``) has not been run, so no sign-off figure of the third layout exists yet.
+The repair rounds on the extraction kept 0.1 ns of setup margin, so release 1.2's goal of 0.85 ns was met only where no path fell between the two. The final ECO now repairs setup to 0.9 ns and keeps that much in its hold repair (commit b1632c8); the first ECO and the last round keep 0.1 ns, so that hold repair there may still spend setup slack. On the final ECO's extraction, before its repair, setup was +0.26 ns and hold -0.00 ns at worst; its setup repair ended at +0.957 ns on six endpoints and its hold repair added 12 buffers. The final ECO routed its changes with no violation and no antenna violation. On its own extraction, read by the last round, one path stayed below the goal: the serializer decider's gate enable from ``frame_pending`` at +0.786 ns (routing took 0.17 ns off the +0.957 ns that the repair had left). The last round now repairs to the same 0.9 ns (commit c778216); it lifted that path to +0.970 ns on its extraction, found no hold violation, routed with no violation and no antenna violation, and its GDS was written with every fill density limit met.
+
+Record run of the third layout
+------------------------------
+
+The record run was ``make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8" SIGNOFF_OUT=build/signoff/record16`` in a checkout of commit ea82d24 whose ``build/`` links to the shared build folder. Every stage was found up to date by its stamps, so the run read the third layout's last round (variant ``ecofix``). It took about 3 h 40 min, nearly all of it in DRC. The sign-off command ended in ``SIGNOFF FAIL chinook (not signed off): 28 passed; failed: clocks``, and three of the project's own checks failed:
+
+.. code-block:: text
+
+   FAIL  clocks       20 of 21 items passed, 580 s
+           fail port_skew/shift/slow_1p08V_125C/sys_clk: 1.8024 ns (at most 1.5),
+           u_core.u_rx_frontend.data_q[0]$_DFF_PN0_/CLK at 1.971, mean 3.773; 17 of 47 port registers over
+   PASS  drc          3 of 3 items passed, 6578 s
+   PASS  goals        10 of 10 items passed, 0 s
+   CHECK utilization FAIL 58.98 47..57
+   CHECK spare_distance FAIL 209.1 200
+   CHECK clock_arrivals FAIL 0.601 0.5
+
+Everything else passed: DRC, LVS, antennas, the power grid and IR drop (0.33%), slew, capacitance and fanout, setup and hold in every mode and corner, the bench on RTL and both netlists, coverage, mutants, and the ten goals. Of the own checks, decap gaps (4.80 um), TopMetal2 spacing, idle power (3.14 mW, 7.94% of print), signal layers, ``hold_on_setup`` (64 delay cells on 13 of the 100 worst func setup paths, on the parser's input word and the receiver's input registers, from +1.04 ns), the scan shift (8 of 8 chains, 8,931 flops and 14 lockup latches), the four-state run, March C- on all seven SRAMs (cycle 5,130 of 6,000), ``fill_timing`` (+0.707 ns setup and +0.020 ns hold with the fill extracted) and the pad list passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - repaired layout (0044fcd, ``record15``)
+     - third layout (``record16``)
+     - release 1.2 target
+   * - standard cells at print
+     - 39.17 mW
+     - 39.57 mW
+     - at most 48 mW, met
+   * - clock network at print
+     - 14.57 mW
+     - 15.73 mW
+     - not above 19.27 mW, met
+   * - whole chip at print
+     - 53.96 mW
+     - 55.27 mW
+     -
+   * - standard cells between sheets
+     - 3.03 mW, 7.75%
+     - 3.14 mW, 7.94%
+     - at most 15% and 5.28 mW, met
+   * - worst setup, func and mbist, slow
+     - +0.870 ns
+     - +0.904 ns
+     - at least 0.85 ns, met
+   * - worst hold (fast)
+     - +0.066 ns
+     - +0.019 ns
+     - no negative slack, met
+   * - cell area
+     - 869,419 um2
+     - 1,079,846 um2
+     - below 1,087,934 um2, met
+   * - utilization
+     - 53.16%
+     - 58.98%
+     - 47% to 57%, **missed**
+   * - register clock spread, slow
+     - 0.418 ns
+     - 0.601 ns
+     - 0.5 ns, **missed**
+   * - hold cells (``hold*``)
+     - 843
+     - 764
+     - fewer than 688, **missed**
+   * - spare distance
+     - 209.6 um
+     - 209.1 um
+     - 200 um, **missed**
+   * - port skew, shift, slow, sys_clk
+     - 1.209 ns
+     - 1.802 ns
+     - 1.5 ns, **missed** (sign-off)
+
+The power table by region of this run is ``runs/power_phase_cap_1_2.rst`` and the worst paths of each mode are ``runs/worst_paths_phase_cap_1_2.rst``.
+
+Causes
+~~~~~~
+
+The causes below were read from the routed database with the run's slow-corner SPEF, and from the repaired layout's database where it still exists. No fix has been made or timed in a layout yet.
+
+Port skew in shift. Sign-off compares each port register's clock arrival with the mean over all 9,005 ``sys_clk`` register clock pins. The 47 port registers in shift are the 16 receiver input registers (``data_q``), seven receive FIFO words whose scan inputs take ``rx_data``, and the 24 ``fire_data`` registers; the 16 ``data_q`` and one FIFO word are over. In shift ``sys_clk`` reaches the receiver through the test mux and a short branch, at 1.97 ns for ``data_q[0]``, while the mean lies at the end of the full tree (3.77 ns). Against the repaired layout the receiver came out 0.52 ns earlier: the tree's top is 0.16 ns faster, the receiver's tree below the mux has two buffers where it had four (0.32 ns), and ``feed_far_leaf`` in ``flow/scripts/clock_leaves.tcl`` hung the leaves of ``data_q[0]`` and ``data_q[2]`` to ``[5]`` one level above their siblings (0.19 ns early). The mean moved 0.17 ns later, since the chip grew from 7,381 to 9,005 register clock pins. Delaying the whole receiver branch does not serve: a derated what-if with +0.31 ns still read 1.503 ns, and the shift hold from ``rx_data[15]`` fell to 0.04 ns at the fast corner. A what-if with 0.18 ns on the two early leaves and 0.18 ns on the mux's test input read 1.474 ns, with that hold at 0.10 ns. The fix for the next layout is a level of padding on the early leaves (which also narrows the ``rx_clk`` port skew in func) and two buffers on the mux's test input, which act in shift only.
+
+Register clock spread. The latest registers are 31 ``align_ctrl`` flops (4.464 to 4.471 ns) on four leaves of ``clkband_u_align_gate_2``, all below ``clkfan_5``, an ``sg13g2_buf_4`` that the fanout split after the tree added and that drives two groups of leaves 380 um apart (0.290 ns with 0.164 ns of slew, against 0.210 ns for its neighbour). Each of those leaves also has two ``clkpad_*`` buffers, which the leaf balance sized on placement estimates. The earliest are 30 of the parser's ``lw_data`` flops (3.870 to 3.899 ns), behind group gate ``g_head_data[1]``. Taking the late group 0.11 ns earlier and ``g_head_data[1]`` 0.11 ns later would give about 0.485 ns (estimated from the arrivals, not timed). The fanout split should group loads by location.
+
+Utilization. Counted by the check's own rule, the standard cells were already 976,042 um2 (56.11%) after detailed placement, with the scan flops in; the tree took them to 58.32% and the global route and the ECO rounds to 58.98%. The growth of 103,804 um2 is 47,541 um2 of tree buffers, 20,259 of the project's own balance and padding buffers, 16,355 of wire buffers, 15,540 of hold cells and about 4,100 of other cells. To reach 57% takes 71,585 um2 less, or a larger core. The supply ring ends 11 to 15 um inside the pads, so a core out to the pads (1,927.8 um square) gives only 57.33%. Of the 6,114 tie cells (44,373 um2), 5,994 drive one pin each; about 870 shared ties at the fanout limit of 8 would save about 38,000 um2 (57.93% on this core, about 56.3% with the larger one).
+
+Spare distance. The 51 cells beyond 200 um are fill and decap cells near (1,290 to 1,324, 2,251) um, up to 209.1 um from group ``g57`` (the repaired layout missed by 209.6 um).
+
+Hold cells. 764 ``hold*`` cells are in the final database, fewer than the repaired layout's 843 but above the target of 688. The shift stage took 183 and the receiver's input registers carry five or six delay cells each (``hold_on_setup``).

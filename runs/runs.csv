@@ -61,3 +61,4 @@ phase_cap_grt2,phase_cap_1_2.rst,base,ec4087a,2600,1900,global route,,,54.9,0.05
 phase_cap_route2,phase_cap_1_2.rst,base,ec4087a,2600,1900,detailed route + first ECO extraction,,,,0.256,,-0.04,0,"0 route violations; worst setup rd_bin to in_word (receive FIFO read), deciders 0.872 ns and above; 48 hold buffers in the first ECO"
 phase_cap_grt3,phase_cap_1_2.rst,base,821c4dd,2600,1900,global route,52434,946133,55.0,0.192,,,0,"flow 8624471; 19.3% of routing used; hold buffers 347 (tree), 56 + 127 (shift, parser inputs first), 133 (global route), 663 hold cells; rd_bin to in_word 1.69 ns on the placement estimate"
 phase_cap_route3,phase_cap_1_2.rst,base,821c4dd,2600,1900,detailed route + first ECO,,,,-0.227,,-0.10,0,"0 route violations; before the first ECO's repair worst setup frame_pending to the serializer decider's gate enables, lw_valid to in_word 0.411 ns; 26 hold buffers in the first ECO"
+phase_cap_record3,phase_cap_1_2.rst,ecofix,821c4dd,2600,1900,sign-off record run (record16),61257,1079846,58.98,0.904,,0.019,0,"SIGNOFF FAIL on clocks: shift port skew at sys_clk 1.802 ns (limit 1.5); own checks failed: utilization 58.98% (47 to 57), spare_distance 209.1 um (200), clock_arrivals 0.601 ns (0.5); 764 hold cells; DRC clean, LVS clean, 10 of 10 goals met"

@@ -1,14 +1,36 @@
 # Chinook-NCS
 
-**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2 puts the register groups behind group clock gates and builds the clock tree by band. After its record run on commit 611f803, six faults were repaired (commits 3b7bf76 to a7ab712, `runs/repairs_1_2.rst`), and the repaired layout's record run passed sign-off (variant `ecofix` of commit 0044fcd, `build/signoff/record15`). Its phase cap still cut the end of the line where a phase was over its limit (design review DR-2). Release 1.2 now holds each resolved line for one tick, so that the cap decides with the line's phase totals and spreads its removals along the whole line (commits be9e1c6 to ec4087a, `runs/phase_cap_1_2.rst`), and its deciders start at `(T x R[t mod 8]) >> 3` as the specification says (commits 821c4dd and 2f6dd1e; the start had ORed the shifted terms). Two things change at the pins: a line is fired two ticks after its own tick, and the four row offsets may add up to 4, not 6. **The RTL of commit 2f6dd1e passes every bench, unit bench and proof. Its layout from synthesis (flow of commit c778216) has reached the filled GDS, but its record run and release run have not been made, so release 1.2 is not signed off on its final RTL.** `runs/signoff.csv` and the layout figures below are of the repaired layout of 0044fcd, whose RTL this change supersedes.
+**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2 puts the register groups behind group clock gates and builds the clock tree by band. After its record run on commit 611f803, six faults were repaired (commits 3b7bf76 to a7ab712, `runs/repairs_1_2.rst`), and the repaired layout's record run passed sign-off (variant `ecofix` of commit 0044fcd, `build/signoff/record15`). Its phase cap still cut the end of the line where a phase was over its limit (design review DR-2). Release 1.2 now holds each resolved line for one tick, so that the cap decides with the line's phase totals and spreads its removals along the whole line (commits be9e1c6 to ec4087a, `runs/phase_cap_1_2.rst`), and its deciders start at `(T x R[t mod 8]) >> 3` as the specification says (commits 821c4dd and 2f6dd1e; the start had ORed the shifted terms). Two things change at the pins: a line is fired two ticks after its own tick, and the four row offsets may add up to 4, not 6. **The RTL of commit 2f6dd1e passes every bench, unit bench and proof. Its layout (the third from synthesis, flow of commit c778216) failed its record run (`build/signoff/record16`, run from commit ea82d24): sign-off's port skew in shift mode (1.80 ns against 1.5 ns) fails, and so do the project's own checks of utilization (58.98% against 57%), register clock spread (0.601 ns against 0.5 ns) and spare distance (209.1 um against 200 um). Release 1.2 is not signed off.** `runs/signoff.csv`, the layout picture and the figures in the section Record run of the phase cap layout are of that run.
 
-Chinook-NCS is the nozzle-compensation and drop-scheduling controller for one module of a page-wide inkjet print bar. It takes image lines and configuration from the bar's FPGA on a 16-bit, 100 MHz link, hides missing and weak nozzles by moving their density to neighbours and to the next line, holds each of 16 fire phases under its programmed count, and streams each line to the drive chips on 24 lanes with eight phase strobes. It is one flat chip in IHP SG13G2 at 117.5 MHz: a 77-pad ring, seven 512x64 SRAMs and about 41,000 logic cells.
+Chinook-NCS is the nozzle-compensation and drop-scheduling controller for one module of a page-wide inkjet print bar. It takes image lines and configuration from the bar's FPGA on a 16-bit, 100 MHz link, hides missing and weak nozzles by moving their density to neighbours and to the next line, holds each of 16 fire phases under its programmed count, and streams each line to the drive chips on 24 lanes with eight phase strobes. It is one flat chip in IHP SG13G2 at 117.5 MHz: a 77-pad ring, seven 512x64 SRAMs and about 51,000 logic cells.
 
 ![routed layout](runs/routed_layout.png)
 
-The picture is the repaired layout's record database (variant `ecofix` of commit 0044fcd, `build/signoff/record15`), from before the phase cap change. The design is documented in `doc/`: the specification (`doc/spec.rst`), the pins, packets, registers and frames (`doc/interface.rst`), the pad list (`doc/pads.rst`, generated from the layout), the integration notes for the print bar (`doc/integration.rst`) and the design review table (`doc/design_review.rst`).
+The picture is the phase cap layout's record database (variant `ecofix`, flow of commit c778216, `build/signoff/record16`). The design is documented in `doc/`: the specification (`doc/spec.rst`), the pins, packets, registers and frames (`doc/interface.rst`), the pad list (`doc/pads.rst`, generated from the layout), the integration notes for the print bar (`doc/integration.rst`) and the design review table (`doc/design_review.rst`).
 
 ## Status
+
+### Record run of the phase cap layout
+
+The third layout from synthesis of the phase cap change (RTL of commit 821c4dd, flow of commit c778216, variant `ecofix`) was signed off by `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8" SIGNOFF_OUT=build/signoff/record16` in a checkout of commit ea82d24 whose `build/` links to the shared build folder. It ended in `SIGNOFF FAIL chinook (not signed off): 28 passed; failed: clocks`, with DRC clean, LVS clean and the ten goals met, and the own checks failed three times. The run's figures are in `runs/signoff.csv`; the run, its diagnosis and the comparison with the repaired layout are in `runs/phase_cap_1_2.rst` (section Record run of the third layout).
+
+| target (specification) | limit | third layout (`record16`) | state | source |
+|---|---|---|---|---|
+| standard-cell power at print | at most 48 mW | 39.57 mW | met | sign-off goal |
+| clock network at print | not above 19.27 mW | 15.73 mW | met | sign-off goal |
+| idle standard-cell power | at most 15% of print and 5.28 mW | 3.14 mW, 7.94% | met | `flow/checks/idle_power.py` |
+| worst setup, func and mbist, slow | at least 0.85 ns | +0.904 ns | met | sign-off goals |
+| worst hold, every mode and corner | no negative slack | +0.019 ns (fast) | met | sign-off |
+| cell area | below 1,087,934 um2 | 1,079,846 um2 | met | sign-off goal |
+| port skew at port registers, shift, slow | 1.5 ns from the mean | 1.802 ns (receiver input registers early) | **missed** | sign-off `clocks` |
+| utilization | 47% to 57% | 58.98% | **missed** | `flow/checks/utilization.py` |
+| register clock spread, slow | 0.5 ns | 0.601 ns (`align_ctrl` registers latest) | **missed** | `flow/checks/clock_arrivals.py` |
+| spare groups | within 200 um of every cell | 209.1 um | **missed** | `flow/checks/spare_distance.py` |
+| hold cells | fewer than 688 | 764 `hold*` (950 `sg13g2_dlygate*`) | **missed** | `flow/checks/clock_arrivals.py` |
+| timing with the metal fill | no negative slack | +0.707 ns setup, +0.020 ns hold | met | `fill_timing` |
+| static IR drop | 1.6% | 0.33% | met | sign-off |
+
+The other own checks pass: decap gaps (4.80 um), TopMetal2 spacing, signal layers, `hold_on_setup` (64 delay cells on 13 of the 100 worst func setup paths), the scan shift (8 of 8 chains), the four-state run, March C- on all seven SRAMs (cycle 5,130 of 6,000) and the pad list. The whole chip draws 55.27 mW at print. The power table by region is `runs/power_phase_cap_1_2.rst` and the worst paths of each mode are `runs/worst_paths_phase_cap_1_2.rst`. No release run was made, since the record run failed.
 
 ### Phase cap by the line's totals
 
@@ -146,12 +168,12 @@ The own checks' figures are from the `make signoff` of the record run (output `b
 ### Closed
 
 - Specification, interface, pad list, integration notes and design review table, the reference model and its generated cases.
-- RTL of every unit with nine root clock gates, the padded top with 77 pads, and the testbench with twelve runs, all passing with coverage and mutants above their bars on the RTL of the phase cap change with its decider start (commit 2f6dd1e). The netlist runs passed on the synthesized and final netlists of the repaired layout's record run (`gatesim`, 24 of 24, `build/signoff/record15`). Eight unit benches and three formal proofs, which now catch mutant 105 (`resid_ctrl_tb`), prove mutant 103 (`align_write_tag`), and run the `align_ctrl` half of the early LAST line fix (`sheet_end_tb`).
+- RTL of every unit with nine root clock gates, the padded top with 77 pads, and the testbench with twelve runs, all passing with coverage and mutants above their bars on the RTL of the phase cap change with its decider start (commit 2f6dd1e). The netlist runs passed on the synthesized and final netlists of the phase cap layout's record run (`gatesim`, 24 of 24, `build/signoff/record16`), where the sign-off's mutant draw left the same survivors as on the RTL (4, 15 and 22; control 105 and 108). Eight unit benches and three formal proofs, which now catch mutant 105 (`resid_ctrl_tb`), prove mutant 103 (`align_write_tag`), and run the `align_ctrl` half of the early LAST line fix (`sheet_end_tb`).
 - Constraints for `func`, `shift` and `mbist`, the flow on the designed floorplan, and the CI checks of the floorplan, scan, supply and macro targets. Every timing exception is listed with its mode, constraint and reason in `runs/exceptions.rst`.
 - The full flow to a routed, filled GDS with the seal ring, with the clock tree built by the specification's plan, a repair on the extraction at sign-off's RC corners, a final ECO that sizes the clock drivers, sets the gate chains and pads early leaves on its extraction, and a last repair round.
 - Release 1.1's power targets, and release 1.2's: standard cells at print from 86.45 (1.0) and 58.39 (1.1) to 40.60 mW, the clock network from 47.03 and 19.27 to 15.05 mW, which sign-off holds as goals. The split by clock region and class is in `runs/power_release_1_0.rst`, `runs/power_release_1_1.rst`, `runs/power_candidate_1_2.rst` and `runs/power_release_1_2.rst`, written by `flow/scripts/power_table.py`.
 - Timing with the metal fill: the own check `fill_timing` in `make signoff` (`runs/fill_timing.rst` for release 1.0).
-- Worst paths of each mode: `runs/worst_paths_release_1_1.rst`, `runs/worst_paths_release_1_0.rst` and the candidate's `runs/worst_paths_candidate_1_2.rst`.
+- Worst paths of each mode: `runs/worst_paths_phase_cap_1_2.rst` (the phase cap layout's record run), `runs/worst_paths_release_1_1.rst`, `runs/worst_paths_release_1_0.rst` and the candidate's `runs/worst_paths_candidate_1_2.rst`.
 - Release 1.2's record run: the 146 group gates with the comparison of DR-16 and a mutant run (26 of 30, 19 of 20 of control, `runs/mutants.rst`); the band split, the group gate copies, the group gates in the tree, the idle clock cells taken out and the lockup latches on their launching flops' leaves (`runs/clock_tree_1_2.rst`); the SRAM clocks fed from higher up the tree and the chains stitched by clock net (`runs/hold_cells_1_2.rst`); hold repair kept off the setup-critical paths; the flow's 1.0 ns slew limit; the ECO arguments in the stage stamps; the release 1.2 targets in the specification and as sign-off goals, all met; design review rows DR-15 to DR-22 with their tests.
 - Measured group savings: `flow/scripts/group_list.py --measure` matches release 1.1's registers to release 1.2's names (the packed receiver FIFO storage, the parser's `assembly` register that synthesis names `assembled`, and `density1[2]`, which synthesis merges with `density2[3]`). On the record run's power the 64 gated groups save 13.595 mW against 15.095 mW predicted, with 136 group gates (131 planned and the five copies); the table is `runs/group_savings_1_2.rst`, beside the prediction in `runs/group_gates_1_2.rst`. The power by region and group gate of the record run is `runs/power_release_1_2.rst`.
 
@@ -159,13 +181,14 @@ The own checks' figures are from the `make signoff` of the record run (output `b
 
 No sign-off item is pending (`tb/pending` is empty). Open, in short:
 
-- The layout of the phase cap change. A first layout from synthesis (commit eed623f) was stopped after its detailed route, since both phase cap deciders put a same-cycle hit on group gate enables, and a second (commit ec4087a) at the start of its detailed route for the decider start's repair (`runs/phase_cap_1_2.rst`). The third, `make eco_fix_gds NUM_CORES=8` from synthesis on the RTL of 821c4dd with the flow of commit b1632c8, in a checkout whose `build/` links to the shared build folder under `/var/cache`, has finished every stage to the last round's filled GDS (variant `ecofix`, flow of commit c778216, whose last round also repairs setup to 0.9 ns), with no route or antenna violation in any round; its stages are kept there, and where the machine has lost them, `make signoff` builds them again (about six hours at 8 threads). Then come the record run (`make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"`), a commit of its figures (`runs/signoff.csv`, the power table by region, the worst paths, the layout picture), the release run (`--release`) from a clean checkout of that commit, and the hand-off views (`make views`, `make check_views`; those in `build/views` were last written for release 1.0). Until then `runs/signoff.csv`, the layout picture and the layout figures in this README are of the repaired layout of commit 0044fcd, whose RTL is superseded.
-- Cell area: release 1.2's aim was restated from release 1.1's 930,339 um2 to 1,087,934 um2, release 1.1's area plus the 157,595 um2 that the phase cap change added to the synthesized netlist (specification, Power; sign-off goal `cell_area_um2`; commit 1dd9433). The third layout has 946,133 um2 of standard cells after detailed placement, and the repaired layout gained 110,163 um2 from there to its final database, so the restated aim is close. Taking out the second queue of lane words in `align_ctrl` (512 flip-flops for both planes) would be the first saving; it was not tried.
-- Setup goal of 0.85 ns: the repair rounds kept only 0.1 ns of setup margin, and on the third layout's first ECO extraction the serializer decider's gate enables (-0.227 ns before repair) and the parser's input word from `lw_valid` (+0.411 ns) lay below the goal. The final ECO and the last round now repair setup to 0.9 ns (commits b1632c8 and c778216; the decider's enable read +0.786 ns on the final ECO's extraction and +0.970 ns after the last round's repair). The goal is open until sign-off reads the finished database.
-- Hold cells: 843 `hold*` cells in the repaired record against release 1.2's target of fewer than 688 (554 in the record run of 611f803). The third layout had 663 after its global route and 701 after the first ECO and the final ECO's hold repair, with the last round still to come, so the target will likely be missed. The shift stage's delay cells at the parser's inputs took that stage from 294 to 183, but the tree's repair (347) and the global route's (133) added more than in the second layout; where the others go is spread over many registers (the parser's input word 53, the fire buffer's write queue 47, the receiver's input registers 36, the FIFO's storage 25 and its write pointer's synchronizers 22 are the largest groups).
-- The spare groups now cover every row outside the macros (`flow/scripts/spares.tcl`), since the decap step fills the channel and pin-edge rows; on the repaired layout's placement six points at the top of the align SRAMs' channel stay 193 um from a group, close to the 200 um of the requirements. The own check `spare_distance` will judge the new layout.
-- The setup goal of 0.85 ns was met by 0.020 ns on the repaired layout, on `scan_lockup_8`'s scan path, whose latch drives the first 240 um of wire itself (`runs/repairs_1_2.rst`).
-- The power table by region (`runs/power_release_1_2.rst`) is from `build/signoff/record13` and the measured group savings (`runs/group_savings_1_2.rst`) compare release 1.1's record run with it; release 1.1's power run and database are no longer on this machine, so the savings cannot be measured again without rebuilding release 1.1.
+- The layout of the phase cap change. A first layout from synthesis (commit eed623f) was stopped after its detailed route, since both phase cap deciders put a same-cycle hit on group gate enables, and a second (commit ec4087a) at the start of its detailed route for the decider start's repair (`runs/phase_cap_1_2.rst`). The third (RTL of 821c4dd, flow of commit c778216) was finished and failed its record run (`build/signoff/record16`) on the four targets below, so a fourth layout is needed before the release run and the hand-off views (`make views`, `make check_views`; those in `build/views` were last written for release 1.0). Its stages are kept in the shared build folder under `/var/cache`; where the machine has lost them, `make signoff` builds them again (about six hours at 8 threads, and the sign-off about 3 h 40 min more).
+- Port skew in shift (sign-off `clocks`, 1.802 ns against 1.5 ns): the receiver's input registers are clocked through the test mux 1.8 ns ahead of the mean of all register clock pins. The receiver's branch lost two buffer levels against the repaired layout, `feed_far_leaf` (`flow/scripts/clock_leaves.tcl`) hung two of its leaves a level early, and the larger tree moved the mean 0.17 ns later. A level of padding on those leaves and two buffers on the mux's test input (shift only) read 1.474 ns in a derated what-if, with shift hold from `rx_data[15]` at 0.10 ns; delaying the whole branch does not serve (`runs/phase_cap_1_2.rst`, section Record run of the third layout).
+- Utilization (58.98% against the floorplan range of 47% to 57%): the standard cells were at 56.11% after placement, with the scan flops in, and the tree, wire buffers and hold cells added 103,804 um2. 5,994 of the 6,114 tie cells drive one pin each; sharing them at the fanout limit of 8 would save about 38,000 um2, and a core grown out to the pads (1,927.8 um square in the fixed die) would give 1.65 points more. Either alone falls short. Taking out the second queue of lane words in `align_ctrl` (512 flip-flops for both planes) was not tried. The cell area goal of 1,087,934 um2 (restated in commit 1dd9433 from release 1.1's 930,339 um2 plus the phase cap change's synthesized growth) is met at 1,079,846 um2.
+- Register clock spread (0.601 ns against 0.5 ns): 31 `align_ctrl` flops come late behind `clkfan_5`, a buffer of the fanout split after the tree that drives two groups of leaves 380 um apart, and the parser's `lw_data` flops behind group gate `g_head_data[1]` come early. Removing a padding buffer ahead of each late leaf and adding one to the early gate's balance chain would give about 0.485 ns (estimated, not timed); the fanout split should group loads by location.
+- Hold cells: 764 `hold*` cells against release 1.2's target of fewer than 688 (843 in the repaired layout, 554 in the record run of 611f803). The receiver's input registers carry five or six delay cells each, and the parser's input word three to five.
+- Spare distance: 51 fill and decap cells near (1,290 to 1,324, 2,251) um lie up to 209.1 um from the nearest spare group, against 200 um (209.6 um in the repaired layout).
+- The setup goal of 0.85 ns is met at +0.904 ns, on the serializer decider's gate enable from `frame_pending` (the final ECO and the last round repair setup to 0.9 ns, commits b1632c8 and c778216); with the GDS fill extracted the worst setup is +0.707 ns, on the same gate from `launch_cycle` (`fill_timing`).
+- The measured group savings (`runs/group_savings_1_2.rst`) compare release 1.1's record run with the power table of `build/signoff/record13` (`runs/power_release_1_2.rst`), not with the phase cap layout's (`runs/power_phase_cap_1_2.rst`); release 1.1's power run and database are no longer on this machine, so the savings cannot be measured again without rebuilding release 1.1.
 - The path from `rx_data[2]` to its capture flop carries delay cells, since the capture flops hang on the `rx_clk` tree while the input's minimum delay is 0; no short `rx_clk` branch was built for them (review finding 5).
 - The fire port's delay cells (198 in the repaired layout, four to six ahead of each pad, `flow/scripts/fire_hold.tcl`) remain: the output pads rise about 0.8 ns slower than they fall into 8 pF against the forwarded `tx_clk` and a minimum output delay of 0. Clocking the `tx_clk` divider earlier would take most of them out, but it would move that flop outside the register clock spread; it was not tried.
 - `RX_OVERFLOW` is not set when `sys_clk` stays stopped until the receiver's loss pulses on `rx_clk` have ended, although the interface says that every lost word sets it. The overflow test restarts `sys_clk` during the packet and does not cover that case.
@@ -175,7 +198,7 @@ No sign-off item is pending (`tb/pending` is empty). Open, in short:
 - Sign-off's timing has no fill in its extraction, since OpenRCX passes over fill in the database; the project's `fill_timing` check stands beside it.
 - The chip bench runs at 6 lanes only in CI; the 8-lane runs of the bench and the unit benches were made by hand from copies of the tree (`runs/phase_cap_1_2.rst`), and `resid_ctrl_tb` fails at 8 lanes, as it did before the change.
 
-Release 1.1's figures are from commit 47319ca and the runs it names; release 1.2's record-run figures before the repairs from commit 611f803 and `build/signoff/record13`; the repaired layout's record figures from commit 0044fcd and `build/signoff/record15`; the repairs' test figures from commit a7ab712 (`runs/repairs_1_2.rst`); the phase cap change's test, synthesis, placement and first layout figures from commits 06ce921 to ec4087a, and the decider start's test and the third layout's figures from commits 2f6dd1e and b1632c8 (`runs/phase_cap_1_2.rst`). The README is updated with each landing.
+Release 1.1's figures are from commit 47319ca and the runs it names; release 1.2's record-run figures before the repairs from commit 611f803 and `build/signoff/record13`; the repaired layout's record figures from commit 0044fcd and `build/signoff/record15`; the repairs' test figures from commit a7ab712 (`runs/repairs_1_2.rst`); the phase cap change's test, synthesis, placement and first layout figures from commits 06ce921 to ec4087a, the decider start's test and the third layout's stage figures from commits 2f6dd1e and b1632c8, and the third layout's record figures from commit ea82d24 and `build/signoff/record16` (`runs/phase_cap_1_2.rst`). The README is updated with each landing.
 
 ## Test command
 
