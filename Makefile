@@ -57,7 +57,7 @@ SCAN_INPUTS = $(STAMPS)/place $(LAYOUT_CONFIG) flow/scripts/scan_chains.tcl flow
 CTS_INPUTS = $(STAMPS)/scan $(LAYOUT_CONFIG) $(SDC_INPUTS) flow/scripts/post_cts.tcl flow/scripts/lockup_latches.tcl \
   flow/scripts/balance_gates.tcl flow/scripts/rebalance_gates.tcl flow/scripts/clock_leaves.tcl \
   flow/scripts/group_gates.tcl flow/scripts/band_split.tcl flow/scripts/pre_cts.tcl flow/scripts/long_nets.tcl \
-  flow/scripts/fire_hold.tcl flow/scripts/shift_hold.tcl
+  flow/scripts/fire_hold.tcl flow/scripts/shift_hold.tcl flow/scripts/port_skew_proc.tcl
 GRT_INPUTS = $(STAMPS)/cts $(LAYOUT_CONFIG) flow/scripts/global_route_layers.tcl flow/scripts/antennas.tcl \
   flow/scripts/long_nets.tcl
 ROUTE_INPUTS = $(STAMPS)/grt $(LAYOUT_CONFIG) flow/scripts/decap.tcl

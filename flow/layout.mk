@@ -40,6 +40,7 @@ export FIRE_HOLD_MARGIN = 0.3
 # balance the fire port registers on the extracted tree
 # Sign-off allows 0.5 ns from the mean of the 32 registers.
 export PORT_SKEW_TARGET = 0.2
+export RX_SHIFT_SKEW_TARGET = 1.1
 
 # buffer nets longer than this in every repair after placement
 export MAX_WIRE_UM = 600

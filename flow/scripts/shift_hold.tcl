@@ -15,6 +15,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 report_worst_slack -min
 
+# bring the receiver's registers toward the mean of the clock pins
+# The target leaves room for the later stages below sign-off's 1.5 ns.
+source $::env(CHINOOK_ROOT)/flow/scripts/clock_leaves.tcl
+source $::env(CHINOOK_ROOT)/flow/scripts/port_skew_proc.tcl
+set ::leaf_pad_buffer sg13g2_buf_1
+set ::leaf_pad_step 0.12
+balance_rx_shift_skew $::env(RX_SHIFT_SKEW_TARGET)
+estimate_parasitics -placement
+report_worst_slack -min
+
 # find the worst hold slack into one pin, over both corners
 proc pin_hold_slack {pin} {
   set path_ends [find_timing_paths -path_delay min -to $pin -group_path_count 1]

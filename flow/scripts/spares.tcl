@@ -70,6 +70,7 @@ proc nearest_clock {x y} {
 # Macros with 10 um around them and every blockage, partial ones included, so
 # that no group lands in a channel or on an SRAM pin edge.
 set keep_out {}
+set ::keep_out_macros {}
 set macro_boxes {}
 set clearance [expr {round(10.0 * $dbu)}]
 foreach inst [$block getInsts] {
@@ -78,11 +79,16 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     lappend keep_out [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
       [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    lappend ::keep_out_macros [lindex $keep_out end]
   }
 }
+set ::channels {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$blockage getMaxDensity] == 0 && ![$blockage isSoft]} {
+    lappend ::channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
 # sample the rows
@@ -92,6 +98,26 @@ foreach blockage [$block getBlockages] {
 # the rows under the channel and pin-edge blockages too.
 set step [expr {round(10.0 * $dbu)}]
 set samples {}
+set channel_samples {}
+
+# tell a point in a channel between SRAMs from one on or beside an SRAM
+# A channel is a hard blockage; its rows are filled with decap later, and a
+# group goes there only where no free row comes within reach of its top end.
+proc in_channel {x y} {
+  foreach area $::keep_out_macros {
+    lassign $area x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  foreach area $::channels {
+    lassign $area x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
 set covered {}
 set core [$block getCoreArea]
 foreach row [$block getRows] {
@@ -111,6 +137,8 @@ foreach row [$block getRows] {
     }
     if {$free} {
       lappend samples [list $x $y [$box yMin] [$row getOrient]]
+    } elseif {[in_channel $x $y]} {
+      lappend channel_samples [list $x $y [$box yMin] [$row getOrient]]
     }
     set in_macro 0
     foreach area $macro_boxes {
@@ -208,8 +236,23 @@ while {1} {
       set site_distance $distance
     }
   }
-  # Leave a point that no free row brings 5 um nearer, as at the far end of a
-  # channel, to the own check rather than pile groups beside the last one.
+  # Where no free row comes within reach, as at the top end of the channel
+  # between the top SRAMs, whose free rows start 190 um below it, the group
+  # goes into the channel itself. Its cells are fixed there, since the
+  # legalizer would move them out of the blockage; the channel's rows are
+  # opened for decap before the detailed route.
+  if {$site_distance > $target_dbu} {
+    foreach sample $channel_samples {
+      lassign $sample sx sy
+      set distance [expr {hypot($sx - $wx, $sy - $wy)}]
+      if {$distance < $site_distance} {
+        set site [concat [lrange $sample 0 3] channel]
+        set site_distance $distance
+      }
+    }
+  }
+  # Leave a point that no row brings 5 um nearer to the own check rather
+  # than pile groups beside the last one.
   if {$site_distance > $worst_distance - 5.0 * $dbu} {
     utl::warn FLW 933 [format "spares: (%.1f, %.1f) um stays %.1f um from a group" \
       [expr {double($wx) / $dbu}] [expr {double($wy) / $dbu}] [expr {$worst_distance / $dbu}]]
@@ -225,7 +268,8 @@ while {1} {
     lappend updated [expr {min($distance, hypot($sx - $tx, $sy - $ty))}]
   }
   set nearest $updated
-  puts [format "spares: extra group at (%.1f, %.1f) um" [expr {double($tx) / $dbu}] [expr {double($ty) / $dbu}]]
+  puts [format "spares: extra group at (%.1f, %.1f) um%s" [expr {double($tx) / $dbu}] [expr {double($ty) / $dbu}] \
+    [expr {[lindex $site 4] eq "channel" ? ", fixed in a channel" : ""}]]
 }
 puts [format "spares: %d groups, every row point but %d within %.1f um of one" [llength $sites] \
   $unreached [expr {$worst_distance / $dbu}]]
@@ -235,11 +279,12 @@ puts [format "spares: %d groups, every row point but %d within %.1f um of one" [
 # data pins go to tie cells, at most 8 pins on each because of the Liberty
 # fanout limit. The gates and ties are dont_touch. The flop stays free, since
 # a dont_touch flop on a clock net stops the tree builder.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set group 0
 set held {}
 set clock_counts [dict create]
 foreach site $sites {
-  lassign $site cx cy row_y row_orient
+  lassign $site cx cy row_y row_orient where
   set prefix [format "spare_g%02d" $group]
   incr group
 
@@ -296,10 +341,14 @@ foreach site $sites {
     incr width [[$inst getMaster] getWidth]
   }
   set x [expr {$cx - $width / 2}]
+  if {$where eq "channel"} {
+    # on the row's sites, since the legalizer leaves fixed cells alone
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  }
   foreach inst $cells {
     $inst setOrient $row_orient
     $inst setLocation $x $row_y
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus [expr {$where eq "channel" ? "FIRM" : "PLACED"}]
     incr x [[$inst getMaster] getWidth]
     if {$inst ne $flop} {
       lappend held $inst
