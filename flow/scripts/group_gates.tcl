@@ -410,11 +410,35 @@ proc remove_idle_clock_cells {} {
   return [llength $removed]
 }
 
+# cut a list of {x y iterm} loads into the given number of compact runs
+# Each cut halves the runs across the longer side of the loads' box, so that a
+# run's loads lie together. A cut by rows alone gave one buffer of the third
+# layout of release 1.2 two leaf groups 380 um apart, whose registers were the
+# latest of the tree.
+proc compact_runs {loads runs} {
+  if {$runs <= 1 || [llength $loads] <= 1} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach item $loads {
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $loads]
+  set first_runs [expr {$runs / 2}]
+  set cut [expr {int(round(double([llength $sorted]) * $first_runs / $runs))}]
+  return [concat [compact_runs [lrange $sorted 0 [expr {$cut - 1}]] $first_runs] \
+    [compact_runs [lrange $sorted $cut end] [expr {$runs - $first_runs}]]]
+}
+
 # split clock nets that drive more than the fanout limit
 # The tree builder gave one small tree (the fire band's, 143 flops) a root
 # buffer that drives its 32 leaves directly, and far registers moved onto a
-# gate's own buffer can take it past 8 loads. The loads of such a net are cut,
-# in order of place, into runs that sg13g2_buf_4 buffers drive from the net,
+# gate's own buffer can take it past 8 loads. The loads of such a net are cut
+# by place into compact runs that sg13g2_buf_4 buffers drive from the net,
 # few enough that the net itself keeps within the limit.
 proc split_clock_fanout {limit} {
   set block [ord::get_db_block]
@@ -436,10 +460,10 @@ proc split_clock_fanout {limit} {
       continue
     }
     set runs [expr {min($limit, int(ceil(double($count) / $limit)))}]
-    set size [expr {int(ceil(double($count) / $runs))}]
-    set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
-    for {set first 0} {$first < $count} {incr first $size} {
-      set members [lrange $loads $first [expr {$first + $size - 1}]]
+    foreach members [compact_runs $loads $runs] {
+      if {[llength $members] == 0} {
+        continue
+      }
       set sum_x 0
       set sum_y 0
       foreach item $members {
