@@ -280,6 +280,7 @@ puts [format "spares: %d groups, every row point but %d within %.1f um of one" [
 # fanout limit. The gates and ties are dont_touch. The flop stays free, since
 # a dont_touch flop on a clock net stops the tree builder.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 set group 0
 set held {}
 set clock_counts [dict create]
@@ -342,8 +343,37 @@ foreach site $sites {
   }
   set x [expr {$cx - $width / 2}]
   if {$where eq "channel"} {
-    # on the row's sites, since the legalizer leaves fixed cells alone
-    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    # within the row and clear of the SRAMs' halos, on the row's sites, since
+    # the legalizer leaves fixed cells alone
+    set low [$core xMin]
+    set high [$core xMax]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == $row_y && [$box xMin] <= $cx && [$box xMax] >= $cx} {
+        set low [$box xMin]
+        set high [$box xMax]
+      }
+    }
+    foreach area $macro_boxes {
+      lassign $area x0 y0 x1 y1
+      if {$row_y + $row_height > $y0 - $clearance && $row_y < $y1 + $clearance} {
+        if {$x1 + $clearance <= $cx} {
+          set low [expr {max($low, $x1 + $clearance)}]
+        } elseif {$x0 - $clearance >= $cx} {
+          set high [expr {min($high, $x0 - $clearance)}]
+        }
+      }
+    }
+    set x [expr {min(max($x, $low), $high - $width)}]
+    set offset [expr {double($x - [$core xMin]) / $site_width}]
+    set x [expr {[$core xMin] + int(ceil($offset)) * $site_width}]
+    if {$x + $width > $high} {
+      set x [expr {[$core xMin] + int(floor($offset)) * $site_width}]
+    }
+    if {$x < $low || $x + $width > $high} {
+      utl::error FLW 934 [format "spares: group %s (%.1f um) does not fit between %.1f and %.1f um" $prefix \
+        [expr {double($width) / $dbu}] [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+    }
   }
   foreach inst $cells {
     $inst setOrient $row_orient
