@@ -374,6 +374,24 @@ foreach site $sites {
       utl::error FLW 934 [format "spares: group %s (%.1f um) does not fit between %.1f and %.1f um" $prefix \
         [expr {double($width) / $dbu}] [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
     }
+    # The legalizer counts a hard blockage's sites as outside the rows, so
+    # the channel's blockage is cut around the group's row.
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$blockage getMaxDensity] != 0 || [$blockage isSoft] || [$box xMin] > $cx || [$box xMax] < $cx ||
+          [$box yMin] > $row_y || [$box yMax] < $row_y + $row_height} {
+        continue
+      }
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] b0 b1 b2 b3
+      odb::dbBlockage_destroy $blockage
+      if {$row_y > $b1} {
+        odb::dbBlockage_create $block $b0 $b1 $b2 $row_y
+      }
+      if {$row_y + $row_height < $b3} {
+        odb::dbBlockage_create $block $b0 [expr {$row_y + $row_height}] $b2 $b3
+      }
+      puts [format "spares: channel blockage cut at %.2f um for %s" [expr {double($row_y) / $dbu}] $prefix]
+    }
   }
   foreach inst $cells {
     $inst setOrient $row_orient
