@@ -265,6 +265,8 @@ eco_gds: eco_final
 	fi
 
 # mend the last misses on the final ECO's own extraction
+# The round reads the final ECO's database, not its GDS, so the final ECO's
+# own GDS (eco_gds) is left to be made on request.
 # The final ECO repairs on wires that it has just changed, whose parasitics are
 # estimates. This round starts from its routed and filled result, repairs on
 # its extraction with the balance left alone, and routes the changes.
@@ -287,7 +289,7 @@ FIX_ARGS = $(ECO_GOAL_ARGS) BALANCE_STEP=0.11 BALANCE_TOLERANCE=10 $(ECO_MACRO_A
 ORFS_FIX = $(ORFS_LAYOUT) FLOW_VARIANT=$(FIX_VARIANT)
 
 .PHONY: eco_fix eco_fix_gds
-eco_fix: eco_gds
+eco_fix: eco_final
 	@if $(FIX_STAMP) check $(FIX_STAMPS)/eco_fix $(FIX_INPUTS); then \
 	  echo "eco_fix: up to date"; \
 	else \
