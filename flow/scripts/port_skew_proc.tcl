@@ -106,8 +106,8 @@ proc rx_branch_leaves {mux} {
   return $leaves
 }
 
-# a register is at a port where a data input is driven from an input port
-# through buffers and delay cells only
+# a register is at a port where a data input is driven from an input port's
+# pad cell through buffers and delay cells only
 proc port_register {inst} {
   foreach pin {D SCD} {
     set iterm [$inst findITerm $pin]
@@ -124,6 +124,9 @@ proc port_register {inst} {
         break
       }
       set master [[$driver getInst] getMaster]
+      if {[string match sg13g2_IOPad* [$master getName]]} {
+        return 1
+      }
       if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
         break
       }
@@ -224,7 +227,11 @@ proc balance_rx_shift_skew {target} {
     insert_buffer -buffer_cell sg13g2_buf_2 -net $x_net \
       -load_pins [get_pins -of_objects $x_net -filter "direction == input"] \
       -location $location -buffer_name rx_delay_$added
-    [[[$block findInst rx_delay_$added] findITerm X] getNet] setSigType CLOCK
+    foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        [[[$iterm getInst] findITerm X] getNet] setSigType CLOCK
+      }
+    }
     incr added
   }
   set skew [expr {max($mean - $earliest, $latest - $mean)}]
