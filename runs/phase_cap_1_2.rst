@@ -295,3 +295,36 @@ Utilization. Counted by the check's own rule, the standard cells were already 97
 Spare distance. The 51 cells beyond 200 um are fill and decap cells near (1,290 to 1,324, 2,251) um, up to 209.1 um from group ``g57`` (the repaired layout missed by 209.6 um).
 
 Hold cells. 764 ``hold*`` cells are in the final database, fewer than the repaired layout's 843 but above the target of 688. The shift stage took 183 and the receiver's input registers carry five or six delay cells each (``hold_on_setup``).
+
+Fourth layout
+-------------
+
+The machine that held the third layout's stages was replaced, so the fourth layout was built from synthesis with the same RTL (821c4dd) and the flow of the commits below, at 12 threads (``make eco_fix_gds NUM_CORES=12`` in a checkout of each commit in turn, ``build/`` linked to the shared build folder under ``/var/cache``). Synthesis and placement are unchanged from the third layout's flow; at 12 threads the global placement differs from the third layout's at 8.
+
+Changes, each for a miss of the third layout's record run:
+
+* Spare distance (commits 9d97e50, b3db45f and the next): ``flow/scripts/spares.tcl`` puts a group into the channel between the top SRAMs where no free row comes within its reach. The channel's top end lies 190 um above the first free row below the SRAMs, and once the decap step filled the channel's rows their top cells were out of reach. The group is fixed on the channel's sites, clear of the SRAM halos, and the channel blockage is cut around its row, since the legalizer counts a hard blockage's sites as outside the rows (the first two scan stages stopped on DPL-0004 for that group).
+* Port skew in shift (commits 9d97e50 and 1e3cf50): ``balance_rx_shift_skew`` in ``flow/scripts/port_skew_proc.tcl``, run by ``flow/scripts/shift_hold.tcl`` with the shift constraints ahead of the shift hold repair, pads the receiver branch's early leaves to its 90th percentile and puts ``sg13g2_buf_2`` behind the test mux's output until the receiver's port registers lie within 1.1 ns of the mean of all register clock pins (``RX_SHIFT_SKEW_TARGET``, against sign-off's 1.5 ns). The buffers delay ``rx_clk``'s own branch in func by as much, so the func setup of ``rx_data`` into the input registers, which shares the delay cells that shift hold puts there, moves by the difference of the two only; buffers on the mux's test input alone would cost that setup the whole added hold delay.
+* Register clock spread (commit a8917d9): ``split_clock_fanout`` in ``flow/scripts/group_gates.tcl`` cuts an overloaded clock net's loads into compact runs across the longer side of their box, in place of runs by row.
+* The last round starts from the final ECO's database without streaming the final ECO's GDS first (commit 7431e9a); that GDS was never read.
+
+Utilization and hold cells got no change of their own in this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - fourth layout
+     - third layout
+   * - spare groups (scan stage)
+     - 60, one fixed in the top channel; every sampled row point within 180.2 um of one
+     - 
+   * - receiver branch in shift (tree stage, placement estimate, slow)
+     - 2 leaf pads and 7 buffers behind the mux; input registers 2.607 to 3.300 ns against a mean of 4.390 ns (port skew 1.757 to 1.090 ns)
+     - 
+   * - hold cells after the global route
+     - 614: 580 ``hold*`` (tree 327, shift 139, global route 114) and 34 ``fifo_hold*`` at the parser's inputs; besides them 147 ``fire_hold*`` at the fire port
+     - 663: 607 ``hold*`` (347, 127, 133) and 56 ``fifo_hold*``
+   * - global route
+     - no overflow, 19.35% of the routing resource used; worst setup before its repair -0.666 ns on the serializer decider's gate enable, +0.141 ns after
+     - no overflow, 19.3%

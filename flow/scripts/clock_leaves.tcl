@@ -457,6 +457,25 @@ proc balance_leaves {rounds quantile tolerance} {
       dict for {gate target} $targets {
         puts [format "clock_leaves: %-50s leaf target %.3f ns" $gate $target]
       }
+
+      # take pads off the late leaves where asked
+      # A pad sized on an earlier stage's parasitics can leave its leaf after
+      # the tree's others once the wires are extracted, and a late leaf sets
+      # the register clock spread. Where ::leaf_unpad_tolerance is set, a
+      # leaf later than its tree's target by more than that loses as many of
+      # the pads right ahead of it as the step puts in its lateness.
+      if {[info exists ::leaf_unpad_tolerance]} {
+        set unpadded [unpad_late_leaves $means $leaves $targets]
+        if {$unpadded > 0} {
+          leaf_refresh
+          dict for {leaf gate} $leaves {
+            set mean [leaf_mean $leaf]
+            if {$mean ne ""} {
+              dict set means $leaf $mean
+            }
+          }
+        }
+      }
     }
     set early 0
     dict for {leaf mean} $means {
@@ -495,6 +514,60 @@ proc balance_leaves {rounds quantile tolerance} {
 
 proc leaf_refresh {} {
   estimate_parasitics -placement
+}
+
+# list the pads (clkpad_*) in a chain right ahead of a leaf, nearest first
+proc leaf_pads {leaf} {
+  set pads {}
+  set net [[$leaf findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkpad_* [[$driver getInst] getName]]} {
+      break
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      break
+    }
+    set pad [$driver getInst]
+    lappend pads $pad
+    set net [[$pad findITerm A] getNet]
+  }
+  return $pads
+}
+
+proc unpad_late_leaves {means leaves targets} {
+  set removed 0
+  dict for {leaf mean} $means {
+    set late [expr {$mean - [dict get $targets [dict get $leaves $leaf]]}]
+    if {$late <= $::leaf_unpad_tolerance} {
+      continue
+    }
+    set pads [leaf_pads $leaf]
+    set count [expr {min([llength $pads], int(round($late / $::leaf_pad_step)))}]
+    if {$count == 0} {
+      continue
+    }
+    set input [$leaf findITerm A]
+    set feed [[[lindex $pads [expr {$count - 1}]] findITerm A] getNet]
+    $input disconnect
+    $input connect $feed
+    foreach pad [lrange $pads 0 [expr {$count - 1}]] {
+      set output [[$pad findITerm X] getNet]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output
+    }
+    puts [format "clock_leaves: %s %.3f ns after its target, %d of %d pads taken off" [$leaf getName] $late \
+      $count [llength $pads]]
+    incr removed $count
+  }
+  puts "clock_leaves: $removed pads taken off late leaves"
+  return $removed
 }
 
 # give each SRAM a clock driver of its own and keep it a set time early

@@ -111,12 +111,14 @@ if {[split_clock_fanout 8] > 0} {
 # The chains above set each tree's middle; the routed wires also spread the
 # leaves within a tree, which a chain cannot mend. Where ECO_LEAF_QUANTILE
 # is set, every leaf more than 0.08 ns ahead of that quantile of its tree's
-# leaves gets sg13g2_buf_1 pads of about 0.12 ns each.
+# leaves gets sg13g2_buf_1 pads of about 0.12 ns each, and every leaf more
+# than 0.1 ns after it loses pads that the tree stage put right ahead of it.
 if {[info exists ::env(ECO_LEAF_QUANTILE)] && $::env(ECO_LEAF_QUANTILE) ne ""} {
   source $::env(CHINOOK_ROOT)/flow/scripts/clock_leaves.tcl
   set ::leaf_pad_buffer sg13g2_buf_1
   set ::leaf_pad_step 0.12
   set ::leaf_group_raise 0.0
+  set ::leaf_unpad_tolerance 0.1
   proc leaf_refresh {} {
     read_extraction
   }
