@@ -1,6 +1,6 @@
 # Chinook-NCS
 
-**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2 puts the register groups behind group clock gates and builds the clock tree by band. After its record run on commit 611f803, six faults were repaired (commits 3b7bf76 to a7ab712, `runs/repairs_1_2.rst`), and the repaired layout's record run passed sign-off (variant `ecofix` of commit 0044fcd, `build/signoff/record15`). Its phase cap still cut the end of the line where a phase was over its limit (design review DR-2). Release 1.2 now holds each resolved line for one tick, so that the cap decides with the line's phase totals and spreads its removals along the whole line (commits be9e1c6 to ec4087a, `runs/phase_cap_1_2.rst`), and its deciders start at `(T x R[t mod 8]) >> 3` as the specification says (commits 821c4dd and 2f6dd1e; the start had ORed the shifted terms). Two things change at the pins: a line is fired two ticks after its own tick, and the four row offsets may add up to 4, not 6. **The RTL of commit 2f6dd1e passes every bench, unit bench and proof. Its layout (the third from synthesis, flow of commit c778216) failed its record run (`build/signoff/record16`, run from commit ea82d24): sign-off's port skew in shift mode (1.80 ns against 1.5 ns) fails, and so do the project's own checks of utilization (58.98% against 57%), register clock spread (0.601 ns against 0.5 ns) and spare distance (209.1 um against 200 um). Release 1.2 is not signed off.** `runs/signoff.csv`, the layout picture and the figures in the section Record run of the phase cap layout are of that run.
+**Release 1.1 (commit 47319ca, variant `ecofix`) is the signed-off release: its release run ended in SIGNOFF PASS.** Release 1.2 puts the register groups behind group clock gates and builds the clock tree by band. After its record run on commit 611f803, six faults were repaired (commits 3b7bf76 to a7ab712, `runs/repairs_1_2.rst`), and the repaired layout's record run passed sign-off (variant `ecofix` of commit 0044fcd, `build/signoff/record15`). Its phase cap still cut the end of the line where a phase was over its limit (design review DR-2). Release 1.2 now holds each resolved line for one tick, so that the cap decides with the line's phase totals and spreads its removals along the whole line (commits be9e1c6 to ec4087a, `runs/phase_cap_1_2.rst`), and its deciders start at `(T x R[t mod 8]) >> 3` as the specification says (commits 821c4dd and 2f6dd1e; the start had ORed the shifted terms). Two things change at the pins: a line is fired two ticks after its own tick, and the four row offsets may add up to 4, not 6. **The RTL of commit 2f6dd1e passes every bench, unit bench and proof. Its layout (the third from synthesis, flow of commit c778216) failed its record run (`build/signoff/record16`, run from commit ea82d24): sign-off's port skew in shift mode (1.80 ns against 1.5 ns) fails, and so do the project's own checks of utilization (58.98% against 57%), register clock spread (0.601 ns against 0.5 ns) and spare distance (209.1 um against 200 um). Release 1.2 is not signed off.** `runs/signoff.csv`, the layout picture and the figures in the section Record run of the phase cap layout are of that run. A fourth layout of the same RTL, with flow changes for each of those misses, was built from synthesis on a new machine; it is not finished and has had no record run (section Fourth layout).
 
 Chinook-NCS is the nozzle-compensation and drop-scheduling controller for one module of a page-wide inkjet print bar. It takes image lines and configuration from the bar's FPGA on a 16-bit, 100 MHz link, hides missing and weak nozzles by moving their density to neighbours and to the next line, holds each of 16 fire phases under its programmed count, and streams each line to the drive chips on 24 lanes with eight phase strobes. It is one flat chip in IHP SG13G2 at 117.5 MHz: a 77-pad ring, seven 512x64 SRAMs and about 51,000 logic cells.
 
@@ -9,6 +9,17 @@ Chinook-NCS is the nozzle-compensation and drop-scheduling controller for one mo
 The picture is the phase cap layout's record database (variant `ecofix`, flow of commit c778216, `build/signoff/record16`). The design is documented in `doc/`: the specification (`doc/spec.rst`), the pins, packets, registers and frames (`doc/interface.rst`), the pad list (`doc/pads.rst`, generated from the layout), the integration notes for the print bar (`doc/integration.rst`) and the design review table (`doc/design_review.rst`).
 
 ## Status
+
+### Fourth layout
+
+The machine that held the third layout's stages was replaced, so the fourth layout was started from synthesis with the RTL of 821c4dd and `make eco_fix_gds NUM_CORES=12`, in a checkout of each flow commit in turn whose `build/` links to the shared build folder. Its flow changes, one for each miss of the third layout's record run (`runs/phase_cap_1_2.rst`, section Fourth layout):
+
+- port skew in shift: the shift hold stage brings the receiver branch to within 1.1 ns of the mean of all register clock pins before its hold repair, with leaf pads and buffers behind the test mux (`balance_rx_shift_skew` in `flow/scripts/port_skew_proc.tcl`); on the tree stage's placement estimate the receiver's input registers moved from 1.757 to 1.090 ns before the mean;
+- spare distance: a spare group fixed in the channel between the top SRAMs, where no free row comes within reach (`flow/scripts/spares.tcl`);
+- register clock spread: the fanout split cuts loads into compact runs (`flow/scripts/group_gates.tcl`), and the final ECO takes pads off leaves that come late on the extraction (`flow/scripts/clock_leaves.tcl`);
+- the last round no longer waits for the final ECO's own GDS, which it never read.
+
+Utilization and hold cells got no change of their own. STAGE_STATE
 
 ### Record run of the phase cap layout
 
@@ -179,14 +190,14 @@ The own checks' figures are from the `make signoff` of the record run (output `b
 
 ### Open
 
-No sign-off item is pending (`tb/pending` is empty). Open, in short:
+`tb/pending` lists the third layout's port skew in shift (sign-off `clocks`) and the project's own aims that it missed. Open, in short:
 
-- The layout of the phase cap change. A first layout from synthesis (commit eed623f) was stopped after its detailed route, since both phase cap deciders put a same-cycle hit on group gate enables, and a second (commit ec4087a) at the start of its detailed route for the decider start's repair (`runs/phase_cap_1_2.rst`). The third (RTL of 821c4dd, flow of commit c778216) was finished and failed its record run (`build/signoff/record16`) on the four targets below, so a fourth layout is needed before the release run and the hand-off views (`make views`, `make check_views`; those in `build/views` were last written for release 1.0). Its stages are kept in the shared build folder under `/var/cache`; where the machine has lost them, `make signoff` builds them again (about six hours at 8 threads, and the sign-off about 3 h 40 min more).
-- Port skew in shift (sign-off `clocks`, 1.802 ns against 1.5 ns): the receiver's input registers are clocked through the test mux 1.8 ns ahead of the mean of all register clock pins. The receiver's branch lost two buffer levels against the repaired layout, `feed_far_leaf` (`flow/scripts/clock_leaves.tcl`) hung two of its leaves a level early, and the larger tree moved the mean 0.17 ns later. A level of padding on those leaves and two buffers on the mux's test input (shift only) read 1.474 ns in a derated what-if, with shift hold from `rx_data[15]` at 0.10 ns; delaying the whole branch does not serve (`runs/phase_cap_1_2.rst`, section Record run of the third layout).
+- The layout of the phase cap change. A first layout from synthesis (commit eed623f) was stopped after its detailed route, since both phase cap deciders put a same-cycle hit on group gate enables, and a second (commit ec4087a) at the start of its detailed route for the decider start's repair (`runs/phase_cap_1_2.rst`). The third (RTL of 821c4dd, flow of commit c778216) was finished and failed its record run (`build/signoff/record16`) on the targets below. The fourth (same RTL, section Fourth layout) is not finished; its record run, the release run and the hand-off views (`make views`, `make check_views`; those in `build/views` were last written for release 1.0) are still to come. Its finished stages are kept in the shared build folder under `/var/cache` and are found up to date by their stamps; where the machine has lost them, `make signoff NUM_CORES=12` builds them again (about five hours) before the sign-off (about 3 h 40 min more).
+- Port skew in shift (sign-off `clocks`, 1.802 ns against 1.5 ns in the third layout): the receiver's input registers are clocked through the test mux 1.8 ns ahead of the mean of all register clock pins. The fourth layout's shift hold stage delays the receiver branch behind the mux until they lie within 1.1 ns of the mean on the tree stage's estimate; buffers on the mux's test input alone would have cost the func setup of `rx_data` the whole added shift hold delay (`runs/phase_cap_1_2.rst`, sections Record run of the third layout and Fourth layout).
 - Utilization (58.98% against the floorplan range of 47% to 57%): the standard cells were at 56.11% after placement, with the scan flops in, and the tree, wire buffers and hold cells added 103,804 um2. 5,994 of the 6,114 tie cells drive one pin each; sharing them at the fanout limit of 8 would save about 38,000 um2, and a core grown out to the pads (1,927.8 um square in the fixed die) would give 1.65 points more. Either alone falls short. Taking out the second queue of lane words in `align_ctrl` (512 flip-flops for both planes) was not tried. The cell area goal of 1,087,934 um2 (restated in commit 1dd9433 from release 1.1's 930,339 um2 plus the phase cap change's synthesized growth) is met at 1,079,846 um2.
-- Register clock spread (0.601 ns against 0.5 ns): 31 `align_ctrl` flops come late behind `clkfan_5`, a buffer of the fanout split after the tree that drives two groups of leaves 380 um apart, and the parser's `lw_data` flops behind group gate `g_head_data[1]` come early. Removing a padding buffer ahead of each late leaf and adding one to the early gate's balance chain would give about 0.485 ns (estimated, not timed); the fanout split should group loads by location.
+- Register clock spread (0.601 ns against 0.5 ns): 31 `align_ctrl` flops come late behind `clkfan_5`, a buffer of the fanout split after the tree that drives two groups of leaves 380 um apart, and the parser's `lw_data` flops behind group gate `g_head_data[1]` come early. Removing a padding buffer ahead of each late leaf and adding one to the early gate's balance chain would give about 0.485 ns (estimated, not timed). The fourth layout's fanout split groups loads by place, and its final ECO takes pads off late leaves; not yet measured there.
 - Hold cells: 764 `hold*` cells against release 1.2's target of fewer than 688 (843 in the repaired layout, 554 in the record run of 611f803). The receiver's input registers carry five or six delay cells each, and the parser's input word three to five.
-- Spare distance: 51 fill and decap cells near (1,290 to 1,324, 2,251) um lie up to 209.1 um from the nearest spare group, against 200 um (209.6 um in the repaired layout).
+- Spare distance: in the third layout 51 fill and decap cells near (1,290 to 1,324, 2,251) um, at the top end of the channel between the top SRAMs, lie up to 209.1 um from the nearest spare group, against 200 um (209.6 um in the repaired layout). The fourth layout fixes a group there.
 - The setup goal of 0.85 ns is met at +0.904 ns, on the serializer decider's gate enable from `frame_pending` (the final ECO and the last round repair setup to 0.9 ns, commits b1632c8 and c778216); with the GDS fill extracted the worst setup is +0.707 ns, on the same gate from `launch_cycle` (`fill_timing`).
 - The measured group savings (`runs/group_savings_1_2.rst`) compare release 1.1's record run with the power table of `build/signoff/record13` (`runs/power_release_1_2.rst`), not with the phase cap layout's (`runs/power_phase_cap_1_2.rst`); release 1.1's power run and database are no longer on this machine, so the savings cannot be measured again without rebuilding release 1.1.
 - The path from `rx_data[2]` to its capture flop carries delay cells, since the capture flops hang on the `rx_clk` tree while the input's minimum delay is 0; no short `rx_clk` branch was built for them (review finding 5).
@@ -198,7 +209,7 @@ No sign-off item is pending (`tb/pending` is empty). Open, in short:
 - Sign-off's timing has no fill in its extraction, since OpenRCX passes over fill in the database; the project's `fill_timing` check stands beside it.
 - The chip bench runs at 6 lanes only in CI; the 8-lane runs of the bench and the unit benches were made by hand from copies of the tree (`runs/phase_cap_1_2.rst`), and `resid_ctrl_tb` fails at 8 lanes, as it did before the change.
 
-Release 1.1's figures are from commit 47319ca and the runs it names; release 1.2's record-run figures before the repairs from commit 611f803 and `build/signoff/record13`; the repaired layout's record figures from commit 0044fcd and `build/signoff/record15`; the repairs' test figures from commit a7ab712 (`runs/repairs_1_2.rst`); the phase cap change's test, synthesis, placement and first layout figures from commits 06ce921 to ec4087a, the decider start's test and the third layout's stage figures from commits 2f6dd1e and b1632c8, and the third layout's record figures from commit ea82d24 and `build/signoff/record16` (`runs/phase_cap_1_2.rst`). The README is updated with each landing.
+Release 1.1's figures are from commit 47319ca and the runs it names; release 1.2's record-run figures before the repairs from commit 611f803 and `build/signoff/record13`; the repaired layout's record figures from commit 0044fcd and `build/signoff/record15`; the repairs' test figures from commit a7ab712 (`runs/repairs_1_2.rst`); the phase cap change's test, synthesis, placement and first layout figures from commits 06ce921 to ec4087a, the decider start's test and the third layout's stage figures from commits 2f6dd1e and b1632c8, and the third layout's record figures from commit ea82d24 and `build/signoff/record16` (`runs/phase_cap_1_2.rst`); the fourth layout's stage figures are from the commits named in its section of that record, up to the commit that carries them. The README is updated with each landing.
 
 ## Test command
 
