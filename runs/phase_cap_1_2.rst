@@ -328,3 +328,15 @@ Utilization and hold cells got no change of their own in this layout.
    * - global route
      - no overflow, 19.35% of the routing resource used; worst setup before its repair -0.666 ns on the serializer decider's gate enable, +0.141 ns after
      - no overflow, 19.3%
+   * - detailed route
+     - no violation after 83 minutes at 12 threads
+     - no violation after 63 minutes at 8 threads
+   * - spare distance on the routed and filled database (``flow/checks/spare_distance.py`` on ``5_route.odb``)
+     - 186.5 um (limit 200), 60 groups
+     - 209.1 um at sign-off
+   * - register clock spread on the detailed route's extraction, slow, capacitance scaled by 1.12 (``judge_tree.tcl``)
+     - 1.017 ns (3.808 to 4.825 ns; ``clkband_u_free_gate_1`` earliest, ``clkband_u_align_gate_2`` latest), before the final ECO sets the chains and leaves
+     - 
+   * - first ECO, on the extraction
+     - setup -0.188 ns before its repair (the serializer decider's gate enable ``g_balance[2]``), +0.298 ns after; 317 endpoints under the 0.05 ns hold margin (worst -0.111 ns, the parser's header registers) took 204 hold buffers
+     - setup -0.227 ns before, +0.411 ns after; 26 hold buffers
