@@ -340,3 +340,8 @@ Utilization and hold cells got no change of their own in this layout.
    * - first ECO, on the extraction
      - setup -0.188 ns before its repair (the serializer decider's gate enable ``g_balance[2]``), +0.298 ns after; 317 endpoints under the 0.05 ns hold margin (worst -0.111 ns, the parser's header registers) took 204 hold buffers
      - setup -0.227 ns before, +0.411 ns after; 26 hold buffers
+   * - the final stage's database (``6_final.odb`` of the base variant, before the final ECO)
+     - sign-off's ``clocks`` on it passed 21 of 21 (``signoff run signoff/chinook.toml -D variant=base --only parasitics,clocks -j 3 --out build/signoff/judge4base``): port skew in shift at the slow corner 1.143 ns (limit 1.5; ``data_q[2]`` at 2.884 ns, mean 4.026 ns), in func 0.458 ns at ``sys_clk`` (limit 0.5; ``fire_data[8]``) and 0.362 ns at ``rx_clk``; utilization 58.91% (``utilization.py``, range 47 to 57%); spare distance 186.5 um; decap gaps 4.80 um; register clock spread 1.000 ns on that run's slow extraction (``clock_arrivals.py``); 784 ``hold*`` cells (947 ``sg13g2_dlygate*``)
+     - 
+
+The final ECO (``eco_final``) was started at 03:19 on the final stage's database and had not finished when this record was written; the last round (``eco_fix``), its GDS, the record run, the release run and the hand-off views are still to come. The final ECO sets the gate chains again, pads early leaves and takes pads off late ones on its extraction, and balances the fire port registers to 0.2 ns, so the spread and the func port skew above are not the layout's final figures. Utilization (58.91% before the final ECO) and the hold cells (784 already) will miss the project's aims in this layout.

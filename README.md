@@ -19,7 +19,7 @@ The machine that held the third layout's stages was replaced, so the fourth layo
 - register clock spread: the fanout split cuts loads into compact runs (`flow/scripts/group_gates.tcl`), and the final ECO takes pads off leaves that come late on the extraction (`flow/scripts/clock_leaves.tcl`);
 - the last round no longer waits for the final ECO's own GDS, which it never read.
 
-Utilization and hold cells got no change of their own. STAGE_STATE
+Utilization and hold cells got no change of their own. The stages from synthesis to the final stage (`final`) finished; the final ECO was running when this README was written, and the last round, its GDS, the record run and the release run are still to come. On the final stage's database (before the final ECO) sign-off's `clocks` check passed all 21 items, with port skew in shift at 1.143 ns against 1.5 ns (`build/signoff/judge4base`, run with `--only parasitics,clocks`), the spare distance read 186.5 um against 200 um and the decap gaps 4.80 um; utilization read 58.91% and the register clock spread 1.000 ns, which the final ECO's chains and leaf pads have still to narrow, and 784 `hold*` cells were in, above the aim of 688. These are stage figures, not sign-off: the third layout's record run remains the last finished one, and release 1.1 the signed-off release.
 
 ### Record run of the phase cap layout
 
